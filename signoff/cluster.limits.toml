@@ -88,3 +88,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_diagonals_per_cycle"
 min = 14.0
+
+# Outline fixed at RTL freeze: 445.504 x 237.6 um, four engines in a row
+[[goal]]
+figure = "die_area_um2"
+max = 105852

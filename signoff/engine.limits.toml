@@ -34,3 +34,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# Outline fixed at RTL freeze: 90.126 x 117.72 um at 56% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 10610
