@@ -144,6 +144,7 @@ signoff-engine: final-engine $(MEMORY_VIEWS)
 
 signoff-cluster: final-cluster signoff-engine $(MEMORY_VIEWS)
 	$(SIGNOFF) run signoff/cluster.toml -j 6 --out build/signoff/cluster
+	python3 scripts/vdda_drop.py build/signoff/cluster/report.json
 
 CLUSTER_FINAL_DEF := build/cluster/final/dungun_cluster.def
 ENGINE_FINAL_DEF := build/engine/final/wfa_engine.def
@@ -159,5 +160,5 @@ own-checks: final-engine final-cluster
 	  --chains build/cluster/scan_chains.txt --block-chains build/engine/scan_chains.txt
 	bash tools/fourstate.sh
 	sta -no_splash -exit scripts/flat_timing.tcl
-	python3 scripts/vdda_drop.py build/signoff/cluster/report.json
+	python3 scripts/gds_match.py build/cluster/final/dungun_cluster.gds build/engine/final/wfa_engine.gds wfa_engine
 	$(MAKE) check-floorplan-engine check-floorplan-cluster
