@@ -100,3 +100,12 @@ the backtrace SRAMs rest on their typical-only views and are estimates.
      - 0
      - 0
      - 445.504 x 237.6
+   * - lvs retried, wells traced (``cluster/06_lvs_wells.rst``), a4a63ec
+     - cluster
+     - lvs only
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 445.504 x 237.6
