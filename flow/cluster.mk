@@ -93,7 +93,8 @@ $(CLUSTER_BUILD)/scan_chains.txt: $(CLUSTER_BUILD)/3_global.odb flow/scripts/clu
 	$(PYTHON) flow/scripts/cluster_scan_order.py $(CLUSTER_BUILD)/scan_flops.tsv $@
 
 # PLACEMENT
-$(CLUSTER_BUILD)/place.odb: $(CLUSTER_BUILD)/3_global.odb $(CLUSTER_BUILD)/scan_chains.txt flow/cluster/place.tcl
+$(CLUSTER_BUILD)/place.odb: $(CLUSTER_BUILD)/3_global.odb $(CLUSTER_BUILD)/scan_chains.txt flow/cluster/place.tcl \
+  flow/engine/scan_stitch.tcl
 	$(call cluster_stage,place)
 	@cat $(CLUSTER_BUILD)/reports/place_wns.rpt
 

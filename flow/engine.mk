@@ -54,7 +54,8 @@ $(ENGINE_BUILD)/global.odb: $(ENGINE_BUILD)/floorplan.odb flow/engine/global.tcl
 $(ENGINE_BUILD)/scan_chains.txt: $(ENGINE_BUILD)/global.odb flow/scripts/scan_order.py
 	$(PYTHON) flow/scripts/scan_order.py $(ENGINE_BUILD)/scan_flops.tsv $@
 
-$(ENGINE_BUILD)/place.odb: $(ENGINE_BUILD)/global.odb $(ENGINE_BUILD)/scan_chains.txt flow/engine/place.tcl
+$(ENGINE_BUILD)/place.odb: $(ENGINE_BUILD)/global.odb $(ENGINE_BUILD)/scan_chains.txt flow/engine/place.tcl \
+  flow/engine/scan_stitch.tcl
 	$(call engine_stage,place.tcl,place)
 
 $(ENGINE_BUILD)/reports/place_wns.rpt: $(ENGINE_BUILD)/place.odb $(ENGINE_FUNC_SDC) flow/engine/report.tcl
