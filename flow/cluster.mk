@@ -89,8 +89,8 @@ $(CLUSTER_BUILD)/bumps.toml: $(CLUSTER_BUILD)/3_power.odb flow/scripts/cluster_b
 $(CLUSTER_BUILD)/3_global.odb: $(CLUSTER_BUILD)/3_power.odb $(CLUSTER_BUILD)/bumps.toml flow/cluster/global.tcl
 	$(call cluster_stage,global)
 
-$(CLUSTER_BUILD)/scan_chains.txt: $(CLUSTER_BUILD)/3_global.odb flow/scripts/cluster_scan_order.py flow/scripts/scan_order.py
-	$(PYTHON) flow/scripts/cluster_scan_order.py $(CLUSTER_BUILD)/scan_flops.tsv $@
+$(CLUSTER_BUILD)/scan_chains.txt: $(CLUSTER_BUILD)/3_global.odb flow/scripts/scan_order.py
+	$(PYTHON) flow/scripts/scan_order.py cluster $(CLUSTER_BUILD)/scan_flops.tsv $@
 
 # PLACEMENT
 $(CLUSTER_BUILD)/place.odb: $(CLUSTER_BUILD)/3_global.odb $(CLUSTER_BUILD)/scan_chains.txt flow/cluster/place.tcl \

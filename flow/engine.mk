@@ -52,7 +52,7 @@ $(ENGINE_BUILD)/global.odb: $(ENGINE_BUILD)/floorplan.odb flow/engine/global.tcl
 	$(call engine_stage,global.tcl,global)
 
 $(ENGINE_BUILD)/scan_chains.txt: $(ENGINE_BUILD)/global.odb flow/scripts/scan_order.py
-	$(PYTHON) flow/scripts/scan_order.py $(ENGINE_BUILD)/scan_flops.tsv $@
+	$(PYTHON) flow/scripts/scan_order.py engine $(ENGINE_BUILD)/scan_flops.tsv $@
 
 $(ENGINE_BUILD)/place.odb: $(ENGINE_BUILD)/global.odb $(ENGINE_BUILD)/scan_chains.txt flow/engine/place.tcl \
   flow/engine/scan_stitch.tcl

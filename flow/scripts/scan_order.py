@@ -2,8 +2,14 @@
 import argparse
 import sys
 
-CHAINS = {"core_clk": range(0, 7), "ring_clk": range(7, 8)}
-MAX_LENGTH = 1000
+# Chain indexes by clock at each level. The top's fabric domain needs two
+# chains to stay near 1,000 flops, so its core domain is left with four of
+# about 1,080.
+CHAINS = {
+    "engine": {"core_clk": range(0, 7), "ring_clk": range(7, 8)},
+    "cluster": {"core_clk": [32, 33, 34, 35], "fabric_clk": [36, 39], "ring_clk": [37], "ref_clk": [38]},
+}
+MAX_LENGTH = {"engine": 1000, "cluster": 1100}
 
 
 def read_flops(path):
@@ -38,27 +44,34 @@ def split_strips(flops, count):
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("level", choices=sorted(CHAINS))
     parser.add_argument("flops")
     parser.add_argument("chains")
     args = parser.parse_args()
+    level_chains = CHAINS[args.level]
+    max_length = MAX_LENGTH[args.level]
 
     flops = read_flops(args.flops)
-    unknown = set(flops) - set(CHAINS)
+    unknown = set(flops) - set(level_chains)
     if unknown:
         sys.exit(f"scan flops on clocks without chains: {sorted(unknown)}")
 
+    chains = {}
+    for clock, indexes in level_chains.items():
+        strips = split_strips(flops.get(clock, []), len(indexes))
+        for index, strip in zip(indexes, strips):
+            if not strip:
+                sys.exit(f"chain {index} on {clock} has no flops")
+            if len(strip) > max_length:
+                sys.exit(f"chain {index} has {len(strip)} flops, over {max_length}")
+            chains[index] = (clock, u_order(strip))
+
     with open(args.chains, "w") as out:
-        for clock, indexes in CHAINS.items():
-            strips = split_strips(flops.get(clock, []), len(indexes))
-            for index, strip in zip(indexes, strips):
-                if not strip:
-                    sys.exit(f"chain {index} on {clock} has no flops")
-                if len(strip) > MAX_LENGTH:
-                    sys.exit(f"chain {index} has {len(strip)} flops, over {MAX_LENGTH}")
-                out.write(f"chain {index} {clock} scan_in[{index}] scan_out[{index}] {len(strip)}\n")
-                for name in u_order(strip):
-                    plain = name.replace("\\", "")
-                    out.write(f"  {plain}\n")
+        for index, (clock, names) in sorted(chains.items()):
+            out.write(f"chain {index} {clock} scan_in[{index}] scan_out[{index}] {len(names)}\n")
+            for name in names:
+                plain = name.replace("\\", "")
+                out.write(f"  {plain}\n")
 
 
 if __name__ == "__main__":
