@@ -103,7 +103,7 @@ $(CLUSTER_BUILD)/4_tree.odb: $(CLUSTER_BUILD)/place.odb $(TREE_OPTIONS) flow/clu
 	$(call cluster_stage,cts)
 	@cat $(CLUSTER_BUILD)/reports/tree_clocks.rpt
 
-$(CLUSTER_BUILD)/cts.odb: $(CLUSTER_BUILD)/4_tree.odb flow/cluster/cts_repair.tcl
+$(CLUSTER_BUILD)/cts.odb: $(CLUSTER_BUILD)/4_tree.odb flow/cluster/cts_repair.tcl flow/cluster/repair.tcl
 	$(call cluster_stage,cts_repair)
 	@cat $(CLUSTER_BUILD)/reports/cts_wns.rpt $(CLUSTER_BUILD)/reports/cts_clocks.rpt
 
@@ -112,7 +112,7 @@ $(CLUSTER_BUILD)/shift_hold.odb: $(CLUSTER_BUILD)/cts.odb flow/cluster/shift_hol
 	@cat $(CLUSTER_BUILD)/reports/shift_hold.rpt
 
 # ROUTING
-$(CLUSTER_FINAL)/dungun_cluster.odb: $(CLUSTER_BUILD)/shift_hold.odb flow/cluster/route.tcl
+$(CLUSTER_FINAL)/dungun_cluster.odb: $(CLUSTER_BUILD)/shift_hold.odb flow/cluster/route.tcl flow/cluster/repair.tcl
 	$(call cluster_stage,route)
 	@cat $(CLUSTER_BUILD)/reports/route_wns.rpt $(CLUSTER_BUILD)/reports/route_clocks.rpt
 

@@ -4,6 +4,7 @@ set from_db 4_tree.odb
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
+source [file join [file dirname [info script]] repair.tcl]
 set reports $build/reports
 set_routing_layers -signal M2-M7 -clock M4-M7
 
@@ -15,12 +16,8 @@ report_wns -min >> $reports/tree_wns.rpt
 report_tns -min >> $reports/tree_wns.rpt
 
 # REPAIR
-# Setup at SS and hold at both corners. The hold margin covers what routing
-# and extraction take from the fast paths.
-repair_design
-repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin 15
-detailed_placement
+# The hold margin covers what routing and extraction take from the fast paths.
+repair_and_legalize 15
 optimize_mirroring
 check_placement -verbose
 

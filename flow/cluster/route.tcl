@@ -2,6 +2,7 @@ set from_db shift_hold.odb
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
+source [file join [file dirname [info script]] repair.tcl]
 set reports $build/reports
 file mkdir $reports
 
@@ -20,10 +21,7 @@ report_tns -min >> $reports/global_route_wns.rpt
 
 # REPAIR ON THE GLOBAL ROUTES
 global_route -start_incremental
-repair_design
-repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin 10
-detailed_placement
+repair_and_legalize 10
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repaired.rpt
 estimate_parasitics -global_routing
 report_wns >> $reports/global_route_wns.rpt
