@@ -89,11 +89,12 @@ $(CLUSTER_BUILD)/bumps.toml: $(CLUSTER_BUILD)/3_power.odb flow/scripts/cluster_b
 $(CLUSTER_BUILD)/3_global.odb: $(CLUSTER_BUILD)/3_power.odb $(CLUSTER_BUILD)/bumps.toml flow/cluster/global.tcl
 	$(call cluster_stage,global)
 
-$(CLUSTER_BUILD)/scan_chains.txt: $(CLUSTER_BUILD)/3_global.odb flow/scripts/cluster_scan_order.py flow/scripts/scan_order.py
-	$(PYTHON) flow/scripts/cluster_scan_order.py $(CLUSTER_BUILD)/scan_flops.tsv $@
+$(CLUSTER_BUILD)/scan_chains.txt: $(CLUSTER_BUILD)/3_global.odb flow/scripts/scan_order.py
+	$(PYTHON) flow/scripts/scan_order.py cluster $(CLUSTER_BUILD)/scan_flops.tsv $@
 
 # PLACEMENT
-$(CLUSTER_BUILD)/place.odb: $(CLUSTER_BUILD)/3_global.odb $(CLUSTER_BUILD)/scan_chains.txt flow/cluster/place.tcl
+$(CLUSTER_BUILD)/place.odb: $(CLUSTER_BUILD)/3_global.odb $(CLUSTER_BUILD)/scan_chains.txt flow/cluster/place.tcl \
+  flow/engine/scan_stitch.tcl
 	$(call cluster_stage,place)
 	@cat $(CLUSTER_BUILD)/reports/place_wns.rpt
 
@@ -102,7 +103,7 @@ $(CLUSTER_BUILD)/4_tree.odb: $(CLUSTER_BUILD)/place.odb $(TREE_OPTIONS) flow/clu
 	$(call cluster_stage,cts)
 	@cat $(CLUSTER_BUILD)/reports/tree_clocks.rpt
 
-$(CLUSTER_BUILD)/cts.odb: $(CLUSTER_BUILD)/4_tree.odb flow/cluster/cts_repair.tcl
+$(CLUSTER_BUILD)/cts.odb: $(CLUSTER_BUILD)/4_tree.odb flow/cluster/cts_repair.tcl flow/cluster/repair.tcl
 	$(call cluster_stage,cts_repair)
 	@cat $(CLUSTER_BUILD)/reports/cts_wns.rpt $(CLUSTER_BUILD)/reports/cts_clocks.rpt
 
@@ -111,7 +112,7 @@ $(CLUSTER_BUILD)/shift_hold.odb: $(CLUSTER_BUILD)/cts.odb flow/cluster/shift_hol
 	@cat $(CLUSTER_BUILD)/reports/shift_hold.rpt
 
 # ROUTING
-$(CLUSTER_FINAL)/dungun_cluster.odb: $(CLUSTER_BUILD)/shift_hold.odb flow/cluster/route.tcl
+$(CLUSTER_FINAL)/dungun_cluster.odb: $(CLUSTER_BUILD)/shift_hold.odb flow/cluster/route.tcl flow/cluster/repair.tcl
 	$(call cluster_stage,route)
 	@cat $(CLUSTER_BUILD)/reports/route_wns.rpt $(CLUSTER_BUILD)/reports/route_clocks.rpt
 
