@@ -109,3 +109,12 @@ the backtrace SRAMs rest on their typical-only views and are estimates.
      - not run
      - not run
      - 445.504 x 237.6
+   * - shared flow scripts, layouts unchanged (``cluster/07_shared_flow_scripts.rst``), 86f4a2a
+     - both
+     - routing
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
+     - not run
+     - unchanged

@@ -55,7 +55,11 @@ def main():
         if cell.name != top and cell.parent_cells() == 0:
             print(f"ERROR orphan cell {cell.name}")
             errors += 1
-    output.write(out_file)
+    # No time stamps, so that an unchanged DEF gives the same file and the
+    # cluster's GDS merge is not rerun.
+    save = pya.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    output.write(out_file, save)
     print(f"wrote {out_file}")
     if errors:
         sys.exit(1)
