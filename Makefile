@@ -139,11 +139,14 @@ ci-early: $(ENGINE_BUILD)/place.odb $(CLUSTER_NETLIST) $(MEMORY_VIEWS)
 .PHONY: signoff signoff-engine signoff-cluster own-checks
 signoff: signoff-engine signoff-cluster own-checks
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
+SIGNOFF_FLAGS ?=
+
 signoff-engine: final-engine $(MEMORY_VIEWS)
-	$(SIGNOFF) run signoff/engine.toml -j 6 --out build/signoff/engine
+	$(SIGNOFF) run signoff/engine.toml -j 6 $(SIGNOFF_FLAGS) --out build/signoff/engine
 
 signoff-cluster: final-cluster signoff-engine $(MEMORY_VIEWS)
-	$(SIGNOFF) run signoff/cluster.toml -j 6 --out build/signoff/cluster
+	$(SIGNOFF) run signoff/cluster.toml -j 6 $(SIGNOFF_FLAGS) --out build/signoff/cluster
 	python3 scripts/vdda_drop.py build/signoff/cluster/report.json
 
 CLUSTER_FINAL_DEF := build/cluster/final/dungun_cluster.def
