@@ -72,6 +72,7 @@
     "top": "tb",
     "files": [
       "tb/tb_pkg.sv",
+      "tb/tb_host.sv",
       "tb/tb_ring.sv",
       "tb/tb.sv"
     ],

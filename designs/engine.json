@@ -64,6 +64,7 @@
       "tb/models/pll_model.sv",
       "tb/models/fakeram7_256x256.sv",
       "tb/tb_pkg.sv",
+      "tb/tb_host.sv",
       "tb/tb_ring.sv",
       "tb/tb.sv"
     ],
