@@ -24,6 +24,8 @@ sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' "$kit_models/asap7sc7p5t_SEQ_RVT_TT_220101
   ls "$root"/rtl/top/*.sv
   echo "$root/tb/models/pll_model.sv"
   ls "$root"/tb/models/fake*.sv
+  echo "$root/tb/tb_pkg.sv"
+  echo "$root/tb/tb_host.sv"
   echo "$root/tb/xcheck_tb.sv"
   echo "-v $out/seq_lvt.v"
 } > "$out/files.f"

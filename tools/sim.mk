@@ -6,7 +6,7 @@ SIM_EXE ?= poppy
 SIM_RTL ?= $(shell cat rtl/engine.f) $(filter-out -f rtl/engine.f rtl/pll/pll.sv,$(shell cat rtl/cluster.f))
 SIM_MODELS ?= tb/models/pll_model_pkg.sv \
   $(filter-out tb/models/pll_model_pkg.sv,$(sort $(wildcard tb/models/*.sv)))
-SIM_BENCH := tb/tb_pkg.sv tb/tb_ring.sv tb/tb.sv
+SIM_BENCH := tb/tb_pkg.sv tb/tb_host.sv tb/tb_ring.sv tb/tb.sv
 SIM_CELLS := $(SIM_DIR)/kit_cells.sv
 SIM_FILES = $(SIM_RTL) $(SIM_MODELS) $(SIM_CELLS) $(SIM_BENCH)
 
