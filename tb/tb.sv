@@ -4,22 +4,15 @@ module tb;
   import tb_pkg::*;
 
   // CLOCKS
-  logic ref_clk = 1'b0;
-  logic fabric_clk = 1'b0;
-  logic ring_clk = 1'b0;
-  real ref_half_ns = REF_PERIOD_NS / 2.0;
+  logic ref_clk;
+  logic fabric_clk;
+  logic ring_clk;
 
-  initial forever #(ref_half_ns) ref_clk = ~ref_clk;
-
-  initial begin
-    #0.3;
-    forever #0.5 fabric_clk = ~fabric_clk;
-  end
-
-  initial begin
-    #2.7;
-    forever #5.0 ring_clk = ~ring_clk;
-  end
+  tb_host_clocks clocks (
+    .ref_clk    (ref_clk),
+    .fabric_clk (fabric_clk),
+    .ring_clk   (ring_clk)
+  );
 
   // PORTS
   logic core_rst_n = 1'b0;

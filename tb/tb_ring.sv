@@ -3,12 +3,18 @@
 module tb_ring (
   input  logic        ring_clk,
   input  logic        ring_rst_n,
-  output logic        ring_in_valid = 1'b0,
-  output logic [15:0] ring_in_data = '0,
+  output logic        ring_in_valid,
+  output logic [15:0] ring_in_data,
   input  logic        ring_out_valid,
   input  logic [15:0] ring_out_data
 );
   import tb_pkg::*;
+
+  tb_host_ring sender (
+    .ring_clk      (ring_clk),
+    .ring_in_valid (ring_in_valid),
+    .ring_in_data  (ring_in_data)
+  );
 
   int errors = 0;
   string first_error = "";
@@ -108,18 +114,7 @@ module tb_ring (
     else
       expect_reply = 1'b1;
 
-    // Flits change 1 ns after the edge, clear of the DUT's sampling.
-    @(posedge ring_clk);
-    #1.0;
-    ring_in_valid = 1'b1;
-    ring_in_data = request_flit(hop, write, address);
-    @(posedge ring_clk);
-    #1.0;
-    ring_in_data = write ? data : 16'h0000;
-    @(posedge ring_clk);
-    #1.0;
-    ring_in_valid = 1'b0;
-    ring_in_data = '0;
+    sender.send(request_flit(hop, write, address), write ? data : 16'h0000);
 
     waited = 0;
     while (reply_count == count_before && waited < RING_TIMEOUT && ring_rst_n) begin

@@ -10,21 +10,11 @@ module xcheck_tb;
   localparam logic [7:0]  PLL_STATUS = 8'h04;
 
   // CLOCKS
-  logic ref_clk = 1'b0;
-  logic fabric_clk = 1'b0;
-  logic ring_clk = 1'b0;
+  logic ref_clk;
+  logic fabric_clk;
+  logic ring_clk;
 
-  initial forever #5.0 ref_clk = ~ref_clk;
-
-  initial begin
-    #0.3;
-    forever #0.5 fabric_clk = ~fabric_clk;
-  end
-
-  initial begin
-    #2.7;
-    forever #5.0 ring_clk = ~ring_clk;
-  end
+  tb_host_clocks clocks (.*);
 
   // DUT
   logic         core_rst_n = 1'b0;
@@ -36,8 +26,8 @@ module xcheck_tb;
   logic         res_valid;
   logic [63:0]  res_data;
   logic         res_ready = 1'b1;
-  logic         ring_in_valid = 1'b0;
-  logic [15:0]  ring_in_data = '0;
+  logic         ring_in_valid;
+  logic [15:0]  ring_in_data;
   logic         ring_out_valid;
   logic [15:0]  ring_out_data;
   logic         scan_en = 1'b0;
@@ -81,22 +71,14 @@ module xcheck_tb;
   always @(posedge ref_clk) if (judging) judge();
 
   // RING ACCESS
-  // One access at a time. Flits are driven 1 ns after the edge to keep clear of the DUT's sampling.
+  // One access at a time
+  tb_host_ring sender (.*);
+
   task automatic ring_access(input bit write, input logic [7:0] address, input logic [15:0] data,
                              output logic [15:0] reply);
     logic [15:0] head;
     int waited;
-    @(posedge ring_clk);
-    #1.0;
-    ring_in_valid = 1'b1;
-    ring_in_data = {1'b1, write, 6'd0, address};
-    @(posedge ring_clk);
-    #1.0;
-    ring_in_data = write ? data : 16'h0000;
-    @(posedge ring_clk);
-    #1.0;
-    ring_in_valid = 1'b0;
-    ring_in_data = '0;
+    sender.send({1'b1, write, 6'd0, address}, write ? data : 16'h0000);
     waited = 0;
     forever begin
       @(posedge ring_clk);
