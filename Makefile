@@ -69,7 +69,7 @@ cells: $(ENGINE_SYNTH)/cells.tsv $(CLUSTER_SYNTH)/cells.tsv
 $(ENGINE_SYNTH)/cells.tsv: $(ENGINE_NETLIST)
 $(CLUSTER_SYNTH)/cells.tsv: $(CLUSTER_NETLIST)
 
--include flow/engine.mk flow/cluster.mk
+-include flow/engine.mk flow/cluster.mk flow/views.mk
 
 # MEMORY VIEWS FOR POWER
 # Run-time copies of the kit memories' Liberty without their placeholder energies, so
@@ -137,7 +137,7 @@ ci-early: $(ENGINE_BUILD)/place.odb $(CLUSTER_NETLIST) $(MEMORY_VIEWS)
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off command on each, then our own checks.
 .PHONY: signoff signoff-engine signoff-cluster own-checks
-signoff: signoff-engine signoff-cluster own-checks
+signoff: signoff-engine signoff-cluster own-checks .WAIT views
 
 signoff-engine: final-engine $(MEMORY_VIEWS)
 	$(SIGNOFF) run signoff/engine.toml -j 6 --out build/signoff/engine

@@ -13,7 +13,9 @@ read_lef $::env(PLL_LEF)
 
 # Setup is repaired at SS and hold at SS and FF, each corner with its own
 # views. The backtrace memory has one typical view, which serves both.
-set corners {SS FF}
+if {![info exists corners]} {
+  set corners {SS FF}
+}
 define_corners {*}$corners
 foreach corner $corners {
   foreach vt {LVT RVT SLVT} {
@@ -34,13 +36,16 @@ if {[info exists from_db]} {
   read_verilog $::env(CLUSTER_NETLIST)
   link_design dungun_cluster
 }
-# A stage may time another mode than the layout's own constraints.
+# A stage may time another mode than the layout's own constraints, or read
+# its constraints itself after the parasitics (an empty name).
 if {![info exists stage_sdc]} {
   set stage_sdc $::env(CLUSTER_SDC)
 }
-read_sdc $stage_sdc
-if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-  set_propagated_clock [all_clocks]
+if {$stage_sdc ne ""} {
+  read_sdc $stage_sdc
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
 }
 source $platform/setRC.tcl
 
