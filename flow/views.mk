@@ -94,12 +94,12 @@ $(HANDOFF_CHECKS)/engine/passed: $(ENGINE_HANDOFF_VIEWS) $(HANDOFF_CHECK_SCRIPTS
 	$(PYTHON) scripts/handoff_views.py signoff/engine.toml $(ENGINE_HANDOFF) --def $(ENGINE_FINAL)/wfa_engine.def
 	HANDOFF_TOP=wfa_engine HANDOFF_DIR=$(ENGINE_HANDOFF) HANDOFF_MACRO_LIBS="$(ENGINE_MACRO_LIBS)" \
 	  HANDOFF_OUT=$(dir $@) sta -no_splash -exit scripts/handoff_sdc.tcl
-	for corner in $(HANDOFF_CORNERS); do \
+	failed=0; for corner in $(HANDOFF_CORNERS); do \
 	  VIEW_TOP=wfa_engine VIEW_CORNER=$$corner VIEW_LIB=$(ENGINE_HANDOFF)/wfa_engine_$$corner.lib \
 	    VIEW_NETLIST=$(ENGINE_HANDOFF)/wfa_engine.v VIEW_SPEF=$(ENGINE_HANDOFF)/wfa_engine_$$corner.spef \
 	    VIEW_SDC=$(ENGINE_BUILD)/views/views_$$corner.sdc VIEW_MACRO_LIBS="$(ENGINE_MACRO_LIBS)" \
-	    VIEW_PORTS="$(ENGINE_VIEW_PORTS)" VIEW_OUT=$(dir $@) sta -no_splash -exit scripts/view_timing.tcl; \
-	done
+	    VIEW_PORTS="$(ENGINE_VIEW_PORTS)" VIEW_OUT=$(dir $@) sta -no_splash -exit scripts/view_timing.tcl || failed=1; \
+	done; test $$failed = 0
 	touch $@
 
 $(HANDOFF_CHECKS)/cluster/passed: $(CLUSTER_HANDOFF_VIEWS) $(HANDOFF_CHECKS)/engine/passed $(HANDOFF_CHECK_SCRIPTS)
@@ -108,12 +108,12 @@ $(HANDOFF_CHECKS)/cluster/passed: $(CLUSTER_HANDOFF_VIEWS) $(HANDOFF_CHECKS)/eng
 	HANDOFF_TOP=dungun_cluster HANDOFF_DIR=$(CLUSTER_HANDOFF) HANDOFF_OUT=$(dir $@) \
 	  HANDOFF_MACRO_LIBS="$(LIB_DIR)/fakeram7_256x256.lib views/pll/pll_SS.lib $(ENGINE_HANDOFF)/wfa_engine_SS.lib" \
 	  sta -no_splash -exit scripts/handoff_sdc.tcl
-	for corner in $(HANDOFF_CORNERS); do \
+	failed=0; for corner in $(HANDOFF_CORNERS); do \
 	  VIEW_TOP=dungun_cluster VIEW_CORNER=$$corner VIEW_LIB=$(CLUSTER_HANDOFF)/dungun_cluster_$$corner.lib \
 	    VIEW_NETLIST=$(CLUSTER_HANDOFF)/dungun_cluster.v VIEW_SPEF=$(CLUSTER_HANDOFF)/dungun_cluster_$$corner.spef \
 	    VIEW_SDC=$(CLUSTER_BUILD)/views/views_$$corner.sdc VIEW_BLOCK=wfa_engine \
 	    VIEW_BLOCK_NETLIST=$(ENGINE_HANDOFF)/wfa_engine.v VIEW_BLOCK_SPEF=$(ENGINE_HANDOFF)/wfa_engine_$$corner.spef \
 	    VIEW_MACRO_LIBS="$(LIB_DIR)/fakeregfile_64x64.lib $(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeram7_256x256.lib views/pll/pll_$$corner.lib" \
-	    VIEW_PORTS="$(CLUSTER_VIEW_PORTS)" VIEW_OUT=$(dir $@) sta -no_splash -exit scripts/view_timing.tcl; \
-	done
+	    VIEW_PORTS="$(CLUSTER_VIEW_PORTS)" VIEW_OUT=$(dir $@) sta -no_splash -exit scripts/view_timing.tcl || failed=1; \
+	done; test $$failed = 0
 	touch $@

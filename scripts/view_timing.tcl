@@ -90,7 +90,8 @@ if {![info exists ::env(VIEW_PHASE)]} {
 # MEASUREMENT
 # Clock uncertainty is left out, so that each figure is the view's own:
 # setup at an input, and late and early clock-to-output at an output, all
-# from the ideal clock edge at the port.
+# from the ideal clock edge at the port. Only paths of the port's own clock
+# count, since a bound from another clock has its own group and slack.
 proc measure {ports table} {
   set_clock_uncertainty 0 [all_clocks]
   set channel [open $table w]
@@ -100,17 +101,17 @@ proc measure {ports table} {
     puts $channel "$clock\tperiod\t$period"
     if {[get_property $port direction] eq "input"} {
       set_input_delay 0 -clock $clock $port
-      set path [lindex [find_timing_paths -from $port -path_delay max] 0]
+      set path [lindex [find_timing_paths -from $port -to [get_clocks $clock] -path_delay max] 0]
       if {$path ne ""} {
         puts $channel "$name\tsetup\t[expr {$period - [get_property $path slack]}]"
       }
     } else {
       set_output_delay 0 -clock $clock $port
-      set path [lindex [find_timing_paths -to $port -path_delay max] 0]
+      set path [lindex [find_timing_paths -from [get_clocks $clock] -to $port -path_delay max] 0]
       if {$path ne ""} {
         puts $channel "$name\tlate_output\t[expr {$period - [get_property $path slack]}]"
       }
-      set path [lindex [find_timing_paths -to $port -path_delay min] 0]
+      set path [lindex [find_timing_paths -from [get_clocks $clock] -to $port -path_delay min] 0]
       if {$path ne ""} {
         puts $channel "$name\tearly_output\t[get_property $path slack]"
       }
