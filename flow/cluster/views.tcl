@@ -31,3 +31,15 @@ if {[info exists ::env(CLUSTER_MODE)]} {
   }
 }
 source [file join [file dirname [info script]] .. views.tcl]
+
+# The timing model gives every supply the corner's voltage. VDDA is 0.7 V at
+# every corner, as in the PLL's own views.
+if {[info exists timing_view]} {
+  set channel [open $timing_view]
+  set text [read $channel]
+  close $channel
+  regsub {voltage_map\("VDDA", [0-9.]+\)} $text {voltage_map("VDDA", 0.70)} text
+  set channel [open $timing_view w]
+  puts -nonewline $channel $text
+  close $channel
+}

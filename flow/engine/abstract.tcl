@@ -3,7 +3,7 @@ source [file dirname [info script]]/setup.tcl
 
 set top wfa_engine
 set source_sdc $::env(ENGINE_FUNC_SDC)
-set views_sdc $::env(ENGINE_BUILD)/abstract/engine_views.sdc
+set views_sdc $build/abstract/engine_views.sdc
 set parasitics placement
 set timing_view $build/abstract/wfa_engine_ss.lib
 set abstract $build/abstract/wfa_engine.lef
