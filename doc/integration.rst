@@ -3,61 +3,494 @@ Integration notes
 =================
 
 The cluster is handed to chip integration as one hard block,
-``dungun_cluster``, 445.504 x 237.6 um, with the four ``wfa_engine``
-partitions of 90.126 x 117.72 um and the analog team's PLL inside it. These
-notes list what we assumed from outside the block and what we deliver.
+``dungun_cluster``, with the four ``wfa_engine`` partitions and the analog
+team's PLL inside it. These notes give its outline and pins, the budgets it
+was timed against, its supplies and what the chip must provide, followed by
+the figures we assumed for the PLL and the views that we deliver.
+
+Figures measured on the layout are marked with the run that made them. The
+outline, the pins and the view checks were read by ``make views`` from the
+final databases of the last sign-off build (commit a4a63ec), on 2026-12-21.
+We call that run the views build below. The final figures will come from a
+later clean run.
+
+
+Outline and pins
+================
+
+The outline is 445.504 x 237.6 um, with its origin at the south-west corner
+(views build, LEF ``SIZE`` and DEF ``DIEAREA``). Its derivation is in the
+specification, Dungun-WFA cluster, section Cluster outline. Signals are
+routed on M2 to M7 with pin access on M1, and M8 and M9 carry the power grid
+alone, so the abstract obstructs M1 to M9 over the whole outline.
+
+.. list-table:: Placement inside the outline, views build
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - position, um
+   * - ``u_engine0`` to ``u_engine3``
+     - x = 44.928, 144.72, 244.512 and 344.304, y = 118.8, orientation N,
+       each 90.126 x 117.72
+   * - ``u_pll`` abstract
+     - (2.16, 2.16) to (42.16, 42.16), its 30 um body 5 um inside that
+   * - ``ring_top`` and ``clock_ctrl``
+     - west strip above the PLL
+
+Signal pins are 24 x 84 nm, on M5 along the south edge and on M4 along the
+west and east edges. Positions are the pin centres along the edge, from the
+views build's routed DEF. They follow from ``flow/cluster/pins.tcl``, which
+gives each interface a region of its edge and lets the pin placer order the
+pins inside it, so a later layout can move them within their region.
+
+.. list-table:: Pins by interface, views build
+   :header-rows: 1
+   :widths: 30 8 10 30 22
+
+   * - interface
+     - pins
+     - edge
+     - position, um
+     - region in ``pins.tcl``
+   * - ``ref_clk``
+     - 1
+     - south
+     - x = 42.684
+     - 0.5 to 2.5 um east of the PLL
+   * - job port (``job_valid``, ``job_data``, ``job_ready``)
+     - 258
+     - south
+     - x = 195.324 to 296.796
+     - middle 240 um of the edge
+   * - result port (``res_valid``, ``res_data``, ``res_ready``)
+     - 66
+     - south
+     - x = 183.612 to 221.148
+     - middle 240 um of the edge
+   * - ``fabric_clk``, ``fabric_rst_n``
+     - 2
+     - south
+     - x = 188.508, 186.204
+     - middle 240 um of the edge
+   * - ``core_rst_n``, ``scan_en``, ``test_mode``
+     - 3
+     - south
+     - x = 179.388, 385.212, 382.14
+     - east of the PLL
+   * - scan chains 32 to 39 (top)
+     - 16
+     - south
+     - x = 45.18 to 442.428
+     - east of the PLL
+   * - scan chains 8i to 8i+7 (engine i)
+     - 16 each
+     - south
+     - x = 78.684 to 100.956 for engine 0, to x = 378.108 to 400.38 for
+       engine 3
+     - under the channel between the engine's backtrace macros
+   * - ring in (``ring_clk``, ``ring_rst_n``, ``ring_in_valid``,
+       ``ring_in_data``)
+     - 19
+     - west
+     - y = 82.908 to 125.148
+     - 3 um above the PLL to 3 um below the north edge
+   * - ring out (``ring_out_valid``, ``ring_out_data``)
+     - 17
+     - east
+     - y = 121.884 to 128.412
+     - 3 um from either corner
+
+The north edge has no pins. The supply pins are described under Power.
+
+
+Clocks, resets and test
+=======================
+
+Chip integration must provide the clocks below. They are asynchronous to
+each other in ``func``, and every crossing inside the cluster is
+synchronized, so no phase relation is needed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 20 42
+
+   * - port
+     - ``func``
+     - ``shift``
+     - notes
+   * - ``ref_clk``
+     - 100 MHz
+     - 100 MHz
+     - PLL reference, and the core clock in ``shift`` and until lock
+   * - ``fabric_clk``
+     - 1.0 GHz
+     - 100 MHz
+     - job and result ports
+   * - ``ring_clk``
+     - 100 MHz
+     - 100 MHz
+     - register ring
+
+The core clock of 1.1 GHz is made by the PLL from ``ref_clk`` (mult 11) and
+never leaves the cluster.
+
+Resets
+------
+
+``core_rst_n``, ``fabric_rst_n`` and ``ring_rst_n`` are active low. Each is
+asserted asynchronously and released through a two-flop synchronizer of its
+own clock. The flops take their reset synchronously, so the clocks must run
+while a reset is asserted.
+
+- At power-on, all three resets are asserted together with every clock
+  running. ``core_rst_n`` and ``ring_rst_n`` must overlap, because only
+  then are ``clock_ctrl`` and the PLL registers reset. The testbench holds
+  them for 95 ns and releases ``ring_rst_n``, ``fabric_rst_n`` and
+  ``core_rst_n`` in that order, a few ns apart. No other order or length has
+  been simulated.
+- The host then starts the PLL over the ring by writing 0 to PLL control in
+  ``ring_top``. The core stays in reset until the PLL has locked and the core
+  clock has moved to it, so the job port opens only after that.
+- Any reset can later be asserted alone. Its effect on jobs, results and the
+  ring is given in Dungun-WFA cluster, section Resets, and at the ports in
+  Dungun-WFA ports and registers, section Resets at the ports.
+
+Test
+----
+
+``test_mode`` and ``scan_en`` are held at 0 in ``func``. For scan shift
+both are held at 1, every clock runs at 100 MHz from the tester, and the
+three resets are held released (high) while the chains shift. ``test_mode``
+moves the core clock onto ``ref_clk``. The cluster has 40 chains of
+22,228 flops in all (stitched chain lists of the views build), each on one
+clock.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+   :widths: 30 30 20 20
+
+   * - chains
+     - clock in ``func``
+     - shift clock
+     - flops a chain
+   * - 8i to 8i+6 (engine i)
+     - core clock
+     - ``ref_clk``
+     - 551, and 550 for 8i+3
+   * - 8i+7 (engine i)
+     - ``ring_clk``
+     - ``ring_clk``
+     - 99
+   * - 32 to 35
+     - core clock
+     - ``ref_clk``
+     - 1,082
+   * - 36, 39
+     - ``fabric_clk``
+     - ``fabric_clk``
+     - 978
+   * - 37
+     - ``ring_clk``
+     - ``ring_clk``
+     - 113
+   * - 38
+     - ``ref_clk``
+     - ``ref_clk``
+     - 11
+
+Every chain inverts once for each flop, as ASAP7's scan flops have only an
+inverted output. ``scripts/scan_shift.py`` flushes every chain in
+simulation.
+
+
+Port budgets
+============
+
+These are the budgets in ``constraints/cluster_func.sdc`` and
+``constraints/cluster_shift.sdc``, which the hand-off SDC carries. Each
+figure is the delay outside the cluster, as a maximum, with a minimum of 0.
+It is measured from the mean clock arrival at the domain's registers inside
+the cluster (a ``-reference_pin`` in the hand-off SDC). Every input is
+driven by a ``BUFx2_ASAP7_75t_L`` and every output loaded with 10 fF.
+
+.. list-table:: ``func``
+   :header-rows: 1
+   :widths: 40 18 14 14 14
+
+   * - ports
+     - clock
+     - period, ps
+     - outside, ps
+     - share
+   * - ``job_valid``, ``job_data``, ``job_ready``
+     - ``fabric_clk``
+     - 1,000
+     - 450
+     - 45%
+   * - ``res_valid``, ``res_data``, ``res_ready``
+     - ``fabric_clk``
+     - 1,000
+     - 400
+     - 40%
+   * - ``ring_in_*``, ``ring_out_*``
+     - ``ring_clk``
+     - 10,000
+     - 4,000
+     - 40%
+   * - scan chains 36, 39
+     - ``fabric_clk``
+     - 1,000
+     - 300
+     - 30%
+   * - scan chains 8i to 8i+6, 32 to 35
+     - core clock
+     - 909
+     - 273
+     - 30%
+   * - scan chains 8i+7, 37
+     - ``ring_clk``
+     - 10,000
+     - 6,000
+     - 60%
+   * - scan chain 38
+     - ``ref_clk``
+     - 10,000
+     - 6,000
+     - 60%
+
+The three resets are bounded at 5 ns from their port, with no hold check,
+because their release passes the synchronizers. ``scan_en`` and
+``test_mode`` are held at 0. The scan ports carry no data in ``func``.
+
+.. list-table:: ``shift``
+   :header-rows: 1
+   :widths: 52 18 15 15
+
+   * - ports
+     - clock
+     - period, ps
+     - outside, ps
+   * - fabric ports, scan chains 36 and 39
+     - ``fabric_clk``
+     - 10,000
+     - 6,000
+   * - ring ports, scan chains 8i+7 and 37
+     - ``ring_clk``
+     - 10,000
+     - 6,000
+   * - scan chains 8i to 8i+6, 32 to 35 and 38
+     - ``ref_clk``
+     - 10,000
+     - 6,000
+
+In ``shift`` the resets are held at 1 and ``scan_en`` and ``test_mode`` at
+1. The setup uncertainty is 30 ps and the hold uncertainty 10 ps on every
+clock in both modes.
+
+
+Power
+=====
+
+The supplies are VDD (0.7 V typical), VSS and VDDA (0.7 V). VDDA feeds the
+PLL alone and is never joined to VDD. VSS is shared by the core and the PLL.
+
+.. list-table:: Supply pins, views build
+   :header-rows: 1
+   :widths: 12 88
+
+   * - pin
+     - shapes
+   * - VDD
+     - 44 M9 straps, 1.6 um wide, at x = 7.16 um and every 10 um to 437.16,
+       running from y = 2.151 to 236.529 (from y = 43.16 over the PLL)
+   * - VSS
+     - as VDD, 5 um further east, at x = 12.16 to 442.16
+   * - VDDA
+     - two M9 straps, 1.6 um wide, at x = 17.16 and 37.16 um, from
+       y = 13.16 to 31.16, over the PLL
+
+Bump plan
+---------
+
+The bump plan is our assumption, for chip integration to confirm. It is
+written by ``flow/scripts/cluster_bumps.py`` onto the M9 straps.
+
+.. list-table:: Bumps, views build (``build/cluster/bumps.toml``)
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - rail
+     - bumps
+     - placement
+   * - VSS
+     - 65
+     - 16 um pads on a 40 um lattice, x = 17.16 to 417.16 um and y = 20 to
+       220 um, less the VDDA bump at (17.16, 20)
+   * - VDD
+     - 50
+     - 16 um pads on its own 40 um lattice, x = 42.16 to 402.16 um and
+       y = 40 to 200 um, offset by 25 um in x and 20 um in y from VSS
+   * - VDDA
+     - 2
+     - 16 um pads at (17.16, 20) and (37.16, 20) um, over the PLL
+
+The IR check takes the strap area under each pad as its source.
+
+IR drop
+-------
+
+Static drop on VDD and VSS is limited to 3% from the bumps to the cells. The
+cluster takes 2.25% of it, from its bumps to the engines' pins, and each
+engine 0.75% inside. The chip's own share, from the package to the bumps,
+is not part of this budget. VDDA is held to 2% (14 mV at 3 mA), so the
+path from the VDDA bumps to the PLL's pins may have at most 4.7 ohm.
+
+.. list-table:: Static drop, sign-off of the cluster at a4a63ec
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - net
+     - limit
+     - measured
+   * - VDD
+     - 2.25%
+     - 2.12%
+   * - VSS
+     - 2.25%
+     - 1.62%
+   * - VDDA
+     - 2%
+     - 0.11%
+
+The memories' power rests on their typical-only views, so these are
+estimates. Each memory is taken at the specification's power (2 mW for a
+register file, 6 mW for a backtrace SRAM, 208 mW of macros in the cluster).
 
 
 PLL
 ===
 
 We have no views of the PLL, only its datasheet figures, so the abstract,
-the timing view and the stub are written from them. The figures marked "to
-confirm" are assumptions for the analog team to check.
+the timing view and the stub (``views/pll/``) are written from them. The
+table lists every figure those views rest on, whether it comes from the
+datasheet or is our assumption, and what a change would mean for the
+design. We need the analog team to confirm each row.
 
-.. list-table:: datasheet figures assumed
+.. list-table:: Figures the PLL views rest on
    :header-rows: 1
-   :widths: 32 48 20
+   :widths: 20 30 12 38
 
    * - item
-     - figure assumed
-     - state
-   * - macro body
-     - 30 x 30 um, signal pins on the north side
-     - to confirm
+     - figure
+     - source
+     - effect of a change
+   * - body
+     - 30 x 30 um
+     - datasheet
+     - A larger body grows the abstract and the 45 um west strip, which
+       moves the engine row east and widens the cluster.
+   * - pin side
+     - signal pins on the north side
+     - datasheet
+     - Another side needs a new abstract. The south side faces the die edge
+       and could not be reached.
    * - keep-out
      - 5 um around the body, no cells and no signal routing on M1 to M7
-     - to confirm
+     - datasheet
+     - A wider keep-out grows the abstract as the body does. A keep-out on
+       M8 or M9 would collide with our supply straps over the PLL.
    * - analog supply
-     - VDDA 0.7 V on its own bumps, 3 mA, never joined to VDD
-     - to confirm
-   * - ground
-     - VSS common with the core
-     - to confirm
-   * - supply pins
-     - VDDA and VSS reachable from M8 above the body, because our abstract
-       obstructs M1 to M7 (layer and position not in the datasheet)
-     - to confirm
-   * - reference input
-     - ``ref_clk``, 100 MHz, 2 fF pin capacitance
-     - to confirm
+     - VDDA 0.7 V, 3 mA, on its own bumps, never joined to VDD
+     - datasheet
+     - The IR check and the 4.7 ohm limit rest on 3 mA. A higher current
+       lowers that limit in proportion, and a supply joined to VDD would
+       remove the VDDA bumps and straps.
+   * - reference pin
+     - ``ref_clk``, 2 fF
+     - datasheet
+     - Loads the ``ref_clk`` port's net. A few fF more changes little at
+       100 MHz.
    * - configuration
-     - ``mult[5:0]`` and ``trim[3:0]``, static while ``reset`` is 1
-     - to confirm
+     - ``mult`` and ``trim`` change only while ``reset`` is 1, and are
+       static while the PLL runs
+     - datasheet
+     - The bounds and false paths on ``mult``, ``trim`` and ``reset`` rest
+       on it, with the ring interlock that refuses writes while the PLL
+       runs. Pins that must also settle before ``reset`` falls, or be timed
+       to a clock, would need arcs and a new interlock.
    * - lock
-     - ``lock`` is asynchronous to every clock
-     - to confirm
-   * - output
-     - ``clk_out`` = ``ref_clk`` x ``mult`` once locked, 1.1 GHz at mult 11
-     - to confirm
-   * - jitter
-     - 12 ps, taken into the 30 ps setup uncertainty
-     - to confirm
-   * - power-on values
-     - ``reset`` 1, ``mult`` 11, ``trim`` 8 (driven by the cluster)
-     - our choice
+     - asynchronous to every clock
+     - datasheet
+     - ``lock`` goes only into a two-flop synchronizer on ``ref_clk``. A
+       lock that glitches would need a filter there.
+   * - pin order and positions
+     - ``ref_clk``, ``reset``, ``mult[0]`` to ``mult[5]``, ``trim[0]`` to
+       ``trim[3]``, ``lock``, ``clk_out``, at x = 6.0 um of the abstract and
+       every 2.016 um after it
+     - assumption
+     - Another order or pitch needs a new abstract and a new route of the
+       short nets above the PLL. The floorplan is unchanged.
+   * - leads through the keep-out
+     - one lead a pin, on M5, 24 nm wide, from the body's north edge
+       (y = 35 um) to the abstract's edge (y = 40 um)
+     - assumption
+     - Without leads the top cannot reach a pin on the body, since it has
+       no signal layer above M7. Leads on another layer need a new abstract
+       and via stacks at its edge.
+   * - abstract outline
+     - 40 x 40 um, the body with its keep-out drawn as an obstruction on M1
+       to M7
+     - assumption
+     - A 30 x 30 um LEF from the analog team would need our own 5 um halo
+       and routing blockage, and ``scripts/keepout.py`` a new outline.
+   * - pin loads
+     - ``reset``, ``mult`` and ``trim`` 1 fF each, ``clk_out`` and ``lock``
+       at most 20 fF, no timing arcs
+     - assumption
+     - Larger loads slow the configuration nets, which have a 10 ns bound.
+   * - ground
+     - VSS shared with the core, reached on M8 stripes over the body
+     - assumption
+     - A separate analog ground needs its own bumps, straps and pin.
+   * - supply pins
+     - VDDA on M8 at y = 11, 19 and 27 um, VSS on M8 at y = 7, 15, 23 and
+       31 um, 2 um wide, x = 5 to 35 um of the abstract
+     - assumption
+     - Other layers or positions need new vias from our M9 straps.
+   * - bump positions
+     - two VDDA bumps at (17.16, 20) and (37.16, 20) um of the cluster
+     - assumption
+     - Bumps moved away from the PLL lengthen the VDDA path and eat into
+       the 4.7 ohm.
+   * - output clock
+     - ``clk_out`` has no slew in the view, so ``core_clk`` starts ideal at
+       the pin
+     - assumption
+     - A slow edge adds delay in the clock mux and the tree's first
+       buffers, which the latency and skew figures do not include.
+   * - jitter split
+     - 12 ps of PLL jitter inside the 30 ps setup uncertainty, none in the
+       10 ps hold uncertainty
+     - assumption
+     - More jitter takes the difference from every core path's setup
+       slack, of which the least was +18.3 ps in flat timing at SS
+       (``scripts/flat_timing.tcl``, 16bcc27).
+   * - lock timing in the testbench
+     - ``lock`` rises at the 17th ``ref_clk`` edge after ``reset`` falls
+       (170 ns), and the output then runs at ``ref_clk`` x ``mult``
+       (1.1 GHz at mult 11).
+       ``reset`` drops ``lock`` and stops the output at once, and mult 0
+       never locks.
+     - assumption
+     - A longer lock only delays bring-up. An output that runs or glitches
+       before ``lock`` reaches the mux's PLL-side synchronizers, which the
+       testbench does not cover.
 
-.. list-table:: PLL pins
+Power-on values of ``reset`` (1), ``mult`` (11) and ``trim`` (8) are our
+choice and are driven by the cluster.
+
+.. list-table:: PLL pins in the cluster
    :header-rows: 1
    :widths: 20 10 70
 
@@ -84,7 +517,7 @@ confirm" are assumptions for the analog team to check.
      - to a two-flop synchronizer on ``ref_clk``
    * - VDDA
      - supply
-     - two VDDA bumps over the PLL
+     - the two VDDA bumps over the PLL
    * - VSS
      - ground
      - the core VSS grid
@@ -101,29 +534,6 @@ where they land on a lead's own pin shape. We need the analog team to
 confirm that the macro provides these leads, or to tell us the pin
 positions on the body.
 
-In ``views/pll/pll.lef`` the signal leads are on M5, 24 nm wide, and run
-from the body's north edge (y = 35 um) to the abstract's outer edge
-(y = 40 um). The supply pins are M8 stripes across the body.
-
-.. list-table:: PLL abstract pins, from the abstract's south-west corner
-   :header-rows: 1
-   :widths: 30 14 56
-
-   * - pin
-     - layer
-     - position
-   * - ``ref_clk``, ``reset``, ``mult[0]`` to ``mult[5]``, ``trim[0]`` to
-       ``trim[3]``, ``lock``, ``clk_out``
-     - M5
-     - leads in this order at x = 6.0 um and every 2.016 um after it, to
-       x = 32.208 um
-   * - VDDA
-     - M8
-     - 2 um stripes at y = 11, 19 and 27 um, x = 5 to 35 um
-   * - VSS
-     - M8
-     - 2 um stripes at y = 7, 15, 23 and 31 um, x = 5 to 35 um
-
 Timing view and stub
 --------------------
 
@@ -138,41 +548,6 @@ node refuses writes to ``mult`` and ``trim`` while the PLL is out of reset,
 so they change only while the PLL is held in reset, as the datasheet
 requires. The testbench asserts this in every run. ``lock`` is taken only by
 its synchronizer.
-
-VDDA
-----
-
-VDDA reaches the PLL only from its two bumps above it, and is never joined
-to VDD. The drop is held to 2% of 0.7 V, which is
-14 mV at 3 mA, so the path from the bumps to the pin may have at most 4.7
-ohm. The sign-off IR check measures it, with the VDDA bumps as sources and
-the PLL's 3 mA. The cluster's IR check has not been run yet.
-
-
-Bump plan
-=========
-
-The bump plan is our assumption, for chip integration to confirm.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 15 85
-
-   * - rail
-     - assumption
-   * - VDD, VSS
-     - M9 bumps with 16 um pads, each rail on its own 40 um lattice, the
-       VDD lattice offset from the VSS lattice in both directions
-   * - VDDA
-     - two bumps over the PLL, 0.7 V, 3 mA
-   * - IR model
-     - each bump is a source over the strap area under its pad
-
-The static drop on VDD and VSS is limited to 3%, split as 0.75% in each
-engine and 2.25% in the cluster from the bumps to the engine pins. The
-derivation is in ``doc/plan.rst``. The macro power used for it is 2 mW for
-each engine regfile and 6 mW for each backtrace memory, 208 mW for the
-cluster. The measured drops are in ``doc/plan.rst``.
 
 
 Engine budgets
@@ -216,55 +591,91 @@ uncertainty of 30 ps comes out of the inside share. The engine's reset
 inputs are already synchronized and are used synchronously, so they carry
 ordinary budgets, and the engine's reset buffer tree has to fit its 40%.
 
-The cluster's own port budgets are in the sign-off limits and in
-``doc/plan.rst``.
+Against these budgets the engine alone has +11.5 ps of setup at SS and
++11.6 ps of hold at FF (sign-off of the engine, c330f94). Timed flat inside
+the cluster, with the four engines' netlists and parasitics, the whole
+cluster has +18.3 ps of setup at SS and +4.0 ps of hold at FF in ``func``
+(``scripts/flat_timing.tcl``, 16bcc27). Flat timing has no negative slack,
+so the budgets hold in context, and its hold margin at FF is the smallest of
+these figures.
 
 
 Views delivered
 ===============
 
-The engine's views are built from its routed database into
-``build/engine/final/``.
+``make views`` writes one folder for each level, ``build/handoff/engine/``
+and ``build/handoff/cluster/``, from the final databases. ``make signoff``
+runs it after the sign-off. It never restarts the layout, since it follows
+the final files by their checksums.
 
-.. list-table:: ``wfa_engine``
+.. list-table::
    :header-rows: 1
-   :widths: 18 30 52
+   :widths: 18 34 48
 
    * - view
      - file
      - notes
-   * - LEF
-     - ``wfa_engine.lef``
-     - abstract with pins and routing obstructions, 90.126 x 117.72 um
-   * - Liberty
-     - ``wfa_engine_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - one per corner, each written in a session with that corner alone
-       loaded, from the functional SDC without ``set_driving_cell``, so that
-       the top does not count the port drivers twice
-   * - netlist
-     - ``wfa_engine.v``
-     - routed Verilog netlist
-   * - SPEF
-     - ``wfa_engine_SS.spef``, ``_TT.spef``, ``_FF.spef``
-     - extracted parasitics per corner
    * - GDS
-     - ``wfa_engine.gds``
-     - merged with the kit's standard cells, with the regfiles left as
-       empty cells because the kit has no layout for them
+     - ``TOP.gds``
+     - copy of the final GDS that sign-off judged, with the engines merged
+       into the cluster's and the memories and PLL left as empty cells
+   * - LEF
+     - ``TOP.lef``
+     - abstract with the pins, the supply pins and an obstruction over the
+       outline on every metal the level routes (M1 to M6 in the engine, M1
+       to M9 in the cluster)
+   * - Liberty
+     - ``TOP_SS.lib``, ``TOP_TT.lib``, ``TOP_FF.lib``
+     - one per corner, each written in a session with that corner alone
+       loaded, from the ``func`` constraints without ``set_driving_cell``
+   * - netlist
+     - ``TOP.v``, ``TOP_physical.v``
+     - without physical cells, and with taps, fill and supply connections
+   * - SPEF
+     - ``TOP_SS.spef``, ``TOP_TT.spef``, ``TOP_FF.spef``
+     - the kit has one set of extraction rules, so the three hold the same
+       values. The cluster's TT file is extracted in the views session and
+       gave every net the capacitance of the SS file (views build).
    * - SDC
-     - ``wfa_engine.sdc``
-     - the functional constraints as read for the SS view
+     - ``TOP_func.sdc``, ``TOP_shift.sdc``
+     - each mode's constraints as the timer resolved them, plain SDC that
+       needs no helper and no variable
 
+The engine's LEF and Liberty are the views that the cluster was built and
+signed off with. The timing views are written without driving cells,
+because the top counts its own drivers and would otherwise count them twice.
 With several corners loaded in one session, the fast view took the slow
-clock-to-output and hid hold at the top, which is why each corner is
-written alone.
+clock-to-output and hid hold misses at the top, which is why each corner is
+written alone. The views' arcs are nominal and their checks derated, so the
+top must apply its own cell derates (0.95 early, 1.05 late) to them. The
+cluster's Liberty has ``pg_pin`` groups for VDD, VSS and VDDA. The timing
+model gives every supply the corner's voltage, so the views session sets
+VDDA back to 0.7 V.
 
-The cluster is built into ``build/cluster/final/``. Its GDS (with the
-engines merged in and the PLL as its abstract), routed netlist and SPEF at
-SS and FF exist. Its LEF and Liberty views are not built yet. The cluster's
-constraints are ``constraints/cluster_func.sdc`` and
-``constraints/cluster_shift.sdc``. The PLL is delivered as our LEF abstract,
-its Liberty views at SS, TT and FF, and its stub.
+Each view is checked against its database within ``make views``, as given
+in Project checks, section Hand-off views. In the views build every check
+passed. The Liberty views agreed with flat timing of the routed netlists
+within the figures below, over the setup or the late and early
+clock-to-output of six named port registers at each level. The largest
+difference in the cluster is the late clock-to-output of ``job_ready``,
+512.7 ps in the view against 507.3 ps flat at SS.
+
+.. list-table:: Liberty against flat timing, largest difference, views build
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - level
+     - SS
+     - TT
+     - FF
+   * - ``wfa_engine``
+     - 2.4 ps
+     - 1.9 ps
+     - 1.4 ps
+   * - ``dungun_cluster``
+     - 5.4 ps
+     - 3.9 ps
+     - 2.8 ps
 
 The SRAM macros have typical views only, so the macro timing inside the
 Liberty views is an estimate, taken with a 10% derate. Figures that rest on

@@ -57,7 +57,9 @@ It takes about 11 minutes on 15 cores.
 
 `make signoff` rebuilds both levels from the sources to GDS, runs the sign-off
 command on each and then our own checks (`scripts/`: SLVT share, PLL
-keep-out, scan flush, four-state reset check, flat timing, VDDA drop).
+keep-out, scan flush, four-state reset check, flat timing, VDDA drop). It
+ends with `make views`, which writes the hand-off views of both levels from
+the final databases and checks them, as the Integration notes describe.
 
 The project needs the installed sign-off command `signoff` (only its verdict
 SIGNOFF PASS is a sign-off), OpenROAD and OpenSTA, Verilator, KLayout,
@@ -71,7 +73,8 @@ runs are in [tools/README.rst](tools/README.rst).
 | `make synth-engine`, `make synth-cluster` | netlists and cell counts in `build/engine/synth`, `build/cluster/synth` |
 | `make place-engine`, `make place-cluster` | floorplan, power grid, scan swap and stitch, placement |
 | `make final-engine`, `make final-cluster` | clock tree, routing, GDS, and the engine's views (LEF, Liberty per corner, netlist, SPEF, SDC) |
-| `make signoff` | every level to GDS, the sign-off command and our own checks |
+| `make views` | hand-off folders of both levels in `build/handoff/` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of each mode), each view checked against its database |
+| `make signoff` | every level to GDS, the sign-off command, our own checks and the hand-off views |
 | `make ci` | everything that CI runs |
 
 `build/` is never committed. Every result is rebuilt from the committed files.
