@@ -40,11 +40,11 @@ CLUSTER_FINAL_SUM := $(HANDOFF_CHECKS)/cluster_final.sha1
 # The GDS is the file that sign-off judged, so it is copied, never streamed again.
 $(addprefix $(ENGINE_HANDOFF)/,$(ENGINE_HANDOFF_COPIES)): $(ENGINE_HANDOFF)/%: $(ENGINE_FINAL_SUM)
 	mkdir -p $(dir $@)
-	cp -p $(ENGINE_FINAL)/$* $@
+	cp $(ENGINE_FINAL)/$* $@
 
 $(addprefix $(CLUSTER_HANDOFF)/,$(CLUSTER_HANDOFF_COPIES)): $(CLUSTER_HANDOFF)/%: $(CLUSTER_FINAL_SUM)
 	mkdir -p $(dir $@)
-	cp -p $(CLUSTER_FINAL)/$* $@
+	cp $(CLUSTER_FINAL)/$* $@
 
 # ENGINE CONSTRAINTS AND NETLISTS
 # Its timing views and abstract come from the final stage, as the cluster read them.
