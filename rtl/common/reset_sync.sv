@@ -20,6 +20,11 @@ module reset_sync (
     end
   end
 
-  assign rst_n = test_mode ? arst_n : stage2;
+  test_bypass u_bypass (
+    .test_mode  (test_mode),
+    .bypass     (arst_n),
+    .functional (stage2),
+    .out        (rst_n)
+  );
 
 endmodule
