@@ -24,6 +24,7 @@ sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' "$kit_models/asap7sc7p5t_SEQ_RVT_TT_220101
   ls "$root"/rtl/top/*.sv
   echo "$root/tb/models/pll_model.sv"
   ls "$root"/tb/models/fake*.sv
+  echo "$root/tb/models/logic_cells.sv"
   echo "$root/tb/xcheck_tb.sv"
   echo "-v $out/seq_lvt.v"
 } > "$out/files.f"
