@@ -87,14 +87,14 @@ set_false_path -hold -from [get_cells $handshake.ack_toggle*] -to [get_cells $ha
 
 # The counter select is written with the request toggle and read two core cycles after the
 # toggle is synchronized. The bench reads both counters over the ring during traffic.
-set_max_delay -ignore_clock_latency -from [get_cells $node.held_select*] -to [get_cells $node.held_value*] 909
+set_max_delay -ignore_clock_latency -from [get_cells $handshake.held_select*] -to [get_cells $handshake.held_value*] 909
 # The select is held until the reply, so it never changes at the capturing edge.
-set_false_path -hold -from [get_cells $node.held_select*] -to [get_cells $node.held_value*]
+set_false_path -hold -from [get_cells $handshake.held_select*] -to [get_cells $handshake.held_value*]
 
 # The counter value is loaded with the acknowledge toggle and read after it is synchronized.
-set_max_delay -ignore_clock_latency -from [get_cells $node.held_value*] -to [get_cells $node.rsp_data*] 909
+set_max_delay -ignore_clock_latency -from [get_cells $handshake.held_value*] -to [get_cells $node.rsp_data*] 909
 # The value is held until the next request, so it never changes at the capturing edge.
-set_false_path -hold -from [get_cells $node.held_value*] -to [get_cells $node.rsp_data*]
+set_false_path -hold -from [get_cells $handshake.held_value*] -to [get_cells $node.rsp_data*]
 
 # The ring side's reset, as it reaches the core side's reset_sync.
 set_max_delay -ignore_clock_latency -from [get_cells $handshake.u_src_remote.stage2*] -to [get_clocks {core_clk* ref_clk}] $reset_bound

@@ -22,14 +22,14 @@ set_false_path -hold -from [get_cells $handshake.ack_toggle*] -to [get_cells $ha
 
 # The register select is written with the request toggle and read two core cycles after the
 # toggle is synchronized. The bench reads every engine register over the ring during jobs.
-set_max_delay -ignore_clock_latency -from [get_cells $stop.held_select*] -to [get_cells $stop.held_value*] 909
+set_max_delay -ignore_clock_latency -from [get_cells $handshake.held_select*] -to [get_cells $handshake.held_value*] 909
 # The select is held until the reply, so it never changes at the capturing edge.
-set_false_path -hold -from [get_cells $stop.held_select*] -to [get_cells $stop.held_value*]
+set_false_path -hold -from [get_cells $handshake.held_select*] -to [get_cells $handshake.held_value*]
 
 # The read value is loaded with the acknowledge toggle and read after it is synchronized.
-set_max_delay -ignore_clock_latency -from [get_cells $stop.held_value*] -to [get_cells $stop.rsp_data*] 909
+set_max_delay -ignore_clock_latency -from [get_cells $handshake.held_value*] -to [get_cells $stop.rsp_data*] 909
 # The value is held until the next request, so it never changes at the capturing edge.
-set_false_path -hold -from [get_cells $stop.held_value*] -to [get_cells $stop.rsp_data*]
+set_false_path -hold -from [get_cells $handshake.held_value*] -to [get_cells $stop.rsp_data*]
 
 # RESETS
 # Either reset clears both sides of the handshake through reset_sync, which asserts at once

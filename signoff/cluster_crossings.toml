@@ -43,13 +43,13 @@ reason = "request and acknowledge toggles of a core register read, each into a t
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_top.held_select"]
-to = ["u_ring_top.held_value"]
+from = ["u_ring_top.u_handshake.held_select"]
+to = ["u_ring_top.u_handshake.held_value"]
 reason = "counter select, written by the ring side on the edge that flips the request toggle and held until the reply. The core side loads held_value only on core_start, which comes from the synchronized request toggle"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_top.held_value"]
+from = ["u_ring_top.u_handshake.held_value"]
 to = ["u_ring_top.rsp_data"]
 reason = "counter value, loaded by the core side on the edge that flips the acknowledge toggle and held until the next request. The ring side copies it into rsp_data only on done, which comes from the synchronized acknowledge"
 
@@ -144,7 +144,7 @@ reason = "fabric port reset through the consensus term of the bypass gate of u_f
 [[crossing]]
 scheme = "other"
 from = ["ring_rst_n"]
-to = ["u_ring_top.u_node.*", "u_ring_top.waiting", "u_ring_top.held_select", "u_ring_top.rsp_valid", "u_ring_top.rsp_error", "u_ring_top.rsp_data", "u_ring_top.u_handshake.request_toggle", "u_ring_top.u_handshake.ack_seen", "u_ring_top.u_handshake.src_ready"]
+to = ["u_ring_top.u_node.*", "u_ring_top.u_handshake.waiting", "u_ring_top.u_handshake.held_select", "u_ring_top.rsp_valid", "u_ring_top.rsp_error", "u_ring_top.rsp_data", "u_ring_top.u_handshake.request_toggle", "u_ring_top.u_handshake.ack_seen", "u_ring_top.u_handshake.src_ready"]
 reason = "ring port reset through the consensus term of the bypass gate of u_ring_reset. With test_mode at 0 the gate passes only its stage2, so the ring node takes the reset from u_ring_reset. The ring_reset run resets the ring during ring traffic"
 
 [[crossing]]

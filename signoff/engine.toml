@@ -65,13 +65,13 @@ reason = "request and acknowledge toggles of the ring handshake, each into a two
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_stop.held_select"]
-to = ["u_ring_stop.held_value"]
+from = ["u_ring_stop.u_handshake.held_select"]
+to = ["u_ring_stop.u_handshake.held_value"]
 reason = "register select written by the ring side before its request toggle and held until the acknowledge; the core side reads it only after the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_stop.held_value"]
+from = ["u_ring_stop.u_handshake.held_value"]
 to = ["u_ring_stop.rsp_data"]
 reason = "read data written by the core side before its acknowledge toggle and held until the next request; the ring side takes it only after the synchronized acknowledge"
 

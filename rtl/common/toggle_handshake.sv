@@ -1,28 +1,39 @@
-// Request and acknowledge toggle pair between two clock domains, for transfers with held data.
-module toggle_handshake (
-  input  logic test_mode,
+// Request and acknowledge toggle pair between two clock domains, for reads of held data.
+module toggle_handshake #(
+  parameter int SELECT_BITS = 1,
+  parameter int DATA_BITS   = 16
+) (
+  input  logic                                    test_mode,
 
-  input  logic src_clk,
-  input  logic src_rst_n,       // synchronized to src_clk
-  input  logic src_start,       // one cycle, only while src_ready and not waiting
-  output logic src_ready,       // both sides out of reset, seen from src_clk
-  output logic src_done,        // one cycle, held data valid
+  input  logic                                    src_clk,
+  input  logic                                    src_rst_n,    // synchronized to src_clk
+  input  logic                                    src_request,  // one cycle, a read
+  input  logic [SELECT_BITS-1:0]                  src_select,   // with src_request
+  output logic                                    src_start,    // src_request taken
+  output logic                                    src_done,     // one cycle, held_value valid
+  output logic                                    src_failed,   // one cycle, the read was dropped
+  output logic [DATA_BITS-1:0]                    held_value,   // dst_clk domain, stable on src_done
 
-  input  logic dst_clk,
-  input  logic dst_rst_n,       // synchronized to dst_clk
-  output logic dst_start        // one cycle, held data taken on this edge
+  input  logic                                    dst_clk,
+  input  logic                                    dst_rst_n,    // synchronized to dst_clk
+  input  logic [2**SELECT_BITS-1:0][DATA_BITS-1:0] dst_values
 );
 
-  logic src_remote_n;
-  logic src_side_rst_n;
-  logic dst_remote_n;
-  logic dst_side_rst_n;
-  logic request_toggle;
-  logic request_sync;
-  logic request_seen;
-  logic ack_toggle;
-  logic ack_sync;
-  logic ack_seen;
+  logic                   src_remote_n;
+  logic                   src_side_rst_n;
+  logic                   dst_remote_n;
+  logic                   dst_side_rst_n;
+  logic                   src_ready;
+  logic                   waiting;
+  logic [SELECT_BITS-1:0] held_select;
+  logic                   request_toggle;
+  logic                   request_sync;
+  logic                   request_seen;
+  logic                   dst_start;
+  logic                   ack_toggle;
+  logic                   ack_sync;
+  logic                   ack_seen;
+  logic                   ack_changed;
 
   // CROSSING RESETS
   // Either reset clears both sides. The destination is released only after the source, so
@@ -46,11 +57,15 @@ module toggle_handshake (
   assign dst_side_rst_n = dst_rst_n && dst_remote_n;
 
   // SOURCE SIDE
+  // src_ready rises once both sides are out of reset. A read is refused until then, and one in
+  // flight fails if either side is reset before the acknowledge.
   sync_2ff #(.WIDTH(1)) u_ack_sync (
     .clk (src_clk),
     .d   (ack_toggle),
     .q   (ack_sync)
   );
+
+  assign src_start = src_request && src_ready;
 
   always_ff @(posedge src_clk) begin
     if (!src_side_rst_n) begin
@@ -66,7 +81,25 @@ module toggle_handshake (
     end
   end
 
-  assign src_done = src_side_rst_n && (ack_sync != ack_seen);
+  assign ack_changed = src_side_rst_n && (ack_sync != ack_seen);
+
+  always_ff @(posedge src_clk) begin
+    if (!src_rst_n) begin
+      waiting     <= 1'b0;
+      held_select <= '0;
+    end else begin
+      if (src_start) begin
+        waiting     <= 1'b1;
+        held_select <= src_select;
+      end
+      if (src_done || src_failed) begin
+        waiting <= 1'b0;
+      end
+    end
+  end
+
+  assign src_done   = waiting && ack_changed;
+  assign src_failed = waiting && !ack_changed && !src_ready;
 
   // DESTINATION SIDE
   sync_2ff #(.WIDTH(1)) u_request_sync (
@@ -86,5 +119,15 @@ module toggle_handshake (
   end
 
   assign dst_start = dst_side_rst_n && (request_sync != request_seen);
+
+  // HELD VALUE
+  // Loaded on the edge that flips the acknowledge toggle, and held until the next read.
+  always_ff @(posedge dst_clk) begin
+    if (!dst_rst_n) begin
+      held_value <= '0;
+    end else if (dst_start) begin
+      held_value <= dst_values[held_select];
+    end
+  end
 
 endmodule

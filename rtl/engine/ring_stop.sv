@@ -27,12 +27,9 @@ module ring_stop (
   logic        rsp_error;
   logic [15:0] rsp_data;
   logic        core_register;
-  logic        waiting;
   logic        start;
-  logic        ready;
   logic        done;
-  logic [1:0]  held_select;
-  logic        core_start;
+  logic        failed;
   logic [15:0] held_value;
   logic [15:0] jobs_done;
   logic [15:0] steps_computed;
@@ -58,15 +55,12 @@ module ring_stop (
   // RING SIDE DECODE
   // Every register is read-only, so writes are refused at once and never cross.
   assign core_register = !req_write && (req_address[7:2] == 6'b000100);
-  assign start = req_valid && core_register && ready;
 
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
-      waiting     <= 1'b0;
-      held_select <= 2'b00;
-      rsp_valid   <= 1'b0;
-      rsp_error   <= 1'b0;
-      rsp_data    <= 16'h0000;
+      rsp_valid <= 1'b0;
+      rsp_error <= 1'b0;
+      rsp_data  <= 16'h0000;
     end else begin
       rsp_valid <= 1'b0;
       if (req_valid && !start) begin
@@ -74,17 +68,11 @@ module ring_stop (
         rsp_error <= req_write || (req_address != 8'h00);
         rsp_data  <= req_write ? req_data : ((req_address == 8'h00) ? IDENTITY : 16'h0000);
       end
-      if (start) begin
-        waiting     <= 1'b1;
-        held_select <= req_address[1:0];
-      end
-      if (waiting && done) begin
-        waiting   <= 1'b0;
+      if (done) begin
         rsp_valid <= 1'b1;
         rsp_error <= 1'b0;
         rsp_data  <= held_value;
-      end else if (waiting && !ready) begin
-        waiting   <= 1'b0;
+      end else if (failed) begin
         rsp_valid <= 1'b1;
         rsp_error <= 1'b1;
         rsp_data  <= 16'h0000;
@@ -93,16 +81,19 @@ module ring_stop (
   end
 
   // CORE CROSSING
-  toggle_handshake u_handshake (
-    .test_mode (1'b0),
-    .src_clk   (ring_clk),
-    .src_rst_n (ring_rst_n),
-    .src_start (start),
-    .src_ready (ready),
-    .src_done  (done),
-    .dst_clk   (core_clk),
-    .dst_rst_n (core_rst_n),
-    .dst_start (core_start)
+  toggle_handshake #(.SELECT_BITS(2)) u_handshake (
+    .test_mode   (1'b0),
+    .src_clk     (ring_clk),
+    .src_rst_n   (ring_rst_n),
+    .src_request (req_valid && core_register),
+    .src_select  (req_address[1:0]),
+    .src_start   (start),
+    .src_done    (done),
+    .src_failed  (failed),
+    .held_value  (held_value),
+    .dst_clk     (core_clk),
+    .dst_rst_n   (core_rst_n),
+    .dst_values  ({pause_cycles, steps_computed, {14'h0000, status}, jobs_done})
   );
 
   // CORE COUNTERS
@@ -123,20 +114,6 @@ module ring_stop (
       if (pause_cycle) begin
         pause_cycles <= pause_cycles + 16'd1;
       end
-    end
-  end
-
-  // HELD READ DATA
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      held_value <= 16'h0000;
-    end else if (core_start) begin
-      case (held_select)
-        2'd0:    held_value <= jobs_done;
-        2'd1:    held_value <= {14'h0000, status};
-        2'd2:    held_value <= steps_computed;
-        default: held_value <= pause_cycles;
-      endcase
     end
   end
 

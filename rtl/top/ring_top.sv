@@ -37,11 +37,8 @@ module ring_top (
   logic        config_open;
   logic        core_register;
   logic        start;
-  logic        ready;
   logic        done;
-  logic        waiting;
-  logic        held_select;
-  logic        core_start;
+  logic        failed;
   logic [15:0] held_value;
   logic [15:0] jobs_accepted;
   logic [15:0] results_sent;
@@ -100,15 +97,12 @@ module ring_top (
 
   // RING SIDE DECODE
   assign core_register = !req_write && ((req_address == 8'h10) || (req_address == 8'h11));
-  assign start = req_valid && core_register && ready;
 
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
-      waiting     <= 1'b0;
-      held_select <= 1'b0;
-      rsp_valid   <= 1'b0;
-      rsp_error   <= 1'b0;
-      rsp_data    <= 16'h0000;
+      rsp_valid <= 1'b0;
+      rsp_error <= 1'b0;
+      rsp_data  <= 16'h0000;
     end else begin
       rsp_valid <= 1'b0;
       if (req_valid && !start) begin
@@ -140,17 +134,11 @@ module ring_top (
           end
         endcase
       end
-      if (start) begin
-        waiting     <= 1'b1;
-        held_select <= req_address[0];
-      end
-      if (waiting && done) begin
-        waiting   <= 1'b0;
+      if (done) begin
         rsp_valid <= 1'b1;
         rsp_error <= 1'b0;
         rsp_data  <= held_value;
-      end else if (waiting && !ready) begin
-        waiting   <= 1'b0;
+      end else if (failed) begin
         rsp_valid <= 1'b1;
         rsp_error <= 1'b1;
         rsp_data  <= 16'h0000;
@@ -159,16 +147,19 @@ module ring_top (
   end
 
   // CORE CROSSING
-  toggle_handshake u_handshake (
-    .test_mode (test_mode),
-    .src_clk   (ring_clk),
-    .src_rst_n (ring_rst_n),
-    .src_start (start),
-    .src_ready (ready),
-    .src_done  (done),
-    .dst_clk   (core_clk),
-    .dst_rst_n (core_rst_n),
-    .dst_start (core_start)
+  toggle_handshake #(.SELECT_BITS(1)) u_handshake (
+    .test_mode   (test_mode),
+    .src_clk     (ring_clk),
+    .src_rst_n   (ring_rst_n),
+    .src_request (req_valid && core_register),
+    .src_select  (req_address[0]),
+    .src_start   (start),
+    .src_done    (done),
+    .src_failed  (failed),
+    .held_value  (held_value),
+    .dst_clk     (core_clk),
+    .dst_rst_n   (core_rst_n),
+    .dst_values  ({results_sent, jobs_accepted})
   );
 
   // CORE COUNTERS
@@ -176,16 +167,12 @@ module ring_top (
     if (!core_rst_n) begin
       jobs_accepted <= 16'h0000;
       results_sent  <= 16'h0000;
-      held_value    <= 16'h0000;
     end else begin
       if (job_accepted) begin
         jobs_accepted <= jobs_accepted + 16'd1;
       end
       if (result_sent) begin
         results_sent <= results_sent + 16'd1;
-      end
-      if (core_start) begin
-        held_value <= held_select ? results_sent : jobs_accepted;
       end
     end
   end
