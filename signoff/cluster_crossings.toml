@@ -31,9 +31,9 @@ reason = "asynchronous clear of the PLL side of the mux. It is asserted only whi
 # STATUS INTO THE RING
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_clock_ctrl.pll_reset", "u_clock_ctrl.u_lock_sync.stage2", "u_clock_ctrl.u_mux.u_pll_enable_sync.stage2", "u_core_reset.stage2", "core_rst_n", "u_clock_ctrl.core_held"]
+from = ["u_clock_ctrl.pll_reset", "u_clock_ctrl.u_lock_sync.stage2", "u_clock_ctrl.u_mux.u_pll_enable_sync.stage2", "u_core_reset.stage2"]
 to = ["u_ring_top.u_status_sync.stage1"]
-reason = "four independent status levels (PLL reset, lock, PLL selected and the synchronized core reset), each into its own bit of the two-flop synchronizer u_status_sync on ring_clk. The core reset port and core_held reach bit 2 only through the bypass gate of u_core_reset described under reset bypass gates"
+reason = "four independent status levels (PLL reset, lock, PLL selected and the synchronized core reset), each into its own bit of the two-flop synchronizer u_status_sync on ring_clk"
 
 # RING HANDSHAKE
 [[crossing]]
@@ -100,63 +100,31 @@ reason = "ring reset, asserted at once and released through the two flops of u_r
 # once and is released through two flops of its own clock, after the near side.
 [[crossing]]
 scheme = "reset"
-from = ["u_core_reset.stage2", "core_rst_n", "u_clock_ctrl.core_held", "u_fabric_reset.stage2", "fabric_rst_n", "u_job_ingress.u_fifo.u_wr_remote.stage2"]
+from = ["u_core_reset.stage2", "u_fabric_reset.stage2", "u_job_ingress.u_fifo.u_wr_remote.stage2"]
 to = ["u_job_ingress.u_fifo.u_wr_remote.stage*", "u_job_ingress.u_fifo.u_rd_remote.stage*"]
 reason = "job FIFO. The core reset enters the fabric side through u_wr_remote, and the fabric reset, together with u_wr_remote's copy of the core reset, enters the core side through u_rd_remote"
 
 [[crossing]]
 scheme = "reset"
-from = ["u_core_reset.stage2", "core_rst_n", "u_clock_ctrl.core_held", "u_fabric_reset.stage2", "fabric_rst_n", "u_result_path.u_fifo.u_wr_remote.stage2"]
+from = ["u_core_reset.stage2", "u_fabric_reset.stage2", "u_result_path.u_fifo.u_wr_remote.stage2"]
 to = ["u_result_path.u_fifo.u_wr_remote.stage*", "u_result_path.u_fifo.u_rd_remote.stage*"]
 reason = "result FIFO. The fabric reset enters the core side through u_wr_remote, and the core reset, together with u_wr_remote's copy of the fabric reset, enters the fabric side through u_rd_remote"
 
 [[crossing]]
 scheme = "reset"
-from = ["u_core_reset.stage2", "core_rst_n", "u_clock_ctrl.core_held", "u_ring_reset.stage2", "ring_rst_n", "u_ring_top.u_handshake.u_src_remote.stage2"]
+from = ["u_core_reset.stage2", "u_ring_reset.stage2", "u_ring_top.u_handshake.u_src_remote.stage2"]
 to = ["u_ring_top.u_handshake.u_src_remote.stage*", "u_ring_top.u_handshake.u_dst_remote.stage*"]
 reason = "ring handshake. The core reset enters the ring side through u_src_remote, and the ring reset, together with u_src_remote's copy of the core reset, enters the core side through u_dst_remote"
 
 # ENGINE RESET PINS
 [[crossing]]
 scheme = "other"
-from = ["u_core_reset.stage2", "core_rst_n", "u_clock_ctrl.core_held"]
+from = ["u_core_reset.stage2"]
 to = ["u_engine*.core_rst_n"]
-reason = "the engines' core_rst_n is the top's core_reset_n from u_core_reset, already synchronized to core_clk. Inside the engine it resets the core flops synchronously and reaches the ring side only through the engine's own u_src_remote, which passes the engine's crossings check. The port and core_held arrive only through the bypass gate of u_core_reset. The core_reset run resets the core and every engine in mid-traffic"
+reason = "the engines' core_rst_n is the top's core_reset_n from u_core_reset, already synchronized to core_clk. Inside the engine it resets the core flops synchronously and reaches the ring side only through the engine's own u_src_remote, which passes the engine's crossings check. The core_reset run resets the core and every engine in mid-traffic"
 
 [[crossing]]
 scheme = "other"
-from = ["u_ring_reset.stage2", "ring_rst_n"]
+from = ["u_ring_reset.stage2"]
 to = ["u_engine*.ring_rst_n"]
-reason = "the engines' ring_rst_n is the top's ring_reset_n from u_ring_reset, already synchronized to ring_clk. Inside the engine it resets the ring node synchronously and reaches the core side only through the engine's own u_dst_remote, which passes the engine's crossings check. The port arrives only through the bypass gate of u_ring_reset. The ring_reset run resets every ring node during ring traffic"
-
-# RESET BYPASS GATES
-# reset_sync drives rst_n = test_mode ? arst_n : stage2. Synthesis maps some copies of this
-# mux to an OA222 or AO222 that keeps the consensus term (arst_n | stage2), and case analysis
-# on test_mode cannot cut that term. With test_mode at 0 the gate still equals stage2, because
-# the consensus term is true whenever stage2 is, so the raw reset acts only through the
-# asynchronous clear of the two flops. A kept mux cell in reset_sync would remove these paths.
-[[crossing]]
-scheme = "other"
-from = ["fabric_rst_n"]
-to = ["u_job_ingress.taken", "u_job_ingress.ready_q", "u_job_ingress.u_fifo.wr_binary", "u_job_ingress.u_fifo.wr_gray", "u_job_ingress.u_fifo.wr_running", "u_job_ingress.u_fifo.g_entry[*].u_gate.u_cell.ENA", "u_result_path.u_fifo.rd_binary", "u_result_path.u_fifo.rd_gray", "u_result_path.u_fifo.rd_running", "u_result_path.words_in", "u_result_path.total", "u_result_path.emitting", "u_result_path.next_out", "u_result_path.out_valid", "u_result_path.g_held[*].u_gate.u_cell.ENA", "u_result_path.u_fifo.wr_binary", "u_result_path.u_fifo.wr_gray", "u_result_path.u_fifo.wr_running", "u_result_path.word_codes", "u_result_path.push", "u_result_path.push_data", "u_result_path.opened", "u_result_path.broken", "u_result_path.report_ready", "u_result_path.answer_ready", "u_result_path.result_sent"]
-reason = "fabric port reset through the consensus term of the bypass gate of u_fabric_reset and, on the core side of the result FIFO, of u_result_path.u_fifo.u_wr_remote. With test_mode at 0 both gates pass only their stage2, so the fabric logic takes the reset from u_fabric_reset and the core logic from u_wr_remote. The fabric_reset run resets the fabric in mid-load and while a transcript is written"
-
-[[crossing]]
-scheme = "other"
-from = ["ring_rst_n"]
-to = ["u_ring_top.u_node.*", "u_ring_top.u_handshake.waiting", "u_ring_top.u_handshake.held_select", "u_ring_top.rsp_valid", "u_ring_top.rsp_error", "u_ring_top.rsp_data", "u_ring_top.u_handshake.request_toggle", "u_ring_top.u_handshake.ack_seen", "u_ring_top.u_handshake.src_ready"]
-reason = "ring port reset through the consensus term of the bypass gate of u_ring_reset. With test_mode at 0 the gate passes only its stage2, so the ring node takes the reset from u_ring_reset. The ring_reset run resets the ring during ring traffic"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "u_clock_ctrl.core_held"]
-to = ["u_walker.tag_start"]
-reason = "core port reset and core_held through the consensus term of the bypass gate of u_core_reset. With test_mode at 0 the gate passes only its stage2, so the walker takes the reset from u_core_reset. The core_reset run resets the core in mid-traffic and the pll run on lock loss"
-
-# job_ready and res_valid drop at once with either reset through the asynchronous clear of
-# the port side's u_wr_remote or u_rd_remote. The paths below are the bypass gates' own.
-[[crossing]]
-scheme = "other"
-from = ["u_core_reset.stage2", "u_clock_ctrl.core_held", "u_result_path.u_fifo.u_wr_remote.stage2"]
-to = ["job_ready", "res_valid"]
-reason = "core side resets through the consensus term of the bypass gates of u_core_reset, u_job_ingress.u_fifo.u_wr_remote and u_result_path.u_fifo.u_rd_remote into wr_up and rd_up. With test_mode at 0 those gates pass only their stage2, which the same reset clears at once, so job_ready and res_valid fall without a fabric edge and rise only after the fabric side's release. The core_reset and fabric_reset runs check that job_ready and res_valid are low during either reset"
+reason = "the engines' ring_rst_n is the top's ring_reset_n from u_ring_reset, already synchronized to ring_clk. Inside the engine it resets the ring node synchronously and reaches the core side only through the engine's own u_dst_remote, which passes the engine's crossings check. The ring_reset run resets every ring node during ring traffic"
