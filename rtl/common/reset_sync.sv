@@ -1,5 +1,7 @@
 // Reset synchronizer with asynchronous assertion and two-flop release.
-module reset_sync (
+module reset_sync #(
+  parameter bit TEST_BYPASS = 1'b1
+) (
   input  logic clk,
   input  logic arst_n,
   input  logic test_mode,
@@ -20,11 +22,17 @@ module reset_sync (
     end
   end
 
-  test_bypass u_bypass (
-    .test_mode  (test_mode),
-    .bypass     (arst_n),
-    .functional (stage2),
-    .out        (rst_n)
-  );
+  // A copy whose test_mode is tied low has no bypass. Synthesis does not carry the tie
+  // through kept cells, so it would still time and size paths from arst_n through them.
+  if (TEST_BYPASS) begin : g_test
+    test_bypass u_bypass (
+      .test_mode  (test_mode),
+      .bypass     (arst_n),
+      .functional (stage2),
+      .out        (rst_n)
+    );
+  end else begin : g_func
+    assign rst_n = stage2;
+  end
 
 endmodule

@@ -1,7 +1,8 @@
 // Request and acknowledge toggle pair between two clock domains, for reads of held data.
 module toggle_handshake #(
   parameter int SELECT_BITS = 1,
-  parameter int DATA_BITS   = 16
+  parameter int DATA_BITS   = 16,
+  parameter bit TEST_BYPASS = 1'b1
 ) (
   input  logic                                    test_mode,
 
@@ -38,7 +39,7 @@ module toggle_handshake #(
   // CROSSING RESETS
   // Either reset clears both sides. The destination is released only after the source, so
   // its synchronizer has flushed the source's reset value before the first compare.
-  reset_sync u_src_remote (
+  reset_sync #(.TEST_BYPASS(TEST_BYPASS)) u_src_remote (
     .clk       (src_clk),
     .arst_n    (dst_rst_n),
     .test_mode (test_mode),
@@ -47,7 +48,7 @@ module toggle_handshake #(
 
   assign src_side_rst_n = src_rst_n && src_remote_n;
 
-  reset_sync u_dst_remote (
+  reset_sync #(.TEST_BYPASS(TEST_BYPASS)) u_dst_remote (
     .clk       (dst_clk),
     .arst_n    (src_side_rst_n),
     .test_mode (test_mode),

@@ -81,7 +81,8 @@ module ring_stop (
   end
 
   // CORE CROSSING
-  toggle_handshake #(.SELECT_BITS(2)) u_handshake (
+  // The engine's reset synchronizers have no test bypass, so test_mode is tied low.
+  toggle_handshake #(.SELECT_BITS(2), .TEST_BYPASS(1'b0)) u_handshake (
     .test_mode   (1'b0),
     .src_clk     (ring_clk),
     .src_rst_n   (ring_rst_n),
