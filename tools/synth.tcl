@@ -47,9 +47,12 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Kit cells that the RTL places for a test bypass stay as written, also where test_mode is
-# tied, so that case analysis on test_mode cuts the bypass in every copy.
-set_dont_touch [get_cells -hierarchical *.u_bypass.u_*]
+# Kit cells that the RTL places for a test bypass stay as written, so that case analysis on
+# test_mode cuts the bypass in every copy. The engine has none.
+set bypass_cells [get_cells -quiet -hierarchical *.u_bypass.u_*]
+if {[llength $bypass_cells]} {
+    set_dont_touch $bypass_cells
+}
 
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $option(-sdc)
