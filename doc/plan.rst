@@ -650,6 +650,14 @@ In ``func``, ``test_mode`` and ``scan_en`` are 0. In ``shift``,
 pass their asynchronous input through, and the macro wrappers force the
 macro enables low.
 
+The bypass of each reset synchronizer is an ``AO22x1_ASAP7_75t_L`` with an
+``INVx1_ASAP7_75t_L`` on ``test_mode``, behind the ``test_bypass`` wrapper
+and kept through synthesis. A mapped mux could keep the consensus term of
+its two inputs, which case analysis on ``test_mode`` cannot cut, and the raw
+reset would then reach other domains in ``func``. The engine ties
+``test_mode`` low in its ring handshake, whose two synchronizers therefore
+have no bypass.
+
 Every chain holds one clock domain and none ends on the first stage of a
 synchronizer. A chain holds at most about 1,000 flops. The reset
 synchronizer flops are not scanned. Clock gates are ``ICGx1_ASAP7_75t_L``
