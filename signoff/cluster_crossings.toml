@@ -45,7 +45,7 @@ reason = "request and acknowledge toggles of a core register read, each into a t
 scheme = "qualified"
 from = ["u_ring_top.u_handshake.held_select"]
 to = ["u_ring_top.u_handshake.held_value"]
-reason = "counter select, written by the ring side on the edge that flips the request toggle and held until the reply. The core side loads held_value only on core_start, which comes from the synchronized request toggle"
+reason = "counter select, written by the ring side on the edge that flips the request toggle and held until the reply. The core side loads held_value only on dst_start, which comes from the synchronized request toggle"
 
 [[crossing]]
 scheme = "qualified"
