@@ -100,3 +100,12 @@ the backtrace SRAMs rest on their typical-only views and are estimates.
      - 0
      - 0
      - 445.504 x 237.6
+   * - reset bypass cells and shared handshake, laid out again (``cluster/06_reset_bypass.rst``), f4909e9
+     - cluster
+     - GDS
+     - +109.1
+     - 0
+     - +8.6 (shift -9.7 at a scan input)
+     - 1 (global route)
+     - 0 (router)
+     - 445.504 x 237.6
