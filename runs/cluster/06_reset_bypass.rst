@@ -61,7 +61,7 @@ in ``func`` (``core_held`` to ``u_ring_top.u_handshake.held_value`` at
 -299 ps in its estimate).
 
 We ran the sign-off slack and electrical checks on the new cluster layout and,
-for comparison, on a layout built the same way from 9c8ba60.
+for comparison, the slack check on a layout built the same way from 9c8ba60.
 Electrical passes and setup holds, but two scan inputs now miss hold in ``shift``::
 
   FAIL  slack        52 of 54 items passed, 477 s
