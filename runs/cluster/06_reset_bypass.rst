@@ -91,5 +91,7 @@ The top's netlist changed, so placement and the hold repair of the scan ports
 came out differently. Nothing on these two paths passes a reset synchronizer.
 The layout has to be closed again before the next whole run. The engine's
 netlist has the count and area of the earlier one, and its layout was not
-timed again. Gatesim, the rtl, equiv and structure checks and the whole run
-of either level were not run on this change.
+timed again. On the cluster the structure check (6 of 6 items) and the
+exceptions check (3 of 3) pass, and the scan shift of all 40 chains passes on
+the new netlists. Gatesim, the rtl and equiv checks and the whole run of
+either level were not run on this change.
