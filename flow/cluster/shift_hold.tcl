@@ -33,6 +33,38 @@ foreach pin [get_pins {u_engine*/scan_in[*]}] {
   puts $out [format "%-28s %8.1f %8.1f %d" $name $before [get_property $pin slack_min] $count]
 }
 
+# The top's own chains start at their scan ports. Their first flops take
+# ref_clk through the mux in this mode, which the func repair never sees, so
+# the hold into each is mended here in front of its scan input.
+set chains [open $build/scan_chains.txt]
+set first_flops {}
+set chain -1
+while {[gets $chains line] >= 0} {
+  if {[regexp {^chain (\d+) } $line -> number]} {
+    set chain $number
+  } elseif {$chain >= 32} {
+    lappend first_flops $chain [string trim $line]
+    set chain -1
+  }
+}
+close $chains
+foreach {index flop} $first_flops {
+  foreach pin [get_pins [string map {[ \\[ ] \\]} $flop/SI]] {
+    set name [get_full_name $pin]
+    set before [get_property $pin slack_min]
+    set count 0
+    while {[get_property $pin slack_min] < $hold_target && $count < 4} {
+      regsub -all {[^A-Za-z0-9]+} "scan_in_${index}_$count" _ stem
+      set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $name] \
+        -buffer_name shift_hold_$stem -net_name shift_hold_$stem]
+      set_dont_touch $buffer
+      estimate_parasitics -placement
+      incr count
+    }
+    puts $out [format "%-28s %8.1f %8.1f %d" $name $before [get_property $pin slack_min] $count]
+  }
+}
+
 # The top's own chains leave through the buffers that replaced their ties.
 # Chain 38 shifts on the ref_clk tree of clock_ctrl, ahead of the core tree
 # that sets the mean arrival of its port, so its output hold is mended the
