@@ -836,6 +836,11 @@ macros allow.
    * - utilization (``flow/check_floorplan.py``)
      - 55.9%
 
+This outline was fixed at RTL freeze and is a sign-off goal (at most
+10,610 um2). The floorplan keeps it for any later netlist and reports the
+utilization that results, and ``flow/check_floorplan.py`` fails a die of
+any other size (seen to fail on a rule of 90.18 um width).
+
 The 28.08 um pitch is a whole number of M4 tracks and keeps 80 nm between
 the stacked memories' M4 obstructions, where M4 needs 72 nm beside wide
 metal. The kit's regfiles have all their signal pins on one side, so macros

@@ -101,10 +101,16 @@ def check_utilization(check, block, rules, args):
         for master in lib.getMasters():
             if not master.isBlock():
                 masters[master.getName()] = master.getWidth() * master.getHeight() / dbu**2
-    target = rules["utilization"]
     synthesized = netlist_area(args.netlist, masters) / free
-    check.expect(abs(synthesized - target) <= rules["utilization_tolerance"],
-                 f"utilization of the synthesized cells is {synthesized:.3f}, planned {target}")
+    if "utilization" in rules:
+        target = rules["utilization"]
+        check.expect(abs(synthesized - target) <= rules["utilization_tolerance"],
+                     f"utilization of the synthesized cells is {synthesized:.3f}, planned {target}")
+    if "die_um" in rules:
+        die = rect(block.getDieArea())
+        size = ((die[2] - die[0]) / dbu, (die[3] - die[1]) / dbu)
+        check.expect(all(abs(got - want) < 0.0005 for got, want in zip(size, rules["die_um"])),
+                     f"die is {size[0]:.3f} x {size[1]:.3f} um, fixed at {rules['die_um'][0]} x {rules['die_um'][1]}")
     placed = sum(masters[inst.getMaster().getName()] for inst in block.getInsts()
                  if not inst.getMaster().isBlock() and inst.getMaster().getType() != "CORE_WELLTAP"
                  and not inst.getMaster().getName().startswith("TAPCELL")) / free
@@ -472,7 +478,7 @@ def main():
     tech, design = load(args, rules)
     block = design.getBlock()
     check = Check()
-    if "utilization" in rules:
+    if "utilization" in rules or "die_um" in rules:
         check_utilization(check, block, rules, args)
     check_macros(check, block, rules)
     if "row" in rules:

@@ -41,7 +41,7 @@ dict for {lane names} $sequence_macros {
   }
 }
 
-# DIE FROM CELL AREA
+# CELL AREA
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -50,8 +50,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-set utilization 0.56
-set aspect [expr {140.0 / 115.0}]
 set site_width 0.054
 set row_height 0.27
 set track_y 0.048
@@ -74,23 +72,20 @@ set inner_blocked [expr {($sequence_width + 2 * $halo) * ($column_height + $halo
 set wavefront_blocked [expr {(2 * $wavefront_width + 2 * $halo) * ($block_height + $halo)}]
 set blocked [expr {2 * $outer_blocked + 2 * $inner_blocked + $wavefront_blocked}]
 
-# The core keeps the planned aspect ratio where it can. It is never lower
-# than the sequence columns over a band of rows along the south edge, which
-# carries the ring ports' logic under the columns, and never narrower than
-# the macros with rows of 14 um beside the wavefront memories. At that width
-# the band gives way first, so the utilization holds.
+# The die is the outline fixed at RTL freeze (56% of the free core area for
+# the netlist of that time). A later netlist keeps it, and its utilization is
+# only reported, so that the cluster's floorplan does not move.
+set die_width 90.126
+set die_height 117.72
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
 set min_band 2.0
 set min_rows 14.0
-set needed [expr {$cell_area / $utilization + $blocked}]
 set min_height [expr {$column_height + $halo + $min_band}]
 set min_width [expr {2 * (2 * $sequence_width + 3 * $halo) + 2 * $wavefront_width + 2 * ($min_rows + $halo + 0.25)}]
-set core_width [expr {sqrt($needed / $aspect)}]
-set core_height [expr {max($core_width * $aspect, $min_height)}]
-set core_width [expr {max($needed / $core_height, $min_width)}]
-set core_width [snap_up $core_width $site_width]
-set core_height [snap_up [expr {max($needed / $core_width, $min_height)}] $row_height]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
+if {$core_height < $min_height || $core_width < $min_width} {
+  error "core $core_width x $core_height um is below the macro columns' $min_width x $min_height um"
+}
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
