@@ -39,6 +39,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 source $platform/setRC.tcl
 
-# Repairs stay off SLVT, whose share synthesis keeps, and off the cells that
-# synthesis bars, but they may size the scan flops.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* *_ASAP7_75t_SL}
+# Repairs stay off the cells that synthesis bars, but they may size the scan
+# flops. They may use SLVT: the cluster's share was 0.23% against the 32%
+# allowed, and the engine's paths from core_rst_n, whose port budget follows
+# the clock tree, need the speed.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*}
