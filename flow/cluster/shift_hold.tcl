@@ -35,7 +35,11 @@ foreach pin [get_pins {u_engine*/scan_in[*]}] {
 
 # The top's own chains start at their scan ports. Their first flops take
 # ref_clk through the mux in this mode, which the func repair never sees, so
-# the hold into each is mended here in front of its scan input.
+# the hold into each is mended here in front of its scan input. The target is
+# 30 ps, because sign-off read one of these 27 ps below this estimate after
+# routing (scan_in[35], +24.1 ps here, -3.0 ps at FF), and shift has a whole
+# 10 ns period for setup.
+set chain_hold_target 30.0
 set chains [open $build/scan_chains.txt]
 set first_flops {}
 set chain -1
@@ -53,7 +57,7 @@ foreach {index flop} $first_flops {
     set name [get_full_name $pin]
     set before [get_property $pin slack_min]
     set count 0
-    while {[get_property $pin slack_min] < $hold_target && $count < 4} {
+    while {[get_property $pin slack_min] < $chain_hold_target && $count < 6} {
       regsub -all {[^A-Za-z0-9]+} "scan_in_${index}_$count" _ stem
       set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $name] \
         -buffer_name shift_hold_$stem -net_name shift_hold_$stem]
