@@ -263,7 +263,7 @@ def vectors(name):
 
     words = []
     costs = []
-    summary = {"jobs": 0, "steps": 0, "extra_windows": 0, "launched": 0, "cycles": 0, "pauses": 0}
+    summary = {"jobs": 0, "steps": 0, "extra_windows": 0, "launched": 0, "cycles": 0, "pauses": 0, "bound": 0}
     index = 0
     while index < len(beats):
         job, index = wfa.decode_job(beats, index)
@@ -276,18 +276,20 @@ def vectors(name):
         summary["steps"] += len(result.steps)
         summary["extra_windows"] += wfa.extra_windows(result)
         cost = wfa.engine_cycles(result, job["x"], job["o"], job["e"])
-        costs.append(cost_line(job["tag"], cost))
+        bound = wfa.cycle_bound(result, job["x"], job["o"], job["e"], cost.steps)
+        costs.append(cost_line(job["tag"], cost, bound))
         summary["launched"] += cost.steps
         summary["cycles"] += cost.cycles
         summary["pauses"] += cost.pauses
+        summary["bound"] += bound
     summary["diagonals"] = wfa.BAND_WIDTH * summary["steps"]
     return beats, words, costs, summary
 
 
-def cost_line(tag, cost):
-    """Pack a job's engine cost as tag, launched steps, engine cycles and pause cycles."""
-    assert cost.steps < 1 << 12 and cost.cycles < 1 << 20 and cost.pauses < 1 << 16
-    return tag << 48 | cost.steps << 36 | cost.cycles << 16 | cost.pauses
+def cost_line(tag, cost, bound):
+    """Pack a job's cycle bound, tag, launched steps, engine cycles and pause cycles."""
+    assert cost.steps < 1 << 12 and cost.cycles < 1 << 20 and cost.pauses < 1 << 16 and bound < 1 << 20
+    return bound << 64 | tag << 48 | cost.steps << 36 | cost.cycles << 16 | cost.pauses
 
 
 def write_hex(path, values, digits):
@@ -299,7 +301,7 @@ def write_set(name, directory):
     beats, words, costs, summary = vectors(name)
     write_hex(directory / f"{name}.jobs.hex", beats, 64)
     write_hex(directory / f"{name}.results.hex", words, 16)
-    write_hex(directory / f"{name}.costs.hex", costs, 16)
+    write_hex(directory / f"{name}.costs.hex", costs, 21)
     return summary
 
 
@@ -307,7 +309,7 @@ def print_summary(name, summary):
     print(
         f"{name:14s} {summary['jobs']:5d} {summary['steps']:7d} {summary['diagonals']:9d}"
         f" {summary['extra_windows']:7d} {summary['launched']:8d} {summary['cycles']:8d}"
-        f" {summary['pauses']:6d}"
+        f" {summary['pauses']:6d} {summary['bound']:8d}"
     )
 
 
@@ -324,7 +326,7 @@ def main(arguments=None):
 
     print(
         f"{'set':14s} {'jobs':>5s} {'steps':>7s} {'diagonals':>9s} {'extra':>7s}"
-        f" {'launched':>8s} {'cycles':>8s} {'pauses':>6s}"
+        f" {'launched':>8s} {'cycles':>8s} {'pauses':>6s} {'bound':>8s}"
     )
     if not options.check:
         options.output.mkdir(parents=True, exist_ok=True)

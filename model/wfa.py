@@ -152,6 +152,11 @@ class Alignment:
         return "".join(CODE_LETTERS[code] for code in self.codes)
 
 
+def window_limit(remaining, window_bases=WINDOW_BASES):
+    """Return the windows a lane can fetch before the nearer sequence end, at least one."""
+    return max(1, -(-remaining // window_bases))
+
+
 def window_count(run, remaining, window_bases=WINDOW_BASES):
     """Return the extension windows a lane fetches for one diagonal.
 
@@ -190,7 +195,7 @@ def align(target, query, x, o, e, window_bases=WINDOW_BASES):
         while h < tlen and v < qlen and target[h] == query[v]:
             h += 1
             v += 1
-        return h, window_count(h - start, remaining, window_bases)
+        return h, window_count(h - start, remaining, window_bases), window_limit(remaining, window_bases)
 
     def trim(h, k):
         if h > tlen or h - k > qlen:
@@ -206,8 +211,9 @@ def align(target, query, x, o, e, window_bases=WINDOW_BASES):
         m_offsets = [None] * BAND_WIDTH
         origins = [0] * BAND_WIDTH
         windows = [1] * BAND_WIDTH
+        limits = [1] * BAND_WIDTH
         start = band_index(0)
-        m_offsets[start], windows[start] = extend(0, 0)
+        m_offsets[start], windows[start], limits[start] = extend(0, 0)
         origins[start] = ORIGIN_START
         return {
             "M": m_offsets,
@@ -215,6 +221,7 @@ def align(target, query, x, o, e, window_bases=WINDOW_BASES):
             "D": [None] * BAND_WIDTH,
             "origins": origins,
             "windows": windows,
+            "limits": limits,
         }
 
     def next_step(t):
@@ -223,6 +230,7 @@ def align(target, query, x, o, e, window_bases=WINDOW_BASES):
         d_offsets = [None] * BAND_WIDTH
         origins = [0] * BAND_WIDTH
         windows = [1] * BAND_WIDTH
+        limits = [1] * BAND_WIDTH
 
         for j in range(BAND_WIDTH):
             k = j + BAND_LOW
@@ -269,7 +277,7 @@ def align(target, query, x, o, e, window_bases=WINDOW_BASES):
 
             if m_value is not None:
                 nibble |= m_origin
-                m_value, windows[j] = extend(m_value, k)
+                m_value, windows[j], limits[j] = extend(m_value, k)
 
             m_offsets[j] = m_value
             i_offsets[j] = i_value
@@ -282,6 +290,7 @@ def align(target, query, x, o, e, window_bases=WINDOW_BASES):
             "D": d_offsets,
             "origins": origins,
             "windows": windows,
+            "limits": limits,
         }
 
     # steps up to the end or the last step
@@ -432,6 +441,8 @@ GROUP_WINDOWS = 4
 RETURN_CYCLES = 5  # paused write-back to the next window, group or direct route
 DELAY_LINE_CYCLES = 9
 DONE_CYCLES = 3  # last write-back to done_valid
+PIPELINE_CYCLES = LAUNCH_TO_WRITEBACK + DONE_CYCLES - 1  # past the last launch cycle
+FETCH_AHEAD = 7  # fetch to the count in stage 8, then a launch to the sequence read
 
 
 @dataclass
@@ -564,6 +575,46 @@ def engine_cycles(result, x, o, e):
         cycle += 1
 
     return EngineCost(max(finish, last_end) + DONE_CYCLES, pauses, launched_steps)
+
+
+def fetched_ahead(windows, limits):
+    """Return the slots that a streaming word holds past its last useful window.
+
+    `windows` and `limits` are the window counts and the window limits of the word's
+    four diagonals. A lane that stops on a mismatch in its second or later window is
+    seen to stop FETCH_AHEAD slots after that window's fetch, and no lane fetches past
+    its own limit. A lane that stops in its first window is known before the stream
+    begins.
+    """
+    passes = max(windows)
+    ahead = 0
+    for count, limit in zip(windows, limits):
+        if 2 <= count < limit:
+            ahead = max(ahead, min(count + FETCH_AHEAD, limit) - passes)
+    return ahead
+
+
+def cycle_bound(result, x, o, e, steps=None):
+    """Return the most cycles that the requirement allows a job.
+
+    That is 32 cycles for each launched step, one for each further window pass of a
+    word, the slots fetched ahead of each word's last decision and the fixed pipeline
+    terms. `steps` is the launched step count, by default the engine rule's.
+    """
+    if result.status not in (STATUS_GOOD, STATUS_STEP_LIMIT):
+        return 0
+    if steps is None:
+        steps = engine_cycles(result, x, o, e).steps
+    computed = result.steps + result.later_steps
+    if steps > len(computed):
+        raise RuntimeError(f"{steps} launched steps, past the steps computed")
+    total = WORDS * steps + PIPELINE_CYCLES
+    for step in computed[:steps]:
+        for word in range(WORDS):
+            lanes = slice(word * LANES, (word + 1) * LANES)
+            windows = step["windows"][lanes]
+            total += max(windows) - 1 + fetched_ahead(windows, step["limits"][lanes])
+    return total
 
 
 # ENGINE PORTS

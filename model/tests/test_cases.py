@@ -61,13 +61,15 @@ def test_committed_costs_follow_the_jobs(name):
     for line in costs:
         job, beat_index = wfa.decode_job(beats, beat_index)
         result, word_index = wfa.decode_result(words, word_index)
-        tag, steps, cycles, pauses = line >> 48, line >> 36 & 0xFFF, line >> 16 & 0xFFFFF, line & 0xFFFF
+        tag, steps, cycles, pauses = line >> 48 & 0xFFFF, line >> 36 & 0xFFF, line >> 16 & 0xFFFFF, line & 0xFFFF
+        bound = line >> 64
         assert tag == job["tag"]
         if result["status"] in (wfa.STATUS_GOOD, wfa.STATUS_STEP_LIMIT):
             assert result["tend"] + 1 <= steps <= min(result["tend"] + 1 + wfa.STEPS_PAST_END, wfa.LAST_STEP + 1)
             assert cycles >= wfa.WORDS * steps + 11
+            assert bound >= wfa.WORDS * steps + 11
         else:
-            assert steps == cycles == pauses == 0
+            assert steps == cycles == pauses == bound == 0
     assert beat_index == len(beats)
 
 

@@ -229,6 +229,7 @@ def test_review_r2_identical_4096():
     assert result.steps[0]["M"][wfa.band_index(0)] == 4096
     assert result.steps[0]["windows"][wfa.band_index(0)] == 128
     assert wfa.engine_cycles(result, 4, 4, 2).cycles == 364
+    assert wfa.cycle_bound(result, 4, 4, 2, steps=1) == 32 + 127 + 11
 
 
 def test_review_r3_out_of_order_end():
@@ -264,6 +265,8 @@ def test_review_r5_extra_windows():
     assert result.steps[0]["windows"][wfa.band_index(0)] == 65
     assert result.steps[2]["windows"][wfa.band_index(0)] == 64
     assert wfa.engine_cycles(result, 4, 4, 2).cycles == 430
+    # step 0 stops on the mismatch, step 2 runs to the end
+    assert wfa.cycle_bound(result, 4, 4, 2, steps=3) == 3 * 32 + 127 + wfa.FETCH_AHEAD + 11
 
 
 # STATUS CODES
@@ -551,3 +554,47 @@ def test_done_word():
     assert word == 5 | result.tend << 20 | 2 << 28 | 3 << 36 | 3 << 39 | 2 << 42
     limit = wfa.align([0] * 256, [1] * 256, 2, 0, 2)
     assert wfa.encode_done_word(6, limit, 2, 0, 2) == 6 | 2 << 16 | 255 << 20 | 1 << 36 | 1 << 39 | 1 << 42
+
+
+def test_window_limit():
+    assert [wfa.window_limit(remaining) for remaining in (0, 1, 32, 33, 4096)] == [1, 1, 1, 2, 128]
+    result = wfa.align([0] * 100, [0] * 40 + [1] * 60, 4, 4, 2)
+    assert result.steps[0]["windows"][wfa.band_index(0)] == 2
+    assert result.steps[0]["limits"][wfa.band_index(0)] == 4
+
+
+def test_fetched_ahead():
+    # a stream that runs to its sequence end holds nothing past its last window
+    assert wfa.fetched_ahead([10, 1, 1, 1], [10, 40, 40, 40]) == 0
+    # a lane that stops on a mismatch is seen seven slots later, or at its end
+    assert wfa.fetched_ahead([10, 1, 1, 1], [40, 40, 40, 40]) == wfa.FETCH_AHEAD
+    assert wfa.fetched_ahead([10, 1, 1, 1], [13, 40, 40, 40]) == 3
+    # lanes stopping in their first window are known before the stream
+    assert wfa.fetched_ahead([1, 1, 1, 1], [40, 40, 40, 40]) == 0
+    # an earlier stop still holds slots if it is seen after the last window
+    assert wfa.fetched_ahead([10, 8, 1, 1], [10, 40, 40, 40]) == 8 + wfa.FETCH_AHEAD - 10
+    assert wfa.fetched_ahead([10, 2, 1, 1], [10, 40, 40, 40]) == 0
+
+
+def test_bound_without_extensions_is_the_rule():
+    for target, query, x, o, e in random_jobs(33, 20, 1, 31):
+        result = wfa.align(target, query, x, o, e)
+        cost = wfa.engine_cycles(result, x, o, e)
+        assert wfa.cycle_bound(result, x, o, e) == cost.cycles == 32 * cost.steps + 11
+
+
+def test_bound_counts_each_further_pass_of_a_word():
+    result = wfa.Alignment(wfa.STATUS_GOOD)
+    windows = [1] * 128
+    limits = [40] * 128
+    windows[0:4] = [3, 1, 2, 1]
+    limits[0:4] = [3, 40, 40, 40]
+    windows[4:8] = [1, 1, 1, 5]
+    limits[4:8] = [40, 40, 40, 5]
+    result.steps = [{"windows": windows, "limits": limits}]
+    # the word's pass count is its longest lane, and lane 2 is seen late
+    assert wfa.cycle_bound(result, 4, 4, 2, steps=1) == 32 + 2 + (2 + wfa.FETCH_AHEAD - 3) + 4 + 11
+
+
+def test_jobs_no_engine_runs_have_no_bound():
+    assert wfa.cycle_bound(wfa.align([0] * 70, [0] * 3, 4, 4, 2), 4, 4, 2) == 0
