@@ -80,15 +80,14 @@ same review and adds its rows here.
        five-cycle loop from compare back to fetch costs about 695 cycles,
        against 223 at one cycle a window.
      - moderate
-     - Partial. A recirculating word fetches its next windows without a
+     - Open. A recirculating word fetches its next windows without a
        launch, because their addresses are known. As built a further window
        costs about 2 cycles in the group route and 9 in the delay-line
-       route, so the case takes 430 cycles against the 223 aimed for. The
-       weakness is accepted, because the sustained workload reaches 14.92
-       diagonals per cycle against 14.0. The cost rule is stated in the plan
-       and the model follows it.
+       route, so the case takes 430 cycles against a step-cost bound of 305.
+       The bound is stated in the plan, and the model computes it beside the
+       cost rule.
      - ``long_match``, steps and pause cycles of each job alone against the
-       model, and ``workload``
+       model, every job's cycles against the bound, and ``workload``
    * - R6
      - Result FIFO with the fabric read pointer at 9 and the core write
        pointer at 12. A core reset alone sets the write pointer to 0, and

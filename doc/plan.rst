@@ -344,22 +344,84 @@ of an extension (the cycles y above) while launching is still active.
 Cycles in which a word waits for a pending word are not counted.
 
 Without extensions a job of S launched steps costs exactly 32 S + 11
-cycles. No job costs less. Every window of a word takes a write-back cycle
-of its own, so each further pass adds at least one cycle to that figure.
-The bound of the requirements, at least 32 cycles a step plus one cycle per
-extra window on any lane, therefore holds.
+cycles, and no job costs less.
 
-We planned one cycle for each further window, and the final engine meets
-that only inside a group, where four windows are written back on
-consecutive cycles. Between groups the slot waits four cycles, so a long
-exact run costs about 2 cycles a window in the group route. In the delay
-line it costs 9 cycles a window. The review's case R5 (4,096 bases, one
-mismatch at base 2,048, x = 4, o = 4, e = 2) takes 430 cycles against the
-223 we aimed for, and an identical 4,096-base pair takes 364. We accept
-this weakness, because it costs little on the workload set, for which the
-rule gives 69,401 cycles for 2,103 launched steps. That is 33.0 cycles a
-step before loading and waiting for ``bt_free``, against the 36.6 that the
-throughput goal allows.
+Between groups a slot waits four cycles, so a long exact run costs about 2
+cycles a window in the group route and 9 in the delay line. The review's case
+R5 (4,096 bases, one mismatch at base 2,048, x = 4, o = 4, e = 2) takes 430
+cycles and an identical 4,096-base pair takes 364. Both miss the step-cost
+bound below, as do long runs in other sets of the testbench. On the workload
+set the rule gives 69,401 cycles for 2,103 launched steps, or 33.0 cycles a
+step before loading and waiting for ``bt_free``.
+
+Step-cost bound
+---------------
+
+The requirement allows one score step at least 32 cycles of an engine, plus
+one cycle per extra window on any lane. We hold every job to this bound, in
+the cycles counted under Cost of a step::
+
+    bound = 32 S + P + A + 11
+
+where S is the number of launched steps, P the sum of n - 1 over the words of
+those steps (n being a word's pass count), and A the sum of the fetch-ahead
+slots of the words, defined below. The model's ``cycle_bound`` computes it,
+and every job in every run of the testbench must take no more cycles than
+its bound. The terms are derived as follows.
+
+- Launches. The origin stream carries one beat a word in band order, so
+  words are launched in band order, one a cycle, and a step takes 32 cycles.
+- Further passes. Every pass of a word reads the lanes' sequence memories,
+  which have one read port, and is written back through the one write port
+  of the wavefront memories. One word can therefore pass a cycle, and each
+  further pass costs a cycle. This is the requirement's cycle per extra
+  window.
+- Pipeline. The architecture fixes nine stages from a word's wavefront reads
+  to its write-back, and the last word's write-back comes 9 cycles after its
+  slot is launched. ``done_ready`` is registered at the port and
+  ``done_valid`` leaves a register, which adds 3 cycles. Counting the launch
+  cycle itself, the pipeline adds 11 cycles to the 32 S + P + A slots.
+- Fetch ahead. A word's windows after its first are streamed on consecutive
+  cycles. The count of a window is known in stage 8, three cycles after the
+  window was fetched in stage 5, and a word launched in that cycle reaches
+  stage 5 another five cycles later. A lane that stops on a mismatch in a
+  streamed window is therefore followed by seven slots of windows that were
+  fetched ahead and are dropped. No lane fetches past its sequence end,
+  which is known from the remaining length, and a lane that stops in its
+  first window is known before the stream starts.
+- Stalls. A word that reads a pending word waits for its last write-back.
+  The bound counts nothing for this, because a reader is launched at least 31
+  words after the word it reads, and a stream that starts as soon as its
+  word's first window is written back has ended by then. A stall would come
+  from the engine letting a stream wait, not from the pipeline.
+
+A lane with window count m and window limit L = max(1, ceil(R / W)) holds
+min(m + 7, L) - n slots past its word's last window when 2 <= m < L. The
+fetch-ahead slots of a word are the largest such figure among its lanes,
+and 0 if there is none.
+
+The fetch-ahead term follows from streaming one word's windows back to back.
+An engine that spread a word's windows between launches could hide part of
+it, but the word would stay pending longer and its readers would wait, so we
+do not count on that. S is the engine's own launched step count, which is
+the model's for the exact rule.
+
+.. list-table:: Cost against the bound, rule as above
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - job
+     - steps
+     - cycles
+     - bound
+   * - R5, 4,096 bases, one mismatch at base 2,048
+     - 5
+     - 430
+     - 305
+   * - identical 4,096-base pair
+     - 3
+     - 364
+     - 234
 
 Throughput
 ----------
@@ -1025,7 +1087,7 @@ and serves both levels. Its runs are:
    * - ``pll``
      - PLL start, reconfiguration, lock loss and the configuration interlock
    * - ``long_match``
-     - long exact matches, cycles against the model
+     - long exact matches, cycles against the model and the step-cost bound
    * - ``workload``
      - sustained workload, ``FIGURE diagonals_per_cycle`` and activity for
        power
