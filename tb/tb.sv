@@ -126,7 +126,7 @@ module tb;
   // VECTORS
   logic [255:0] job_mem [MAX_BEATS];
   logic [63:0] expected_mem [MAX_WORDS];
-  logic [63:0] cost_mem [MAX_JOBS + 1];
+  logic [83:0] cost_mem [MAX_JOBS + 1];
   int job_total = 0;
   int set_jobs = 0;
   int job_first [MAX_JOBS];
@@ -412,7 +412,7 @@ module tb;
     return "";
   endfunction
 
-  function automatic logic [63:0] job_cost(int j);
+  function automatic logic [83:0] job_cost(int j);
     return cost_mem[1 + job_source[j]];
   endfunction
 
@@ -498,8 +498,12 @@ module tb;
       good_diagonals += longint'(BAND_WIDTH) * (result_tend(header) + 1);
       good_steps += result_tend(header) + 1;
     end
-    if (status == STATUS_GOOD || status == STATUS_STEP_LIMIT)
+    if (status == STATUS_GOOD || status == STATUS_STEP_LIMIT) begin
       engine_results[job_engine[j]]++;
+      if (cost_cycles(job_cost(j)) > cost_bound(job_cost(j)))
+        fail($sformatf("tag %h: the engine takes %0d cycles, over the %0d that the step-cost rule allows", tag,
+                       cost_cycles(job_cost(j)), cost_bound(job_cost(j))));
+    end
   endtask
 
   task automatic take_word(logic [63:0] word);
@@ -877,7 +881,7 @@ module tb;
     logic [15:0] pauses_before [ENGINES];
     logic [15:0] steps_after;
     logic [15:0] pauses_after;
-    logic [63:0] cost;
+    logic [83:0] cost;
     int copy;
 
     for (int e = 0; e < ENGINES; e++) begin

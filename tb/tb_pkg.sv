@@ -117,19 +117,23 @@ package tb_pkg;
   localparam logic [63:0] RESULT_RESERVED_MASK = 64'hFFFF_8000_0000_0000;
 
   // JOB COST FIELDS
-  function automatic int cost_tag(logic [63:0] line);
+  function automatic int cost_bound(logic [83:0] line);
+    return int'(line[83:64]);
+  endfunction
+
+  function automatic int cost_tag(logic [83:0] line);
     return int'(line[63:48]);
   endfunction
 
-  function automatic int cost_steps(logic [63:0] line);
+  function automatic int cost_steps(logic [83:0] line);
     return int'(line[47:36]);
   endfunction
 
-  function automatic int cost_cycles(logic [63:0] line);
+  function automatic int cost_cycles(logic [83:0] line);
     return int'(line[35:16]);
   endfunction
 
-  function automatic int cost_pauses(logic [63:0] line);
+  function automatic int cost_pauses(logic [83:0] line);
     return int'(line[15:0]);
   endfunction
 
