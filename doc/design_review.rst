@@ -80,12 +80,13 @@ same review and adds its rows here.
        five-cycle loop from compare back to fetch costs about 695 cycles,
        against 223 at one cycle a window.
      - moderate
-     - Open. A recirculating word fetches its next windows without a
-       launch, because their addresses are known. As built a further window
-       costs about 2 cycles in the group route and 9 in the delay-line
-       route, so the case takes 430 cycles against a step-cost bound of 305.
-       The bound is stated in the plan, and the model computes it beside the
-       cost rule.
+     - A word fetches its further windows without a launch, because their
+       addresses are known. The second window takes the delay line, and a
+       word that still extends then streams one window a cycle, with windows
+       fetched ahead of the stage 8 decision dropped. The case takes 273
+       cycles, which is its step-cost bound (was 430 with groups of four
+       windows). The bound is stated in the plan, and the model computes it
+       beside the cost rule.
      - ``long_match``, steps and pause cycles of each job alone against the
        model, every job's cycles against the bound, and ``workload``
    * - R6

@@ -241,8 +241,11 @@ stage  work
 
 A lane whose first window mismatches is written back in stage 9 with the
 memory's bit write mask, so the bound holds for it whatever the other lanes
-of its word do. An assertion in ``engine_ctrl`` checks in every run that a
-word in stage 4 always moves on, which holds the bound.
+of its word do. Stage 5 takes a launched word from stage 4 before any
+further window, and an assertion in ``engine_ctrl`` checks in every run that
+no delayed window meets a word in stage 4, which holds the bound. A second
+assertion checks that a launched word never reaches stage 4 while a stream
+that fetched a window in the cycle before still has windows to fetch.
 
 Extension windows
 -----------------
@@ -251,12 +254,38 @@ A lane compares ``WINDOW_BASES`` bases per window. The compare is masked at
 min(tlen - h, qlen - v), so reaching either sequence end counts as a
 mismatch and no fetch runs past an end.
 
-A word in which any lane matches a whole window recirculates whole. Its next
-window addresses are known (h and v advance by ``WINDOW_BASES``), so the
-slot returns to the sequence fetch without a launch, by one of the routes
-given under Cost of a step, until every lane has mismatched or reached an
-end. Each lane reads its own sequence memories, so one recirculating slot
-serves the extra windows of all four lanes.
+A word in which any lane matches a whole window takes further windows as a
+whole word, until every lane has mismatched or reached an end. Their
+addresses are known in advance (h and v advance by ``WINDOW_BASES``), so no
+launch is needed for them. Each lane reads its own sequence memories, so one
+slot serves the windows of all four lanes.
+
+- The second window takes the delay line. The word's write-back cycle
+  launches nothing, and the bubble it leaves reaches stage 5 just as the
+  word returns through four delay registers, five cycles later.
+- From its delayed window on, a word that still extends streams. Its windows
+  enter stage 5 one a cycle whenever no launched or delayed word needs the
+  stage. A lane stops fetching at its sequence end, which is known from the
+  remaining length, and when stage 8 finds its run ended. Windows fetched
+  ahead of that decision write nothing.
+- One word streams at a time. A second word that is ready to stream waits in
+  a hold register and takes over in the cycle in which the first fetches its
+  last window or loses its last lane. Any further word takes the delay line
+  again.
+- A word whose first window is written back after launching has stopped
+  streams at once, because no launch needs its bubble.
+
+Launching waits while a stream still needs slots. In each cycle the engine
+counts the launched and delayed words in stages 1 to 4, whose stage 5 slots
+are taken, and launches only if every lane of the stream has no more
+windows left than the free slots before the new word reaches stage 5. A
+lane whose run ends in stage 8 counts as done in that same cycle. The stop
+signals carry a generation bit, so the last windows of one stream cannot
+stop the lanes of the next.
+
+A stream whose lanes all stop in its first window costs the pause of its
+start and up to seven slots of windows fetched ahead, which the step-cost
+bound allows. Words of two windows never stream and pay only their bubble.
 
 A lane is written back in the window in which it finishes, with its own
 write mask and at its own word's address. The one write port therefore never
@@ -304,55 +333,83 @@ check of their own, because the words launched just before (t, w) checked
 them and launching is in order. A word that cannot be launched is tried
 again in the next cycle.
 
-When window j of a word with n > j is written back in cycle y, and that
-window is the last of its group (a single window is its own group), cycle y
-launches nothing. The next windows take the first route whose condition
-holds:
+The engine is followed cycle by cycle. A launch in cycle c puts the word's
+first window in stage 5 in cycle c + 5 and writes it back in cycle c + 9.
+When window j of a word with n > j is written back in cycle y, and the
+window is not a streamed one, one of the following happens:
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 52 34
+   :widths: 22 48 30
 
-   * - route
+   * - action
      - condition
-     - next write-backs
-   * - group
-     - no word launched and no slot entered the delay line in cycles y - 4
-       to y - 1, and no group was sent in cycles y - 3 to y - 1
-     - windows j + 1 to j + 4 in cycles y + 5 to y + 8, and window j + 4
-       ends the group
-   * - direct
-     - no group was sent in cycles y - 3 to y - 1, and no word was launched
-       and no slot entered the delay line in cycle y - 4
-     - window j + 1 in cycle y + 5
+     - cycle y
+   * - start a stream
+     - j >= 2, or launching has stopped, and no word streams or waits in the
+       hold
+     - launches nothing
+   * - hold
+     - as for a start, but a word streams and the hold is free
+     - may launch
    * - delay line
-     - otherwise, and the slot enters the delay line in cycle y
-     - window j + 1 in cycle y + 9
+     - otherwise
+     - launches nothing, window j + 1 is in stage 5 in cycle y + 5
 
-Windows of a group past n write nothing but still take their cycles.
+A started stream loads, for each lane whose window j matched in full, the
+number of windows left before its sequence end, ceil(R / W) - j. It fetches
+a window into stage 5 at the end of every cycle in which any lane still has
+windows left and no launched or delayed word is in stage 4. The held word
+is loaded at the end of the cycle in which no lane of the stream will have
+windows left. A lane stops when stage 8 finds that its streamed window did
+not match in full.
+
+In cycle q a word may be launched only if no stream start or delay line
+takes the cycle, no word waits in the hold, and no lane of the stream, less
+those that stop in stage 8 in cycle q, has more windows left than 4 - m,
+where m is the number of launched or delayed words in stages 1 to 4.
 
 The write-back of diagonal kend with M = tlen makes the end visible from the
 next cycle. Launching stops after the first word 31 launched at or after a
 visible end, or after word 31 of step 255. A word waits for its own slot
 four steps back, so at most four steps past tend are launched. F is the
-last write-back cycle of any window, or the last cycle in which an end
-became visible if that is later. With ``done_ready`` high, ``done_valid`` is
-high in cycle F + 3, and F + 3 is the cost of the job.
+last write-back cycle of any window, including windows fetched ahead. With
+``done_ready`` high, ``done_valid`` is high in cycle F + 3, and F + 3 is the
+cost of the job.
 
 The pause counter of the ring counts the cycles that launch nothing because
-of an extension (the cycles y above) while launching is still active.
-Cycles in which a word waits for a pending word are not counted.
+of an extension (a start, a delay line entry or a stream that still needs
+slots) while launching is still active. Cycles in which a word waits for a
+pending word are not counted.
 
 Without extensions a job of S launched steps costs exactly 32 S + 11
 cycles, and no job costs less.
 
-Between groups a slot waits four cycles, so a long exact run costs about 2
-cycles a window in the group route and 9 in the delay line. The review's case
-R5 (4,096 bases, one mismatch at base 2,048, x = 4, o = 4, e = 2) takes 430
-cycles and an identical 4,096-base pair takes 364. Both miss the step-cost
-bound below, as do long runs in other sets of the testbench. On the workload
-set the rule gives 69,401 cycles for 2,103 launched steps, or 33.0 cycles a
-step before loading and waiting for ``bt_free``.
+.. list-table:: Engine cycles under the rule
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - job
+     - before
+     - now
+     - bound
+   * - R5, 4,096 bases, one mismatch at base 2,048 (x = 4, o = 4, e = 2)
+     - 430
+     - 273
+     - 273
+   * - identical 4,096-base pair
+     - 364
+     - 202
+     - 202
+   * - workload set, 2,103 launched steps
+     - 69,401
+     - 71,742
+     - 74,069
+
+The workload costs 3% more than with the former group route, which hid the
+windows fetched ahead of short runs between launches. That is 34.1 cycles a
+step before loading and waiting for ``bt_free``, against the 36.6 that the
+throughput goal allows.
 
 Step-cost bound
 ---------------
@@ -391,9 +448,9 @@ its bound. The terms are derived as follows.
   first window is known before the stream starts.
 - Stalls. A word that reads a pending word waits for its last write-back.
   The bound counts nothing for this, because a reader is launched at least 31
-  words after the word it reads, and a stream that starts as soon as its
-  word's first window is written back has ended by then. A stall would come
-  from the engine letting a stream wait, not from the pipeline.
+  words after the word it reads and launching waits while a word streams. A
+  stall would come from the engine letting a stream wait, not from the
+  pipeline.
 
 A lane with window count m and window limit L = max(1, ceil(R / W)) holds
 min(m + 7, L) - n slots past its word's last window when 2 <= m < L. The
@@ -406,22 +463,13 @@ it, but the word would stay pending longer and its readers would wait, so we
 do not count on that. S is the engine's own launched step count, which is
 the model's for the exact rule.
 
-.. list-table:: Cost against the bound, rule as above
-   :header-rows: 1
-   :widths: 52 16 16 16
-
-   * - job
-     - steps
-     - cycles
-     - bound
-   * - R5, 4,096 bases, one mismatch at base 2,048
-     - 5
-     - 430
-     - 305
-   * - identical 4,096-base pair
-     - 3
-     - 364
-     - 234
+Every job of the testbench's sets meets the bound but one. In the
+``directed`` set the pair of 4,096 and 4,033 bases on the band edge
+(kend = 63) takes 2,346 cycles against 2,341. Its last launched word extends
+126 windows, and once launching has stopped nothing fills the slots between
+that word's first window and the decision to stream it. An engine that
+fetched ahead from the first window when no launch is left would meet the
+bound there.
 
 Throughput
 ----------
@@ -439,7 +487,8 @@ once every engine has launched a step and closes when the last job header is
 taken, while the job input is still full and every engine busy. The steps
 are read from the engines' step counters over the ring at both ends. The
 workload keeps the job input full, with 16 targets of 1,000 to 4,096 bases
-and queries with 2% edits. The cluster reaches 14.92 diagonals per cycle.
+and queries with 2% edits. The cluster reaches 14.39 diagonals per cycle,
+down from 14.92 with the former group route (see Cost of a step).
 
 
 Memories

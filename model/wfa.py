@@ -437,12 +437,12 @@ def replay(codes, target, query, x, o, e):
 # CYCLE MODEL
 
 LAUNCH_TO_WRITEBACK = 9
-GROUP_WINDOWS = 4
-RETURN_CYCLES = 5  # paused write-back to the next window, group or direct route
-DELAY_LINE_CYCLES = 9
+FETCH_STAGE = 5  # sequence read
+COUNT_STAGE = 8  # leading-match count
 DONE_CYCLES = 3  # last write-back to done_valid
 PIPELINE_CYCLES = LAUNCH_TO_WRITEBACK + DONE_CYCLES - 1  # past the last launch cycle
 FETCH_AHEAD = 7  # fetch to the count in stage 8, then a launch to the sequence read
+DELAYED_WINDOWS = 1  # further windows that take the delay line before a word may stream
 
 
 @dataclass
@@ -450,6 +450,14 @@ class EngineCost:
     cycles: int
     pauses: int
     steps: int
+
+
+@dataclass
+class Slot:
+    kind: str  # "launch", "delay" or "stream"
+    step: int
+    word: int
+    window: int  # the word's window that the slot fetches, from 1
 
 
 def extra_windows(result):
@@ -479,6 +487,9 @@ def engine_cycles(result, x, o, e):
 
     The cycles run from the launch of word 0 of step 0 to the cycle in which done_valid
     rises with done_ready high. Jobs that no engine runs (status 1 and 3) cost nothing.
+    The loop follows the engine cycle by cycle: the nine stages, the delay line that
+    brings a word's next window back in its own launch bubble, the stream of one word's
+    further windows and the scoreboard.
     """
     if result.status not in (STATUS_GOOD, STATUS_STEP_LIMIT):
         return EngineCost(0, 0, 0)
@@ -486,82 +497,77 @@ def engine_cycles(result, x, o, e):
     steps = result.steps + result.later_steps
     end_index = band_index(result.kend)
 
-    def passes(step, word):
+    def lanes(step, word):
         if step >= len(steps):
             raise RuntimeError(f"the engine launches step {step}, past the steps computed")
-        return max(steps[step]["windows"][word * LANES:(word + 1) * LANES])
+        first = word * LANES
+        return steps[step]["windows"][first:first + LANES], steps[step]["limits"][first:first + LANES]
 
-    def shows_end(step, word, window):
-        return (
-            word == end_index // LANES
-            and steps[step]["M"][end_index] == result.tlen
-            and steps[step]["windows"][end_index] == window
-        )
+    def shows_end(slot):
+        if slot.word != end_index // LANES or steps[slot.step]["M"][end_index] != result.tlen:
+            return False
+        return steps[slot.step]["windows"][end_index] == slot.window
 
-    writebacks = {}  # cycle: (step, word, window, last of its group)
-
-    def schedule(cycle, entry):
-        if cycle in writebacks:
-            raise RuntimeError(f"two write-backs in cycle {cycle}")
-        writebacks[cycle] = entry
-
-    launched = set()
-    delayed = set()
-    grouped = set()
-
-    def slot_taken(earlier):
-        return earlier in launched or earlier in delayed
-
-    ready = {}  # word: first cycle in which its readers can launch
+    stages = [None] * (LAUNCH_TO_WRITEBACK + 1)  # stages[k] holds the slot in stage k
+    alive = [False] * LANES  # the stream's lanes
+    left = [0] * LANES
+    stream = None
+    held = None  # a word that streams next
+    next_window = 0
+    ready = {}
     pauses = 0
     launched_steps = 0
     end_visible = None
-    last_end = 0
     finish = 0
     step = word = 0
     launching = True
     cycle = 0
 
-    while launching or writebacks:
-        paused = False
+    while launching or any(stages) or held is not None or any(a and n > 0 for a, n in zip(alive, left)):
+        streaming = any(a and n > 0 for a, n in zip(alive, left))
 
         # write-back
-        entry = writebacks.pop(cycle, None)
-        if entry is not None:
-            done_step, done_word, window, last = entry
-            count = passes(done_step, done_word)
+        done = stages[LAUNCH_TO_WRITEBACK]
+        start = False
+        entering = None
+        if done is not None:
             finish = cycle
-            if window == count and count >= 2:
-                ready[(done_step, done_word)] = cycle + 1
-            if shows_end(done_step, done_word, window):
-                last_end = cycle + 1
-                if end_visible is None:
-                    end_visible = cycle + 1
-
-            # next windows of an extending word
-            if last and window < count:
-                paused = True
-                if launching:
-                    pauses += 1
-                group_busy = any(cycle - back in grouped for back in (1, 2, 3))
-                if not group_busy and not any(slot_taken(cycle - back) for back in (1, 2, 3, 4)):
-                    grouped.add(cycle)
-                    for number in range(1, GROUP_WINDOWS + 1):
-                        later = (done_step, done_word, window + number, number == GROUP_WINDOWS)
-                        schedule(cycle + RETURN_CYCLES - 1 + number, later)
-                elif not group_busy and not slot_taken(cycle - 4):
-                    schedule(cycle + RETURN_CYCLES, (done_step, done_word, window + 1, True))
+            windows, _ = lanes(done.step, done.word)
+            if done.window >= max(windows) and ready.get((done.step, done.word)) == math.inf:
+                ready[(done.step, done.word)] = cycle + 1
+            if shows_end(done) and end_visible is None:
+                end_visible = cycle + 1
+            if done.kind != "stream" and done.window < max(windows):
+                may_stream = done.window >= DELAYED_WINDOWS + 1 or not launching
+                if may_stream and not streaming and held is None:
+                    start = True
+                elif may_stream and held is None:
+                    held = (done.step, done.word, done.window)
                 else:
-                    delayed.add(cycle)
-                    schedule(cycle + DELAY_LINE_CYCLES, (done_step, done_word, window + 1, True))
+                    entering = Slot("delay", done.step, done.word, done.window + 1)
+
+        # lanes seen to stop in stage 8
+        counted = stages[COUNT_STAGE]
+        stopping = [False] * LANES
+        if counted is not None and counted.kind == "stream" and (counted.step, counted.word) == stream:
+            windows, _ = lanes(counted.step, counted.word)
+            stopping = [alive[lane] and windows[lane] == counted.window for lane in range(LANES)]
 
         # launch
-        if launching and not paused:
+        occupied = sum(stages[k] is not None for k in range(1, FETCH_STAGE))
+        blocks = held is not None or any(
+            alive[lane] and not stopping[lane] and left[lane] > FETCH_STAGE - 1 - occupied
+            for lane in range(LANES)
+        )
+        pause = start or entering is not None or blocks
+        if launching and pause:
+            pauses += 1
+        if launching and not pause:
             sources = word_sources(step, word, dx, doe)
             if all(ready.get(source, 0) <= cycle for source in sources):
-                launched.add(cycle)
-                schedule(cycle + LAUNCH_TO_WRITEBACK, (step, word, 1, True))
-                if passes(step, word) >= 2:
+                entering = Slot("launch", step, word, 1)
+                windows, _ = lanes(step, word)
+                if max(windows) >= 2:
                     ready[(step, word)] = math.inf
                 if word == WORDS - 1:
                     launched_steps = step + 1
@@ -572,9 +578,39 @@ def engine_cycles(result, x, o, e):
                 else:
                     word += 1
 
+        # stream window into the sequence read
+        fetching = None
+        if stages[FETCH_STAGE - 1] is None and streaming:
+            fetching = Slot("stream", stream[0], stream[1], next_window)
+            next_window += 1
+            for lane in range(LANES):
+                if alive[lane] and left[lane] > 0:
+                    left[lane] -= 1
+        alive = [a and not s for a, s in zip(alive, stopping)]
+        loading = None
+        if start:
+            loading = (done.step, done.word, done.window)
+        elif held is not None and not any(a and n > 0 for a, n in zip(alive, left)):
+            loading = held
+            held = None
+        if loading is not None:
+            loaded_step, loaded_word, fetched = loading
+            windows, limits = lanes(loaded_step, loaded_word)
+            stream = (loaded_step, loaded_word)
+            next_window = fetched + 1
+            alive = [count > fetched for count in windows]
+            left = [limit - fetched if a else 0 for a, limit in zip(alive, limits)]
+
+        # stages
+        for k in range(LAUNCH_TO_WRITEBACK, FETCH_STAGE, -1):
+            stages[k] = stages[k - 1]
+        stages[FETCH_STAGE] = stages[FETCH_STAGE - 1] if stages[FETCH_STAGE - 1] is not None else fetching
+        for k in range(FETCH_STAGE - 1, 1, -1):
+            stages[k] = stages[k - 1]
+        stages[1] = entering
         cycle += 1
 
-    return EngineCost(max(finish, last_end) + DONE_CYCLES, pauses, launched_steps)
+    return EngineCost(finish + DONE_CYCLES, pauses, launched_steps)
 
 
 def fetched_ahead(windows, limits):

@@ -228,8 +228,10 @@ def test_review_r2_identical_4096():
     assert result.codes == []
     assert result.steps[0]["M"][wfa.band_index(0)] == 4096
     assert result.steps[0]["windows"][wfa.band_index(0)] == 128
-    assert wfa.engine_cycles(result, 4, 4, 2).cycles == 364
-    assert wfa.cycle_bound(result, 4, 4, 2, steps=1) == 32 + 127 + 11
+    cost = wfa.engine_cycles(result, 4, 4, 2)
+    assert (cost.cycles, cost.steps) == (202, 2)
+    # the stream runs to the sequence end, so nothing is fetched ahead
+    assert wfa.cycle_bound(result, 4, 4, 2, steps=2) == cost.cycles == 2 * 32 + 127 + 11
 
 
 def test_review_r3_out_of_order_end():
@@ -264,7 +266,9 @@ def test_review_r5_extra_windows():
     assert result.tend == 2
     assert result.steps[0]["windows"][wfa.band_index(0)] == 65
     assert result.steps[2]["windows"][wfa.band_index(0)] == 64
-    assert wfa.engine_cycles(result, 4, 4, 2).cycles == 430
+    cost = wfa.engine_cycles(result, 4, 4, 2)
+    assert (cost.cycles, cost.steps) == (273, 4)
+    assert cost.cycles <= wfa.cycle_bound(result, 4, 4, 2, steps=4)
     # step 0 stops on the mismatch, step 2 runs to the end
     assert wfa.cycle_bound(result, 4, 4, 2, steps=3) == 3 * 32 + 127 + wfa.FETCH_AHEAD + 11
 
@@ -598,3 +602,26 @@ def test_bound_counts_each_further_pass_of_a_word():
 
 def test_jobs_no_engine_runs_have_no_bound():
     assert wfa.cycle_bound(wfa.align([0] * 70, [0] * 3, 4, 4, 2), 4, 4, 2) == 0
+
+
+def test_long_runs_meet_the_bound():
+    rng = random.Random(40)
+    for length, mismatch in ((1024, 700), (4096, 2048), (2048, None), (300, 299), (100, 40)):
+        target = random_bases(rng, length)
+        query = list(target)
+        if mismatch is not None:
+            query[mismatch] ^= 1
+        result = wfa.align(target, query, 4, 4, 2)
+        cost = wfa.engine_cycles(result, 4, 4, 2)
+        assert cost.cycles <= wfa.cycle_bound(result, 4, 4, 2, cost.steps)
+
+
+def test_two_window_words_take_the_delay_line():
+    # a run of 40 bases ends in the second window, which the delay line fetches in a bubble
+    target = random_bases(random.Random(41), 200)
+    query = list(target)
+    query[40] ^= 1
+    result = wfa.align(target, query, 4, 4, 2)
+    assert result.steps[0]["windows"][wfa.band_index(0)] == 2
+    cost = wfa.engine_cycles(result, 4, 4, 2)
+    assert cost.cycles == 32 * cost.steps + 11 + wfa.extra_windows(result)
