@@ -47,11 +47,14 @@ module engine_ctrl
   output logic [4:0]  s4_word,
   output logic [6:0]  s4_waddr,
   output logic        recirculate,
-  output logic        recirc_direct,
-  output logic        group_start,
-  output logic        group_next,
   output logic        delay_enter,
+  output logic        stream_start,
+  output logic        stream_hold,
+  output logic        stream_move,
+  output logic        stream_issue,
   output logic        s8_first,
+  output logic        s8_stream,
+  output logic        s8_current,
   output logic [4:0]  s5_word,
   output logic [6:0]  end_index,
   output logic        s9_valid,
@@ -61,6 +64,8 @@ module engine_ctrl
   input  logic [3:0]  s9_extend,
   input  logic [3:0]  s9_write,
   input  logic [63:0] s9_value,
+  input  logic [3:0]  stream_busy,
+  input  logic [19:0] stream_more,
 
   // RING STATUS
   output logic        busy,
@@ -94,12 +99,19 @@ module engine_ctrl
   logic [7:0]  step;
   logic [4:0]  word;
   logic        pause;
-  logic        direct;
-  logic        group;
-  logic        quiet;
-  logic [1:0]  group_left;
-  logic [7:0]  group_step;
-  logic [4:0]  group_word;
+  logic        extending;
+  logic        may_stream;
+  logic        streaming;
+  logic        blocks;
+  logic [2:0]  occupied;
+  logic [4:0]  more;
+  logic        stream_fresh;
+  logic        stream_gen;
+  logic [7:0]  stream_step;
+  logic [4:0]  stream_word;
+  logic        hold_valid;
+  logic [7:0]  hold_step;
+  logic [4:0]  hold_word;
   logic        stall;
   logic        launch;
   logic        end_found;
@@ -126,7 +138,9 @@ module engine_ctrl
 
   logic        slot_valid [1:PIPE];
   logic        slot_first [5:PIPE];
-  logic        slot_last [5:PIPE];
+  logic        slot_delayed [5:PIPE];
+  logic        slot_stream [5:PIPE];
+  logic        slot_gen [5:8];
   logic [7:0]  slot_step [1:PIPE];
   logic [4:0]  slot_word [1:PIPE];
   logic        delay_valid [1:RECIRC_DELAY];
@@ -223,9 +237,12 @@ module engine_ctrl
   end
 
   // WORD LAUNCH
-  // A slot that still extends at stage 9 takes that launch cycle, and the bubble left
-  // behind reaches the sequence read just as the slot returns through the delay line.
-  assign pause = slot_valid[9] && slot_last[9] && (s9_extend != 4'd0);
+  // A word that still extends in stage 9 takes that launch cycle. The bubble it leaves reaches
+  // the sequence read as the word's next window comes back through the delay line, or as the
+  // first window of its stream. While a word streams, launching waits until the windows the
+  // stream may still need fit in the slots that no launch or delayed word has taken.
+  assign extending = slot_valid[9] && !slot_stream[9] && (s9_extend != 4'd0);
+  assign pause = stream_start || delay_enter || blocks;
   assign launch = launching && !pause && !stall;
 
   always_ff @(posedge clk) begin
@@ -298,38 +315,61 @@ module engine_ctrl
   assign word_read_oe = word + 5'd1;
   assign stall = (read_x && row_x[word]) || (read_oe && row_oe[word_read_oe]) || row_self[word];
 
-  // RECIRCULATION
-  // An extending slot takes the delay line and meets its own bubble. When stage 5 is free in
-  // the next cycle it goes straight back instead, and when it is free for the next four cycles
-  // (usual while launches wait on the scoreboard) it is sent as a group of four consecutive
-  // windows, of which the lanes keep those up to their first mismatch.
+  // STREAM
+  // A word streams from its delayed window, so that a word with two windows never pays for
+  // windows fetched ahead, or from its first window once launching has stopped. While one word
+  // streams, the next one waits in the hold and takes over in the cycle in which the stream
+  // fetches its last window or its last lane stops, so its windows follow without a gap.
   always_comb begin
-    quiet = (group_left == 2'd0);
+    occupied = 3'd0;
     for (int i = 1; i <= 4; i++) begin
-      quiet = quiet && !slot_valid[i];
+      occupied = occupied + {2'd0, slot_valid[i] || delay_valid[i]};
     end
-    for (int i = 1; i <= RECIRC_DELAY; i++) begin
-      quiet = quiet && !delay_valid[i];
+    for (int k = 0; k < 5; k++) begin
+      more[k] = stream_more[k] || stream_more[5 + k] || stream_more[10 + k] || stream_more[15 + k];
     end
   end
 
-  assign group = pause && quiet;
-  assign direct = pause && !group && (group_left == 2'd0) && !slot_valid[4] && !delay_valid[RECIRC_DELAY];
+  assign streaming = (stream_busy != 4'd0);
+  assign may_stream = slot_delayed[9] || !launching;
+  assign stream_start = extending && may_stream && !streaming && !hold_valid;
+  assign stream_hold = extending && may_stream && streaming && !hold_valid;
+  assign stream_move = hold_valid && !(stream_issue ? more[1] : more[0]);
+  assign delay_enter = extending && !stream_start && !stream_hold;
+  assign blocks = more[3'd4 - occupied] || hold_valid;
+  assign stream_issue = streaming && !slot_valid[4] && !delay_valid[RECIRC_DELAY];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      group_left <= 2'd0;
-    end else if (group) begin
-      group_left <= 2'd3;
-    end else if (group_left != 2'd0) begin
-      group_left <= group_left - 2'd1;
+      stream_fresh <= 1'b0;
+      stream_gen   <= 1'b0;
+      hold_valid   <= 1'b0;
+    end else begin
+      if (stream_start || stream_move) begin
+        stream_fresh <= 1'b1;
+        stream_gen   <= !stream_gen;
+      end else if (stream_issue) begin
+        stream_fresh <= 1'b0;
+      end
+      if (stream_hold) begin
+        hold_valid <= 1'b1;
+      end else if (stream_move) begin
+        hold_valid <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (group) begin
-      group_step <= slot_step[9];
-      group_word <= slot_word[9];
+    if (stream_start) begin
+      stream_step <= slot_step[9];
+      stream_word <= slot_word[9];
+    end else if (stream_move) begin
+      stream_step <= hold_step;
+      stream_word <= hold_word;
+    end
+    if (stream_hold) begin
+      hold_step <= slot_step[9];
+      hold_word <= slot_word[9];
     end
   end
 
@@ -347,7 +387,7 @@ module engine_ctrl
       slot_valid[2] <= slot_valid[1];
       slot_valid[3] <= slot_valid[2];
       slot_valid[4] <= slot_valid[3];
-      slot_valid[5] <= slot_valid[4] || delay_valid[RECIRC_DELAY] || direct || group || (group_left != 2'd0);
+      slot_valid[5] <= slot_valid[4] || delay_valid[RECIRC_DELAY] || stream_issue;
       for (int i = 6; i <= PIPE; i++) begin
         slot_valid[i] <= slot_valid[i - 1];
       end
@@ -365,15 +405,12 @@ module engine_ctrl
       slot_step[i] <= slot_step[i - 1];
       slot_word[i] <= slot_word[i - 1];
     end
-    if (direct || group) begin
-      slot_step[5] <= slot_step[9];
-      slot_word[5] <= slot_word[9];
-    end else if (group_left != 2'd0) begin
-      slot_step[5] <= group_step;
-      slot_word[5] <= group_word;
-    end else if (recirculate) begin
+    if (recirculate) begin
       slot_step[5] <= delay_step[RECIRC_DELAY];
       slot_word[5] <= delay_word[RECIRC_DELAY];
+    end else if (stream_issue) begin
+      slot_step[5] <= stream_step;
+      slot_word[5] <= stream_word;
     end else begin
       slot_step[5] <= slot_step[4];
       slot_word[5] <= slot_word[4];
@@ -390,22 +427,38 @@ module engine_ctrl
     end
   end
 
-  // Only the later windows of a group are not a slot's first, and only a group's fourth is its last.
+  // A stream's windows after its first chain on the window ahead of them in the lanes. The
+  // generation bit keeps the last windows of one stream from stopping the lanes of the next.
   always_ff @(posedge clk) begin
-    slot_first[5] <= (group_left == 2'd0);
-    slot_last[5]  <= (group_left == 2'd0) ? !group : (group_left == 2'd1);
+    if (!rst_n) begin
+      for (int i = 5; i <= PIPE; i++) begin
+        slot_stream[i] <= 1'b0;
+      end
+    end else begin
+      slot_stream[5] <= stream_issue;
+      for (int i = 6; i <= PIPE; i++) begin
+        slot_stream[i] <= slot_stream[i - 1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    slot_first[5]   <= !stream_issue || stream_fresh;
+    slot_delayed[5] <= recirculate;
+    slot_gen[5]     <= stream_gen;
     for (int i = 6; i <= PIPE; i++) begin
-      slot_first[i] <= slot_first[i - 1];
-      slot_last[i]  <= slot_last[i - 1];
+      slot_first[i]   <= slot_first[i - 1];
+      slot_delayed[i] <= slot_delayed[i - 1];
+    end
+    for (int i = 6; i <= 8; i++) begin
+      slot_gen[i] <= slot_gen[i - 1];
     end
   end
 
   assign recirculate = delay_valid[RECIRC_DELAY];
-  assign recirc_direct = direct || group;
-  assign group_start = group;
-  assign group_next = (group_left != 2'd0);
-  assign delay_enter = pause && !direct && !group;
   assign s8_first = slot_first[8];
+  assign s8_stream = slot_stream[8];
+  assign s8_current = slot_stream[8] && (slot_gen[8] == stream_gen);
 
   // STAGE OUTPUTS
   assign s2_valid = slot_valid[2];
@@ -449,7 +502,7 @@ module engine_ctrl
   end
 
   always_comb begin
-    empty = !hit_q;
+    empty = !streaming && !hold_valid;
     for (int i = 1; i <= PIPE; i++) begin
       empty = empty && !slot_valid[i];
     end
@@ -467,10 +520,12 @@ module engine_ctrl
 
   // CHECKS
   // A word in stage 4 always moves on, which holds every word whose first window mismatches to
-  // nine cycles from its wavefront read to its write-back.
+  // nine cycles from its wavefront read to its write-back. A launched word never cuts into a
+  // stream that still has windows to fetch, so a stream's windows follow each other.
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(slot_valid[4] && (delay_valid[RECIRC_DELAY] || direct || group || (group_left != 2'd0))));
+      assert (!(slot_valid[4] && delay_valid[RECIRC_DELAY]));
+      assert (!(slot_valid[4] && streaming && slot_stream[5]));
     end
   end
 

@@ -37,15 +37,20 @@ module lane
 
   // EXTENSION STAGES
   input  logic         recirculate,
-  input  logic         recirc_direct,
-  input  logic         group_start,
-  input  logic         group_next,
   input  logic         delay_enter,
+  input  logic         stream_start,
+  input  logic         stream_hold,
+  input  logic         stream_move,
+  input  logic         stream_issue,
   input  logic         s8_first,
+  input  logic         s8_stream,
+  input  logic         s8_current,
   input  logic [4:0]   s5_word,
   output logic         s9_extend,
   output logic         s9_write,
-  output logic [15:0]  s9_value
+  output logic [15:0]  s9_value,
+  output logic         stream_busy,
+  output logic [4:0]   stream_more
 );
 
   logic                 m_valid;
@@ -65,6 +70,8 @@ module lane
   logic [PART_BITS-1:0] s7_query_part;
   logic [12:0]          s9_target;
   logic [12:0]          s9_query;
+  logic [LEFT_BITS-1:0] s9_left;
+  logic                 stream_stop;
 
   lane_select u_select (
     .clk           (pipe_clk),
@@ -111,12 +118,17 @@ module lane
     .m_query        (m_query),
     .m_address      (m_address),
     .s5_word        (s5_word),
-    .recirc_direct  (recirc_direct),
-    .group_start    (group_start),
-    .group_next     (group_next),
+    .stream_start   (stream_start),
+    .stream_hold    (stream_hold),
+    .stream_move    (stream_move),
+    .stream_issue   (stream_issue),
+    .stream_stop    (stream_stop),
     .s9_extend      (s9_extend),
     .s9_target      (s9_target),
     .s9_query       (s9_query),
+    .s9_left        (s9_left),
+    .stream_busy    (stream_busy),
+    .stream_more    (stream_more),
     .recirculate    (recirculate),
     .recirc_active  (recirc_active),
     .recirc_target  (recirc_target),
@@ -135,6 +147,8 @@ module lane
     .pipe_clk       (pipe_clk),
     .rst_n          (rst_n),
     .s8_first       (s8_first),
+    .s8_stream      (s8_stream),
+    .s8_current     (s8_current),
     .s7_fetch       (s7_fetch),
     .s7_write       (s7_write),
     .s7_target      (s7_target),
@@ -146,7 +160,9 @@ module lane
     .s9_write       (s9_write),
     .s9_value       (s9_value),
     .s9_target      (s9_target),
-    .s9_query       (s9_query)
+    .s9_query       (s9_query),
+    .s9_left        (s9_left),
+    .stream_stop    (stream_stop)
   );
 
   lane_extend u_extend (

@@ -26,12 +26,17 @@ module lane_fetch
   input  logic [23:0]          m_address,
 
   // FURTHER WINDOWS
-  input  logic                 recirc_direct,
-  input  logic                 group_start,
-  input  logic                 group_next,
+  input  logic                 stream_start,
+  input  logic                 stream_hold,
+  input  logic                 stream_move,
+  input  logic                 stream_issue,
+  input  logic                 stream_stop,
   input  logic                 s9_extend,
   input  logic [12:0]          s9_target,
   input  logic [12:0]          s9_query,
+  input  logic [LEFT_BITS-1:0] s9_left,
+  output logic                 stream_busy,
+  output logic [4:0]           stream_more,
   input  logic                 recirculate,
   input  logic                 recirc_active,
   input  logic [12:0]          recirc_target,
@@ -53,9 +58,15 @@ module lane_fetch
   logic [12:0] next_target;
   logic [12:0] next_query;
   logic [23:0] next_address;
-  logic        group_active;
-  logic [12:0] group_target;
-  logic [12:0] group_query;
+  logic                 stream_alive;
+  logic                 stream_live;
+  logic [LEFT_BITS-1:0] stream_left;
+  logic [12:0]          stream_target;
+  logic [12:0]          stream_query;
+  logic                 hold_alive;
+  logic [LEFT_BITS-1:0] hold_left;
+  logic [12:0]          hold_target;
+  logic [12:0]          hold_query;
 
   logic        s5_fetch;
   logic        s5_write;
@@ -82,38 +93,74 @@ module lane_fetch
   logic [127:0] target_pair;
   logic [127:0] query_pair;
 
-  // GROUP WINDOWS
+  // STREAM
+  // The lane follows the streaming word while its windows match, up to its nearer sequence end.
+  // A stop seen in stage 8 ends its share at once, and windows already fetched for it are dropped.
   always_ff @(posedge pipe_clk) begin
-    if (group_start) begin
-      group_active <= s9_extend;
-      group_target <= s9_target + 13'(WINDOW_BASES);
-      group_query  <= s9_query + 13'(WINDOW_BASES);
-    end else if (group_next) begin
-      group_target <= group_target + 13'(WINDOW_BASES);
-      group_query  <= group_query + 13'(WINDOW_BASES);
+    if (stream_hold) begin
+      hold_alive  <= s9_extend;
+      hold_left   <= s9_left;
+      hold_target <= s9_target;
+      hold_query  <= s9_query;
+    end
+  end
+
+  always_ff @(posedge pipe_clk) begin
+    if (!rst_n) begin
+      stream_alive <= 1'b0;
+      stream_left  <= '0;
+    end else if (stream_start) begin
+      stream_alive <= s9_extend;
+      stream_left  <= s9_left;
+    end else if (stream_move) begin
+      stream_alive <= hold_alive;
+      stream_left  <= hold_left;
+    end else begin
+      if (stream_stop) begin
+        stream_alive <= 1'b0;
+      end
+      if (stream_issue && stream_busy) begin
+        stream_left <= stream_left - 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge pipe_clk) begin
+    if (stream_start) begin
+      stream_target <= s9_target;
+      stream_query  <= s9_query;
+    end else if (stream_move) begin
+      stream_target <= hold_target;
+      stream_query  <= hold_query;
+    end else if (stream_issue) begin
+      stream_target <= stream_target + 13'(WINDOW_BASES);
+      stream_query  <= stream_query + 13'(WINDOW_BASES);
+    end
+  end
+
+  assign stream_busy = stream_alive && (stream_left != '0);
+  assign stream_live = stream_alive && !stream_stop;
+
+  always_comb begin
+    for (int k = 0; k < 5; k++) begin
+      stream_more[k] = stream_live && (stream_left > LEFT_BITS'(k));
     end
   end
 
   // WINDOW SOURCE
   always_comb begin
-    if (group_next) begin
-      next_fetch = group_active;
-      next_write = group_active;
-      next_target = group_target;
-      next_query = group_query;
-      next_address = window_address(group_target, group_query);
-    end else if (recirc_direct) begin
-      next_fetch = s9_extend;
-      next_write = s9_extend;
-      next_target = s9_target;
-      next_query = s9_query;
-      next_address = window_address(s9_target, s9_query);
-    end else if (recirculate) begin
+    if (recirculate) begin
       next_fetch = recirc_active;
       next_write = recirc_active;
       next_target = recirc_target;
       next_query = recirc_query;
       next_address = recirc_address;
+    end else if (stream_issue) begin
+      next_fetch = stream_busy;
+      next_write = stream_busy;
+      next_target = stream_target;
+      next_query = stream_query;
+      next_address = window_address(stream_target, stream_query);
     end else begin
       next_fetch = s4_valid && m_valid;
       next_write = s4_valid;

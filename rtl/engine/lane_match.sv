@@ -5,6 +5,8 @@ module lane_match
   input  logic                 pipe_clk,
   input  logic                 rst_n,
   input  logic                 s8_first,
+  input  logic                 s8_stream,
+  input  logic                 s8_current,
 
   // STAGE 7
   input  logic                 s7_fetch,
@@ -20,7 +22,9 @@ module lane_match
   output logic                 s9_write,
   output logic [15:0]          s9_value,
   output logic [12:0]          s9_target,
-  output logic [12:0]          s9_query
+  output logic [12:0]          s9_query,
+  output logic [LEFT_BITS-1:0] s9_left,
+  output logic                 stream_stop
 );
 
   logic [2*WINDOW_BASES-1:0] target_window;
@@ -34,6 +38,7 @@ module lane_match
   logic                      s8_more;
   logic [12:0]               s8_target;
   logic [12:0]               s8_query;
+  logic [12:0]               s8_remain;
   logic [WINDOW_BASES-1:0]   s8_match;
   logic [COUNT_BITS-1:0]     count;
   logic                      full;
@@ -71,6 +76,7 @@ module lane_match
     s8_query  <= s7_query;
     s8_match  <= match & in_range;
     s8_more   <= (s7_remain > 13'(WINDOW_BASES));
+    s8_remain <= s7_remain;
   end
 
   // LEADING MATCH COUNT
@@ -83,13 +89,14 @@ module lane_match
     end
   end
 
-  // GROUP CHAIN
-  // A later window of a group counts only while every earlier window of the group matched in
-  // full, which the slot one cycle ahead has just found.
+  // STREAM CHAIN
+  // A later window of a stream counts only while every earlier window matched in full. Delayed
+  // windows of other words can pass between two windows of the stream, so the chain holds for them.
   assign alive = s8_first ? s8_fetch : chain;
   assign full = &s8_match;
   assign reached = s8_target + 13'(count);
   assign extend = alive && full && s8_more;
+  assign stream_stop = s8_current && !extend;
 
   always_ff @(posedge pipe_clk) begin
     if (!rst_n) begin
@@ -97,7 +104,9 @@ module lane_match
       s9_extend <= 1'b0;
       s9_write  <= 1'b0;
     end else begin
-      chain     <= extend;
+      if (s8_stream) begin
+        chain <= extend;
+      end
       s9_extend <= extend;
       s9_write  <= (s8_first ? s8_write : alive) && !extend;
     end
@@ -107,6 +116,7 @@ module lane_match
     s9_value  <= s8_fetch ? {3'b000, reached} : NULL_OFFSET;
     s9_target <= reached;
     s9_query  <= s8_query + 13'(WINDOW_BASES);
+    s9_left   <= LEFT_BITS'((s8_remain - 13'd1) / 13'(WINDOW_BASES));
   end
 
 endmodule

@@ -66,11 +66,14 @@ module wfa_engine
   logic [4:0]       s4_word;
   logic [6:0]       s4_waddr;
   logic             recirculate;
-  logic             recirc_direct;
-  logic             group_start;
-  logic             group_next;
   logic             delay_enter;
+  logic             stream_start;
+  logic             stream_hold;
+  logic             stream_move;
+  logic             stream_issue;
   logic             s8_first;
+  logic             s8_stream;
+  logic             s8_current;
   logic [4:0]       s5_word;
   logic [6:0]       end_index;
   logic             s9_valid;
@@ -87,6 +90,8 @@ module wfa_engine
   logic [3:0]       s9_extend;
   logic [3:0]       s9_write;
   logic [3:0][15:0] s9_value;
+  logic [3:0]       stream_busy;
+  logic [3:0][4:0]  stream_more;
 
   logic             busy;
   logic             bt_wait;
@@ -158,11 +163,14 @@ module wfa_engine
     .s4_word      (s4_word),
     .s4_waddr     (s4_waddr),
     .recirculate  (recirculate),
-    .recirc_direct (recirc_direct),
-    .group_start  (group_start),
-    .group_next   (group_next),
-    .delay_enter (delay_enter),
+    .delay_enter  (delay_enter),
+    .stream_start (stream_start),
+    .stream_hold  (stream_hold),
+    .stream_move  (stream_move),
+    .stream_issue (stream_issue),
     .s8_first     (s8_first),
+    .s8_stream    (s8_stream),
+    .s8_current   (s8_current),
     .s5_word      (s5_word),
     .end_index    (end_index),
     .s9_valid     (s9_valid),
@@ -170,6 +178,8 @@ module wfa_engine
     .s9_extend    (s9_extend),
     .s9_write     (s9_write),
     .s9_value     (s9_value),
+    .stream_busy  (stream_busy),
+    .stream_more  (stream_more),
     .busy         (busy),
     .bt_wait      (bt_wait),
     .job_done     (job_done),
@@ -247,15 +257,20 @@ module wfa_engine
       .d_wdata        (d_wdata[l]),
       .origin         (origin[l]),
       .recirculate    (recirculate),
-      .recirc_direct  (recirc_direct),
-      .group_start    (group_start),
-      .group_next     (group_next),
-      .delay_enter   (delay_enter),
+      .delay_enter    (delay_enter),
+      .stream_start   (stream_start),
+      .stream_hold    (stream_hold),
+      .stream_move    (stream_move),
+      .stream_issue   (stream_issue),
       .s8_first       (s8_first),
+      .s8_stream      (s8_stream),
+      .s8_current     (s8_current),
       .s5_word        (s5_word),
       .s9_extend      (s9_extend[l]),
       .s9_write       (s9_write[l]),
-      .s9_value       (s9_value[l])
+      .s9_value       (s9_value[l]),
+      .stream_busy    (stream_busy[l]),
+      .stream_more    (stream_more[l])
     );
   end
 

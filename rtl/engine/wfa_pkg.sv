@@ -13,6 +13,7 @@ package wfa_pkg;
   parameter int WORD_BASES = 32;
   parameter int PART_BITS = 2 * (WORD_BASES / 2 + WINDOW_BASES - 1);
   parameter int COUNT_BITS = $clog2(WINDOW_BASES + 1);
+  parameter int LEFT_BITS = $clog2(4096 / WINDOW_BASES + 1);
 
   // A window at base offset p spans 32-base words p/32 and p/32 + 1, one in the even memory
   // and one in the odd memory.
@@ -33,7 +34,7 @@ package wfa_pkg;
   parameter int LAST_STEP = 255;
 
   // RECIRCULATION DELAY
-  // An extending slot waits this many cycles so that it meets the launch bubble at the sequence read.
+  // A delayed window waits this many cycles so that it meets its launch bubble at the sequence read.
   parameter int RECIRC_DELAY = 4;
 
 endpackage
