@@ -1136,7 +1136,8 @@ and serves both levels. Its runs are:
    * - ``pll``
      - PLL start, reconfiguration, lock loss and the configuration interlock
    * - ``long_match``
-     - long exact matches, cycles against the model and the step-cost bound
+     - long exact matches, cycles against the model and the step-cost bound,
+       ``FIGURE review_r5_cycles`` and ``FIGURE identical_pair_cycles``
    * - ``workload``
      - sustained workload, ``FIGURE diagonals_per_cycle`` and activity for
        power

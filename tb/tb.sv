@@ -912,6 +912,7 @@ module tb;
   // twice, so an engine runs it twice in a row.
   task automatic run_long_match();
     int identical = -1;
+    int review_r5 = -1;
     int engine_jobs [ENGINES];
     int engine;
     logic [255:0] header;
@@ -924,9 +925,12 @@ module tb;
       if (header_tlen(header) == MAX_LENGTH && header_qlen(header) == MAX_LENGTH
           && result_status(result) == STATUS_GOOD && result_tend(result) == 0 && identical < 0)
         identical = j;
+      if (header_tlen(header) == MAX_LENGTH && header_qlen(header) == MAX_LENGTH
+          && result_status(result) == STATUS_GOOD && result_codes(result) == 1 && review_r5 < 0)
+        review_r5 = j;
     end
-    if (identical < 0) begin
-      fail("long_match holds no identical 4,096-base pair");
+    if (identical < 0 || review_r5 < 0) begin
+      fail("long_match holds no identical 4,096-base pair or no pair of case R5");
       finish_run();
     end
 
@@ -951,6 +955,12 @@ module tb;
     settle(2000.0);
     report_traffic();
     check_counters(0.0);
+
+    // The cycles are the cost rule's, whose steps and pause cycles each job alone has just matched.
+    if (!finished) begin
+      $display("FIGURE review_r5_cycles %0d", cost_cycles(job_cost(review_r5)));
+      $display("FIGURE identical_pair_cycles %0d", cost_cycles(job_cost(identical)));
+    end
   endtask
 
   // SUSTAINED WORKLOAD
