@@ -272,16 +272,20 @@ slot serves the windows of all four lanes.
   a hold register and takes over in the cycle in which the first fetches its
   last window or loses its last lane. Any further word takes the delay line
   again.
-- A word whose first window is written back after launching has stopped
-  streams at once, because no launch needs its bubble.
+- Once launching has stopped, nothing else needs stage 5. A launched word
+  then streams from its first window, with its second window taken from the
+  first in the next cycle, and a word whose first window is written back
+  after that streams at once.
 
 Launching waits while a stream still needs slots. In each cycle the engine
 counts the launched and delayed words in stages 1 to 4, whose stage 5 slots
 are taken, and launches only if every lane of the stream has no more
 windows left than the free slots before the new word reaches stage 5. A
-lane whose run ends in stage 8 counts as done in that same cycle. The stop
-signals carry a generation bit, so the last windows of one stream cannot
-stop the lanes of the next.
+lane whose run ends in stage 8 counts as done in that same cycle. When the
+last lane of a stream stops, the stream's windows in stages 5 to 7 are
+dropped, so that the end of a job never waits for windows that cannot
+write. The stop signals carry a generation bit, so the last windows of one
+stream cannot stop the lanes of the next.
 
 A stream whose lanes all stop in its first window costs the pause of its
 start and up to seven slots of windows fetched ahead, which the step-cost
@@ -362,7 +366,15 @@ a window into stage 5 at the end of every cycle in which any lane still has
 windows left and no launched or delayed word is in stage 4. The held word
 is loaded at the end of the cycle in which no lane of the stream will have
 windows left. A lane stops when stage 8 finds that its streamed window did
-not match in full.
+not match in full. When that stops the last lane, the stream's windows in
+stages 5 to 7 and the window it fetches in that cycle are dropped.
+
+After launching has stopped, a launched word whose first window is in
+stage 5 in cycle p starts a stream in that cycle if no word streams or
+waits in the hold, no stream starts or moves in cycle p and stage 4 is
+empty. Its second window enters stage 5 in cycle p + 1, every lane with a
+valid M offset takes part, and each has ceil(R / W) - 2 windows left, or
+none.
 
 In cycle q a word may be launched only if no stream start or delay line
 takes the cycle, no word waits in the hold, and no lane of the stream, less
@@ -373,7 +385,7 @@ The write-back of diagonal kend with M = tlen makes the end visible from the
 next cycle. Launching stops after the first word 31 launched at or after a
 visible end, or after word 31 of step 255. A word waits for its own slot
 four steps back, so at most four steps past tend are launched. F is the
-last write-back cycle of any window, including windows fetched ahead. With
+last write-back cycle of any window that is not dropped. With
 ``done_ready`` high, ``done_valid`` is high in cycle F + 3, and F + 3 is the
 cost of the job.
 
@@ -463,13 +475,9 @@ it, but the word would stay pending longer and its readers would wait, so we
 do not count on that. S is the engine's own launched step count, which is
 the model's for the exact rule.
 
-Every job of the testbench's sets meets the bound but one. In the
-``directed`` set the pair of 4,096 and 4,033 bases on the band edge
-(kend = 63) takes 2,346 cycles against 2,341. Its last launched word extends
-126 windows, and once launching has stopped nothing fills the slots between
-that word's first window and the decision to stream it. An engine that
-fetched ahead from the first window when no launch is left would meet the
-bound there.
+Every job of the testbench's sets meets the bound. The rule of the former
+engine missed it on 30 jobs of the ``long_match``, ``directed``, ``ends``
+and ``random`` sets.
 
 Throughput
 ----------

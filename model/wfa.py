@@ -525,6 +525,7 @@ def engine_cycles(result, x, o, e):
 
     while launching or any(stages) or held is not None or any(a and n > 0 for a, n in zip(alive, left)):
         streaming = any(a and n > 0 for a, n in zip(alive, left))
+        launching_before = launching
 
         # write-back
         done = stages[LAUNCH_TO_WRITEBACK]
@@ -586,6 +587,13 @@ def engine_cycles(result, x, o, e):
             for lane in range(LANES):
                 if alive[lane] and left[lane] > 0:
                     left[lane] -= 1
+        stopped = any(stopping) and not any(a and not s for a, s in zip(alive, stopping))
+        if stopped:
+            # every lane has stopped, so the stream's windows behind stage 8 are dropped
+            for k in range(FETCH_STAGE, COUNT_STAGE):
+                if stages[k] is not None and stages[k].kind == "stream" and (stages[k].step, stages[k].word) == stream:
+                    stages[k] = None
+            fetching = None
         alive = [a and not s for a, s in zip(alive, stopping)]
         loading = None
         if start:
@@ -593,6 +601,22 @@ def engine_cycles(result, x, o, e):
         elif held is not None and not any(a and n > 0 for a, n in zip(alive, left)):
             loading = held
             held = None
+        fetched_first = stages[FETCH_STAGE]
+        if (
+            loading is None and held is None and not streaming and not launching_before
+            and stages[FETCH_STAGE - 1] is None and fetched_first is not None and fetched_first.kind == "launch"
+        ):
+            first = fetched_first.word * LANES
+            valid = [value is not None for value in steps[fetched_first.step]["M"][first:first + LANES]]
+            if any(valid):
+                # launching has stopped, so the word streams from its first window
+                _, limits = lanes(fetched_first.step, fetched_first.word)
+                stream = (fetched_first.step, fetched_first.word)
+                fetched_first.kind = "stream"
+                fetching = Slot("stream", fetched_first.step, fetched_first.word, 2)
+                next_window = 3
+                alive = valid
+                left = [max(limit - 2, 0) if a else 0 for a, limit in zip(alive, limits)]
         if loading is not None:
             loaded_step, loaded_word, fetched = loading
             windows, limits = lanes(loaded_step, loaded_word)
