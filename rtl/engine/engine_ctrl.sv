@@ -52,6 +52,7 @@ module engine_ctrl
   output logic        stream_hold,
   output logic        stream_move,
   output logic        stream_issue,
+  output logic        stream_tail,
   output logic        s8_first,
   output logic        s8_stream,
   output logic        s8_current,
@@ -65,7 +66,10 @@ module engine_ctrl
   input  logic [3:0]  s9_write,
   input  logic [63:0] s9_value,
   input  logic [3:0]  stream_busy,
+  input  logic [3:0]  stream_alive,
+  input  logic [3:0]  stream_live,
   input  logic [19:0] stream_more,
+  input  logic [3:0]  s5_live,
 
   // RING STATUS
   output logic        busy,
@@ -103,6 +107,7 @@ module engine_ctrl
   logic        may_stream;
   logic        streaming;
   logic        blocks;
+  logic        drop;
   logic [2:0]  occupied;
   logic [4:0]  more;
   logic        stream_fresh;
@@ -338,6 +343,13 @@ module engine_ctrl
   assign delay_enter = extending && !stream_start && !stream_hold;
   assign blocks = more[3'd4 - occupied] || hold_valid;
   assign stream_issue = streaming && !slot_valid[4] && !delay_valid[RECIRC_DELAY];
+  assign drop = s8_current && (stream_alive != 4'd0) && (stream_live == 4'd0);
+
+  // Once launching has stopped, a launched word in stage 5 streams at once, its second window
+  // taken straight from its first, because nothing else needs the stage.
+  assign stream_tail = slot_valid[5] && slot_first[5] && !slot_delayed[5] && !slot_stream[5] && (s5_live != 4'd0)
+                     && !launching && !streaming && !hold_valid && !stream_start && !stream_move
+                     && !slot_valid[4] && !delay_valid[RECIRC_DELAY];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -347,6 +359,9 @@ module engine_ctrl
     end else begin
       if (stream_start || stream_move) begin
         stream_fresh <= 1'b1;
+        stream_gen   <= !stream_gen;
+      end else if (stream_tail) begin
+        stream_fresh <= 1'b0;
         stream_gen   <= !stream_gen;
       end else if (stream_issue) begin
         stream_fresh <= 1'b0;
@@ -366,6 +381,9 @@ module engine_ctrl
     end else if (stream_move) begin
       stream_step <= hold_step;
       stream_word <= hold_word;
+    end else if (stream_tail) begin
+      stream_step <= slot_step[5];
+      stream_word <= slot_word[5];
     end
     if (stream_hold) begin
       hold_step <= slot_step[9];
@@ -387,10 +405,11 @@ module engine_ctrl
       slot_valid[2] <= slot_valid[1];
       slot_valid[3] <= slot_valid[2];
       slot_valid[4] <= slot_valid[3];
-      slot_valid[5] <= slot_valid[4] || delay_valid[RECIRC_DELAY] || stream_issue;
-      for (int i = 6; i <= PIPE; i++) begin
-        slot_valid[i] <= slot_valid[i - 1];
+      slot_valid[5] <= slot_valid[4] || delay_valid[RECIRC_DELAY] || (stream_issue && !drop) || stream_tail;
+      for (int i = 6; i <= 8; i++) begin
+        slot_valid[i] <= slot_valid[i - 1] && !(drop && slot_stream[i - 1] && (slot_gen[i - 1] == stream_gen));
       end
+      slot_valid[9] <= slot_valid[8];
       delay_valid[1] <= delay_enter;
       for (int i = 2; i <= RECIRC_DELAY; i++) begin
         delay_valid[i] <= delay_valid[i - 1];
@@ -411,6 +430,9 @@ module engine_ctrl
     end else if (stream_issue) begin
       slot_step[5] <= stream_step;
       slot_word[5] <= stream_word;
+    end else if (stream_tail) begin
+      slot_step[5] <= slot_step[5];
+      slot_word[5] <= slot_word[5];
     end else begin
       slot_step[5] <= slot_step[4];
       slot_word[5] <= slot_word[4];
@@ -429,28 +451,32 @@ module engine_ctrl
 
   // A stream's windows after its first chain on the window ahead of them in the lanes. The
   // generation bit keeps the last windows of one stream from stopping the lanes of the next.
+  // When stage 8 stops the stream's last lane, its windows behind it are dropped, so that a
+  // job's end does not wait for windows that cannot write.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int i = 5; i <= PIPE; i++) begin
         slot_stream[i] <= 1'b0;
       end
     end else begin
-      slot_stream[5] <= stream_issue;
-      for (int i = 6; i <= PIPE; i++) begin
+      slot_stream[5] <= stream_issue || stream_tail;
+      slot_stream[6] <= slot_stream[5] || stream_tail;
+      for (int i = 7; i <= PIPE; i++) begin
         slot_stream[i] <= slot_stream[i - 1];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    slot_first[5]   <= !stream_issue || stream_fresh;
+    slot_first[5]   <= !stream_tail && (!stream_issue || stream_fresh);
     slot_delayed[5] <= recirculate;
-    slot_gen[5]     <= stream_gen;
+    slot_gen[5]     <= stream_tail ? !stream_gen : stream_gen;
+    slot_gen[6]     <= stream_tail ? !stream_gen : slot_gen[5];
     for (int i = 6; i <= PIPE; i++) begin
       slot_first[i]   <= slot_first[i - 1];
       slot_delayed[i] <= slot_delayed[i - 1];
     end
-    for (int i = 6; i <= 8; i++) begin
+    for (int i = 7; i <= 8; i++) begin
       slot_gen[i] <= slot_gen[i - 1];
     end
   end

@@ -42,6 +42,7 @@ module lane
   input  logic         stream_hold,
   input  logic         stream_move,
   input  logic         stream_issue,
+  input  logic         stream_tail,
   input  logic         s8_first,
   input  logic         s8_stream,
   input  logic         s8_current,
@@ -50,7 +51,10 @@ module lane
   output logic         s9_write,
   output logic [15:0]  s9_value,
   output logic         stream_busy,
-  output logic [4:0]   stream_more
+  output logic         stream_alive,
+  output logic         stream_live,
+  output logic [4:0]   stream_more,
+  output logic         s5_live
 );
 
   logic                 m_valid;
@@ -122,13 +126,17 @@ module lane
     .stream_hold    (stream_hold),
     .stream_move    (stream_move),
     .stream_issue   (stream_issue),
+    .stream_tail    (stream_tail),
     .stream_stop    (stream_stop),
     .s9_extend      (s9_extend),
     .s9_target      (s9_target),
     .s9_query       (s9_query),
     .s9_left        (s9_left),
     .stream_busy    (stream_busy),
+    .stream_alive   (stream_alive),
+    .stream_live    (stream_live),
     .stream_more    (stream_more),
+    .s5_live        (s5_live),
     .recirculate    (recirculate),
     .recirc_active  (recirc_active),
     .recirc_target  (recirc_target),

@@ -30,13 +30,17 @@ module lane_fetch
   input  logic                 stream_hold,
   input  logic                 stream_move,
   input  logic                 stream_issue,
+  input  logic                 stream_tail,
   input  logic                 stream_stop,
   input  logic                 s9_extend,
   input  logic [12:0]          s9_target,
   input  logic [12:0]          s9_query,
   input  logic [LEFT_BITS-1:0] s9_left,
   output logic                 stream_busy,
+  output logic                 stream_alive,
+  output logic                 stream_live,
   output logic [4:0]           stream_more,
+  output logic                 s5_live,
   input  logic                 recirculate,
   input  logic                 recirc_active,
   input  logic [12:0]          recirc_target,
@@ -58,9 +62,10 @@ module lane_fetch
   logic [12:0] next_target;
   logic [12:0] next_query;
   logic [23:0] next_address;
-  logic                 stream_alive;
-  logic                 stream_live;
   logic [LEFT_BITS-1:0] stream_left;
+  logic [12:0]          remain;
+  logic                 tail_more;
+  logic [LEFT_BITS-1:0] tail_left;
   logic [12:0]          stream_target;
   logic [12:0]          stream_query;
   logic                 hold_alive;
@@ -115,6 +120,9 @@ module lane_fetch
     end else if (stream_move) begin
       stream_alive <= hold_alive;
       stream_left  <= hold_left;
+    end else if (stream_tail) begin
+      stream_alive <= s5_fetch;
+      stream_left  <= tail_left;
     end else begin
       if (stream_stop) begin
         stream_alive <= 1'b0;
@@ -132,6 +140,9 @@ module lane_fetch
     end else if (stream_move) begin
       stream_target <= hold_target;
       stream_query  <= hold_query;
+    end else if (stream_tail) begin
+      stream_target <= s5_target + 13'(2 * WINDOW_BASES);
+      stream_query  <= s5_query + 13'(2 * WINDOW_BASES);
     end else if (stream_issue) begin
       stream_target <= stream_target + 13'(WINDOW_BASES);
       stream_query  <= stream_query + 13'(WINDOW_BASES);
@@ -161,6 +172,12 @@ module lane_fetch
       next_target = stream_target;
       next_query = stream_query;
       next_address = window_address(stream_target, stream_query);
+    end else if (stream_tail) begin
+      next_fetch = s5_fetch && tail_more;
+      next_write = s5_fetch && tail_more;
+      next_target = s5_target + 13'(WINDOW_BASES);
+      next_query = s5_query + 13'(WINDOW_BASES);
+      next_address = window_address(next_target, next_query);
     end else begin
       next_fetch = s4_valid && m_valid;
       next_write = s4_valid;
@@ -244,6 +261,10 @@ module lane_fetch
   assign target_left = tlen - s5_target;
   assign query_left = qlen - s5_query;
   assign target_nearer = ({s5_word, lane_index} > end_index);
+  assign remain = target_nearer ? target_left : query_left;
+  assign tail_more = (remain > 13'(WINDOW_BASES));
+  assign tail_left = tail_more ? LEFT_BITS'((remain - 13'd1) / 13'(WINDOW_BASES) - 13'd1) : '0;
+  assign s5_live = s5_fetch;
 
   always_ff @(posedge pipe_clk) begin
     if (!rst_n) begin
@@ -258,7 +279,7 @@ module lane_fetch
   always_ff @(posedge pipe_clk) begin
     s6_target <= s5_target;
     s6_query  <= s5_query;
-    s6_remain <= target_nearer ? target_left : query_left;
+    s6_remain <= remain;
   end
 
   // FIRST SHIFTER LEVEL

@@ -71,6 +71,7 @@ module wfa_engine
   logic             stream_hold;
   logic             stream_move;
   logic             stream_issue;
+  logic             stream_tail;
   logic             s8_first;
   logic             s8_stream;
   logic             s8_current;
@@ -91,7 +92,10 @@ module wfa_engine
   logic [3:0]       s9_write;
   logic [3:0][15:0] s9_value;
   logic [3:0]       stream_busy;
+  logic [3:0]       stream_alive;
+  logic [3:0]       stream_live;
   logic [3:0][4:0]  stream_more;
+  logic [3:0]       s5_live;
 
   logic             busy;
   logic             bt_wait;
@@ -168,6 +172,7 @@ module wfa_engine
     .stream_hold  (stream_hold),
     .stream_move  (stream_move),
     .stream_issue (stream_issue),
+    .stream_tail  (stream_tail),
     .s8_first     (s8_first),
     .s8_stream    (s8_stream),
     .s8_current   (s8_current),
@@ -179,7 +184,10 @@ module wfa_engine
     .s9_write     (s9_write),
     .s9_value     (s9_value),
     .stream_busy  (stream_busy),
+    .stream_alive (stream_alive),
+    .stream_live  (stream_live),
     .stream_more  (stream_more),
+    .s5_live      (s5_live),
     .busy         (busy),
     .bt_wait      (bt_wait),
     .job_done     (job_done),
@@ -262,6 +270,7 @@ module wfa_engine
       .stream_hold    (stream_hold),
       .stream_move    (stream_move),
       .stream_issue   (stream_issue),
+      .stream_tail    (stream_tail),
       .s8_first       (s8_first),
       .s8_stream      (s8_stream),
       .s8_current     (s8_current),
@@ -270,7 +279,10 @@ module wfa_engine
       .s9_write       (s9_write[l]),
       .s9_value       (s9_value[l]),
       .stream_busy    (stream_busy[l]),
-      .stream_more    (stream_more[l])
+      .stream_alive   (stream_alive[l]),
+      .stream_live    (stream_live[l]),
+      .stream_more    (stream_more[l]),
+      .s5_live        (s5_live[l])
     );
   end
 
