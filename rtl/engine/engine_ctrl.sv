@@ -348,7 +348,7 @@ module engine_ctrl
   // Once launching has stopped, a launched word in stage 5 streams at once, its second window
   // taken straight from its first, because nothing else needs the stage.
   assign stream_tail = slot_valid[5] && slot_first[5] && !slot_delayed[5] && !slot_stream[5] && (s5_live != 4'd0)
-                     && !launching && !streaming && !hold_valid && !stream_start && !stream_move
+                     && !launching && !streaming && !hold_valid && !stream_start
                      && !slot_valid[4] && !delay_valid[RECIRC_DELAY];
 
   always_ff @(posedge clk) begin
