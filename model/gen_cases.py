@@ -177,6 +177,13 @@ def long_match_set():
     jobs.append(letters_job("C" + "G" * 250, "TGGTA" + "G" * 251, 2, 2, 4))
     jobs.append(letters_job("A" + "C" * 250, "GAGTT" + "C" * 253, 2, 2, 4))
     jobs.append(letters_job("GCAT" + "A" * 250, "C" + "A" * 247, 2, 2, 4))
+
+    # a run in which the end word streams while a delayed word, whose lane 1 has
+    # stopped, passes between two of its windows
+    jobs.append(letters_job("TGAACTTC" + "G" * 224, "ACTTGCA" + "G" * 228, 2, 4, 2))
+
+    # the band edge again, with the last launched word streaming at an odd step
+    jobs.append(Job(identical, identical[62:], 2, 0, 2))
     return jobs
 
 
