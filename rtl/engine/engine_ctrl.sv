@@ -341,7 +341,7 @@ module engine_ctrl
   assign stream_hold = extending && may_stream && streaming && !hold_valid;
   assign stream_move = hold_valid && !(stream_issue ? more[1] : more[0]);
   assign delay_enter = extending && !stream_start && !stream_hold;
-  assign blocks = more[3'd4 - occupied] || hold_valid;
+  assign blocks = more[3'd4 - occupied] || hold_valid || stream_hold;
   assign stream_issue = streaming && !slot_valid[4] && !delay_valid[RECIRC_DELAY];
   assign drop = s8_current && (stream_alive != 4'd0) && (stream_live == 4'd0);
 
