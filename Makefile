@@ -69,7 +69,7 @@ cells: $(ENGINE_SYNTH)/cells.tsv $(CLUSTER_SYNTH)/cells.tsv
 $(ENGINE_SYNTH)/cells.tsv: $(ENGINE_NETLIST)
 $(CLUSTER_SYNTH)/cells.tsv: $(CLUSTER_NETLIST)
 
--include flow/engine.mk flow/cluster.mk
+-include flow/engine.mk flow/cluster.mk flow/views.mk
 
 # MEMORY VIEWS FOR POWER
 # Run-time copies of the kit memories' Liberty without their placeholder energies, so
@@ -137,13 +137,17 @@ ci-early: $(ENGINE_BUILD)/place.odb $(CLUSTER_NETLIST) $(MEMORY_VIEWS)
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off command on each, then our own checks.
 .PHONY: signoff signoff-engine signoff-cluster own-checks
-signoff: signoff-engine signoff-cluster own-checks
+signoff: signoff-engine signoff-cluster own-checks .WAIT views
+
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
+SIGNOFF_FLAGS ?=
 
 signoff-engine: final-engine $(MEMORY_VIEWS)
-	$(SIGNOFF) run signoff/engine.toml -j 6 --out build/signoff/engine
+	$(SIGNOFF) run signoff/engine.toml -j 6 $(SIGNOFF_FLAGS) --out build/signoff/engine
 
 signoff-cluster: final-cluster signoff-engine $(MEMORY_VIEWS)
-	$(SIGNOFF) run signoff/cluster.toml -j 6 --out build/signoff/cluster
+	$(SIGNOFF) run signoff/cluster.toml -j 6 $(SIGNOFF_FLAGS) --out build/signoff/cluster
+	python3 scripts/vdda_drop.py build/signoff/cluster/report.json
 
 CLUSTER_FINAL_DEF := build/cluster/final/dungun_cluster.def
 ENGINE_FINAL_DEF := build/engine/final/wfa_engine.def
@@ -159,5 +163,5 @@ own-checks: final-engine final-cluster
 	  --chains build/cluster/scan_chains.txt --block-chains build/engine/scan_chains.txt
 	bash tools/fourstate.sh
 	sta -no_splash -exit scripts/flat_timing.tcl
-	python3 scripts/vdda_drop.py build/signoff/cluster/report.json
+	python3 scripts/gds_match.py build/cluster/final/dungun_cluster.gds build/engine/final/wfa_engine.gds wfa_engine
 	$(MAKE) check-floorplan-engine check-floorplan-cluster
