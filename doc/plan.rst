@@ -355,7 +355,7 @@ window is not a streamed one, one of the following happens:
      - launches nothing
    * - hold
      - as for a start, but a word streams and the hold is free
-     - may launch
+     - launches nothing
    * - delay line
      - otherwise
      - launches nothing, window j + 1 is in stage 5 in cycle y + 5
@@ -377,9 +377,10 @@ valid M offset takes part, and each has ceil(R / W) - 2 windows left, or
 none.
 
 In cycle q a word may be launched only if no stream start or delay line
-takes the cycle, no word waits in the hold, and no lane of the stream, less
-those that stop in stage 8 in cycle q, has more windows left than 4 - m,
-where m is the number of launched or delayed words in stages 1 to 4.
+takes the cycle, no word waits in or enters the hold, and no lane of the
+stream, less those that stop in stage 8 in cycle q, has more windows left
+than 4 - m, where m is the number of launched or delayed words in stages 1
+to 4.
 
 The write-back of diagonal kend with M = tlen makes the end visible from the
 next cycle. Launching stops after the first word 31 launched at or after a
@@ -390,8 +391,8 @@ last write-back cycle of any window that is not dropped. With
 cost of the job.
 
 The pause counter of the ring counts the cycles that launch nothing because
-of an extension (a start, a delay line entry or a stream that still needs
-slots) while launching is still active. Cycles in which a word waits for a
+of an extension (a start, an entry into the hold or the delay line, a held
+word or a stream that still needs slots) while launching is still active. Cycles in which a word waits for a
 pending word are not counted.
 
 Without extensions a job of S launched steps costs exactly 32 S + 11
@@ -836,8 +837,9 @@ Size
 ====
 
 The plan estimated 24,000 cells per engine and 13,000 in the top, so 37,000
-unique cells and about 109,000 placed. The figures below were measured at
-the first synthesis (commit 5fd39ea) and have held since.
+unique cells and about 109,000 placed. The top's figures were measured at
+the first synthesis (commit 5fd39ea), and the engine's after its extension
+path was changed to stream its windows.
 
 .. list-table::
    :header-rows: 1
@@ -849,15 +851,15 @@ the first synthesis (commit 5fd39ea) and have held since.
      - registers
    * - ``wfa_engine``
      - 24,000
-     - 16,301
-     - 3,961
+     - 17,613
+     - 4,240
    * - ``dungun_cluster`` top logic
      - 13,000
      - 16,309
      - 6,455
    * - cluster as placed, top and four engines
      - 109,000
-     - 81,513
+     - 86,761
      -
 
 .. list-table:: cells by unit
@@ -869,19 +871,19 @@ the first synthesis (commit 5fd39ea) and have held since.
      - top unit
      - cells
    * - ``lane`` (each)
-     - about 2,950
+     - about 3,220
      - ``walker``
      - 3,277
    * - ``engine_ctrl``
-     - 2,064
+     - 2,264
      - ``dispatcher``
      - 2,549
    * - ``wf_store``
-     - 1,222
+     - 1,228
      - ``result_path``
      - 2,433
    * - ``ring_stop``
-     - 666
+     - 708
      - ``job_ingress``
      - 1,641
    * -
@@ -901,8 +903,15 @@ The lanes came out smaller than we estimated. ``WINDOW_BASES``, the setting
 that moves the engine's size most, is already at its maximum of 32, so no
 setting brings the engine nearer the estimate. The top came out larger
 because most of it is storage registers, and every ASAP7 flip-flop has only
-an inverted output, which costs about one inverter a register. The outlines
-below are derived from the synthesized figures.
+an inverted output, which costs about one inverter a register.
+
+The streamed extension added 1,312 cells (8.0%) and 185.5 um2 of cell area
+to the engine (2,608.0 um2 against 2,422.5 um2), mostly in the lanes: the
+registers of the stream and the hold, the window counts and the adders of
+the stream's addresses. The outline below was fixed from the former figure.
+In it the cells now take 59.9% of the free area. At 56% the floorplan script
+widens the die to 92.988 x 117.72 um (10,947 um2), which exceeds the
+10,610 um2 outline fixed at RTL freeze.
 
 
 Floorplan
@@ -1150,9 +1159,12 @@ and serves both levels. Its runs are:
      - sustained workload, ``FIGURE diagonals_per_cycle`` and activity for
        power
 
-Every run passes at both levels as of commit 7522320. Mutation testing
-catches 30 of 30 mutants at the cluster and 26 of 30 at the engine, and the
-runs cover 100% of the RTL lines at both levels.
+Every run passes at both levels as of commit b6430b9, and every job stays
+within its step-cost bound. Mutation testing catches 30 of 30 mutants at the
+cluster and 25 of 30 at the engine, one short of the bar. The engine's
+survivor beyond the four of the former engine is a bit of a stream address
+that only a sequence longer than 4,096 bases could use. The runs cover 100%
+of the RTL lines at both levels.
 
 Our own scripts cover a scan shift through every chain, a four-state run in
 which no control output is unknown after reset, flat timing of the cluster,
