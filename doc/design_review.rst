@@ -12,10 +12,11 @@ second reading of the plan. Each fix is in ``doc/plan.rst`` and
 
 The last column names the bench run, script or sign-off check that covers
 each fault. The bench runs are listed in ``doc/plan.rst``, and every one of
-them passes at both levels as of commit 7522320. Mutation testing catches 30
-of 30 mutants at the cluster and 26 of 30 at the engine, and the runs cover
-100% of the RTL lines at both levels. The routed engine passes the sign-off
-grid, ir, routing, drc and lvs checks. A check that is still to come is
+them passes at both levels as of commit b6430b9. Mutation testing catches 30
+of 30 mutants at the cluster and 25 of 30 at the engine, one short of its
+bar, and the runs cover 100% of the RTL lines at both levels. The routed
+engine of commit c330f94, before the streamed extension, passes the
+sign-off grid, ir, routing, drc and lvs checks. A check that is still to come is
 marked "not run yet". A later change to the architecture gets the
 same review and adds its rows here.
 

@@ -118,3 +118,12 @@ the backtrace SRAMs rest on their typical-only views and are estimates.
      - unchanged
      - not run
      - unchanged
+   * - streamed extension windows (``engine/step_cost_stream.rst``), b6430b9
+     - engine
+     - placement
+     - +15.5 (flow)
+     - 0
+     - not timed
+     - not run
+     - not run
+     - 92.988 x 117.72

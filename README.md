@@ -12,7 +12,13 @@ node, clock and reset control and the analog team's PLL.
 
 ## Status
 
-The engine is signed off: its whole sign-off run gives SIGNOFF PASS. The
+The engine's layout was signed off at commit c330f94 (SIGNOFF PASS). Its
+extension path has since been changed to stream its windows, because the
+former engine missed the requirement's step-cost rule. The changed engine
+meets that rule in every run and is taken through placement, but its layout
+is not signed off again. It misses the engine's mutant bar by one mutant and
+no longer fits the engine outline fixed at RTL freeze (see
+[runs/engine/step_cost_stream.rst](runs/engine/step_cost_stream.rst)). The
 cluster is routed to GDS with the four engines and the PLL in place, and its
 whole run passes every check but one, so it is **not signed off**. That item
 (lvs wells, where the command counts the engines' wells as untapped from the
@@ -23,12 +29,14 @@ a failing test, named in its commit.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput, sustained workload | at least 14.0 diagonals per cycle | 14.92 | bench `test=workload`, sign-off of the engine, c330f94 |
-| testbench, coverage, mutants | all runs pass, 90% lines and branches, 85% of mutants | 11 of 11 runs; lines 100% at both levels; mutants 30/30 (cluster), 26/30 (engine) | sign-off of each level, c330f94 |
+| throughput, sustained workload | at least 14.0 diagonals per cycle | 14.39 (14.92 before the streamed extension) | bench `test=workload`, sign-off of the engine, b6430b9 |
+| step cost | 32 cycles a step plus one per extra window, with the plan's fixed terms | every job within its bound; R5 273 cycles, identical 4,096-base pair 202 | bench, every run, b6430b9 |
+| testbench, coverage, mutants | all runs pass, 90% lines and branches, 85% of mutants | 11 of 11 runs; lines 100% at both levels; mutants 30/30 (cluster), 25/30 (engine, **below the bar**) | sign-off of each level, b6430b9 |
 | engine setup, SS, func | no negative slack | +11.5 ps | sign-off of the engine, c330f94 |
 | engine hold, FF, func | no negative slack | +11.6 ps | sign-off of the engine, c330f94 |
 | engine static IR drop | 0.75% (share of 3%) | 0.38% VDD, 0.40% VSS (estimate: typical-only memory views) | sign-off of the engine, c330f94 |
-| engine utilization | 56% | 55.9% | `make check-floorplan-engine`, 2a3be13 |
+| engine utilization | 56% | 55.7% in a die widened to 92.988 x 117.72 um; 59.9% in the 90.126 x 117.72 um outline fixed at RTL freeze | `make place-engine`, b6430b9 |
+| engine setup at placement, SS | no negative slack | +15.5 ps (flow estimate, ideal clocks) | `make place-engine`, b6430b9 |
 | engine DRC and LVS | clean | clean | sign-off of the engine, c330f94 |
 | cluster setup and hold, every mode and corner | no negative slack | pass; func +73 ps setup at SS, +8.7 ps hold at FF; shift +484 ps, +7.7 ps | sign-off of the cluster, a4a63ec |
 | flat timing, four engines' netlists and parasitics | no negative slack | func SS +18.3 / +25.7 ps, func FF +249.4 / +4.0 ps, shift SS +476.6 / +25.7 ps, shift FF +704.9 / +4.0 ps (setup / hold) | `scripts/flat_timing.tcl`, 16bcc27 |
@@ -37,7 +45,7 @@ a failing test, named in its commit.
 | SLVT share | at most 32% | 0.23% (routed cluster with four engines) | `scripts/slvt_share.py`, 16bcc27 |
 | PLL keep-out | no cell, no signal shape | none | `scripts/keepout.py`, 16bcc27 |
 | scan shift through every chain | every chain | 40 chains, 22,228 flops, pass | `scripts/scan_shift.py`, a4a63ec |
-| cells | engine 24,000, top 13,000 (plan) | engine 16,301, top 16,309 (synthesis) | `make cells`, 5fd39ea |
+| cells | engine 24,000, top 13,000 (plan) | engine 17,613, top 16,309 (synthesis) | `make synth-engine`, b6430b9; top 5fd39ea |
 
 Figures that rest on the kit memories' typical-only views (register files and
 backtrace SRAMs) are estimates. Power and IR drop take every memory at the
