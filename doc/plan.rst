@@ -245,7 +245,10 @@ of its word do. Stage 5 takes a launched word from stage 4 before any
 further window, and an assertion in ``engine_ctrl`` checks in every run that
 no delayed window meets a word in stage 4, which holds the bound. A second
 assertion checks that a launched word never reaches stage 4 while a stream
-that fetched a window in the cycle before still has windows to fetch.
+that fetched a window in the cycle before still has windows to fetch, unless
+that stream was loaded in one of the three cycles after the word's launch.
+The launch rule below sees only the stream of the launch cycle, so a stream
+loaded later may yield stage 5 to the word once.
 
 Extension windows
 -----------------
@@ -284,8 +287,15 @@ windows left than the free slots before the new word reaches stage 5. A
 lane whose run ends in stage 8 counts as done in that same cycle. When the
 last lane of a stream stops, the stream's windows in stages 5 to 7 are
 dropped, so that the end of a job never waits for windows that cannot
-write. The stop signals carry a generation bit, so the last windows of one
-stream cannot stop the lanes of the next.
+write. Every stream load (a start, a move out of the hold or a tail start)
+counts a two-bit generation on, and the stop signals of stage 8 act only on
+windows of the current generation, so the last windows of one stream cannot
+stop the lanes of the next. Two loads are never in consecutive cycles, so at
+most two fall between a window's fetch and its stage 8 and the count cannot
+come round to the same value. A third assertion checks the spacing of the
+loads in every run. One bit was not enough, because a window fetched before
+two loads matched the third stream and stopped one of its lanes early, which
+left the word pending and hung the engine.
 
 A stream whose lanes all stop in its first window costs the pause of its
 start and up to seven slots of windows fetched ahead, which the step-cost
@@ -364,8 +374,9 @@ A started stream loads, for each lane whose window j matched in full, the
 number of windows left before its sequence end, ceil(R / W) - j. It fetches
 a window into stage 5 at the end of every cycle in which any lane still has
 windows left and no launched or delayed word is in stage 4. The held word
-is loaded at the end of the cycle in which no lane of the stream will have
-windows left. A lane stops when stage 8 finds that its streamed window did
+is loaded at the end of the first cycle after its entry in which no lane of
+the stream will have windows left, so a word that enters the hold in the
+cycle in which the stream fetches its last window moves one cycle later. A lane stops when stage 8 finds that its streamed window did
 not match in full. When that stops the last lane, the stream's windows in
 stages 5 to 7 and the window it fetches in that cycle are dropped.
 

@@ -531,6 +531,7 @@ def engine_cycles(result, x, o, e):
         done = stages[LAUNCH_TO_WRITEBACK]
         start = False
         entering = None
+        held_before = held is not None
         if done is not None:
             finish = cycle
             windows, _ = lanes(done.step, done.word)
@@ -598,7 +599,8 @@ def engine_cycles(result, x, o, e):
         loading = None
         if start:
             loading = (done.step, done.word, done.window)
-        elif held is not None and not any(a and n > 0 for a, n in zip(alive, left)):
+        elif held_before and not any(a and n > 0 for a, n in zip(alive, left)):
+            # a word moves out of the hold no earlier than the cycle after it entered
             loading = held
             held = None
         fetched_first = stages[FETCH_STAGE]
