@@ -4,7 +4,7 @@ from model import gen_cases, wfa
 
 
 def read_hex(path):
-    values = [int(line, 16) for line in path.read_text().split()]
+    values = [int(line, 16) for line in path.read_text().splitlines() if not line.startswith("//")]
     assert values[0] == len(values) - 1
     return values[1:]
 
