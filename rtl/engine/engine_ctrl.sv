@@ -111,7 +111,8 @@ module engine_ctrl
   logic [2:0]  occupied;
   logic [4:0]  more;
   logic        stream_fresh;
-  logic        stream_gen;
+  logic [1:0]  stream_gen;
+  logic        stream_load;
   logic [7:0]  stream_step;
   logic [4:0]  stream_word;
   logic        hold_valid;
@@ -145,7 +146,7 @@ module engine_ctrl
   logic        slot_first [5:PIPE];
   logic        slot_delayed [5:PIPE];
   logic        slot_stream [5:PIPE];
-  logic        slot_gen [5:8];
+  logic [1:0]  slot_gen [5:8];
   logic [7:0]  slot_step [1:PIPE];
   logic [4:0]  slot_word [1:PIPE];
   logic        delay_valid [1:RECIRC_DELAY];
@@ -343,6 +344,7 @@ module engine_ctrl
   assign delay_enter = extending && !stream_start && !stream_hold;
   assign blocks = more[3'd4 - occupied] || hold_valid || stream_hold;
   assign stream_issue = streaming && !slot_valid[4] && !delay_valid[RECIRC_DELAY];
+  assign stream_load = stream_start || stream_move || stream_tail;
   assign drop = s8_current && (stream_alive != 4'd0) && (stream_live == 4'd0);
 
   // Once launching has stopped, a launched word in stage 5 streams at once, its second window
@@ -354,16 +356,15 @@ module engine_ctrl
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stream_fresh <= 1'b0;
-      stream_gen   <= 1'b0;
+      stream_gen   <= 2'd0;
       hold_valid   <= 1'b0;
     end else begin
+      if (stream_load) begin
+        stream_gen <= stream_gen + 2'd1;
+      end
       if (stream_start || stream_move) begin
         stream_fresh <= 1'b1;
-        stream_gen   <= !stream_gen;
-      end else if (stream_tail) begin
-        stream_fresh <= 1'b0;
-        stream_gen   <= !stream_gen;
-      end else if (stream_issue) begin
+      end else if (stream_tail || stream_issue) begin
         stream_fresh <= 1'b0;
       end
       if (stream_hold) begin
@@ -449,8 +450,10 @@ module engine_ctrl
     end
   end
 
-  // A stream's windows after its first chain on the window ahead of them in the lanes. The
-  // generation bit keeps the last windows of one stream from stopping the lanes of the next.
+  // A stream's windows after its first chain on the window ahead of them in the lanes. Each
+  // load of a new stream counts the generation on, so the last windows of one stream cannot
+  // stop the lanes of the next. Two loads are never in consecutive cycles, so at most two fall
+  // between a window's fetch and its stage 8, and two bits never wrap to the same value.
   // When stage 8 stops the stream's last lane, its windows behind it are dropped, so that a
   // job's end does not wait for windows that cannot write.
   always_ff @(posedge clk) begin
@@ -470,8 +473,8 @@ module engine_ctrl
   always_ff @(posedge clk) begin
     slot_first[5]   <= !stream_tail && (!stream_issue || stream_fresh);
     slot_delayed[5] <= recirculate;
-    slot_gen[5]     <= stream_tail ? !stream_gen : stream_gen;
-    slot_gen[6]     <= stream_tail ? !stream_gen : slot_gen[5];
+    slot_gen[5]     <= stream_tail ? stream_gen + 2'd1 : stream_gen;
+    slot_gen[6]     <= stream_tail ? stream_gen + 2'd1 : slot_gen[5];
     for (int i = 6; i <= PIPE; i++) begin
       slot_first[i]   <= slot_first[i - 1];
       slot_delayed[i] <= slot_delayed[i - 1];
@@ -547,11 +550,14 @@ module engine_ctrl
   // CHECKS
   // A word in stage 4 always moves on, which holds every word whose first window mismatches to
   // nine cycles from its wavefront read to its write-back. A launched word never cuts into a
-  // stream that still has windows to fetch, so a stream's windows follow each other.
+  // stream that was already loaded when the word was launched. A stream loaded in the three
+  // cycles after the launch may yield stage 5 to it, because the launch could not see it.
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(slot_valid[4] && delay_valid[RECIRC_DELAY]));
-      assert (!(slot_valid[4] && streaming && slot_stream[5]));
+      assert (!(slot_valid[4] && streaming && slot_stream[5])
+              || $past(stream_load, 1) || $past(stream_load, 2) || $past(stream_load, 3));
+      assert (!(stream_load && $past(stream_load)));
     end
   end
 
