@@ -477,12 +477,22 @@ in ``doc/plan.rst``.
      - 0
      - [15:0] cycles that launch nothing because of an extension while
        launching is still active, wrapping
+   * - 0x14
+     - job cycles
+     - ro
+     - core
+     - 0
+     - [15:0] cycles from the launch of a job's first word to its done
+       word, wrapping
 
 A job adds the steps that it launches to steps computed. That is tend + 1 to
 tend + 5, never past step 255, and 256 for status 2, because later steps are
 launched until the end becomes visible. Cycles in which a word waits for a
-pending word are not pause cycles. Both counts of a job follow the cost rule
-in ``doc/plan.rst``, and the model's ``engine_cycles`` gives them.
+pending word are not pause cycles. Job cycles count every cycle in which the
+engine runs a job or holds its done word, so a job adds its engine cycles
+when ``done_ready`` is high and more while the done word waits for it. All
+three counts of a job follow the cost rule in the plan, and the model's
+``engine_cycles`` gives them.
 
 
 Resets at the ports

@@ -740,6 +740,7 @@ module tb;
   logic [15:0] base_done [ENGINES] = '{default: '0};
   logic [15:0] base_steps [ENGINES] = '{default: '0};
   logic [15:0] base_pauses [ENGINES] = '{default: '0};
+  logic [15:0] base_cycles [ENGINES] = '{default: '0};
 
   task automatic snapshot_counters();
     ring_read(TOP_HOP, REG_JOBS_ACCEPTED, base_accepted);
@@ -748,11 +749,14 @@ module tb;
       ring_read(e + 1, REG_JOBS_DONE, base_done[e]);
       ring_read(e + 1, REG_STEPS, base_steps[e]);
       ring_read(e + 1, REG_PAUSES, base_pauses[e]);
+      ring_read(e + 1, REG_JOB_CYCLES, base_cycles[e]);
     end
   endtask
 
   // Counters after clean traffic, over the jobs whose header was taken from since_ns on. Each
   // engine's steps and pause cycles are the sums of the model's figures for the jobs it ran.
+  // Its job cycles may exceed the model's sum only by cycles in which the done word waited
+  // for done_ready, which the cost rule leaves out.
   task automatic check_counters(real since_ns);
     logic [15:0] data;
     int accepted = 0;
@@ -760,6 +764,7 @@ module tb;
     int done [ENGINES];
     int steps [ENGINES];
     int pauses [ENGINES];
+    int cycles [ENGINES];
     int status;
     int engine;
 
@@ -767,6 +772,7 @@ module tb;
       done[e] = 0;
       steps[e] = 0;
       pauses[e] = 0;
+      cycles[e] = 0;
     end
     for (int j = 0; j < job_total; j++) begin
       if (job_state[j] == JOB_WAITING || job_accept_ns[j] < since_ns)
@@ -781,6 +787,7 @@ module tb;
         done[engine]++;
         steps[engine] += cost_steps(job_cost(j));
         pauses[engine] += cost_pauses(job_cost(j));
+        cycles[engine] += cost_cycles(job_cost(j));
       end
     end
 
@@ -799,7 +806,13 @@ module tb;
       if (data != 16'(pauses[e]))
         fail($sformatf("engine %0d counted %0d pause cycles, the model gives %0d for its %0d jobs", e, data,
                        pauses[e], done[e]));
-      note($sformatf("engine %0d: %0d jobs, %0d steps, %0d pause cycles", e, done[e], steps[e], pauses[e]));
+      ring_read(e + 1, REG_JOB_CYCLES, data);
+      data -= base_cycles[e];
+      if (16'(data - 16'(cycles[e])) >= 16'h8000)
+        fail($sformatf("engine %0d took %0d job cycles, fewer than the %0d that the model gives for its %0d jobs", e,
+                       data, 16'(cycles[e]), done[e]));
+      note($sformatf("engine %0d: %0d jobs, %0d steps, %0d pause cycles, %0d job cycles against %0d", e, done[e],
+                     steps[e], pauses[e], data, 16'(cycles[e])));
     end
   endtask
 
@@ -868,18 +881,22 @@ module tb;
   endfunction
 
   // The engine is not known until the result names it, so every engine's counters are read
-  // before the job is sent.
-  task automatic run_alone(int j, output int engine);
+  // before the job is sent. Alone, the done word never waits for done_ready, so the job cycles
+  // counted at the engine are exactly the cost rule's.
+  task automatic run_alone(int j, output int engine, output int cycles);
     logic [15:0] steps_before [ENGINES];
     logic [15:0] pauses_before [ENGINES];
+    logic [15:0] cycles_before [ENGINES];
     logic [15:0] steps_after;
     logic [15:0] pauses_after;
+    logic [15:0] cycles_after;
     logic [83:0] cost;
     int copy;
 
     for (int e = 0; e < ENGINES; e++) begin
       ring_read(e + 1, REG_STEPS, steps_before[e]);
       ring_read(e + 1, REG_PAUSES, pauses_before[e]);
+      ring_read(e + 1, REG_JOB_CYCLES, cycles_before[e]);
     end
     copy = repeat_job(j);
     start_sending(job_total);
@@ -889,14 +906,22 @@ module tb;
 
     ring_read(engine + 1, REG_STEPS, steps_after);
     ring_read(engine + 1, REG_PAUSES, pauses_after);
+    ring_read(engine + 1, REG_JOB_CYCLES, cycles_after);
+    cycles = int'(16'(cycles_after - cycles_before[engine]));
     if (16'(steps_after - steps_before[engine]) != 16'(cost_steps(cost)))
       fail($sformatf("tag %h launched %0d steps on engine %0d, the model gives %0d", job_tag[copy],
                      16'(steps_after - steps_before[engine]), engine, cost_steps(cost)));
     if (16'(pauses_after - pauses_before[engine]) != 16'(cost_pauses(cost)))
       fail($sformatf("tag %h paused %0d cycles on engine %0d, the model gives %0d", job_tag[copy],
                      16'(pauses_after - pauses_before[engine]), engine, cost_pauses(cost)));
+    if (cycles != cost_cycles(cost))
+      fail($sformatf("tag %h took %0d engine cycles on engine %0d, the model gives %0d", job_tag[copy], cycles,
+                     engine, cost_cycles(cost)));
+    if (cycles > cost_bound(cost))
+      fail($sformatf("tag %h took %0d engine cycles on engine %0d, over the %0d that the step-cost rule allows",
+                     job_tag[copy], cycles, engine, cost_bound(cost)));
     note($sformatf("tag %h on engine %0d: %0d pause cycles, %0d engine cycles, %0d core cycles from header to result",
-                   job_tag[copy], engine, cost_pauses(cost), cost_cycles(cost),
+                   job_tag[copy], engine, cost_pauses(cost), cycles,
                    int'((job_result_ns[copy] - job_accept_ns[copy]) / core_period_ns)));
   endtask
 
@@ -908,6 +933,9 @@ module tb;
     int review_r5 = -1;
     int engine_jobs [ENGINES];
     int engine;
+    int cycles;
+    int review_r5_cycles = 0;
+    int identical_cycles = 0;
     logic [255:0] header;
     logic [63:0] result;
 
@@ -937,9 +965,13 @@ module tb;
       engine_jobs[e] = 0;
     for (int j = 0; j < set_jobs; j++) begin
       for (int copy = 0; copy < ENGINES; copy++) begin
-        run_alone(j, engine);
-        if (j == identical)
+        run_alone(j, engine, cycles);
+        if (j == identical) begin
           engine_jobs[engine]++;
+          identical_cycles = (cycles > identical_cycles) ? cycles : identical_cycles;
+        end
+        if (j == review_r5)
+          review_r5_cycles = (cycles > review_r5_cycles) ? cycles : review_r5_cycles;
       end
     end
     note($sformatf("identical pair alone on engines %0d %0d %0d %0d times", engine_jobs[0], engine_jobs[1],
@@ -949,11 +981,33 @@ module tb;
     report_traffic();
     check_counters(0.0);
 
-    // The cycles are the cost rule's, whose steps and pause cycles each job alone has just matched.
+    // The most cycles that any engine took for each job alone
     if (!finished) begin
-      $display("FIGURE review_r5_cycles %0d", cost_cycles(job_cost(review_r5)));
-      $display("FIGURE identical_pair_cycles %0d", cost_cycles(job_cost(identical)));
+      $display("FIGURE review_r5_cycles %0d", review_r5_cycles);
+      $display("FIGURE identical_pair_cycles %0d", identical_cycles);
     end
+  endtask
+
+  // STREAM HAZARDS
+  // The set runs once with every engine busy, then each job alone on every engine.
+  task automatic run_review();
+    int engine;
+    int cycles;
+
+    load_set("review");
+    start_sending(job_total);
+    power_on();
+    start_pll(MULT_DEFAULT);
+    wait_done();
+    check_counters(0.0);
+
+    for (int j = 0; j < set_jobs; j++)
+      for (int copy = 0; copy < ENGINES; copy++)
+        run_alone(j, engine, cycles);
+
+    settle(2000.0);
+    report_traffic();
+    check_counters(0.0);
   endtask
 
   // SUSTAINED WORKLOAD
@@ -1592,6 +1646,7 @@ module tb;
       "random": run_random();
       "backpressure": run_backpressure();
       "long_match": run_long_match();
+      "review": run_review();
       "workload": run_workload();
       "core_reset": run_core_reset();
       "fabric_reset": run_fabric_reset();

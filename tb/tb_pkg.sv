@@ -51,6 +51,7 @@ package tb_pkg;
   localparam int REG_ENGINE_STATUS = 8'h11;
   localparam int REG_STEPS = 8'h12;
   localparam int REG_PAUSES = 8'h13;
+  localparam int REG_JOB_CYCLES = 8'h14;
   localparam int RING_TIMEOUT = 256;       // ring cycles
 
   // PLL

@@ -76,7 +76,8 @@ module engine_ctrl
   output logic        bt_wait,
   output logic        job_done,
   output logic        step_done,
-  output logic        pause_cycle
+  output logic        pause_cycle,
+  output logic        job_cycle
 );
 
   typedef enum logic [1:0] {
@@ -546,6 +547,7 @@ module engine_ctrl
   assign job_done = done_valid;
   assign step_done = launch && (word == 5'd31);
   assign pause_cycle = launching && pause;
+  assign job_cycle = (state == STATE_RUN) || (state == STATE_DONE);
 
   // CHECKS
   // A word in stage 4 always moves on, which holds every word whose first window mismatches to

@@ -14,7 +14,8 @@ module ring_stop (
   input  logic        bt_wait,
   input  logic        job_done,
   input  logic        step_done,
-  input  logic        pause_cycle
+  input  logic        pause_cycle,
+  input  logic        job_cycle
 );
 
   localparam logic [15:0] IDENTITY = 16'hE0E0;
@@ -31,12 +32,13 @@ module ring_stop (
   logic        start;
   logic        ready;
   logic        done;
-  logic [1:0]  held_select;
+  logic [2:0]  held_select;
   logic        core_start;
   logic [15:0] held_value;
   logic [15:0] jobs_done;
   logic [15:0] steps_computed;
   logic [15:0] pause_cycles;
+  logic [15:0] job_cycles;
   logic [1:0]  status;
 
   ring_node u_node (
@@ -57,7 +59,7 @@ module ring_stop (
 
   // RING SIDE DECODE
   // Every register is read-only, so writes are refused at once and never cross.
-  assign core_register = !req_write && (req_address[7:2] == 6'b000100);
+  assign core_register = !req_write && ((req_address[7:2] == 6'b000100) || (req_address == 8'h14));
   assign start = req_valid && core_register && ready;
 
   always_ff @(posedge ring_clk) begin
@@ -76,7 +78,7 @@ module ring_stop (
       end
       if (start) begin
         waiting     <= 1'b1;
-        held_select <= req_address[1:0];
+        held_select <= req_address[2:0];
       end
       if (waiting && done) begin
         waiting   <= 1'b0;
@@ -111,6 +113,7 @@ module ring_stop (
       jobs_done      <= 16'h0000;
       steps_computed <= 16'h0000;
       pause_cycles   <= 16'h0000;
+      job_cycles     <= 16'h0000;
       status         <= 2'b00;
     end else begin
       status <= {bt_wait, busy};
@@ -123,6 +126,9 @@ module ring_stop (
       if (pause_cycle) begin
         pause_cycles <= pause_cycles + 16'd1;
       end
+      if (job_cycle) begin
+        job_cycles <= job_cycles + 16'd1;
+      end
     end
   end
 
@@ -132,10 +138,11 @@ module ring_stop (
       held_value <= 16'h0000;
     end else if (core_start) begin
       case (held_select)
-        2'd0:    held_value <= jobs_done;
-        2'd1:    held_value <= {14'h0000, status};
-        2'd2:    held_value <= steps_computed;
-        default: held_value <= pause_cycles;
+        3'd0:    held_value <= jobs_done;
+        3'd1:    held_value <= {14'h0000, status};
+        3'd2:    held_value <= steps_computed;
+        3'd3:    held_value <= pause_cycles;
+        default: held_value <= job_cycles;
       endcase
     end
   end

@@ -102,6 +102,7 @@ module wfa_engine
   logic             job_done;
   logic             step_done;
   logic             pause_cycle;
+  logic             job_cycle;
 
   // SCAN
   // Chains are stitched after synthesis.
@@ -192,7 +193,8 @@ module wfa_engine
     .bt_wait      (bt_wait),
     .job_done     (job_done),
     .step_done    (step_done),
-    .pause_cycle  (pause_cycle)
+    .pause_cycle  (pause_cycle),
+    .job_cycle    (job_cycle)
   );
 
   // PIPELINE CLOCK
@@ -310,7 +312,8 @@ module wfa_engine
     .bt_wait        (bt_wait),
     .job_done       (job_done),
     .step_done      (step_done),
-    .pause_cycle    (pause_cycle)
+    .pause_cycle    (pause_cycle),
+    .job_cycle      (job_cycle)
   );
 
 endmodule
