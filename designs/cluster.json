@@ -87,6 +87,7 @@
       "+test=random +seed=2",
       "+test=backpressure",
       "+test=long_match",
+      "+test=review",
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=ring_reset",
