@@ -12,7 +12,7 @@ SIM_FILES = $(SIM_RTL) $(SIM_MODELS) $(SIM_CELLS) $(SIM_BENCH)
 
 # One entry a run, plusargs joined by commas.
 SIM_RUNS ?= test=directed test=random,seed=1 test=random,seed=2 test=backpressure \
-  test=core_reset test=fabric_reset test=ring_reset test=ring test=pll test=long_match test=workload
+  test=core_reset test=fabric_reset test=ring_reset test=ring test=pll test=long_match test=review test=workload
 SIM_ARGS ?=
 
 VERILATOR_FLAGS := --binary --timing -j $(SIM_JOBS) --top tb -Wno-fatal -Wno-lint -Wno-style \
