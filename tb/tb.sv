@@ -1420,7 +1420,7 @@ module tb;
     ring_expect(TOP_HOP, REG_JOBS_ACCEPTED, 16'h0000);
     ring_expect(TOP_HOP, REG_RESULTS_SENT, 16'h0000);
     for (int hop = 1; hop < HOPS; hop++)
-      for (int address = REG_JOBS_DONE; address <= REG_PAUSES; address++)
+      for (int address = REG_JOBS_DONE; address <= REG_JOB_CYCLES; address++)
         ring_expect(hop, address, 16'h0000);
 
     // illegal accesses refused
@@ -1435,7 +1435,7 @@ module tb;
       ring_refused(hop, 1'b1, REG_ID, 16'h4321);
       ring_refused(hop, 1'b0, REG_PLL_CONTROL, 16'h0000);
       ring_refused(hop, 1'b1, REG_JOBS_DONE, 16'h0055);
-      ring_refused(hop, 1'b0, 8'h14, 16'h0000);
+      ring_refused(hop, 1'b0, 8'h15, 16'h0000);
     end
 
     // write data that reads as a request to the node itself
