@@ -6,15 +6,20 @@ The plan was reviewed before any design work, against the requirements
 alone, by working concrete cases through it: area and pins against the
 floorplan, timing budgets across boundaries and corners, the clock and power
 plans, and the design's own hazards. Only faults shown by a failing case
-were kept. Faults R1 to R15 came from that review, and S1 to S5 from a
-second reading of the plan. Each fix is in ``doc/plan.rst`` and
+were kept. Faults R1 to R15 came from that review, S1 to S5 from a second
+reading of the plan, and T1 to T5 from the review of the streamed extension
+path, which worked failing jobs through the engine and the cost rule. Each
+fix is in ``doc/plan.rst`` and
 ``doc/interface.rst``, and no requirement was eased.
 
 The last column names the bench run, script or sign-off check that covers
-each fault. The bench runs are listed in ``doc/plan.rst``, and every one of
-them passes at both levels as of commit b6430b9. Mutation testing catches 30
-of 30 mutants at the cluster and 25 of 30 at the engine, one short of its
-bar, and the runs cover 100% of the RTL lines at both levels. The routed
+each fault. The bench runs are listed in the plan (Verification). With the
+fixes of T1 to T3 and T5 every run passes at both levels except ``review``,
+whose four jobs over the step-cost bound (T4) fail it. While a run fails,
+sign-off measures neither coverage nor mutants. The last figures are those
+of commit b6430b9, before the ``review`` run: 30 of 30 mutants at the
+cluster and 25 of 30 at the engine, one short of its bar, and 100% of the
+RTL lines at both levels. The routed
 engine of commit c330f94, before the streamed extension, passes the
 sign-off grid, ir, routing, drc and lvs checks. A check that is still to come is
 marked "not run yet". A later change to the architecture gets the
@@ -248,3 +253,62 @@ same review and adds its rows here.
        too, and a host timeout longer than the slowest reply.
      - ``ring`` with accesses back to back during traffic, and
        ``ring_reset``
+   * - T1
+     - Target (GAGT)x38 cut to 150 bases, query T[0:26] + C + T[26:127]
+       (128 bases), x = 4, o = 4, e = 2. Three stream loads fall within
+       the three cycles a window spends between stages 5 and 8. With one
+       generation bit a window of the first stream still in stage 8 matched
+       the third stream and stopped its lane 3 after three of its four
+       windows. That word was never written back, its reader stalled and
+       the engine hung. Target (CG)x130 against a query with one added base
+       (225 bases, x = 2, o = 2, e = 4) hangs the same way.
+     - critical
+     - A two-bit generation, counted on at every stream load. Loads are
+       never in consecutive cycles, which an assertion checks, so at most
+       two fall between a window's fetch and its stage 8.
+     - ``review``, each job with every engine busy and alone on every
+       engine
+   * - T2
+     - Target (GCTG)x22 against a 79-base query of the same repeat (x = 4,
+       o = 4, e = 2), and a CA repeat of 150 and 128 bases (x = 6, o = 0,
+       e = 6). A word that entered the hold launched in the same cycle in
+       the engine and not in the cost rule. A word held in the cycle in
+       which the stream fetched its last window moved in that cycle in the
+       rule and one cycle later in the engine. Cycles and pause counts
+       differed and the stream assertion fired.
+     - serious
+     - The engine launches nothing in the cycle of a hold entry, which the
+       rule already said. The rule now moves a held word no earlier than the
+       cycle after its entry, as the engine does.
+     - ``review``, engine cycles and pause cycles of each job alone
+       against the rule
+   * - T3
+     - Target (GGCA)x65 against the same with base 36 changed to A, cut to
+       232 bases (x = 6, o = 0, e = 4). A word launched while no stream ran
+       met a held word that started streaming two cycles later. The engine
+       and the rule agreed, but the stream assertion, which was stricter
+       than the launch rule, stopped the bench.
+     - serious
+     - The assertion exempts a stream loaded in the three cycles after the
+       launch, which the launch rule cannot see. The plan states the
+       assertion that way.
+     - ``review``
+   * - T4
+     - The four jobs of T1 and T2 exceed the step-cost bound under the
+       exact rule (1,042 against 1,020, 2,825 against 2,807, 561 against 553
+       and 2,200 against 2,196 cycles). All are low-complexity repeats in
+       which several neighbouring words extend at once.
+     - moderate
+     - Open. The bench fails these jobs against the bound, and the plan
+       lists the item (Step-cost bound).
+     - ``review``, not met
+   * - T5
+     - An engine that held ``done_valid`` 16 cycles longer on every job
+       passed the bench, and R5 printed 273 cycles where it took 289. The
+       cycle figures and the bound check read the rule's cycles, and no
+       engine cycle was measured.
+     - moderate
+     - Ring register 0x14 counts each engine's job cycles. The bench
+       compares them with the rule for every job run alone, fails a job
+       over its bound, and prints the cycle figures from them.
+     - ``long_match`` and ``review``, each job alone

@@ -487,9 +487,26 @@ it, but the word would stay pending longer and its readers would wait, so we
 do not count on that. S is the engine's own launched step count, which is
 the model's for the exact rule.
 
-Every job of the testbench's sets meets the bound. The rule of the former
-engine missed it on 30 jobs of the ``long_match``, ``directed``, ``ends``
-and ``random`` sets.
+The rule of the former engine missed the bound on 30 jobs of the
+``long_match``, ``directed``, ``ends`` and ``random`` sets, which all meet it
+now. Four jobs of the ``review`` set still miss it, and the bench fails them.
+This item is open.
+
+=========================================  =======  =======  ====
+job                                        cycles   bound    over
+=========================================  =======  =======  ====
+GAGT repeat, 150 and 128 bases (4, 4, 2)   1,042    1,020    22
+CG repeat, 260 and 225 bases (2, 2, 4)     2,825    2,807    18
+GCTG repeat, 88 and 79 bases (4, 4, 2)     561      553      8
+CA repeat, 150 and 128 bases (6, 0, 6)     2,200    2,196    4
+=========================================  =======  =======  ====
+
+All four are low-complexity repeats in which several neighbouring words
+extend at once. The cycles have not been traced to a single cause yet. The
+likely limit is that only one word streams and one waits in the hold, so a
+third word takes the delay line at nine cycles a window, where the bound
+counts one slot a window. Closing the gap would need a second stream or a
+deeper hold, which costs area that the engine's outline does not have.
 
 Throughput
 ----------
@@ -1164,8 +1181,14 @@ and serves both levels. Its runs are:
    * - ``pll``
      - PLL start, reconfiguration, lock loss and the configuration interlock
    * - ``long_match``
-     - long exact matches, cycles against the model and the step-cost bound,
-       ``FIGURE review_r5_cycles`` and ``FIGURE identical_pair_cycles``
+     - long exact matches, each job alone with its job cycles read from the
+       engine against the cost rule and the step-cost bound, and
+       ``FIGURE review_r5_cycles`` and ``FIGURE identical_pair_cycles`` from
+       those measured cycles
+   * - ``review``
+     - the ``review`` set (cases T1 to T4 of the design review) with every
+       engine busy, then each job alone on every engine, checked as in
+       ``long_match``
    * - ``workload``
      - sustained workload, ``FIGURE diagonals_per_cycle`` and activity for
        power
