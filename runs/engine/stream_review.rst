@@ -41,7 +41,14 @@ review jobs over the bound             4 of 5              4 of 5
 R5, engine cycles (bound)              273 (273), rule     273 (273), counted
 identical 4,096-base pair (bound)      202 (202), rule     202 (202), counted
 ``diagonals_per_cycle``                14.39               14.39
+engine cells, synthesis                17,613              17,720
+engine registers                       4,240               4,262
+engine cell area, macros aside         2,608.0 um2         2,617.1 um2
 =====================================  ==================  ==================
+
+The 22 registers are the job cycle count (16), the wider register select of
+the ring node and the second generation bit of the stream and of stages 5 to
+8. The cell area grows by 0.35%.
 
 Not met or not run
 ------------------

@@ -15,9 +15,12 @@ node, clock and reset control and the analog team's PLL.
 The engine's layout was signed off at commit c330f94 (SIGNOFF PASS). Its
 extension path has since been changed to stream its windows, because the
 former engine missed the requirement's step-cost rule. The changed engine
-meets that rule in every run and is taken through placement, but its layout
-is not signed off again. It misses the engine's mutant bar by one mutant and
-no longer fits the engine outline fixed at RTL freeze (see
+is taken through placement, but its layout is not signed off again. Four
+repeat jobs of the `review` set still exceed the step-cost bound, so that
+bench run fails at both levels and stands in `signoff/pending` (see
+[runs/engine/stream_review.rst](runs/engine/stream_review.rst)). While it
+fails, sign-off measures neither coverage nor mutants. The engine no longer
+fits the engine outline fixed at RTL freeze (see
 [runs/engine/step_cost_stream.rst](runs/engine/step_cost_stream.rst)). The
 cluster is routed to GDS with the four engines and the PLL in place, and its
 whole run passes every check but one, so it is **not signed off**. That item
@@ -30,8 +33,8 @@ a failing test, named in its commit.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | throughput, sustained workload | at least 14.0 diagonals per cycle | 14.39 (14.92 before the streamed extension) | bench `test=workload`, sign-off of the engine, b6430b9 |
-| step cost | 32 cycles a step plus one per extra window, with the plan's fixed terms | every job within its bound; R5 273 cycles, identical 4,096-base pair 202 | bench, every run, b6430b9 |
-| testbench, coverage, mutants | all runs pass, 90% lines and branches, 85% of mutants | 11 of 11 runs; lines 100% at both levels; mutants 30/30 (cluster), 25/30 (engine, **below the bar**) | sign-off of each level, b6430b9 |
+| step cost | 32 cycles a step plus one per extra window, with the plan's fixed terms | 4 jobs of the `review` set over their bound (**not met**, pending); R5 273 cycles, identical 4,096-base pair 202, both counted at the engine | bench, every run, 85d6cd2 |
+| testbench, coverage, mutants | all runs pass, 90% lines and branches, 85% of mutants | 11 of 12 runs (`review` fails its bound); coverage and mutants not measured while a run fails; last measured at b6430b9: lines 100%, mutants 30/30 (cluster), 25/30 (engine, **below the bar**) | sign-off of each level, 85d6cd2 |
 | engine setup, SS, func | no negative slack | +11.5 ps | sign-off of the engine, c330f94 |
 | engine hold, FF, func | no negative slack | +11.6 ps | sign-off of the engine, c330f94 |
 | engine static IR drop | 0.75% (share of 3%) | 0.38% VDD, 0.40% VSS (estimate: typical-only memory views) | sign-off of the engine, c330f94 |
