@@ -755,8 +755,8 @@ module tb;
 
   // Counters after clean traffic, over the jobs whose header was taken from since_ns on. Each
   // engine's steps and pause cycles are the sums of the model's figures for the jobs it ran.
-  // Its job cycles may exceed the model's sum only by cycles in which the done word waited
-  // for done_ready, which the cost rule leaves out.
+  // Its job cycles count a done word that waits for done_ready, which the cost rule leaves
+  // out, but the result path of these runs never holds it, so they too must match.
   task automatic check_counters(real since_ns);
     logic [15:0] data;
     int accepted = 0;
@@ -808,9 +808,9 @@ module tb;
                        pauses[e], done[e]));
       ring_read(e + 1, REG_JOB_CYCLES, data);
       data -= base_cycles[e];
-      if (16'(data - 16'(cycles[e])) >= 16'h8000)
-        fail($sformatf("engine %0d took %0d job cycles, fewer than the %0d that the model gives for its %0d jobs", e,
-                       data, 16'(cycles[e]), done[e]));
+      if (data != 16'(cycles[e]))
+        fail($sformatf("engine %0d took %0d job cycles, the model gives %0d for its %0d jobs", e, data,
+                       16'(cycles[e]), done[e]));
       note($sformatf("engine %0d: %0d jobs, %0d steps, %0d pause cycles, %0d job cycles against %0d", e, done[e],
                      steps[e], pauses[e], data, 16'(cycles[e])));
     end
