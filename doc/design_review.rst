@@ -19,7 +19,8 @@ whose four jobs over the step-cost bound (T4) fail it. While a run fails,
 sign-off measures neither coverage nor mutants. The last figures are those
 of commit b6430b9, before the ``review`` run: 30 of 30 mutants at the
 cluster and 25 of 30 at the engine, one short of its bar, and 100% of the
-RTL lines at both levels. The routed
+RTL lines at both levels. The engine's mutants, run again with the fixes but
+without the ``review`` run, gave the same 25 of 30. The routed
 engine of commit c330f94, before the streamed extension, passes the
 sign-off grid, ir, routing, drc and lvs checks. A check that is still to come is
 marked "not run yet". A later change to the architecture gets the

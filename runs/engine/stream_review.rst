@@ -56,4 +56,13 @@ Not met or not run
 - The four repeat jobs still exceed the step-cost bound (the plan, Step-cost
   bound). They stand in the pending list, and the bench fails them.
 - While the review run fails, sign-off measures neither coverage nor
-  mutants, so neither was measured on this engine.
+  mutants. We ran the engine's mutants once from an uncommitted copy of the
+  configuration without the review run, on the bench of 0a28644 (before the
+  job cycle sums became an equality). The draw did not move: 25 of 30
+  caught, one short of the bar, and 17 of 20 in control logic, with the same
+  five survivors as before (two clock-gate enable terms, a clock-gate enable
+  stuck at 1, a synchronizer stage and bit 12 of the tail stream's target).
+  No better test was written for them. Coverage was not measured.
+- The new assertion on the spacing of stream loads, and the stage 4
+  assertion in its new form, have not been seen to fail on a bad input. The
+  stage 4 assertion in its former form failed on case T3.

@@ -34,7 +34,7 @@ a failing test, named in its commit.
 |---|---|---|---|
 | throughput, sustained workload | at least 14.0 diagonals per cycle | 14.39 (14.92 before the streamed extension) | bench `test=workload`, sign-off of the engine, b6430b9 |
 | step cost | 32 cycles a step plus one per extra window, with the plan's fixed terms | 4 jobs of the `review` set over their bound (**not met**, pending); R5 273 cycles, identical 4,096-base pair 202, both counted at the engine | bench, every run, 85d6cd2 |
-| testbench, coverage, mutants | all runs pass, 90% lines and branches, 85% of mutants | 11 of 12 runs (`review` fails its bound); coverage and mutants not measured while a run fails; last measured at b6430b9: lines 100%, mutants 30/30 (cluster), 25/30 (engine, **below the bar**) | sign-off of each level, 85d6cd2 |
+| testbench, coverage, mutants | all runs pass, 90% lines and branches, 85% of mutants | 11 of 12 runs (`review` fails its bound); coverage and mutants not measured while a run fails; last measured at b6430b9: lines 100%, mutants 30/30 (cluster), 25/30 (engine, **below the bar**, 25/30 again at 0a28644 without the `review` run) | sign-off of each level, 85d6cd2 |
 | engine setup, SS, func | no negative slack | +11.5 ps | sign-off of the engine, c330f94 |
 | engine hold, FF, func | no negative slack | +11.6 ps | sign-off of the engine, c330f94 |
 | engine static IR drop | 0.75% (share of 3%) | 0.38% VDD, 0.40% VSS (estimate: typical-only memory views) | sign-off of the engine, c330f94 |
