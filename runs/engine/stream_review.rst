@@ -63,6 +63,10 @@ Not met or not run
   five survivors as before (two clock-gate enable terms, a clock-gate enable
   stuck at 1, a synchronizer stage and bit 12 of the tail stream's target).
   No better test was written for them. Coverage was not measured.
-- The new assertion on the spacing of stream loads, and the stage 4
-  assertion in its new form, have not been seen to fail on a bad input. The
-  stage 4 assertion in its former form failed on case T3.
+- The assertions were seen to fail on bad copies of ``engine_ctrl``. With
+  every streamed window counted as a load, the load-spacing assertion fired
+  at 517 ns of the ``long_match`` run. With launches that ignore the
+  stream's remaining windows, the stage 4 assertion in its new form fired at
+  517 ns of ``long_match`` and at 578 ns of ``review``. The spacing argument
+  for two generation bits rests on that assertion and on the bench, not on
+  a proof.
