@@ -127,3 +127,12 @@ the backtrace SRAMs rest on their typical-only views and are estimates.
      - 1 (global route)
      - 0 (router)
      - 445.504 x 237.6
+   * - streamed extension windows (``engine/step_cost_stream.rst``), b6430b9
+     - engine
+     - placement
+     - +15.5 (flow)
+     - 0
+     - not timed
+     - not run
+     - not run
+     - 92.988 x 117.72

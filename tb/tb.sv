@@ -119,7 +119,7 @@ module tb;
   // VECTORS
   logic [255:0] job_mem [MAX_BEATS];
   logic [63:0] expected_mem [MAX_WORDS];
-  logic [63:0] cost_mem [MAX_JOBS + 1];
+  logic [83:0] cost_mem [MAX_JOBS + 1];
   int job_total = 0;
   int set_jobs = 0;
   int job_first [MAX_JOBS];
@@ -405,7 +405,7 @@ module tb;
     return "";
   endfunction
 
-  function automatic logic [63:0] job_cost(int j);
+  function automatic logic [83:0] job_cost(int j);
     return cost_mem[1 + job_source[j]];
   endfunction
 
@@ -491,8 +491,12 @@ module tb;
       good_diagonals += longint'(BAND_WIDTH) * (result_tend(header) + 1);
       good_steps += result_tend(header) + 1;
     end
-    if (status == STATUS_GOOD || status == STATUS_STEP_LIMIT)
+    if (status == STATUS_GOOD || status == STATUS_STEP_LIMIT) begin
       engine_results[job_engine[j]]++;
+      if (cost_cycles(job_cost(j)) > cost_bound(job_cost(j)))
+        fail($sformatf("tag %h: the engine takes %0d cycles, over the %0d that the step-cost rule allows", tag,
+                       cost_cycles(job_cost(j)), cost_bound(job_cost(j))));
+    end
   endtask
 
   task automatic take_word(logic [63:0] word);
@@ -736,6 +740,7 @@ module tb;
   logic [15:0] base_done [ENGINES] = '{default: '0};
   logic [15:0] base_steps [ENGINES] = '{default: '0};
   logic [15:0] base_pauses [ENGINES] = '{default: '0};
+  logic [15:0] base_cycles [ENGINES] = '{default: '0};
 
   task automatic snapshot_counters();
     ring_read(TOP_HOP, REG_JOBS_ACCEPTED, base_accepted);
@@ -744,11 +749,14 @@ module tb;
       ring_read(e + 1, REG_JOBS_DONE, base_done[e]);
       ring_read(e + 1, REG_STEPS, base_steps[e]);
       ring_read(e + 1, REG_PAUSES, base_pauses[e]);
+      ring_read(e + 1, REG_JOB_CYCLES, base_cycles[e]);
     end
   endtask
 
   // Counters after clean traffic, over the jobs whose header was taken from since_ns on. Each
   // engine's steps and pause cycles are the sums of the model's figures for the jobs it ran.
+  // Its job cycles count a done word that waits for done_ready, which the cost rule leaves
+  // out, but the result path of these runs never holds it, so they too must match.
   task automatic check_counters(real since_ns);
     logic [15:0] data;
     int accepted = 0;
@@ -756,6 +764,7 @@ module tb;
     int done [ENGINES];
     int steps [ENGINES];
     int pauses [ENGINES];
+    int cycles [ENGINES];
     int status;
     int engine;
 
@@ -763,6 +772,7 @@ module tb;
       done[e] = 0;
       steps[e] = 0;
       pauses[e] = 0;
+      cycles[e] = 0;
     end
     for (int j = 0; j < job_total; j++) begin
       if (job_state[j] == JOB_WAITING || job_accept_ns[j] < since_ns)
@@ -777,6 +787,7 @@ module tb;
         done[engine]++;
         steps[engine] += cost_steps(job_cost(j));
         pauses[engine] += cost_pauses(job_cost(j));
+        cycles[engine] += cost_cycles(job_cost(j));
       end
     end
 
@@ -795,7 +806,13 @@ module tb;
       if (data != 16'(pauses[e]))
         fail($sformatf("engine %0d counted %0d pause cycles, the model gives %0d for its %0d jobs", e, data,
                        pauses[e], done[e]));
-      note($sformatf("engine %0d: %0d jobs, %0d steps, %0d pause cycles", e, done[e], steps[e], pauses[e]));
+      ring_read(e + 1, REG_JOB_CYCLES, data);
+      data -= base_cycles[e];
+      if (data != 16'(cycles[e]))
+        fail($sformatf("engine %0d took %0d job cycles, the model gives %0d for its %0d jobs", e, data,
+                       16'(cycles[e]), done[e]));
+      note($sformatf("engine %0d: %0d jobs, %0d steps, %0d pause cycles, %0d job cycles against %0d", e, done[e],
+                     steps[e], pauses[e], data, 16'(cycles[e])));
     end
   endtask
 
@@ -864,18 +881,22 @@ module tb;
   endfunction
 
   // The engine is not known until the result names it, so every engine's counters are read
-  // before the job is sent.
-  task automatic run_alone(int j, output int engine);
+  // before the job is sent. Alone, the done word never waits for done_ready, so the job cycles
+  // counted at the engine are exactly the cost rule's.
+  task automatic run_alone(int j, output int engine, output int cycles);
     logic [15:0] steps_before [ENGINES];
     logic [15:0] pauses_before [ENGINES];
+    logic [15:0] cycles_before [ENGINES];
     logic [15:0] steps_after;
     logic [15:0] pauses_after;
-    logic [63:0] cost;
+    logic [15:0] cycles_after;
+    logic [83:0] cost;
     int copy;
 
     for (int e = 0; e < ENGINES; e++) begin
       ring_read(e + 1, REG_STEPS, steps_before[e]);
       ring_read(e + 1, REG_PAUSES, pauses_before[e]);
+      ring_read(e + 1, REG_JOB_CYCLES, cycles_before[e]);
     end
     copy = repeat_job(j);
     start_sending(job_total);
@@ -885,14 +906,22 @@ module tb;
 
     ring_read(engine + 1, REG_STEPS, steps_after);
     ring_read(engine + 1, REG_PAUSES, pauses_after);
+    ring_read(engine + 1, REG_JOB_CYCLES, cycles_after);
+    cycles = int'(16'(cycles_after - cycles_before[engine]));
     if (16'(steps_after - steps_before[engine]) != 16'(cost_steps(cost)))
       fail($sformatf("tag %h launched %0d steps on engine %0d, the model gives %0d", job_tag[copy],
                      16'(steps_after - steps_before[engine]), engine, cost_steps(cost)));
     if (16'(pauses_after - pauses_before[engine]) != 16'(cost_pauses(cost)))
       fail($sformatf("tag %h paused %0d cycles on engine %0d, the model gives %0d", job_tag[copy],
                      16'(pauses_after - pauses_before[engine]), engine, cost_pauses(cost)));
+    if (cycles != cost_cycles(cost))
+      fail($sformatf("tag %h took %0d engine cycles on engine %0d, the model gives %0d", job_tag[copy], cycles,
+                     engine, cost_cycles(cost)));
+    if (cycles > cost_bound(cost))
+      fail($sformatf("tag %h took %0d engine cycles on engine %0d, over the %0d that the step-cost rule allows",
+                     job_tag[copy], cycles, engine, cost_bound(cost)));
     note($sformatf("tag %h on engine %0d: %0d pause cycles, %0d engine cycles, %0d core cycles from header to result",
-                   job_tag[copy], engine, cost_pauses(cost), cost_cycles(cost),
+                   job_tag[copy], engine, cost_pauses(cost), cycles,
                    int'((job_result_ns[copy] - job_accept_ns[copy]) / core_period_ns)));
   endtask
 
@@ -901,8 +930,12 @@ module tb;
   // twice, so an engine runs it twice in a row.
   task automatic run_long_match();
     int identical = -1;
+    int review_r5 = -1;
     int engine_jobs [ENGINES];
     int engine;
+    int cycles;
+    int review_r5_cycles = 0;
+    int identical_cycles = 0;
     logic [255:0] header;
     logic [63:0] result;
 
@@ -913,9 +946,12 @@ module tb;
       if (header_tlen(header) == MAX_LENGTH && header_qlen(header) == MAX_LENGTH
           && result_status(result) == STATUS_GOOD && result_tend(result) == 0 && identical < 0)
         identical = j;
+      if (header_tlen(header) == MAX_LENGTH && header_qlen(header) == MAX_LENGTH
+          && result_status(result) == STATUS_GOOD && result_codes(result) == 1 && review_r5 < 0)
+        review_r5 = j;
     end
-    if (identical < 0) begin
-      fail("long_match holds no identical 4,096-base pair");
+    if (identical < 0 || review_r5 < 0) begin
+      fail("long_match holds no identical 4,096-base pair or no pair of case R5");
       finish_run();
     end
 
@@ -929,13 +965,45 @@ module tb;
       engine_jobs[e] = 0;
     for (int j = 0; j < set_jobs; j++) begin
       for (int copy = 0; copy < ENGINES; copy++) begin
-        run_alone(j, engine);
-        if (j == identical)
+        run_alone(j, engine, cycles);
+        if (j == identical) begin
           engine_jobs[engine]++;
+          identical_cycles = (cycles > identical_cycles) ? cycles : identical_cycles;
+        end
+        if (j == review_r5)
+          review_r5_cycles = (cycles > review_r5_cycles) ? cycles : review_r5_cycles;
       end
     end
     note($sformatf("identical pair alone on engines %0d %0d %0d %0d times", engine_jobs[0], engine_jobs[1],
                    engine_jobs[2], engine_jobs[3]));
+
+    settle(2000.0);
+    report_traffic();
+    check_counters(0.0);
+
+    // The most cycles that any engine took for each job alone
+    if (!finished) begin
+      $display("FIGURE review_r5_cycles %0d", review_r5_cycles);
+      $display("FIGURE identical_pair_cycles %0d", identical_cycles);
+    end
+  endtask
+
+  // STREAM HAZARDS
+  // The set runs once with every engine busy, then each job alone on every engine.
+  task automatic run_review();
+    int engine;
+    int cycles;
+
+    load_set("review");
+    start_sending(job_total);
+    power_on();
+    start_pll(MULT_DEFAULT);
+    wait_done();
+    check_counters(0.0);
+
+    for (int j = 0; j < set_jobs; j++)
+      for (int copy = 0; copy < ENGINES; copy++)
+        run_alone(j, engine, cycles);
 
     settle(2000.0);
     report_traffic();
@@ -1352,7 +1420,7 @@ module tb;
     ring_expect(TOP_HOP, REG_JOBS_ACCEPTED, 16'h0000);
     ring_expect(TOP_HOP, REG_RESULTS_SENT, 16'h0000);
     for (int hop = 1; hop < HOPS; hop++)
-      for (int address = REG_JOBS_DONE; address <= REG_PAUSES; address++)
+      for (int address = REG_JOBS_DONE; address <= REG_JOB_CYCLES; address++)
         ring_expect(hop, address, 16'h0000);
 
     // illegal accesses refused
@@ -1367,7 +1435,7 @@ module tb;
       ring_refused(hop, 1'b1, REG_ID, 16'h4321);
       ring_refused(hop, 1'b0, REG_PLL_CONTROL, 16'h0000);
       ring_refused(hop, 1'b1, REG_JOBS_DONE, 16'h0055);
-      ring_refused(hop, 1'b0, 8'h14, 16'h0000);
+      ring_refused(hop, 1'b0, 8'h15, 16'h0000);
     end
 
     // write data that reads as a request to the node itself
@@ -1578,6 +1646,7 @@ module tb;
       "random": run_random();
       "backpressure": run_backpressure();
       "long_match": run_long_match();
+      "review": run_review();
       "workload": run_workload();
       "core_reset": run_core_reset();
       "fabric_reset": run_fabric_reset();

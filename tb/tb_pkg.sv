@@ -51,6 +51,7 @@ package tb_pkg;
   localparam int REG_ENGINE_STATUS = 8'h11;
   localparam int REG_STEPS = 8'h12;
   localparam int REG_PAUSES = 8'h13;
+  localparam int REG_JOB_CYCLES = 8'h14;
   localparam int RING_TIMEOUT = 256;       // ring cycles
 
   // PLL
@@ -117,19 +118,23 @@ package tb_pkg;
   localparam logic [63:0] RESULT_RESERVED_MASK = 64'hFFFF_8000_0000_0000;
 
   // JOB COST FIELDS
-  function automatic int cost_tag(logic [63:0] line);
+  function automatic int cost_bound(logic [83:0] line);
+    return int'(line[83:64]);
+  endfunction
+
+  function automatic int cost_tag(logic [83:0] line);
     return int'(line[63:48]);
   endfunction
 
-  function automatic int cost_steps(logic [63:0] line);
+  function automatic int cost_steps(logic [83:0] line);
     return int'(line[47:36]);
   endfunction
 
-  function automatic int cost_cycles(logic [63:0] line);
+  function automatic int cost_cycles(logic [83:0] line);
     return int'(line[35:16]);
   endfunction
 
-  function automatic int cost_pauses(logic [63:0] line);
+  function automatic int cost_pauses(logic [83:0] line);
     return int'(line[15:0]);
   endfunction
 

@@ -14,7 +14,8 @@ module ring_stop (
   input  logic        bt_wait,
   input  logic        job_done,
   input  logic        step_done,
-  input  logic        pause_cycle
+  input  logic        pause_cycle,
+  input  logic        job_cycle
 );
 
   localparam logic [15:0] IDENTITY = 16'hE0E0;
@@ -34,6 +35,7 @@ module ring_stop (
   logic [15:0] jobs_done;
   logic [15:0] steps_computed;
   logic [15:0] pause_cycles;
+  logic [15:0] job_cycles;
   logic [1:0]  status;
 
   ring_node u_node (
@@ -54,7 +56,7 @@ module ring_stop (
 
   // RING SIDE DECODE
   // Every register is read-only, so writes are refused at once and never cross.
-  assign core_register = !req_write && (req_address[7:2] == 6'b000100);
+  assign core_register = !req_write && ((req_address[7:2] == 6'b000100) || (req_address == 8'h14));
 
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
@@ -82,19 +84,19 @@ module ring_stop (
 
   // CORE CROSSING
   // The engine's reset synchronizers have no test bypass, so test_mode is tied low.
-  toggle_handshake #(.SELECT_BITS(2), .TEST_BYPASS(1'b0)) u_handshake (
+  toggle_handshake #(.SELECT_BITS(3), .TEST_BYPASS(1'b0)) u_handshake (
     .test_mode   (1'b0),
     .src_clk     (ring_clk),
     .src_rst_n   (ring_rst_n),
     .src_request (req_valid && core_register),
-    .src_select  (req_address[1:0]),
+    .src_select  (req_address[2:0]),
     .src_start   (start),
     .src_done    (done),
     .src_failed  (failed),
     .held_value  (held_value),
     .dst_clk     (core_clk),
     .dst_rst_n   (core_rst_n),
-    .dst_values  ({pause_cycles, steps_computed, {14'h0000, status}, jobs_done})
+    .dst_values  ({{3{job_cycles}}, job_cycles, pause_cycles, steps_computed, {14'h0000, status}, jobs_done})
   );
 
   // CORE COUNTERS
@@ -103,6 +105,7 @@ module ring_stop (
       jobs_done      <= 16'h0000;
       steps_computed <= 16'h0000;
       pause_cycles   <= 16'h0000;
+      job_cycles     <= 16'h0000;
       status         <= 2'b00;
     end else begin
       status <= {bt_wait, busy};
@@ -114,6 +117,9 @@ module ring_stop (
       end
       if (pause_cycle) begin
         pause_cycles <= pause_cycles + 16'd1;
+      end
+      if (job_cycle) begin
+        job_cycles <= job_cycles + 16'd1;
       end
     end
   end
