@@ -1206,12 +1206,14 @@ and serves both levels. Its runs are:
      - sustained workload, ``FIGURE diagonals_per_cycle`` and activity for
        power
 
-Every run passes at both levels as of commit b6430b9, and every job stays
-within its step-cost bound. Mutation testing catches 30 of 30 mutants at the
-cluster and 25 of 30 at the engine, one short of the bar. The engine's
-survivor beyond the four of the former engine is a bit of a stream address
-that only a sequence longer than 4,096 bases could use. The runs cover 100%
-of the RTL lines at both levels.
+Every run passes at both levels except ``review``, whose four repeat jobs
+exceed the step-cost bound (case T4 of the design review), and that run is
+listed as open. While it fails, sign-off measures neither coverage nor
+mutants. They were last measured at commit b6430b9, before the ``review``
+run: 30 of 30 mutants at the cluster and 25 of 30 at the engine, one short
+of the bar, and 100% of the RTL lines at both levels. The engine's survivor
+beyond the four of the former engine is a bit of a stream address that only
+a sequence longer than 4,096 bases could use.
 
 Our own scripts cover a scan shift through every chain, a four-state run in
 which no control output is unknown after reset, flat timing of the cluster,
