@@ -6,7 +6,9 @@ synthesis, 2,617 um2 of logic against 2,423 um2). The floorplan took its die
 from the cell area at 56%, so it would have widened the engine to 92.988 um,
 past the die-area goal of 10,610 um2 that fixes the outline of RTL freeze,
 and moved the cluster's floorplan. The die is now fixed at 90.126 x 117.72 um
-and the utilization inside it is reported: 59.9% of the free core area.
+and the utilization inside it is reported: 60.1% of the free core area for
+the final netlist (2,617.5 um2 of cells in 4,352.5 um2), 59.9% for the
+netlist of the trial below.
 
 A trial of the merged sources (trial worktree, flow of 1ed7987) in that
 outline stopped at global route, where the flow requires -15 ps::
