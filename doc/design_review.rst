@@ -20,11 +20,11 @@ sign-off measures neither coverage nor mutants. The last figures are those
 of commit b6430b9, before the ``review`` run: 30 of 30 mutants at the
 cluster and 25 of 30 at the engine, one short of its bar, and 100% of the
 RTL lines at both levels. The engine's mutants, run again with the fixes but
-without the ``review`` run, gave the same 25 of 30. The routed
-engine of commit c330f94, before the streamed extension, passes the
-sign-off grid, ir, routing, drc and lvs checks. A check that is still to come is
-marked "not run yet". A later change to the architecture gets the
-same review and adds its rows here.
+without the ``review`` run, gave the same 25 of 30. In the clean sign-off
+run of commit b3aa6e8 both routed levels pass every layout, timing and
+power check, and the cluster's lvs check passes all items but its wells
+item (a listed tool row). A later change to the architecture gets the same
+review and adds its rows here.
 
 .. list-table::
    :header-rows: 1
@@ -162,8 +162,9 @@ same review and adds its rows here.
      - At least one chain per clock domain at each level, a scan pair per
        chain, and no register on ``scan_en``, ``test_mode``, clocks or
        resets.
-     - scan shift simulation through every chain (``scripts/scan_shift.py``),
-       not run yet
+     - scan shift simulation through every chain (``scripts/scan_shift.py``):
+       8 chains of the engine and 40 of the cluster pass in the clean run
+       of b3aa6e8
    * - R12
      - Each engine's memories draw 40 mW in 115 x 140 um, or 2.5 W/mm2.
        Scaled from 1.3% at 1.6 W/mm2 with 50 um bumps and pad-sized sources,
@@ -172,8 +173,9 @@ same review and adds its rows here.
      - Bumps at most 40 um apart for each rail, sources as the area under
        each pad, and the split moved to 0.75% in the engine and 2.25% in the
        cluster.
-     - sign-off IR check, engine 0.44% against 0.75% (estimate, typical-only
-       memory power). Cluster not run yet.
+     - sign-off IR check in the clean run of b3aa6e8: engine 0.41% VDD and
+       0.52% VSS against 0.75%, cluster 2.14% VDD and 1.64% VSS against
+       2.25% (estimates, typical-only memory views)
    * - R13
      - M6 and M8 both run horizontally, so the top's M8 straps meet the
        engines' M6 pins only where they happen to overlap. The backtrace
