@@ -346,7 +346,7 @@ engine 0.75% inside. The chip's own share, from the package to the bumps,
 is not part of this budget. VDDA is held to 2% (14 mV at 3 mA), so the
 path from the VDDA bumps to the PLL's pins may have at most 4.7 ohm.
 
-.. list-table:: Static drop, sign-off of the cluster at a4a63ec
+.. list-table:: Static drop, clean sign-off run of b3aa6e8
    :header-rows: 1
    :widths: 20 20 60
 
@@ -355,10 +355,10 @@ path from the VDDA bumps to the PLL's pins may have at most 4.7 ohm.
      - measured
    * - VDD
      - 2.25%
-     - 2.12%
+     - 2.14%
    * - VSS
      - 2.25%
-     - 1.62%
+     - 1.64%
    * - VDDA
      - 2%
      - 0.11%
@@ -591,13 +591,15 @@ uncertainty of 30 ps comes out of the inside share. The engine's reset
 inputs are already synchronized and are used synchronously, so they carry
 ordinary budgets, and the engine's reset buffer tree has to fit its 40%.
 
-Against these budgets the engine alone has +11.5 ps of setup at SS and
-+11.6 ps of hold at FF (sign-off of the engine, c330f94). Timed flat inside
+Against these budgets the engine alone has +32.9 ps of setup at SS and
++11.3 ps of hold at FF (clean sign-off run of b3aa6e8). Timed flat inside
 the cluster, with the four engines' netlists and parasitics, the whole
-cluster has +18.3 ps of setup at SS and +4.0 ps of hold at FF in ``func``
-(``scripts/flat_timing.tcl``, 16bcc27). Flat timing has no negative slack,
-so the budgets hold in context, and its hold margin at FF is the smallest of
-these figures.
+cluster has +22.6 ps of setup at SS in ``func`` but misses hold at FF by
+2.9 ps in ``func`` and 0.6 ps in ``shift`` (``scripts/flat_timing.tcl``, same
+run). Both misses are one top path, from ``ring_in_data[2]`` into
+``u_ring_top.u_node.req_address[2]``, whose input budget is referenced to the
+ring clock inside ``u_engine2``. No engine path misses, so the engine's
+budgets hold in context, and the top path is an open item of the release.
 
 
 Views delivered

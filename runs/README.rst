@@ -136,3 +136,57 @@ the backtrace SRAMs rest on their typical-only views and are estimates.
      - not run
      - not run
      - 92.988 x 117.72
+   * - review fixes of the stream (``engine/stream_review.rst``), bfef856
+     - engine
+     - bench
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not built
+   * - streamed engine in its fixed outline, trial (``engine/fixed_outline.rst``), 7259fac
+     - engine
+     - GDS
+     - +14.5 (flow)
+     - 0
+     - +11.4 (flow)
+     - 0
+     - 0 (router)
+     - 90.126 x 117.72
+   * - streamed engine in the cluster, trial (``engine/fixed_outline.rst``), 8d1668a
+     - cluster
+     - GDS, slack only
+     - +69.1
+     - 0
+     - +2.3 (worst of all modes)
+     - 0
+     - 0 (router)
+     - 445.504 x 237.6
+   * - clean ``make signoff``, r1 (``signoff_clean.rst``), b7a9603
+     - engine
+     - sign-off, stopped
+     - +32.9
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 90.126 x 117.72
+   * - clean ``make signoff``, r2, SIGNOFF OPEN (``signoff_clean.rst``), b3aa6e8
+     - engine
+     - sign-off
+     - +32.9
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 90.126 x 117.72
+   * - clean ``make signoff``, r2, SIGNOFF OPEN (``signoff_clean.rst``), b3aa6e8
+     - cluster
+     - sign-off
+     - +71.9
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 445.504 x 237.6
