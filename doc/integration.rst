@@ -9,10 +9,12 @@ was timed against, its supplies and what the chip must provide, followed by
 the figures we assumed for the PLL and the views that we deliver.
 
 Figures measured on the layout are marked with the run that made them. The
-outline, the pins and the view checks were read by ``make views`` from the
-final databases of the last sign-off build (commit a4a63ec), on 2026-12-21.
-We call that run the views build below. The final figures will come from a
-later clean run.
+outline, the pins and the first view checks were read by ``make views`` from
+the final databases of the sign-off build of commit a4a63ec, which we call
+the views build below. The clean sign-off run of commit b3aa6e8 keeps that
+floorplan and those pins; its own ``make views`` passed every check, with
+the Liberty views within 0.8 ps of flat timing at every corner, and its
+timing and drop figures are given where they are used.
 
 
 Outline and pins

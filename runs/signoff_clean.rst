@@ -113,3 +113,15 @@ commands (the GDS comparison and the floorplan checks) did not run inside
 ``make``. We ran both by hand on the same build folder straight after, with
 the results above.
 
+
+Hand-off views
+--------------
+
+``make views`` then wrote ``build/handoff/engine`` and ``build/handoff/cluster``
+from the same databases, and every check passed: 270 signal pins of the
+engine and 446 of the cluster agree across DEF, LEF, Liberty, netlists and
+SPEF, each mode's SDC reads in OpenSTA, and on the nine port figures of each
+level the Liberty views lie within 0.8 ps of flat timing at SS, TT and FF.
+
+``make`` ended with exit 2, because the own checks failed on flat timing; the
+whole run took 1 hour 46 minutes.
