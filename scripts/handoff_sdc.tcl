@@ -1,14 +1,5 @@
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
-
-proc cannot_run {message} {
-  puts "handoff_sdc: FAIL cannot run: $message"
-  exit 2
-}
+set check_name handoff_sdc
+source [file join [file dirname [info script]] check_setup.tcl]
 
 set platform [setting PLATFORM_DIR [file join [setting FLOW_HOME /opt/orfs/flow] platforms asap7]]
 set top [setting HANDOFF_TOP dungun_cluster]
