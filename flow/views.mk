@@ -82,7 +82,7 @@ $(CLUSTER_HANDOFF)/dungun_cluster.v $(CLUSTER_HANDOFF)/dungun_cluster_physical.v
 # CHECKS
 # Each view against the database it came from, and the timing views against
 # timing of the routed netlists at each corner.
-HANDOFF_CHECK_SCRIPTS := scripts/handoff_views.py scripts/handoff_sdc.tcl scripts/view_timing.tcl
+HANDOFF_CHECK_SCRIPTS := scripts/handoff_views.py scripts/handoff_sdc.tcl scripts/view_timing.tcl scripts/check_setup.tcl
 ENGINE_MACRO_LIBS := $(call engine_macro_libs)
 ENGINE_VIEW_PORTS := load_valid core_clk done_ready core_clk load_ready core_clk done_valid core_clk \
   ring_in_valid ring_clk ring_out_valid ring_clk

@@ -43,39 +43,6 @@ filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_placement -verbose
 
-# FINAL VIEWS
-# The database and the DEF are written before extraction, which drops the
-# router's patches.
-set final $build/final
-file mkdir $final
-write_db $final/dungun_cluster.odb
-write_def $final/dungun_cluster.def
-write_verilog $final/dungun_cluster.v
-write_verilog -include_pwr_gnd $final/dungun_cluster_pg.v
-
-# PARASITICS
-# The kit has one set of extraction rules, so both corners take the same
-# parasitics.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-foreach corner $corners {
-  write_spef $final/dungun_cluster_$corner.spef
-}
-foreach corner $corners {
-  read_spef -corner $corner $final/dungun_cluster_$corner.spef
-}
-
-# REPORTS
-write_clock_report $reports/route_clocks.rpt $::env(ENGINE_LIB_SS)
-report_wns > $reports/route_wns.rpt
-report_tns >> $reports/route_wns.rpt
-report_wns -min >> $reports/route_wns.rpt
-report_tns -min >> $reports/route_wns.rpt
-foreach corner $corners {
-  report_checks -path_delay min_max -corner $corner -format slack_only >> $reports/route_wns.rpt
-}
-report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} \
-  -format full_clock_expanded > $reports/route_setup.rpt
-report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $reports/route_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/route_electrical.rpt
-report_design_area > $reports/route_area.rpt
-report_clock_skew > $reports/route_skew.rpt
+# ROUTED DATABASE
+# The database is written before extraction, which drops the router's patches.
+write_db $build/route.odb

@@ -6,6 +6,7 @@ set from_db cts.odb
 set stage_sdc $::env(CLUSTER_SHIFT_SDC)
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] repair.tcl]
 set reports $build/reports
 set_routing_layers -signal M2-M7 -clock M4-M7
 
@@ -19,27 +20,10 @@ estimate_parasitics -placement
 set hold_target 10.0
 set out [open $reports/shift_hold.rpt w]
 
-# Buffers go one at a time in front of load_pin until the object meets the
-# target, and each is kept from later repairs. With numbered set, each buffer
-# name carries its count.
-proc mend_hold {out object load_pin stem target limit {numbered 0}} {
-  set before [get_property $object slack_min]
-  set count 0
-  while {[get_property $object slack_min] < $target && $count < $limit} {
-    set name shift_hold_$stem[expr {$numbered ? "_$count" : ""}]
-    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $load_pin] \
-      -buffer_name $name -net_name $name]
-    set_dont_touch $buffer
-    estimate_parasitics -placement
-    incr count
-  }
-  puts $out [format "%-28s %8.1f %8.1f %d" [get_full_name $object] $before [get_property $object slack_min] $count]
-}
-
 foreach pin [get_pins {u_engine*/scan_in[*]}] {
   set name [get_full_name $pin]
   regsub -all {[^A-Za-z0-9]+} $name _ stem
-  mend_hold $out $pin $name $stem $hold_target 4
+  mend_hold $out $pin $name shift_hold_$stem $hold_target 4
 }
 
 # The top's own chains start at their scan ports. Their first flops take
@@ -63,7 +47,7 @@ while {[gets $chains line] >= 0} {
 close $chains
 foreach {index flop} $first_flops {
   foreach pin [get_pins [string map {[ \\[ ] \\]} $flop/SI]] {
-    mend_hold $out $pin [get_full_name $pin] scan_in_$index $chain_hold_target 6 1
+    mend_hold $out $pin [get_full_name $pin] shift_hold_scan_in_$index $chain_hold_target 6 1
   }
 }
 
@@ -74,7 +58,7 @@ foreach {index flop} $first_flops {
 # the flow's estimate reads that port far worse than sign-off does, and four
 # left it 1.6 ps short there.
 foreach index {32 33 34 35 36 37 38 39} {
-  mend_hold $out [get_ports "scan_out\[$index\]"] scan_out_buffer_$index/A scan_out_$index $hold_target 8
+  mend_hold $out [get_ports "scan_out\[$index\]"] scan_out_buffer_$index/A shift_hold_scan_out_$index $hold_target 8
 }
 close $out
 detailed_placement
