@@ -58,7 +58,7 @@ define cluster_stage
 	  || { tail -n 30 $(CLUSTER_BUILD)/logs/$(1).log; exit 1; }
 endef
 
-.PHONY: FORCE floorplan-cluster pins-cluster power-cluster global-cluster place-cluster cts-cluster route-cluster \
+.PHONY: FORCE floorplan-cluster pins-cluster power-cluster global-cluster place-cluster cts-cluster route-cluster eco-cluster \
   final-cluster picture-cluster check-floorplan-cluster check-routed-cluster
 
 floorplan-cluster: $(CLUSTER_BUILD)/1_floorplan.odb
@@ -67,7 +67,8 @@ power-cluster: $(CLUSTER_BUILD)/3_power.odb $(CLUSTER_BUILD)/bumps.toml
 global-cluster: $(CLUSTER_BUILD)/scan_chains.txt
 place-cluster: $(CLUSTER_BUILD)/place.odb
 cts-cluster: $(CLUSTER_BUILD)/shift_hold.odb
-route-cluster: $(CLUSTER_FINAL)/dungun_cluster.odb
+route-cluster: $(CLUSTER_BUILD)/route.odb
+eco-cluster: $(CLUSTER_FINAL)/dungun_cluster.odb
 final-cluster: $(CLUSTER_FINAL)/dungun_cluster.gds $(CLUSTER_ROUTED_PICTURE)
 picture-cluster: $(CLUSTER_PICTURE)
 
@@ -107,14 +108,22 @@ $(CLUSTER_BUILD)/cts.odb: $(CLUSTER_BUILD)/4_tree.odb flow/cluster/cts_repair.tc
 	$(call cluster_stage,cts_repair)
 	@cat $(CLUSTER_BUILD)/reports/cts_wns.rpt $(CLUSTER_BUILD)/reports/cts_clocks.rpt
 
-$(CLUSTER_BUILD)/shift_hold.odb: $(CLUSTER_BUILD)/cts.odb flow/cluster/shift_hold.tcl
+$(CLUSTER_BUILD)/shift_hold.odb: $(CLUSTER_BUILD)/cts.odb flow/cluster/shift_hold.tcl flow/cluster/repair.tcl
 	$(call cluster_stage,shift_hold)
 	@cat $(CLUSTER_BUILD)/reports/shift_hold.rpt
 
 # ROUTING
-$(CLUSTER_FINAL)/dungun_cluster.odb: $(CLUSTER_BUILD)/shift_hold.odb flow/cluster/route.tcl flow/cluster/repair.tcl
+$(CLUSTER_BUILD)/route.odb: $(CLUSTER_BUILD)/shift_hold.odb flow/cluster/route.tcl flow/cluster/repair.tcl
 	$(call cluster_stage,route)
-	@cat $(CLUSTER_BUILD)/reports/route_wns.rpt $(CLUSTER_BUILD)/reports/route_clocks.rpt
+	@cat $(CLUSTER_BUILD)/reports/global_route_wns.rpt
+
+# ECO
+# The routed layout's last hold fixes, then its final views and parasitics.
+$(CLUSTER_FINAL)/dungun_cluster.odb: $(CLUSTER_BUILD)/route.odb flow/cluster/eco.tcl flow/cluster/repair.tcl \
+  flow/cluster/clock_report.tcl
+	$(call cluster_stage,eco)
+	@cat $(CLUSTER_BUILD)/reports/eco_hold.rpt $(CLUSTER_BUILD)/reports/route_wns.rpt \
+	  $(CLUSTER_BUILD)/reports/route_clocks.rpt
 
 # GDS
 # The kit's cells and the engine's layout are merged under the routed DEF. The

@@ -1,7 +1,6 @@
 set from_db shift_hold.odb
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
-source [file join [file dirname [info script]] clock_report.tcl]
 source [file join [file dirname [info script]] repair.tcl]
 set reports $build/reports
 file mkdir $reports

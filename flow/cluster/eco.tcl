@@ -1,0 +1,125 @@
+if {![info exists from_db]} {
+  set from_db route.odb
+}
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] clock_report.tcl]
+source [file join [file dirname [info script]] repair.tcl]
+set reports $build/reports
+file mkdir $reports
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# TIMING AS ROUTED
+# The kit has one set of extraction rules, so both corners take the same
+# parasitics. Timing takes them from the SPEF.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+foreach corner $corners {
+  write_spef $build/route_$corner.spef
+  read_spef -corner $corner $build/route_$corner.spef
+}
+report_wns > $reports/eco_routed_wns.rpt
+report_tns >> $reports/eco_routed_wns.rpt
+report_wns -min >> $reports/eco_routed_wns.rpt
+report_tns -min >> $reports/eco_routed_wns.rpt
+
+# RING PORT HOLD
+# The ring ports' budgets count from the ring register nearest the mean
+# arrival of ring_clk. In flat timing that register lies in an engine, whose
+# own tree brings it about 10 ps later than the top's reference here, so a
+# path from these ports meets hold at the top and misses it flat. Each such
+# endpoint gets 25 ps here at FF. Both modes give the ports the same budget,
+# and ring_clk's 10 ns period leaves setup untouched.
+set ring_target 25.0
+set ring_ports [get_ports {ring_in_valid ring_in_data[*]}]
+set endpoints {}
+foreach path_end [find_timing_paths -from $ring_ports -path_delay min -corner FF \
+    -group_path_count 1000 -endpoint_path_count 1 -slack_max $ring_target] {
+  lappend endpoints [get_full_name [get_property $path_end endpoint]]
+}
+set endpoints [lsort -unique $endpoints]
+
+remove_fillers
+global_route -start_incremental
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
+set out [open $reports/eco_hold.rpt w]
+foreach name $endpoints {
+  set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+  regsub -all {[^A-Za-z0-9]+} $name _ stem
+  mend_hold $out $pin $name eco_hold_$stem $ring_target 4 1
+}
+close $out
+
+# LEGALIZE AND ROUTE
+# Only the new buffers move. The nets they split lose their wires, so that
+# both halves are routed again.
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+foreach net [$block getNets] {
+  if {[string match eco_hold_* [$net getName]]} {
+    foreach iterm [$net getITerms] {
+      set buffer [$iterm getInst]
+      foreach term [$buffer getITerms] {
+        set touched [$term getNet]
+        if {$touched ne "NULL" && ![$touched isSpecial] && [$touched getWire] ne "NULL"} {
+          odb::dbWire_destroy [$touched getWire]
+        }
+      }
+    }
+  }
+}
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+global_connect
+check_placement -verbose
+
+# FINAL VIEWS
+# The database and the DEF are written before extraction, which drops the
+# router's patches.
+set final $build/final
+file mkdir $final
+write_db $final/dungun_cluster.odb
+write_def $final/dungun_cluster.def
+write_verilog $final/dungun_cluster.v
+write_verilog -include_pwr_gnd $final/dungun_cluster_pg.v
+
+# PARASITICS
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+foreach corner $corners {
+  write_spef $final/dungun_cluster_$corner.spef
+}
+foreach corner $corners {
+  read_spef -corner $corner $final/dungun_cluster_$corner.spef
+}
+
+# REPORTS
+set out [open $reports/eco_hold.rpt a]
+puts $out "\nafter routing"
+foreach name $endpoints {
+  set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+  puts $out [format "%-28s %8.1f" $name [get_property $pin slack_min]]
+}
+close $out
+write_clock_report $reports/route_clocks.rpt $::env(ENGINE_LIB_SS)
+report_wns > $reports/route_wns.rpt
+report_tns >> $reports/route_wns.rpt
+report_wns -min >> $reports/route_wns.rpt
+report_tns -min >> $reports/route_wns.rpt
+foreach corner $corners {
+  report_checks -path_delay min_max -corner $corner -format slack_only >> $reports/route_wns.rpt
+}
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} \
+  -format full_clock_expanded > $reports/route_setup.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $reports/route_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/route_electrical.rpt
+report_design_area > $reports/route_area.rpt
+report_clock_skew > $reports/route_skew.rpt
