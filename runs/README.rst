@@ -190,3 +190,12 @@ the backtrace SRAMs rest on their typical-only views and are estimates.
      - 0
      - 0
      - 445.504 x 237.6
+   * - ring port hold ECO on the r2 layout (``cluster/09_ring_port_eco.rst``), 26a243a
+     - cluster
+     - ECO, timing only
+     - +71.9
+     - 0
+     - +8.8
+     - 0
+     - 0 (router)
+     - 445.504 x 237.6
