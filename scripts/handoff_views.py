@@ -163,6 +163,18 @@ def compare(found, expected, what, misses):
                       f" (extra {extra}, missing {missing}, other direction {turned})")
 
 
+def by_use(pins):
+    """Signal pins with their direction, and the names of supply pins."""
+    signals = {name: direction for name, (direction, use) in pins.items() if use == "SIGNAL"}
+    supplies = {name for name, (direction, use) in pins.items() if use in ("POWER", "GROUND")}
+    return signals, supplies
+
+
+def compare_supplies(found, expected, what, misses):
+    if found != expected:
+        misses.append(f"{what}: supply pins {sorted(found)}, database {sorted(expected)}")
+
+
 def check(config_path, folder, def_path):
     config = tomllib.loads(read(config_path))
     variables = config.get("vars", {})
@@ -173,8 +185,7 @@ def check(config_path, folder, def_path):
     top = re.search(r"^DESIGN (\S+)", read(def_path), re.M).group(1)
     folder = Path(folder)
     misses = []
-    signals = {name: direction for name, (direction, use) in def_pins.items() if use == "SIGNAL"}
-    supplies = {name for name, (direction, use) in def_pins.items() if use in ("POWER", "GROUND")}
+    signals, supplies = by_use(def_pins)
 
     gds = folder / f"{top}.gds"
     if not Path(judged).exists() or not gds.exists():
@@ -185,11 +196,9 @@ def check(config_path, folder, def_path):
     size, lef_pins, obstructed = lef_facts(folder / f"{top}.lef", top)
     if any(abs(a - b) > 0.0005 for a, b in zip(size, die)):
         misses.append(f"LEF: outline {size[0]} x {size[1]} um, die {die[0]} x {die[1]} um")
-    compare({name: direction for name, (direction, use) in lef_pins.items() if use == "SIGNAL"}, signals,
-            "LEF signal pins", misses)
-    lef_supplies = {name for name, (direction, use) in lef_pins.items() if use in ("POWER", "GROUND")}
-    if lef_supplies != supplies:
-        misses.append(f"LEF: supply pins {sorted(lef_supplies)}, database {sorted(supplies)}")
+    lef_signals, lef_supplies = by_use(lef_pins)
+    compare(lef_signals, signals, "LEF signal pins", misses)
+    compare_supplies(lef_supplies, supplies, "LEF", misses)
     if routed_layers - obstructed:
         misses.append(f"LEF: no obstruction on {sorted(routed_layers - obstructed)}, which the layout routes")
 
@@ -198,8 +207,7 @@ def check(config_path, folder, def_path):
         if library != f"{top}_{corner}":
             misses.append(f"Liberty {corner}: library {library}")
         compare(lib_pins, signals, f"Liberty {corner}", misses)
-        if lib_supplies != supplies:
-            misses.append(f"Liberty {corner}: supply pins {sorted(lib_supplies)}, database {sorted(supplies)}")
+        compare_supplies(lib_supplies, supplies, f"Liberty {corner}", misses)
         design, spef_ports = spef_facts(folder / f"{top}_{corner}.spef")
         if design != top:
             misses.append(f"SPEF {corner}: design {design}")
