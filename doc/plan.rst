@@ -280,11 +280,14 @@ slot serves the windows of all four lanes.
   first in the next cycle, and a word whose first window is written back
   after that streams at once.
 
-Launching waits while a stream still needs slots. In each cycle the engine
-counts the launched and delayed words in stages 1 to 4, whose stage 5 slots
-are taken, and launches only if every lane of the stream has no more
-windows left than the free slots before the new word reaches stage 5. A
-lane whose run ends in stage 8 counts as done in that same cycle. When the
+Launching waits while a stream or a held word still needs slots. In each
+cycle the engine counts the launched and delayed words in stages 1 to 4,
+whose stage 5 slots are taken. It launches only if the windows left to the
+stream and to the held word together fit in the free slots before the new
+word reaches stage 5. Each word needs as many slots as its lane with the
+most windows left, and a lane whose run ends in stage 8 counts as done in
+that same cycle. A held word that moves into the stream in the launch cycle
+cannot use that cycle's slot, which then counts as taken. When the
 last lane of a stream stops, the stream's windows in stages 5 to 7 are
 dropped, so that the end of a job never waits for windows that cannot
 write. Every stream load (a start, a move out of the hold or a tail start)
@@ -387,11 +390,13 @@ empty. Its second window enters stage 5 in cycle p + 1, every lane with a
 valid M offset takes part, and each has ceil(R / W) - 2 windows left, or
 none.
 
-In cycle q a word may be launched only if no stream start or delay line
-takes the cycle, no word waits in or enters the hold, and no lane of the
-stream, less those that stop in stage 8 in cycle q, has more windows left
-than 4 - m, where m is the number of launched or delayed words in stages 1
-to 4.
+In cycle q a word may be launched only if no stream start, hold entry or
+delay line takes the cycle and a + b <= 4 - m. Here m is the number of
+launched or delayed words in stages 1 to 4, a the most windows left on any
+lane of the stream, less the lanes that stop in stage 8 in cycle q, and b
+the most windows left on any lane of the held word, or 0 without one. When
+a word is held, a = 0 and stage 4 is empty, b counts one more, because the
+held word moves at the end of cycle q and cannot fetch in it.
 
 The write-back of diagonal kend with M = tlen makes the end visible from the
 next cycle. Launching stops after the first word 31 launched at or after a
@@ -402,8 +407,9 @@ last write-back cycle of any window that is not dropped. With
 cost of the job.
 
 The pause counter of the ring counts the cycles that launch nothing because
-of an extension (a start, an entry into the hold or the delay line, a held
-word or a stream that still needs slots) while launching is still active. Cycles in which a word waits for a
+of an extension (a start, an entry into the hold or the delay line, or a
+stream and a held word that still need slots) while launching is still
+active. Cycles in which a word waits for a
 pending word are not counted.
 
 Without extensions a job of S launched steps costs exactly 32 S + 11
@@ -488,25 +494,43 @@ do not count on that. S is the engine's own launched step count, which is
 the model's for the exact rule.
 
 The rule of the former engine missed the bound on 30 jobs of the
-``long_match``, ``directed``, ``ends`` and ``random`` sets, which all meet it
-now. Four jobs of the ``review`` set still miss it, and the bench fails them.
-This item is open.
+``long_match``, ``directed``, ``ends`` and ``random`` sets. The first
+streamed engine met it on those and missed it on four repeat jobs of the
+``review`` set. We traced those four under the exact rule. Each over-run
+equals the stage 5 slots that the launch bubbles left empty, less any
+fetch-ahead allowance, and all but one of those slots follow cycles in
+which a held word stopped the launch. The delay line was not the cause.
+A word that takes it costs one bubble a window, as the bound counts, and no
+reader stalled on such a word in these jobs.
 
-=========================================  =======  =======  ====
-job                                        cycles   bound    over
-=========================================  =======  =======  ====
-GAGT repeat, 150 and 128 bases (4, 4, 2)   1,042    1,020    22
-CG repeat, 260 and 225 bases (2, 2, 4)     2,825    2,807    18
-GCTG repeat, 88 and 79 bases (4, 4, 2)     561      553      8
-CA repeat, 150 and 128 bases (6, 0, 6)     2,200    2,196    4
-=========================================  =======  =======  ====
+The engine launched nothing while a word waited in the hold, for as long as
+the stream ran. In step 7 of the GAGT job, for example, word 14 starts a
+stream of two windows, word 15 enters the hold with two and word 16 takes
+the delay line. Launching then waits three more cycles for the held word,
+and one bubble reaches stage 5 empty. The launch rule now counts the held
+word's windows with the stream's against the free slots (see Extension
+windows), which needs five bits of compare per lane and a few gates in the
+control. Every job of every vector set now meets the bound, and no job
+outside the ``review`` set changed its cycles.
 
-All four are low-complexity repeats in which several neighbouring words
-extend at once. The cycles have not been traced to a single cause yet. The
-likely limit is that only one word streams and one waits in the hold, so a
-third word takes the delay line at nine cycles a window, where the bound
-counts one slot a window. Closing the gap would need a second stream or a
-deeper hold, which costs area that the engine's outline does not have.
+=========================================  ==========  ==========  =====
+job                                        cycles      now         bound
+=========================================  ==========  ==========  =====
+GAGT repeat, 150 and 128 bases (4, 4, 2)   1,042       1,020       1,020
+CG repeat, 260 and 225 bases (2, 2, 4)     2,825       2,805       2,807
+GCTG repeat, 88 and 79 bases (4, 4, 2)     561         553         553
+CA repeat, 150 and 128 bases (6, 0, 6)     2,200       2,194       2,196
+GGCA repeat, 260 and 232 bases (6, 0, 4)   2,331       2,331       2,337
+=========================================  ==========  ==========  =====
+
+The bound is not met by every job that the engine can take. Of 300 random
+repeat jobs (periods of one to eight bases, 40 to 400 bases, a few edits)
+11 still exceed it, by one to four cycles. In each the loss lies after the
+last launch. A word launched among the last few of a job learns in stage 8
+that it extends, and its next window reaches stage 5 some cycles after the
+last launched word, where the bound counts only the window itself. The
+streamed engine before this change missed the bound on 84 of the same 300
+jobs, by up to 249 cycles. These jobs are not among the vector sets.
 
 Throughput
 ----------

@@ -489,7 +489,8 @@ def engine_cycles(result, x, o, e):
     rises with done_ready high. Jobs that no engine runs (status 1 and 3) cost nothing.
     The loop follows the engine cycle by cycle: the nine stages, the delay line that
     brings a word's next window back in its own launch bubble, the stream of one word's
-    further windows and the scoreboard.
+    further windows, the held word that streams next and the scoreboard. A launch must
+    leave enough free slots for the windows of the stream and of the held word.
     """
     if result.status not in (STATUS_GOOD, STATUS_STEP_LIMIT):
         return EngineCost(0, 0, 0)
@@ -557,10 +558,16 @@ def engine_cycles(result, x, o, e):
 
         # launch
         occupied = sum(stages[k] is not None for k in range(1, FETCH_STAGE))
-        blocks = held is not None or any(
-            alive[lane] and not stopping[lane] and left[lane] > FETCH_STAGE - 1 - occupied
-            for lane in range(LANES)
-        )
+        free = FETCH_STAGE - 1 - occupied
+        streamed = max((left[lane] for lane in range(LANES) if alive[lane] and not stopping[lane]), default=0)
+        waiting = 0
+        if held is not None:
+            windows, limits = lanes(held[0], held[1])
+            waiting = max(limit - held[2] for count, limit in zip(windows, limits) if count > held[2])
+            if streamed == 0 and stages[FETCH_STAGE - 1] is None:
+                # the held word loads at the end of this cycle, too late for its free slot
+                waiting += 1
+        blocks = (held is not None and not held_before) or streamed + waiting > free
         pause = start or entering is not None or blocks
         if launching and pause:
             pauses += 1

@@ -73,6 +73,13 @@ def test_committed_costs_follow_the_jobs(name):
     assert beat_index == len(beats)
 
 
+@pytest.mark.parametrize("name", gen_cases.SET_NAMES)
+def test_committed_costs_meet_the_bound(name):
+    for line in read_hex(gen_cases.CASES_DIRECTORY / f"{name}.costs.hex"):
+        tag, cycles, bound = line >> 48 & 0xFFFF, line >> 16 & 0xFFFFF, line >> 64
+        assert cycles <= bound, f"tag {tag:04x} takes {cycles} cycles against a bound of {bound}"
+
+
 def test_directed_set_fills_eight_transcript_words():
     words = read_hex(gen_cases.CASES_DIRECTORY / "directed.results.hex")
     longest = 0

@@ -625,3 +625,29 @@ def test_two_window_words_take_the_delay_line():
     assert result.steps[0]["windows"][wfa.band_index(0)] == 2
     cost = wfa.engine_cycles(result, 4, 4, 2)
     assert cost.cycles == 32 * cost.steps + 11 + wfa.extra_windows(result)
+
+
+def test_held_word_takes_only_its_own_slots():
+    # neighbouring words of a repeat extend together: one streams, one waits in the hold and
+    # a third takes the delay line, and every cycle without a launch carries a window
+    target = wfa.to_codes(("GAGT" * 38)[:150])
+    query = target[:26] + wfa.to_codes("C") + target[26:127]
+    result = wfa.align(target, query, 4, 4, 2)
+    cost = wfa.engine_cycles(result, 4, 4, 2)
+    launched = (result.steps + result.later_steps)[:cost.steps]
+    passes = sum(
+        max(step["windows"][word * wfa.LANES:(word + 1) * wfa.LANES]) - 1
+        for step in launched
+        for word in range(wfa.WORDS)
+    )
+    assert cost.cycles == 32 * cost.steps + 11 + passes
+    assert cost.cycles == wfa.cycle_bound(result, 4, 4, 2, cost.steps)
+
+
+@pytest.mark.xfail(strict=True, reason="a word that extends among a job's last launches loses slots after them")
+def test_repeat_with_late_extensions_meets_the_bound():
+    target = wfa.to_codes(("CCGAC" * 47)[:231])
+    query = target[6:192]
+    result = wfa.align(target, query, 4, 4, 2)
+    cost = wfa.engine_cycles(result, 4, 4, 2)
+    assert cost.cycles <= wfa.cycle_bound(result, 4, 4, 2, cost.steps)
