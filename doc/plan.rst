@@ -246,9 +246,10 @@ further window, and an assertion in ``engine_ctrl`` checks in every run that
 no delayed window meets a word in stage 4, which holds the bound. A second
 assertion checks that a launched word never reaches stage 4 while a stream
 that fetched a window in the cycle before still has windows to fetch, unless
-that stream was loaded in one of the three cycles after the word's launch.
-The launch rule below sees only the stream of the launch cycle, so a stream
-loaded later may yield stage 5 to the word once.
+that stream was loaded in one of the three cycles after the word's launch
+and its word was not in the hold at the launch. The launch rule below sees
+only the stream and the held word of the launch cycle, so a stream loaded
+later may yield stage 5 to the word once.
 
 Extension windows
 -----------------

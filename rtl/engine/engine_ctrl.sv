@@ -69,6 +69,7 @@ module engine_ctrl
   input  logic [3:0]  stream_alive,
   input  logic [3:0]  stream_live,
   input  logic [19:0] stream_more,
+  input  logic [19:0] hold_more,
   input  logic [3:0]  s5_live,
 
   // RING STATUS
@@ -111,6 +112,12 @@ module engine_ctrl
   logic        drop;
   logic [2:0]  occupied;
   logic [4:0]  more;
+  logic [4:0]  held_more;
+  logic [2:0]  waiting;   // held word's windows left
+  logic [2:0]  free;
+  logic [3:0]  room;      // free slots less the held word's, negative when short
+  logic        room_short;
+  logic        stage4_free;
   logic        stream_fresh;
   logic [1:0]  stream_gen;
   logic        stream_load;
@@ -246,8 +253,9 @@ module engine_ctrl
   // WORD LAUNCH
   // A word that still extends in stage 9 takes that launch cycle. The bubble it leaves reaches
   // the sequence read as the word's next window comes back through the delay line, or as the
-  // first window of its stream. While a word streams, launching waits until the windows the
-  // stream may still need fit in the slots that no launch or delayed word has taken.
+  // first window of its stream. While a word streams, launching waits until the windows that
+  // the stream and the held word may still need fit in the slots that no launch or delayed word
+  // has taken.
   assign extending = slot_valid[9] && !slot_stream[9] && (s9_extend != 4'd0);
   assign pause = stream_start || delay_enter || blocks;
   assign launch = launching && !pause && !stall;
@@ -332,9 +340,29 @@ module engine_ctrl
     for (int i = 1; i <= 4; i++) begin
       occupied = occupied + {2'd0, slot_valid[i] || delay_valid[i]};
     end
+    waiting = 3'd0;
     for (int k = 0; k < 5; k++) begin
       more[k] = stream_more[k] || stream_more[5 + k] || stream_more[10 + k] || stream_more[15 + k];
+      held_more[k] = hold_more[k] || hold_more[5 + k] || hold_more[10 + k] || hold_more[15 + k];
+      if (hold_valid && held_more[k]) begin
+        waiting = 3'(k + 1);
+      end
     end
+  end
+
+  assign free = 3'd4 - occupied;
+  assign room = {1'b0, free} - {1'b0, waiting};
+  assign stage4_free = !slot_valid[4] && !delay_valid[RECIRC_DELAY];
+
+  always_comb begin
+    case (room)
+      4'd0: room_short = more[0];
+      4'd1: room_short = more[1];
+      4'd2: room_short = more[2];
+      4'd3: room_short = more[3];
+      4'd4: room_short = more[4];
+      default: room_short = 1'b1;
+    endcase
   end
 
   assign streaming = (stream_busy != 4'd0);
@@ -343,7 +371,9 @@ module engine_ctrl
   assign stream_hold = extending && may_stream && streaming && !hold_valid;
   assign stream_move = hold_valid && !(stream_issue ? more[1] : more[0]);
   assign delay_enter = extending && !stream_start && !stream_hold;
-  assign blocks = more[3'd4 - occupied] || hold_valid || stream_hold;
+  // A held word that moves in the launch cycle fetches from the next cycle on, so a free
+  // stage 4 in the launch cycle is no slot for it.
+  assign blocks = stream_hold || room_short || (hold_valid && (room == 4'd0) && stage4_free);
   assign stream_issue = streaming && !slot_valid[4] && !delay_valid[RECIRC_DELAY];
   assign stream_load = stream_start || stream_move || stream_tail;
   assign drop = s8_current && (stream_alive != 4'd0) && (stream_live == 4'd0);
@@ -552,13 +582,16 @@ module engine_ctrl
   // CHECKS
   // A word in stage 4 always moves on, which holds every word whose first window mismatches to
   // nine cycles from its wavefront read to its write-back. A launched word never cuts into a
-  // stream that was already loaded when the word was launched. A stream loaded in the three
-  // cycles after the launch may yield stage 5 to it, because the launch could not see it.
+  // stream that was loaded or held when the word was launched. A stream loaded in the three
+  // cycles after the launch from a word that was not yet held may yield stage 5 to it, because
+  // the launch could not see it. The held word takes the next generation, since its move is the
+  // next load.
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(slot_valid[4] && delay_valid[RECIRC_DELAY]));
       assert (!(slot_valid[4] && streaming && slot_stream[5])
-              || $past(stream_load, 1) || $past(stream_load, 2) || $past(stream_load, 3));
+              || (($past(stream_load, 1) || $past(stream_load, 2) || $past(stream_load, 3))
+                  && !($past(hold_valid, 4) && (stream_gen == $past(stream_gen, 4) + 2'd1))));
       assert (!(stream_load && $past(stream_load)));
     end
   end

@@ -54,6 +54,7 @@ module lane
   output logic         stream_alive,
   output logic         stream_live,
   output logic [4:0]   stream_more,
+  output logic [4:0]   hold_more,
   output logic         s5_live
 );
 
@@ -136,6 +137,7 @@ module lane
     .stream_alive   (stream_alive),
     .stream_live    (stream_live),
     .stream_more    (stream_more),
+    .hold_more      (hold_more),
     .s5_live        (s5_live),
     .recirculate    (recirculate),
     .recirc_active  (recirc_active),

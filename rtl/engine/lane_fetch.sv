@@ -40,6 +40,7 @@ module lane_fetch
   output logic                 stream_alive,
   output logic                 stream_live,
   output logic [4:0]           stream_more,
+  output logic [4:0]           hold_more,
   output logic                 s5_live,
   input  logic                 recirculate,
   input  logic                 recirc_active,
@@ -155,6 +156,7 @@ module lane_fetch
   always_comb begin
     for (int k = 0; k < 5; k++) begin
       stream_more[k] = stream_live && (stream_left > LEFT_BITS'(k));
+      hold_more[k] = hold_alive && (hold_left > LEFT_BITS'(k));
     end
   end
 

@@ -95,6 +95,7 @@ module wfa_engine
   logic [3:0]       stream_alive;
   logic [3:0]       stream_live;
   logic [3:0][4:0]  stream_more;
+  logic [3:0][4:0]  hold_more;
   logic [3:0]       s5_live;
 
   logic             busy;
@@ -188,6 +189,7 @@ module wfa_engine
     .stream_alive (stream_alive),
     .stream_live  (stream_live),
     .stream_more  (stream_more),
+    .hold_more    (hold_more),
     .s5_live      (s5_live),
     .busy         (busy),
     .bt_wait      (bt_wait),
@@ -284,6 +286,7 @@ module wfa_engine
       .stream_alive   (stream_alive[l]),
       .stream_live    (stream_live[l]),
       .stream_more    (stream_more[l]),
+      .hold_more      (hold_more[l]),
       .s5_live        (s5_live[l])
     );
   end
