@@ -524,14 +524,16 @@ CA repeat, 150 and 128 bases (6, 0, 6)     2,200       2,194       2,196
 GGCA repeat, 260 and 232 bases (6, 0, 4)   2,331       2,331       2,337
 =========================================  ==========  ==========  =====
 
-The bound is not met by every job that the engine can take. Of 300 random
-repeat jobs (periods of one to eight bases, 40 to 400 bases, a few edits)
-11 still exceed it, by one to four cycles. In each the loss lies after the
-last launch. A word launched among the last few of a job learns in stage 8
-that it extends, and its next window reaches stage 5 some cycles after the
-last launched word, where the bound counts only the window itself. The
-streamed engine before this change missed the bound on 84 of the same 300
-jobs, by up to 249 cycles. These jobs are not among the vector sets.
+The bound is not met by every job that the engine can take.
+``model/repeat_bound.py`` draws random repeat jobs (periods of one to eight
+bases, 40 to 400 bases, up to three edits) and fails if any exceeds its
+bound. Of 900 such jobs from seeds 7, 8 and 9, 29 still exceed it, by one
+to five cycles, where the rule before this change missed it on 240 of them,
+by up to 249 cycles. In each of the 29 the loss lies after the last
+launch. A word launched among the last few of a job learns in stage 8 that
+it extends, and its next window reaches stage 5 some cycles after the last
+launched word, where the bound counts only the window itself. None of these
+jobs is in a vector set, and this item is open.
 
 Throughput
 ----------
@@ -969,10 +971,12 @@ an inverted output, which costs about one inverter a register.
 The streamed extension added 1,312 cells (8.0%) and 185.5 um2 of cell area
 to the engine (2,608.0 um2 against 2,422.5 um2), mostly in the lanes: the
 registers of the stream and the hold, the window counts and the adders of
-the stream's addresses. The outline below was fixed from the former figure.
-In it the cells now take 59.9% of the free area. At 56% the floorplan script
-widens the die to 92.988 x 117.72 um (10,947 um2), which exceeds the
-10,610 um2 outline fixed at RTL freeze.
+the stream's addresses. The launch rule that counts the held word's windows
+added 113 cells and 17.9 um2 (0.7%), bringing the engine to 17,847 cells,
+4,262 registers and 2,635.4 um2. The outline below was fixed from the former
+figure. In it the cells now take 60.6% of the free area. At 56% the
+floorplan script widened the first streamed engine to 92.988 x 117.72 um
+(10,947 um2), which exceeds the 10,610 um2 outline fixed at RTL freeze.
 
 
 Floorplan
@@ -1231,14 +1235,12 @@ and serves both levels. Its runs are:
      - sustained workload, ``FIGURE diagonals_per_cycle`` and activity for
        power
 
-Every run passes at both levels except ``review``, whose four repeat jobs
-exceed the step-cost bound (case T4 of the design review), and that run is
-listed as open. While it fails, sign-off measures neither coverage nor
-mutants. They were last measured at commit b6430b9, before the ``review``
-run: 30 of 30 mutants at the cluster and 25 of 30 at the engine, one short
-of the bar, and 100% of the RTL lines at both levels. The engine's survivor
-beyond the four of the former engine is a bit of a stream address that only
-a sequence longer than 4,096 bases could use.
+Every run passes at both levels, ``review`` included, since the launch rule
+counts the held word's windows (case T4 of the design review). With every
+run passing, sign-off measured 100% of the RTL lines at both levels, 30 of
+30 mutants at the cluster and 25 of 30 at the engine, one short of the bar.
+The engine's survivor beyond the four of the former engine is a bit of a
+stream address that only a sequence longer than 4,096 bases could use.
 
 Our own scripts cover a scan shift through every chain, a four-state run in
 which no control output is unknown after reset, flat timing of the cluster,
