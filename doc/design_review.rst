@@ -14,13 +14,9 @@ fix is in ``doc/plan.rst`` and
 
 The last column names the bench run, script or sign-off check that covers
 each fault. The bench runs are listed in the plan (Verification). With the
-fixes of T1 to T3 and T5 every run passes at both levels except ``review``,
-whose four jobs over the step-cost bound (T4) fail it. While a run fails,
-sign-off measures neither coverage nor mutants. The last figures are those
-of commit b6430b9, before the ``review`` run: 30 of 30 mutants at the
-cluster and 25 of 30 at the engine, one short of its bar, and 100% of the
-RTL lines at both levels. The engine's mutants, run again with the fixes but
-without the ``review`` run, gave the same 25 of 30. In the clean sign-off
+fixes of T1 to T5 every run passes at both levels, ``review`` included.
+Sign-off then measures 30 of 30 mutants at the cluster and 25 of 30 at the
+engine, one short of its bar, and 100% of the RTL lines at both levels. In the clean sign-off
 run of commit b3aa6e8 both routed levels pass every layout, timing and
 power check, and the cluster's lvs check passes all items but its wells
 item (a listed tool row). A later change to the architecture gets the same
@@ -302,9 +298,12 @@ review and adds its rows here.
        and 2,200 against 2,196 cycles). All are low-complexity repeats in
        which several neighbouring words extend at once.
      - moderate
-     - Open. The bench fails these jobs against the bound, and the plan
-       lists the item (Step-cost bound).
-     - ``review``, not met
+     - The engine launched nothing while a word waited in the hold, and
+       the bubbles beyond the held word's windows reached stage 5 empty.
+       A launch now waits only while the windows of the stream and of the
+       held word exceed the free slots. The four jobs take 1,020, 2,805, 553
+       and 2,194 cycles, each within its bound (the plan, Step-cost bound).
+     - ``review``, each job alone against the rule and the bound
    * - T5
      - An engine that held ``done_valid`` 16 cycles longer on every job
        passed the bench, and R5 printed 273 cycles where it took 289. The

@@ -190,3 +190,12 @@ the backtrace SRAMs rest on their typical-only views and are estimates.
      - 0
      - 0
      - 445.504 x 237.6
+   * - launches past a held word (``engine/step_cost_hold.rst``), 728c65b
+     - engine
+     - GDS
+     - +13.9 (flow)
+     - 0
+     - +9.8 (flow)
+     - 0
+     - 0
+     - 90.126 x 117.72

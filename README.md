@@ -29,8 +29,18 @@ the sources to GDS and gave:
 
 Every open item is a row of `signoff/pending` with its reason. The RTL was
 frozen at commit 2047caa; the changes since then (the streamed extension
-path, the kept reset bypass cells, the shared ring read handshake and the
-job-cycle register) each name their reason in their commit.
+path, the kept reset bypass cells, the shared ring read handshake, the
+job-cycle register and the launch past a held word) each name their reason
+in their commit.
+
+Since run r2 the engine launches while the windows of a held word and of
+the stream fit in the free slots
+([runs/engine/step_cost_hold.rst](runs/engine/step_cost_hold.rst)). Every
+bench run then passes at both levels, and the four repeat jobs take 1,020,
+2,805, 553 and 2,194 cycles against bounds of 1,020, 2,807, 553 and 2,196.
+The pending rows of the `review` run, coverage and mutants no longer match
+a failure. The gate-level runs and a whole sign-off have not been repeated,
+and the figures below are still those of run r2.
 
 | target | specification | measured (run r2, b3aa6e8) |
 |---|---|---|
