@@ -533,7 +533,11 @@ by up to 249 cycles. In each of the 29 the loss lies after the last
 launch. A word launched among the last few of a job learns in stage 8 that
 it extends, and its next window reaches stage 5 some cycles after the last
 launched word, where the bound counts only the window itself. None of these
-jobs is in a vector set, and this item is open.
+jobs is in a vector set, and this item is open. Most of the 29 go when a
+word whose first window reaches stage 5 behind the last launched word may
+start its tail stream at once (5 jobs left over in the model). In the form
+we built, that change grew the engine past the outline's placed utilization
+limit of 72%, so it was not kept.
 
 Throughput
 ----------

@@ -80,7 +80,9 @@ The figures of d8e0a30 are from runs of the same synthesis and flow on
 the same machine. Every job outside the ``review`` set keeps its cycles,
 and the workload keeps its 71,742 cycles under the rule. The cell area
 grows by 0.7%, and the cells take 60.6% of the fixed outline's free area
-(60.1% before). The flow routed the engine in that outline with no
+(60.2% before in the same run). After placement the floorplan check
+measures 71.9% (71.4% before) against its limit of 72%, so the outline has
+almost no room left. The flow routed the engine in that outline with no
 violations left; global routing ended with 5 gcell edges over their
 adjusted capacity, against 13 at d8e0a30. The worst setup path at SS
 (+13.9 ps) runs from the ``core_rst_n`` port into the ring node's held
@@ -127,10 +129,24 @@ Not met or not run
   d8e0a30 gives 84, 77 and 79 of the same jobs over, by up to 249 cycles.
   One such job stands in the model tests as an expected failure. None is
   in a vector set, so the bench does not see them.
-- In the model, letting the last launched words start their tail stream
-  while stage 4 is still taken, with the second window fetched in the next
-  free slot, leaves 5 of the 900 jobs over. That rule was tried only in a
-  scratch copy of the model and was not built.
+- A tail stream that starts while the last launched word is still in
+  stage 4 was built and then taken out again. The word before the last
+  launch loads its stream at once, with its second window's address, and
+  fetches in the next free slot, if some lane has a window past its first.
+  In the model it left 5 of the 900 jobs over the bound, by one to four
+  cycles. Three of the fixed jobs went into the ``review`` set, the engine
+  of this record failed them ("tag 00008005 took 3752 engine cycles on
+  engine 2, the model gives 3748"), and with the change every run passed
+  at the engine. But synthesis spent its area on the path from a lane's
+  stage 5 offset through the new load condition to the other lanes' stream
+  registers: 18,262 to 18,366 cells and 2,674.2 to 2,689.9 um2 against
+  17,847 and 2,635.4, with the control growing from 2,296 to 2,842 cells.
+  The routed engine met timing (setup +15.1 ps at SS, hold +11.2 ps at FF),
+  but the floorplan check failed with "placed utilization is 0.731, over
+  0.72". A control mutant also survived (bit 0 of the new window count
+  stuck at 0), which left 16 of 20 in control. The load condition would
+  need a cheaper form, for example a compare against a per-job limit
+  register, before it fits the outline.
 - Gate-level runs, the four-state runs of the bench, the cluster's flow and a whole
   sign-off of either level were not run. The flow's timing figures are its
   own, not the sign-off command's.
