@@ -147,9 +147,13 @@ Not met or not run
   stuck at 0), which left 16 of 20 in control. The load condition would
   need a cheaper form, for example a compare against a per-job limit
   register, before it fits the outline.
-- Gate-level runs, the four-state runs of the bench, the cluster's flow and a whole
-  sign-off of either level were not run. The flow's timing figures are its
-  own, not the sign-off command's.
+- At gate level we ran the engine only. Every run passes on the
+  synthesized and the routed netlist, ``review`` included, and the item
+  fails only on its two pending rows for ``review``. The cluster's flow and
+  gate-level runs, and a whole sign-off of either level, were not run. The
+  flow's timing figures are its own, not the sign-off command's.
+- In the four-state simulator only ``review`` and ``directed`` were run,
+  and both pass.
 - The pending rows of the ``review`` run, of coverage and of mutants still
   stand, and sign-off now fails each of them because nothing fails under
   it. They are for the integrator to remove.
