@@ -39,8 +39,9 @@ the stream fit in the free slots
 bench run then passes at both levels, and the four repeat jobs take 1,020,
 2,805, 553 and 2,194 cycles against bounds of 1,020, 2,807, 553 and 2,196.
 The pending rows of the `review` run, coverage and mutants no longer match
-a failure. The gate-level runs and a whole sign-off have not been repeated,
-and the figures below are still those of run r2.
+a failure, and the engine's gate-level runs pass as well. The cluster's
+gate-level runs and a whole sign-off have not been repeated, and the figures
+below are still those of run r2.
 
 | target | specification | measured (run r2, b3aa6e8) |
 |---|---|---|
