@@ -16,8 +16,8 @@ Cause
 -----
 
 The cycles of a job are its launches, the cycles that launch nothing and
-the drain after the last launch. The bound allows one cycle a further
-window and the fetch-ahead slots. We counted the stage 5 slots that a
+the drain after the last launch. The bound allows one cycle for each
+further window and the fetch-ahead slots. We counted the stage 5 slots that a
 pause left empty, from the first launch to the last launched word's
 stage 5. There were 22, 20, 8 and 6 of them, against over-runs of 22, 18,
 8 and 4 cycles. Of these 56 slots, 55 come from a cycle in which a word
@@ -48,7 +48,7 @@ Fix
   cycle, so a free stage 4 in that cycle counts as taken. Without this term
   the launched word could take stage 5 from the held word's last window.
 - The stage 4 assertion no longer excuses a stream whose word was already
-  held when the launched word left stage 1. The held word's move is the
+  held when the word in stage 4 was launched. The held word's move is the
   next load, so its stream has the launch cycle's generation plus one.
 
 The plan gives the rule (Extension windows, Cost of a step and Step-cost
