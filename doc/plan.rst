@@ -497,10 +497,10 @@ the model's for the exact rule.
 The rule of the former engine missed the bound on 30 jobs of the
 ``long_match``, ``directed``, ``ends`` and ``random`` sets. The first
 streamed engine met it on those and missed it on four repeat jobs of the
-``review`` set. We traced those four under the exact rule. Each over-run
-equals the stage 5 slots that the launch bubbles left empty, less any
-fetch-ahead allowance, and all but one of those slots follow cycles in
-which a held word stopped the launch. The delay line was not the cause.
+``review`` set. We traced those four under the exact rule and counted 22,
+20, 8 and 6 stage 5 slots that launch bubbles left empty, against over-runs
+of 22, 18, 8 and 4 cycles. All but one of those slots follow cycles in
+which a word waited in the hold. The delay line was not the cause.
 A word that takes it costs one bubble a window, as the bound counts, and no
 reader stalled on such a word in these jobs.
 
@@ -515,7 +515,7 @@ control. Every job of every vector set now meets the bound, and no job
 outside the ``review`` set changed its cycles.
 
 =========================================  ==========  ==========  =====
-job                                        cycles      now         bound
+job                                        before      now         bound
 =========================================  ==========  ==========  =====
 GAGT repeat, 150 and 128 bases (4, 4, 2)   1,042       1,020       1,020
 CG repeat, 260 and 225 bases (2, 2, 4)     2,825       2,805       2,807
