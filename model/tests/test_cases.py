@@ -81,3 +81,21 @@ def test_directed_set_fills_eight_transcript_words():
         result, index = wfa.decode_result(words, index)
         longest = max(longest, len(result["codes"]))
     assert longest > 7 * wfa.CODES_PER_RESULT_WORD
+
+
+def test_long_match_last_word_streams_in_every_lane():
+    beats = read_hex(gen_cases.CASES_DIRECTORY / "long_match.jobs.hex")
+    last_word = slice(wfa.BAND_WIDTH - wfa.LANES, wfa.BAND_WIDTH)
+    lanes_seen = set()
+    index = 0
+    while index < len(beats):
+        job, index = wfa.decode_job(beats, index)
+        result = wfa.run_job(job)
+        if result.status not in (wfa.STATUS_GOOD, wfa.STATUS_STEP_LIMIT):
+            continue
+        cost = wfa.engine_cycles(result, job["x"], job["o"], job["e"])
+        windows = (result.steps + result.later_steps)[cost.steps - 1]["windows"][last_word]
+        longest = max(windows)
+        if longest >= 3 and windows.count(longest) == 1:
+            lanes_seen.add(windows.index(longest))
+    assert lanes_seen == set(range(wfa.LANES))
