@@ -185,6 +185,11 @@ def long_match_set():
     # the band edge again, with the last launched word streaming at an odd step
     jobs.append(Job(identical, identical[62:], 2, 0, 2))
 
+    # the same on diagonals 60, 61 and 63, so that a tail stream runs to the sequence end in
+    # each lane of that word
+    for shift in (60, 61, 63):
+        jobs.append(Job(identical, identical[shift:], 2, 0, 2))
+
     # A target of period 60 + lane also matches the query on diagonal 60 + lane, apart from
     # a changed base every 128. There the last launched word streams from its first window,
     # and only that lane takes four windows, so the tail of every lane sets the cycle count.
