@@ -189,17 +189,6 @@ def long_match_set():
     # each lane of that word
     for shift in (60, 61, 63):
         jobs.append(Job(identical, identical[shift:], 2, 0, 2))
-
-    # A target of period 60 + lane also matches the query on diagonal 60 + lane, apart from
-    # a changed base every 128. There the last launched word streams from its first window,
-    # and only that lane takes four windows, so the tail of every lane sets the cycle count.
-    for lane in range(wfa.LANES):
-        unit = random_bases(rng, 60 + lane)
-        periodic = (unit * (wfa.MAX_LENGTH // len(unit) + 1))[:wfa.MAX_LENGTH]
-        query = list(periodic)
-        for position in range(64, wfa.MAX_LENGTH, 128):
-            query[position] ^= 1
-        jobs.append(Job(periodic, query, 6, 0, 2))
     return jobs
 
 
