@@ -190,3 +190,21 @@ the backtrace SRAMs rest on their typical-only views and are estimates.
      - 0
      - 0
      - 445.504 x 237.6
+   * - engine mutant survivors and tail streams (``engine/mutant_survivors.rst``), a74f8ac
+     - engine
+     - bench and mutants
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not built
+   * - engine mutant survivors and tail streams (``engine/mutant_survivors.rst``), a74f8ac
+     - cluster
+     - bench and mutants
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not built
