@@ -37,9 +37,13 @@ None of the eight had yet reached an engine port.
 The sign-off's proof model of the engine observes 594 bits, while the
 engine's ports have 108. The rest fits the input pins of the register files
 and clock gates, which the proof cuts out as boxes. Survivors 3 and 17
-differ there in the first frame and survivor 7 in the fifth, so the output
-that the proof found is a pin of a clock gate or a register file, not a
-port.
+differ in the first frame and survivor 7 in the fifth. A second copy of the
+bench printed the enable pins of both clock gates of engine 0 and, in every
+core cycle, the pins of lane 0's target and query memories and the read
+pins of its D memory. In the ``directed`` run survivors 3, 7 and 17 changed
+only the enable pin of their own gate, and survivors 26 and 101 changed
+none of these pins. The output that the proof found for the three gate
+survivors is most likely the gate's enable pin, not a port.
 
 Tail streams
 ------------
@@ -119,13 +123,15 @@ What stays a survivor
 
 - 3 and 17: the pipeline clock runs between jobs. Every valid bit of the
   lanes and the control stages is then clear, and the lane registers that
-  load without one are read only under one, so the extra edges reach only
-  the register files' read addresses while their reads are off, and the
-  gate's own enable pin.
+  load without one are read only under one, so the extra edges load values
+  that nothing reads. In the ``directed`` run only the gate's own enable pin
+  moved.
 - 7: the load data register also loads while the engine is closed. The top
   offers a beat only after it has seen ``load_ready``, which rises the cycle
   after the engine opens, so every beat taken finds a fresh register in both
-  versions. Only the sequence memories' write data pins differ.
+  versions. The load data also holds between beats, because the top's load
+  stage is gated as well, so in the ``directed`` run only the gate's enable
+  pin moved.
 - 15: the ring side's acknowledge synchronizer is inverted, which gives one
   false acknowledge in the first cycle after a reset of either side. No
   read can be waiting in that cycle, because a read in flight is failed
@@ -145,10 +151,15 @@ Not met or not run
 
 - The engine stays one short of its bar over all modules. We found no
   behaviour at the cluster's ports that the five survivors there change,
-  and no test was added for them. The sign-off sets
-  aside idle pin changes of RAMs only for the pin names of fakeram, OpenRAM
-  and IHP, not for the kit's ``fakeregfile`` macros, so survivors 3, 7, 17
-  and 26 are counted against the engine.
+  and no test was added for them. The sign-off's help says that a proof
+  covers a power-saving enable whose extra loads nothing uses, but survivors
+  3, 7 and 17 were not proved, seemingly because the gate's enable pin is
+  itself observed. Idle pin changes of RAMs are set aside only for the pin
+  names of fakeram, OpenRAM and IHP, not for the kit's ``fakeregfile``
+  macros. These are matters for the sign-off's owners, and no pending row
+  was added here.
+- The cluster's five control survivors were not worked on, and its control
+  item is one above its bar.
 - Coverage, gate-level runs and the ``review`` run were not part of these
   measurements.
 - The analysis of survivors 15 and 108 is by reasoning over the two clocks
