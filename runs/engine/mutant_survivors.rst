@@ -39,8 +39,8 @@ engine's ports have 108. The rest fits the input pins of the register files
 and clock gates, which the proof cuts out as boxes. Survivors 3 and 17
 differ in the first frame and survivor 7 in the fifth. A second copy of the
 bench printed the enable pins of both clock gates of engine 0 and, in every
-core cycle, the pins of lane 0's target and query memories and the read
-pins of its D memory. In the ``directed`` run survivors 3, 7 and 17 changed
+core cycle, the pins of lane 0's even target memory and the read pins of its
+even query memory and of the D memory. In the ``directed`` run survivors 3, 7 and 17 changed
 only the enable pin of their own gate, and survivors 26 and 101 changed
 none of these pins. The output that the proof found for the three gate
 survivors is most likely the gate's enable pin, not a port.
