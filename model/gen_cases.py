@@ -184,6 +184,11 @@ def long_match_set():
 
     # the band edge again, with the last launched word streaming at an odd step
     jobs.append(Job(identical, identical[62:], 2, 0, 2))
+
+    # the same on diagonals 60, 61 and 63, so that a tail stream runs to the sequence end in
+    # each lane of that word
+    for shift in (60, 61, 63):
+        jobs.append(Job(identical, identical[shift:], 2, 0, 2))
     return jobs
 
 

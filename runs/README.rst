@@ -208,3 +208,21 @@ the backtrace SRAMs rest on their typical-only views and are estimates.
      - 0
      - 0
      - 90.126 x 117.72
+   * - engine mutant survivors and tail streams (``engine/mutant_survivors.rst``), a74f8ac
+     - engine
+     - bench and mutants
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not built
+   * - engine mutant survivors and tail streams (``engine/mutant_survivors.rst``), a74f8ac
+     - cluster
+     - bench and mutants
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not built
