@@ -164,4 +164,5 @@ own-checks: final-engine final-cluster
 	bash tools/fourstate.sh
 	sta -no_splash -exit scripts/flat_timing.tcl
 	python3 scripts/gds_match.py build/cluster/final/dungun_cluster.gds build/engine/final/wfa_engine.gds wfa_engine
+	python3 scripts/gate_enable_mutants.py
 	$(MAKE) check-floorplan-engine check-floorplan-cluster
