@@ -87,8 +87,8 @@ the `review` run fails, and about 11 minutes when they do.
 `make signoff` rebuilds both levels from the sources to GDS, runs the sign-off
 command on each and then our own checks (`scripts/`: SLVT share, PLL
 keep-out, scan flush, four-state reset check, flat timing, VDDA drop, the
-engine's GDS inside the cluster's). It
-ends with `make views`, which writes the hand-off views of both levels from
+engine's GDS inside the cluster's, and the engine port trace of the three
+clock-gate enable mutants that the sign-off's proof leaves open). It ends with `make views`, which writes the hand-off views of both levels from
 the final databases and checks them, as the Integration notes describe.
 
 The project needs the installed sign-off command `signoff` (only its verdict
