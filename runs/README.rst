@@ -226,3 +226,12 @@ the backtrace SRAMs rest on their typical-only views and are estimates.
      - not run
      - not run
      - not built
+   * - port trace of the clock-gate enable survivors (``engine/gate_enable_trace.rst``), 8c43c6a
+     - engine
+     - bench, port trace
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not built

@@ -157,7 +157,8 @@ Not met or not run
   itself observed. Idle pin changes of RAMs are set aside only for the pin
   names of fakeram, OpenRAM and IHP, not for the kit's ``fakeregfile``
   macros. These are matters for the sign-off's owners, and no pending row
-  was added here.
+  was added here. A port trace check of survivors 3, 7 and 17 was added
+  later (Engine mutants: port trace of the clock-gate enable survivors).
 - The cluster's five control survivors were not worked on, and its control
   item is one above its bar.
 - Coverage, gate-level runs and the ``review`` run were not part of these
