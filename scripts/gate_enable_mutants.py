@@ -1,13 +1,4 @@
 #!/usr/bin/env python3
-"""Show that the three clock-gate enable survivors change no engine port.
-
-Usage: gate_enable_mutants.py [--edit LABEL FILE OLD NEW] [--only LABEL,...] [--out DIR]
-
-The cluster bench is built from a copy of rtl/ once unedited and once for each
-edit, with tb/engine_port_trace.sv bound into every wfa_engine. Every bench run
-of the cluster must pass in every build, and each edited build must print the
-same port trace as the reference.
-"""
 import argparse
 import json
 import re
@@ -224,14 +215,15 @@ def main():
         print(f"gate enable mutants: FAIL cannot run: {error}")
         return 2
 
-    # Runs are single-threaded, so four go side by side.
-    jobs = [(name, run) for name, _ in builds for run in runs]
-    def one(job):
+    def run_one(job):
         name, run = job
         label = "_".join(arg.lstrip("+").replace("=", "-") for arg in run[:-1])
         return job, run_bench(binaries[name], run, out / name / f"{label}.log")
+
+    # Runs are single-threaded, so four go side by side.
+    jobs = [(name, tuple(run)) for name, _ in builds for run in runs]
     with ThreadPoolExecutor(JOBS) as pool:
-        results = dict(pool.map(one, [(name, tuple(run)) for name, run in jobs]))
+        results = dict(pool.map(run_one, jobs))
 
     misses = []
     compared = 0

@@ -1,4 +1,6 @@
 // Port trace of every engine instance, bound in only by the gate enable check.
+`timescale 1ns/1ps
+
 module engine_port_trace (
   input logic         core_clk,
   input logic         ring_clk,
