@@ -27,10 +27,12 @@ build.
 Results
 -------
 
-The check was run at 8c43c6a on four cores and took 3 minutes 23 seconds::
+The check was run at 8c43c6a and again at 0ebb052, on four cores, and took
+3 minutes 23 seconds and 3 minutes 51 seconds. Both runs printed the same
+figures::
 
     gate enable mutants: PASS, no engine port moves with edits 3, 7, 17 (4 builds,
-      12 runs each, 48 runs, 681213 trace lines compared, 203 s)
+      12 runs each, 48 runs, 681213 trace lines compared, 231 s)
 
 ======================  =========  =====================  ===============
 build                   runs       trace lines            result
@@ -44,10 +46,15 @@ mutant 17               12 of 12   227,071                same trace
 The traces run from 1,234 lines (``backpressure``) to 61,697
 (``long_match``).
 
-All three edits leave every port of every engine as it was, in every run,
-so the extra clock edges load nothing that reaches a port. Two more edits,
+All three edits leave every port of every engine as it was in every run,
+so in these runs the extra clock edges load nothing that reaches a port. Two more edits,
 each enable without its reset term (``open`` alone and ``pipe_active``
 alone), gave the same traces.
+
+The sign-off's bench list does not name the trace module. With it in
+``tb/``, the sign-off's bench passed at both levels (engine 16 of 16 items,
+cluster 17 of 17), and the engine's coverage gave 100% of lines and 99.58%
+of branches at 0ebb052, the same as at 9cb6c86.
 
 The check was seen to fail on two edits that matter:
 
