@@ -203,9 +203,11 @@ def main():
         cells.write_text(CLOCK_GATE_MODEL)
 
         builds = [("reference", None)] + [(f"edit_{edit[0]}", edit) for edit in edits]
-        binaries = {}
         for name, edit in builds:
             make_copy(out / name, edit)
+
+        binaries = {}
+        for name, edit in builds:
             binaries[name] = build(out / name, sources, cells)
             print(f"built {name}" + (f": {edit[1]}: '{edit[2]}' -> '{edit[3]}'" if edit else ""), flush=True)
     except CannotRun as error:
