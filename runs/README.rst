@@ -226,7 +226,7 @@ the backtrace SRAMs rest on their typical-only views and are estimates.
      - not run
      - not run
      - not built
-   * - port trace of the clock-gate enable survivors (``engine/gate_enable_trace.rst``), 0ebb052
+   * - port trace of the clock-gate enable survivors (``engine/gate_enable_trace.rst``), ac5350d
      - engine
      - bench, port trace
      - not timed

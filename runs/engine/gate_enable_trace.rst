@@ -27,12 +27,12 @@ build.
 Results
 -------
 
-The check was run at 8c43c6a and again at 0ebb052, on four cores, and took
-3 minutes 23 seconds and 3 minutes 51 seconds. Both runs printed the same
-figures::
+The check was run at 8c43c6a, 0ebb052 and ac5350d, on four cores, and took
+3 minutes 23 seconds, 3 minutes 51 seconds and 4 minutes 9 seconds. All three
+runs printed the same figures::
 
     gate enable mutants: PASS, no engine port moves with edits 3, 7, 17 (4 builds,
-      12 runs each, 48 runs, 681213 trace lines compared, 231 s)
+      12 runs each, 48 runs, 681213 trace lines compared, 248 s)
 
 ======================  =========  =====================  ===============
 build                   runs       trace lines            result
