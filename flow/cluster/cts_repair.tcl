@@ -15,6 +15,30 @@ report_tns >> $reports/tree_wns.rpt
 report_wns -min >> $reports/tree_wns.rpt
 report_tns -min >> $reports/tree_wns.rpt
 
+# CHAIN 38 PORT REGISTERS
+# In shift the ports of chain 38 count from the mean ref_clk arrival at the
+# port registers, most of which are core flops behind the clock mux and the
+# core tree, about 0.5 ns after clock_ctrl's own flops. The chain's first and
+# last flops therefore take their clock through buffers that add 120 ps, so
+# that they stay well inside the 0.5 ns of that mean that sign-off allows.
+set chain_clock_delay 120.0
+set out [open $reports/chain_clock.rpt w]
+foreach flop [dict get [chain_ends $build/scan_chains.txt] 38] {
+  set pin [get_pins [string map {[ \\[ ] \\]} $flop/CLK]]
+  set before [get_property $pin arrival_max_rise]
+  set count 0
+  while {[get_property $pin arrival_max_rise] < $before + $chain_clock_delay && $count < 12} {
+    regsub -all {[^A-Za-z0-9]+} $flop _ stem
+    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $pin] \
+      -buffer_name chain_clock_${stem}_$count -net_name chain_clock_${stem}_$count]
+    set_dont_touch $buffer
+    estimate_parasitics -placement
+    incr count
+  }
+  puts $out [format "%-40s %8.1f %8.1f %d" $flop $before [get_property $pin arrival_max_rise] $count]
+}
+close $out
+
 # REPAIR
 # The hold margin covers what routing and extraction take from the fast paths.
 repair_and_legalize 15

@@ -33,18 +33,12 @@ foreach pin [get_pins {u_engine*/scan_in[*]}] {
 # routing (scan_in[35], +24.1 ps here, -3.0 ps at FF), and shift has a whole
 # 10 ns period for setup.
 set chain_hold_target 30.0
-set chains [open $build/scan_chains.txt]
 set first_flops {}
-set chain -1
-while {[gets $chains line] >= 0} {
-  if {[regexp {^chain (\d+) } $line -> number]} {
-    set chain $number
-  } elseif {$chain >= 32} {
-    lappend first_flops $chain [string trim $line]
-    set chain -1
+dict for {chain ends} [chain_ends $build/scan_chains.txt] {
+  if {$chain >= 32} {
+    lappend first_flops $chain [lindex $ends 0]
   }
 }
-close $chains
 foreach {index flop} $first_flops {
   foreach pin [get_pins [string map {[ \\[ ] \\]} $flop/SI]] {
     mend_hold $out $pin [get_full_name $pin] shift_hold_scan_in_$index $chain_hold_target 6 1
