@@ -235,3 +235,48 @@ the backtrace SRAMs rest on their typical-only views and are estimates.
      - not run
      - not run
      - not built
+   * - clean ``make signoff``, r3, SIGNOFF OPEN, stopped in the views (``signoff_clean.rst``), d06d970
+     - engine
+     - sign-off
+     - +32.9
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 90.126 x 117.72
+   * - clean ``make signoff``, r3, SIGNOFF OPEN, flat timing passes (``signoff_clean.rst``), d06d970
+     - cluster
+     - sign-off
+     - +71.9
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 445.504 x 237.6
+   * - clean ``make signoff``, r4, SIGNOFF OPEN (mutants) (``signoff_clean.rst``), c25862f
+     - engine
+     - sign-off
+     - +18.3
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 90.126 x 117.72
+   * - clean ``make signoff``, r4, SIGNOFF FAIL (clocks) (``cluster/10_chain38_clock.rst``), c25862f
+     - cluster
+     - sign-off
+     - +37.2
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 445.504 x 237.6
+   * - chain 38 clock delay on r4's tree (``cluster/10_chain38_clock.rst``), f8d90aa
+     - cluster
+     - ECO, clocks and slack only
+     - +62.0
+     - 0
+     - +9.0
+     - 0
+     - 0 (router)
+     - 445.504 x 237.6
