@@ -16,7 +16,9 @@ The last column names the bench run, script or sign-off check that covers
 each fault. The bench runs are listed in the plan (Verification). With the
 fixes of T1 to T5 every run passes at both levels, ``review`` included.
 Sign-off then measures 30 of 30 mutants at the cluster and 25 of 30 at the
-engine, one short of its bar, and 100% of the RTL lines at both levels. In the clean sign-off
+engine, one short of its bar (three survivors are clock-gate enables, which
+``scripts/gate_enable_mutants.py`` covers in place of the sign-off's proof),
+and 100% of the RTL lines at both levels. In the clean sign-off
 run of commit b3aa6e8 both routed levels pass every layout, timing and
 power check, and the cluster's lvs check passes all items but its wells
 item (a listed tool row). A later change to the architecture gets the same

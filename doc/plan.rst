@@ -1243,8 +1243,12 @@ Every run passes at both levels, ``review`` included, since the launch rule
 counts the held word's windows (case T4 of the design review). With every
 run passing, sign-off measured 100% of the RTL lines at both levels, 30 of
 30 mutants at the cluster and 25 of 30 at the engine, one short of the bar.
-The engine's survivor beyond the four of the former engine is a bit of a
-stream address that only a sequence longer than 4,096 bases could use.
+Three of the engine's survivors hold a clock-gate enable at 1. The sign-off's
+proof does not set them aside as power-saving enables, and
+``scripts/gate_enable_mutants.py`` stands in for it: with each of them, no
+port of any engine moves in any run of the cluster bench. The other two are
+a bit of a stream address that only a sequence longer than 4,096 bases could
+use and a reset corner of the ring handshake's acknowledge synchronizer.
 
 Our own scripts cover a scan shift through every chain, a four-state run in
 which no control output is unknown after reset, flat timing of the cluster,
