@@ -19,7 +19,7 @@ Sign-off then measures 30 of 30 mutants at the cluster and 25 of 30 at the
 engine, one short of its bar (three survivors are clock-gate enables, which
 ``scripts/gate_enable_mutants.py`` covers in place of the sign-off's proof),
 and 100% of the RTL lines at both levels. In the clean sign-off
-run of commit b3aa6e8 both routed levels pass every layout, timing and
+run r6 of commit f8d90aa both routed levels pass every layout, timing and
 power check, and the cluster's lvs check passes all items but its wells
 item (a listed tool row). A later change to the architecture gets the same
 review and adds its rows here.
@@ -162,7 +162,7 @@ review and adds its rows here.
        resets.
      - scan shift simulation through every chain (``scripts/scan_shift.py``):
        8 chains of the engine and 40 of the cluster pass in the clean run
-       of b3aa6e8
+       r6 of f8d90aa
    * - R12
      - Each engine's memories draw 40 mW in 115 x 140 um, or 2.5 W/mm2.
        Scaled from 1.3% at 1.6 W/mm2 with 50 um bumps and pad-sized sources,
@@ -171,8 +171,8 @@ review and adds its rows here.
      - Bumps at most 40 um apart for each rail, sources as the area under
        each pad, and the split moved to 0.75% in the engine and 2.25% in the
        cluster.
-     - sign-off IR check in the clean run of b3aa6e8: engine 0.41% VDD and
-       0.52% VSS against 0.75%, cluster 2.14% VDD and 1.64% VSS against
+     - sign-off IR check in the clean run r6 of f8d90aa: engine 0.49% VDD
+       and 0.47% VSS against 0.75%, cluster 2.14% VDD and 1.64% VSS against
        2.25% (estimates, typical-only memory views)
    * - R13
      - M6 and M8 both run horizontally, so the top's M8 straps meet the

@@ -11,9 +11,9 @@ the figures we assumed for the PLL and the views that we deliver.
 Figures measured on the layout are marked with the run that made them. The
 outline, the pins and the first view checks were read by ``make views`` from
 the final databases of the sign-off build of commit a4a63ec, which we call
-the views build below. The clean sign-off run of commit b3aa6e8 keeps that
-floorplan and those pins; its own ``make views`` passed every check, with
-the Liberty views within 0.8 ps of flat timing at every corner, and its
+the views build below. The clean sign-off run r6 of commit f8d90aa keeps
+that floorplan and those pins; its own ``make views`` passed every check,
+with the Liberty views within 2.4 ps of flat timing at every corner, and its
 timing and drop figures are given where they are used.
 
 
@@ -348,7 +348,7 @@ engine 0.75% inside. The chip's own share, from the package to the bumps,
 is not part of this budget. VDDA is held to 2% (14 mV at 3 mA), so the
 path from the VDDA bumps to the PLL's pins may have at most 4.7 ohm.
 
-.. list-table:: Static drop, clean sign-off run of b3aa6e8
+.. list-table:: Static drop, clean sign-off run r6 of f8d90aa
    :header-rows: 1
    :widths: 20 20 60
 
@@ -593,15 +593,15 @@ uncertainty of 30 ps comes out of the inside share. The engine's reset
 inputs are already synchronized and are used synchronously, so they carry
 ordinary budgets, and the engine's reset buffer tree has to fit its 40%.
 
-Against these budgets the engine alone has +32.9 ps of setup at SS and
-+11.3 ps of hold at FF (clean sign-off run of b3aa6e8). Timed flat inside
+Against these budgets the engine alone has +18.3 ps of setup at SS and
++10.2 ps of hold at FF (clean sign-off run r6 of f8d90aa). Timed flat inside
 the cluster, with the four engines' netlists and parasitics, the whole
-cluster has +22.6 ps of setup at SS in ``func`` but misses hold at FF by
-2.9 ps in ``func`` and 0.6 ps in ``shift`` (``scripts/flat_timing.tcl``, same
-run). Both misses are one top path, from ``ring_in_data[2]`` into
-``u_ring_top.u_node.req_address[2]``, whose input budget is referenced to the
-ring clock inside ``u_engine2``. No engine path misses, so the engine's
-budgets hold in context, and the top path is an open item of the release.
+cluster has +22.4 ps of setup at SS in ``func`` and +9.7 ps of hold at FF
+(+10.0 ps in ``shift``; ``scripts/flat_timing.tcl``, same run), so the
+engine's budgets hold in context. The ring inputs' budgets are referenced to
+the ring clock at an engine register in flat timing and at a top register in
+the cluster's own timing, about 10 ps apart, so the cluster's hold ECO gives
+the top's paths from those inputs 25 ps at FF.
 
 
 Views delivered

@@ -280,3 +280,30 @@ the backtrace SRAMs rest on their typical-only views and are estimates.
      - 0
      - 0 (router)
      - 445.504 x 237.6
+   * - clean ``make signoff``, r5, stopped in the engine's sign-off, 8604f81
+     - engine
+     - sign-off, stopped
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - 90.126 x 117.72
+   * - clean ``make signoff``, r6, SIGNOFF OPEN (mutants, tool row) (``signoff_clean.rst``), f8d90aa
+     - engine
+     - sign-off
+     - +18.3
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 90.126 x 117.72
+   * - clean ``make signoff``, r6, SIGNOFF OPEN (lvs wells, levels) (``signoff_clean.rst``), f8d90aa
+     - cluster
+     - sign-off
+     - +62.0
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 445.504 x 237.6
