@@ -27,14 +27,7 @@ EDITS = [
      ".enable      (pipe_active || !core_rst_n),", ".enable      (1'b1),"),
 ]
 
-# The kit's Verilog has no model of the LVT clock gate, so this one is written beside the builds.
-CLOCK_GATE_MODEL = """module ICGx1_ASAP7_75t_L (output logic GCLK, input logic ENA, input logic SE, input logic CLK);
-  logic enabled;
-  always_latch if (!CLK) enabled = ENA | SE;
-  assign GCLK = CLK & enabled;
-endmodule
-"""
-KIT_CELL_MODELS = ["tb/models/logic_cells.sv"]
+KIT_CELL_MODELS = ["tb/models/logic_cells.sv", "tb/models/icg_cell.sv"]
 
 
 class CannotRun(Exception):
@@ -79,11 +72,11 @@ def make_copy(out, edit):
     path.write_text(text.replace(old, new))
 
 
-def build(out, sources, cells):
+def build(out, sources):
     packages, models, rtl, bench = sources
     copied = lambda name: str(out / name) if name.startswith("rtl/") else str(ROOT / name)
     files = [copied(name) for name in packages] + [str(ROOT / name) for name in models]
-    files += [str(ROOT / name) for name in KIT_CELL_MODELS] + [str(cells)]
+    files += [str(ROOT / name) for name in KIT_CELL_MODELS]
     files += [copied(name) for name in rtl] + [str(ROOT / name) for name in bench] + [str(TRACE_BENCH)]
     for name in files:
         if not Path(name).is_file():
@@ -199,8 +192,6 @@ def main():
         period = design["clocks"][0]["period_ns"]
         runs = [entry.split() + [f"+period_ns={period:g}"] for entry in design["bench"]["plusargs"]]
         out.mkdir(parents=True, exist_ok=True)
-        cells = out / "clock_gate.sv"
-        cells.write_text(CLOCK_GATE_MODEL)
 
         builds = [("reference", None)] + [(f"edit_{edit[0]}", edit) for edit in edits]
         for name, edit in builds:
@@ -208,7 +199,7 @@ def main():
 
         binaries = {}
         for name, edit in builds:
-            binaries[name] = build(out / name, sources, cells)
+            binaries[name] = build(out / name, sources)
             print(f"built {name}" + (f": {edit[1]}: '{edit[2]}' -> '{edit[3]}'" if edit else ""), flush=True)
     except CannotRun as error:
         print(f"gate enable mutants: FAIL cannot run: {error}")
