@@ -7,8 +7,7 @@ SIM_RTL ?= $(shell cat rtl/engine.f) $(filter-out -f rtl/engine.f rtl/pll/pll.sv
 SIM_MODELS ?= tb/models/pll_model_pkg.sv \
   $(filter-out tb/models/pll_model_pkg.sv,$(sort $(wildcard tb/models/*.sv)))
 SIM_BENCH := tb/tb_pkg.sv tb/tb_host.sv tb/tb_ring.sv tb/tb.sv
-SIM_CELLS := $(SIM_DIR)/kit_cells.sv
-SIM_FILES = $(SIM_RTL) $(SIM_MODELS) $(SIM_CELLS) $(SIM_BENCH)
+SIM_FILES = $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
 
 # One entry a run, plusargs joined by commas.
 SIM_RUNS ?= test=directed test=random,seed=1 test=random,seed=2 test=backpressure \
@@ -24,16 +23,7 @@ VERILATOR_FLAGS := --binary --timing -j $(SIM_JOBS) --top tb -Wno-fatal -Wno-lin
 
 # The kit's Verilog has no model of the low-Vt clock gate that the RTL instantiates, and its
 # other clock gates are written with a primitive that Verilator does not take, so the
-# simulations use this behavioural one. Sign-off brings its own cell models.
-$(SIM_CELLS):
-	mkdir -p $(SIM_DIR)
-	printf '%s\n' \
-	  'module ICGx1_ASAP7_75t_L (output logic GCLK, input logic ENA, input logic SE, input logic CLK);' \
-	  '  logic enable_latch;' \
-	  '  always_latch if (!CLK) enable_latch = ENA | SE;' \
-	  '  assign GCLK = CLK & enable_latch;' \
-	  'endmodule' > $@
-
+# simulations use the behavioural one in tb/models. Sign-off brings its own cell models.
 sim-build: $(SIM_DIR)/verilator/simv
 
 $(SIM_DIR)/verilator/simv: $(SIM_FILES)
@@ -55,7 +45,7 @@ sim: $(SIM_DIR)/verilator/simv
 	  grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log || status=1; \
 	done; exit $$status
 
-sim-poppy: $(SIM_CELLS)
+sim-poppy:
 	@mkdir -p $(SIM_DIR)/poppy
 	@status=0; for run in $(SIM_RUNS); do \
 	  args="+$$(echo $$run | sed 's/,/ +/g')"; \
