@@ -46,7 +46,7 @@ measures it, and it stays open (the plan, Step-cost bound).
 | target | specification | measured (run r6, f8d90aa) |
 |---|---|---|
 | throughput, sustained workload | at least 14.0 diagonals per cycle | 14.39 (bench `test=workload`, goal item passes) |
-| step cost | 32 cycles a step plus one cycle per extra window, with the plan's derived fixed terms | met by every job of every vector set, counted at the engine: R5 273 cycles (bound 273), identical 4,096-base pair 202 (202), the review set's repeat jobs 1,020, 2,805, 553 and 2,194 (bounds 1,020, 2,807, 553, 2,196); **not met** by 29 of 900 random repeat jobs in the model (open) |
+| step cost | 32 cycles a step plus one cycle per extra window, with the plan's derived fixed terms | met by every job of every vector set, counted at the engine: R5 273 cycles (bound 273), identical 4,096-base pair 202 (202), the review set's repeat jobs 1,020, 2,805, 553 and 2,194 (bounds 1,020, 2,807, 553, 2,196); **not met** by 29 of 900 random repeat jobs in the model (`python3 -m model.repeat_bound`, seeds 7, 8 and 9, run at b0a57bc, which has r6's rule; open) |
 | testbench | every run passes | engine 16 of 16 bench items, cluster 17 of 17; gate level 24 of 24 at each level |
 | coverage | 90% of lines and of branches | engine 100% / 99.58%, cluster 100% / 99.40% |
 | mutants | 85% of 30 drawn, 70% of 20 in control logic | cluster 30 of 30 and 17 of 20; engine **25 of 30** (open, tool row) and 18 of 20 |
