@@ -38,7 +38,7 @@ done
 # RUN
 # Registers start unknown, as in silicon, so any flop without a reset shows.
 status=0
-timeout 1200 "$sim" sim -f "$out/files.f" --top xcheck_tb --seed 1 --threads 2 \
+timeout 1200 "$sim" sim -f "$out/files.f" --top xcheck_tb --seed 1 --threads "${SIM_THREADS:?}" \
   > "$out/sim.log" 2>&1 || status=$?
 
 grep -E '^xcheck:|[Ee]rror' "$out/sim.log" | head -20 || true

@@ -1,6 +1,4 @@
 SIM_DIR ?= build/sim
-SIM_JOBS ?= 2
-SIM_EXE ?= poppy
 
 # The RTL lists in rtl/ give the order. The PLL stub is replaced by its behavioural model.
 SIM_RTL ?= $(shell cat rtl/engine.f) $(filter-out -f rtl/engine.f rtl/pll/pll.sv,$(shell cat rtl/cluster.f))
@@ -14,7 +12,7 @@ SIM_RUNS ?= test=directed test=random,seed=1 test=random,seed=2 test=backpressur
   test=core_reset test=fabric_reset test=ring_reset test=ring test=pll test=long_match test=review test=workload
 SIM_ARGS ?=
 
-VERILATOR_FLAGS := --binary --timing -j $(SIM_JOBS) --top tb -Wno-fatal -Wno-lint -Wno-style \
+VERILATOR_FLAGS := --binary --timing -j $(SIM_THREADS) --top tb -Wno-fatal -Wno-lint -Wno-style \
   --timescale 1ns/1ps
 
 .PHONY: sim sim-build sim-poppy
@@ -50,7 +48,7 @@ sim-poppy:
 	@status=0; for run in $(SIM_RUNS); do \
 	  args="+$$(echo $$run | sed 's/,/ +/g')"; \
 	  log=$(SIM_DIR)/poppy/$$(echo $$run | tr '=,' '-_').log; \
-	  $(SIM_EXE) sim --threads $(SIM_JOBS) --cache $(SIM_DIR)/poppy/cache --timescale 1ns/1ps --top tb $(SIM_FILES) $$args $(SIM_ARGS) \
+	  $(SIM_EXE) sim --threads $(SIM_THREADS) --cache $(SIM_DIR)/poppy/cache --timescale 1ns/1ps --top tb $(SIM_FILES) $$args $(SIM_ARGS) \
 	    > $$log 2>&1 || status=1; \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
 	  printf '%-28s %s\n' "$$run" "$${verdict:-no verdict}"; \

@@ -3,7 +3,13 @@ SYNTH_EXE ?= gatesyn
 PNR_EXE ?= laypnr
 SIM_EXE ?= poppy
 EQUIV_EXE ?= eqcheck
-THREADS ?= 2
+
+# THREAD COUNTS
+# One count for each tool, pinned here, so that every run repeats exactly.
+SYNTH_THREADS := 2
+PNR_THREADS := 4
+SIM_THREADS := 2
+EQUIV_THREADS := 2
 
 # SYNTHESIS
 # $(call synthesize,TOP,FILE_LIST,SDC,CELL_LIBS,MACRO_LIBS,BLACK_BOXES,OUT_DIR,KEPT_NETS)
@@ -13,7 +19,7 @@ define synthesize
 	mkdir -p $(7)
 	$(SYNTH_EXE) --run-record $(7)/run.json $(SYNTH_SCRIPT) \
 	  -top $(1) -list $(2) -sdc $(3) -libs "$(4)" -macros "$(5)" \
-	  -blackboxes "$(6)" -keep_nets "$(8)" -out $(7) -threads $(THREADS) 2>&1 | tee $(7)/synth.log
+	  -blackboxes "$(6)" -keep_nets "$(8)" -out $(7) -threads $(SYNTH_THREADS) 2>&1 | tee $(7)/synth.log
 endef
 
 # EQUIVALENCE
@@ -29,11 +35,11 @@ define equivalence
 	cp -r $(4) $(8)/in/stages
 	$(SYNTH_EXE) ref --top $(1) -f $(2) $(foreach lib,$(5) $(6),--lib $(lib)) \
 	  $(foreach port,$(9),--remove-port $(port)) \
-	  --threads $(THREADS) --findings $(8)/in/ref.findings -o $(8)/in/ref.v
+	  --threads $(SYNTH_THREADS) --findings $(8)/in/ref.findings -o $(8)/in/ref.v
 	sed -e 's|@TOP@|$(1)|g' \
 	    -e "s|@LIBS@|$(call yaml_list,$(abspath $(5) $(6)))|" \
 	    -e "s|@CLOCKS@|$(call yaml_list,$(7))|" \
-	    -e 's|@THREADS@|$(THREADS)|' $(EQUIV_TEMPLATE) > $(8)/job.yaml
+	    -e 's|@THREADS@|$(EQUIV_THREADS)|' $(EQUIV_TEMPLATE) > $(8)/job.yaml
 	cd $$(realpath $(8)) && $(EQUIV_EXE) --config job.yaml 2>&1 | tee equiv.log
 endef
 empty :=
@@ -42,7 +48,9 @@ comma := ,
 yaml_list = $(subst $(space),$(comma)$(space),$(foreach word,$(1),'$(word)'))
 
 # LAYOUT AND SIMULATION
-PNR = $(PNR_EXE) -no_splash -threads $(THREADS) -exit
+PNR = $(PNR_EXE) -no_splash -threads $(PNR_THREADS) -exit
 # The tree builder spends skew on timing unless it is bounded.
 CTS_ARGS ?= -max_skew 60
-SIM = $(SIM_EXE) sim
+
+# SIMULATION
+include tools/sim.mk
