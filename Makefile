@@ -80,6 +80,14 @@ memory-views: $(MEMORY_VIEWS)
 build/views/%.lib: $(LIB_DIR)/%.lib flow/scripts/memory_views.py
 	python3 flow/scripts/memory_views.py $< $@
 
+# PICTURES
+# The layouts are drawn into build/ by the flow. A release copies them into the
+# documents with this target and commits them.
+.PHONY: pictures
+pictures: $(ENGINE_PICTURE) $(ENGINE_ROUTED_PICTURE) $(CLUSTER_PICTURE) $(CLUSTER_ROUTED_PICTURE)
+	mkdir -p doc/images
+	cp $^ doc/images/
+
 # CONTINUOUS INTEGRATION
 # The README's test command. It runs the model tests, the testbench and mutants
 # at both levels, the engine's flow through placement with its netlist proved
@@ -97,14 +105,15 @@ ci-docs:
 	done
 
 SIGNOFF ?= signoff
+SIGNOFF_JOBS := 6
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-# The two levels run side by side, four cores each.
+# The two levels run side by side.
 ci-bench: ci-bench-engine ci-bench-cluster
 ci-bench-engine: $(MEMORY_VIEWS)
-	$(SIGNOFF) run signoff/engine.toml --only $(CI_CHECKS) -j 4 --out build/signoff/ci-engine
+	$(SIGNOFF) run signoff/engine.toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/ci-engine
 ci-bench-cluster: $(MEMORY_VIEWS)
-	$(SIGNOFF) run signoff/cluster.toml --only $(CI_CHECKS) -j 4 --out build/signoff/ci-cluster
+	$(SIGNOFF) run signoff/cluster.toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/ci-cluster
 
 # Unconstrained endpoints, constraints that match nothing, illegal macros and
 # unconnected supply pins each fail the placed engine.
@@ -131,8 +140,8 @@ build/engine/equiv_placed/passed: $(ENGINE_BUILD)/place.odb $(EQUIV_TEMPLATE)
 	touch $@
 
 ci-early: $(ENGINE_BUILD)/place.odb $(CLUSTER_NETLIST) $(MEMORY_VIEWS)
-	$(SIGNOFF) run signoff/engine.toml --early $(ENGINE_BUILD)/place.def -j 4 --out build/signoff/ci-engine-early
-	$(SIGNOFF) run signoff/cluster.toml --early $(CLUSTER_NETLIST) -j 4 --out build/signoff/ci-cluster-early
+	$(SIGNOFF) run signoff/engine.toml --early $(ENGINE_BUILD)/place.def -j $(SIGNOFF_JOBS) --out build/signoff/ci-engine-early
+	$(SIGNOFF) run signoff/cluster.toml --early $(CLUSTER_NETLIST) -j $(SIGNOFF_JOBS) --out build/signoff/ci-cluster-early
 
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off command on each, then our own checks.
@@ -143,10 +152,10 @@ signoff: signoff-engine signoff-cluster own-checks .WAIT views
 SIGNOFF_FLAGS ?=
 
 signoff-engine: final-engine $(MEMORY_VIEWS)
-	$(SIGNOFF) run signoff/engine.toml -j 6 $(SIGNOFF_FLAGS) --out build/signoff/engine
+	$(SIGNOFF) run signoff/engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/engine
 
 signoff-cluster: final-cluster signoff-engine $(MEMORY_VIEWS)
-	$(SIGNOFF) run signoff/cluster.toml -j 6 $(SIGNOFF_FLAGS) --out build/signoff/cluster
+	$(SIGNOFF) run signoff/cluster.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/cluster
 	python3 scripts/vdda_drop.py build/signoff/cluster/report.json
 
 CLUSTER_FINAL_DEF := build/cluster/final/dungun_cluster.def
@@ -161,7 +170,7 @@ own-checks: final-engine final-cluster
 	python3 scripts/scan_shift.py build/engine/final/wfa_engine.v --chains build/engine/scan_chains.txt
 	python3 scripts/scan_shift.py build/cluster/final/dungun_cluster.v build/engine/final/wfa_engine.v \
 	  --chains build/cluster/scan_chains.txt --block-chains build/engine/scan_chains.txt
-	bash tools/fourstate.sh
+	SIM_THREADS=$(SIM_THREADS) bash tools/fourstate.sh
 	sta -no_splash -exit scripts/flat_timing.tcl
 	python3 scripts/gds_match.py build/cluster/final/dungun_cluster.gds build/engine/final/wfa_engine.gds wfa_engine
 	python3 scripts/gate_enable_mutants.py

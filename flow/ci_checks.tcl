@@ -1,6 +1,5 @@
 set platform $::env(PLATFORM_DIR)
 set top $::env(CHECK_TOP)
-set_thread_count 2
 
 # LIBRARIES
 read_lef $platform/lef/asap7_tech_1x_201209.lef

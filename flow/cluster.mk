@@ -2,7 +2,6 @@
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 OPENROAD ?= openroad
 PYTHON ?= python3
-PNR ?= $(OPENROAD) -no_splash -threads 3 -exit
 
 CLUSTER_BUILD ?= build/cluster
 CLUSTER_NETLIST ?= $(CLUSTER_BUILD)/synth/dungun_cluster.v
@@ -21,8 +20,8 @@ ENGINE_LEF ?= $(firstword $(wildcard $(ENGINE_FINAL)/wfa_engine.lef) $(ENGINE_AB
 ENGINE_LIB ?= $(firstword $(wildcard $(ENGINE_FINAL)/wfa_engine_SS.lib) $(ENGINE_ABSTRACT)/wfa_engine_ss.lib)
 ENGINE_LIB_FF ?= $(firstword $(wildcard $(ENGINE_FINAL)/wfa_engine_FF.lib) $(ENGINE_LIB))
 CLUSTER_FINAL := $(CLUSTER_BUILD)/final
-CLUSTER_PICTURE := doc/images/cluster_placed.png
-CLUSTER_ROUTED_PICTURE := doc/images/cluster_routed.png
+CLUSTER_PICTURE := $(CLUSTER_BUILD)/pictures/cluster_placed.png
+CLUSTER_ROUTED_PICTURE := $(CLUSTER_BUILD)/pictures/cluster_routed.png
 
 cluster_env = PLATFORM_DIR=$(PLATFORM_DIR) CLUSTER_BUILD=$(CLUSTER_BUILD) CTS_ARGS="$(CTS_ARGS)" \
   CLUSTER_NETLIST=$(CLUSTER_NETLIST) CLUSTER_SDC=$(CLUSTER_SDC) CLUSTER_SHIFT_SDC=$(CLUSTER_SHIFT_SDC) \

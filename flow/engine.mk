@@ -8,8 +8,8 @@ ENGINE_NETLIST ?= $(ENGINE_BUILD)/synth/wfa_engine.v
 ENGINE_LAYOUT_SDC := constraints/engine_flow.sdc
 ENGINE_FUNC_SDC := constraints/engine_func.sdc
 ENGINE_SDC_FILES := $(ENGINE_LAYOUT_SDC) constraints/engine_func.sdc constraints/engine_crossings.sdc
-ENGINE_PICTURE := doc/images/engine_placed.png
-ENGINE_ROUTED_PICTURE := doc/images/engine_routed.png
+ENGINE_PICTURE := $(ENGINE_BUILD)/pictures/engine_placed.png
+ENGINE_ROUTED_PICTURE := $(ENGINE_BUILD)/pictures/engine_routed.png
 
 # Everything the cluster reads
 ENGINE_CORNERS := SS TT FF

@@ -10,3 +10,6 @@ proc cannot_run {message} {
   puts "$::check_name: FAIL cannot run: $message"
   exit 2
 }
+
+# Each timing session runs at this thread count.
+set sta_threads 2

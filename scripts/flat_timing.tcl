@@ -52,7 +52,7 @@ if {![info exists ::env(FLAT_MODE)]} {
       set ::env(FLAT_MODE) $mode
       set ::env(FLAT_CORNER) $corner
       set log [file join $out ${mode}_$corner.log]
-      catch {exec $executable -no_splash -threads 2 -exit [info script] > $log 2>@1}
+      catch {exec $executable -no_splash -threads $::sta_threads -exit [info script] > $log 2>@1}
       set channel [open $log]
       set lines [split [read $channel] \n]
       close $channel

@@ -17,7 +17,7 @@ if {![info exists ::env(HANDOFF_MODE)]} {
   foreach mode $modes {
     set ::env(HANDOFF_MODE) $mode
     set log [file join $out sdc_$mode.log]
-    catch {exec [setting HANDOFF_TIMING_EXE sta] -no_splash -threads 2 -exit [info script] > $log 2>@1}
+    catch {exec [setting HANDOFF_TIMING_EXE sta] -no_splash -threads $::sta_threads -exit [info script] > $log 2>@1}
     set channel [open $log]
     set lines [split [read $channel] \n]
     close $channel

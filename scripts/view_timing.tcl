@@ -32,7 +32,7 @@ if {![info exists ::env(VIEW_PHASE)]} {
     set log [file join $out ${corner}_$phase.log]
     set table [file join $out ${corner}_$phase.tsv]
     file delete $table
-    catch {exec [setting VIEW_TIMING_EXE sta] -no_splash -threads 2 -exit [info script] > $log 2>@1}
+    catch {exec [setting VIEW_TIMING_EXE sta] -no_splash -threads $::sta_threads -exit [info script] > $log 2>@1}
     if {![file exists $table]} {
       cannot_run "the $phase session at $corner wrote no figures, see $log"
     }

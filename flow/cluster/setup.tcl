@@ -1,6 +1,5 @@
 set platform $::env(PLATFORM_DIR)
 set build $::env(CLUSTER_BUILD)
-set_thread_count 4
 
 # LIBRARIES
 read_lef $platform/lef/asap7_tech_1x_201209.lef
