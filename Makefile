@@ -144,9 +144,11 @@ ci-early: $(ENGINE_BUILD)/place.odb $(CLUSTER_NETLIST) $(MEMORY_VIEWS)
 	$(SIGNOFF) run signoff/cluster.toml --early $(CLUSTER_NETLIST) -j $(SIGNOFF_JOBS) --out build/signoff/ci-cluster-early
 
 # SIGN-OFF
-# Every level from its sources to GDS, the sign-off command on each, then our own checks.
+# Every level from its sources to GDS, the sign-off command on each, the hand-off
+# views, then our own checks. The own checks run to the end even when one of them
+# fails, and make signoff then fails with them.
 .PHONY: signoff signoff-engine signoff-cluster own-checks
-signoff: signoff-engine signoff-cluster own-checks .WAIT views
+signoff: signoff-engine signoff-cluster .WAIT views .WAIT own-checks
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_FLAGS ?=
@@ -164,14 +166,40 @@ KEEPOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeram7_256x256.lef build/engine/final/wfa_engine.lef views/pll/pll.lef
 
+OWN_CHECKS := check-slvt check-keepout check-scan-engine check-scan-cluster check-fourstate \
+  check-flat-timing check-gds check-gate-enable check-floorplan-engine check-floorplan-cluster \
+  check-step-cost-random
+.PHONY: $(OWN_CHECKS)
+
 own-checks: final-engine final-cluster
+	$(MAKE) -k $(OWN_CHECKS)
+
+check-slvt:
 	python3 scripts/slvt_share.py $(CLUSTER_FINAL_DEF) $(ENGINE_FINAL_DEF)
+
+check-keepout:
 	python3 scripts/keepout.py $(CLUSTER_FINAL_DEF) $(KEEPOUT_LEFS)
+
+check-scan-engine:
 	python3 scripts/scan_shift.py build/engine/final/wfa_engine.v --chains build/engine/scan_chains.txt
+
+check-scan-cluster:
 	python3 scripts/scan_shift.py build/cluster/final/dungun_cluster.v build/engine/final/wfa_engine.v \
 	  --chains build/cluster/scan_chains.txt --block-chains build/engine/scan_chains.txt
+
+check-fourstate:
 	SIM_THREADS=$(SIM_THREADS) bash tools/fourstate.sh
+
+check-flat-timing:
 	sta -no_splash -exit scripts/flat_timing.tcl
+
+check-gds:
 	python3 scripts/gds_match.py build/cluster/final/dungun_cluster.gds build/engine/final/wfa_engine.gds wfa_engine
+
+check-gate-enable:
 	python3 scripts/gate_enable_mutants.py
-	$(MAKE) check-floorplan-engine check-floorplan-cluster
+
+# Random repeat jobs against the step-cost bound in the reference model. It fails
+# while the misses listed in signoff/pending stand.
+check-step-cost-random:
+	status=0; for seed in 7 8 9; do python3 -m model.repeat_bound --seed $$seed || status=1; done; exit $$status
