@@ -175,3 +175,22 @@ own-checks: final-engine final-cluster
 	python3 scripts/gds_match.py build/cluster/final/dungun_cluster.gds build/engine/final/wfa_engine.gds wfa_engine
 	python3 scripts/gate_enable_mutants.py
 	$(MAKE) check-floorplan-engine check-floorplan-cluster
+	$(MAKE) cell-table-engine cell-table-cluster
+
+# CELL AND POWER TABLES
+# Cells and area by class and power at TT by group, for each routed level. They
+# read what the layout and the sign-off run left in build/ and start neither.
+CELL_TABLE_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+.PHONY: cell-table-engine cell-table-cluster
+cell-table-engine:
+	python3 scripts/cell_table.py --def $(ENGINE_FINAL_DEF) --netlist $(ENGINE_NETLIST) \
+	  --power build/signoff/engine/power/instances.tsv --report build/signoff/engine/report.json \
+	  --config signoff/engine.toml --rules flow/engine/rules.toml --name engine --out build/cell_table \
+	  $(CELL_TABLE_LEFS) $(ENGINE_MACRO_LEFS)
+
+cell-table-cluster:
+	python3 scripts/cell_table.py --def $(CLUSTER_FINAL_DEF) --netlist $(CLUSTER_NETLIST) \
+	  --power build/signoff/cluster/power/instances.tsv --report build/signoff/cluster/report.json \
+	  --config signoff/cluster.toml --rules flow/cluster/rules.toml --name cluster --out build/cell_table \
+	  --block-report wfa_engine=build/signoff/engine/report.json \
+	  $(CELL_TABLE_LEFS) $(PLATFORM_DIR)/lef/fakeram7_256x256.lef build/engine/final/wfa_engine.lef views/pll/pll.lef
