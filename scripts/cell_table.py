@@ -149,7 +149,7 @@ def read_def(path):
                         and words[1].isdigit():
                     section = words[0]
                     declared[section] = int(words[1])
-                elif re.fullmatch(r"[A-Z]+", words[0]) and words[0] in ("PROPERTYDEFINITIONS", "HISTORY"):
+                elif words[0] == "PROPERTYDEFINITIONS":
                     section = words[0]
                 continue
             if stripped == f"END {section}":
@@ -378,8 +378,20 @@ def connect(design, macros):
 
 
 def hold_chains(hold, design, macros, classes, drivers, loads, pins_of):
-    """Sort every hold cell by the chain it stands in."""
+    """Sort every hold cell by what it stands behind."""
     components = design["components"]
+    passed = hold | {name for name, kind in classes.items() if kind == "slew and load repair"}
+
+    def pins(owner, direction):
+        lef = macros[components[owner]]["pins"]
+        return [net for pin, net in pins_of[owner].items() if lef[pin]["direction"] == direction]
+
+    def driver(owner):
+        found = [term for net in pins(owner, "INPUT") for term in drivers.get(net, [])]
+        return found[0] if found else None
+
+    def is_flop(owner):
+        return owner is not None and classes[owner] in ("scan flops", "other flops")
 
     def is_block(owner):
         return owner is not None and classes[owner] == "macro"
@@ -387,56 +399,49 @@ def hold_chains(hold, design, macros, classes, drivers, loads, pins_of):
     def is_port(owner):
         return owner is None or classes[owner] == "port buffers"
 
-    def pins(owner, direction):
-        lef = macros[components[owner]]["pins"]
-        return [net for pin, net in pins_of[owner].items() if lef[pin]["direction"] == direction]
-
     kinds = {}
-    counts = Counter()
+    chains = Counter()
     fed_from = Counter()
     flops = set()
     for cell in sorted(hold):
-        driven = [term for net in pins(cell, "INPUT") for term in drivers.get(net, [])]
-        if any(owner in hold for owner, _ in driven):
-            continue
+        # Slew and load buffers are passed over like wire, both ways.
+        start = driver(cell)
+        seen = {cell}
+        while start is not None and start[0] in passed and start[0] not in seen:
+            seen.add(start[0])
+            start = driver(start[0])
         ends = []
-        members = []
+        seen = set()
         frontier = [cell]
         while frontier:
             member = frontier.pop()
-            if member in kinds or member in members:
+            if member in seen:
                 continue
-            members.append(member)
+            seen.add(member)
             for net in pins(member, "OUTPUT"):
                 for owner, pin in loads.get(net, []):
-                    if owner in hold:
-                        frontier.append(owner)
-                    else:
-                        ends.append((owner, pin))
-        start = driven[0] if driven else None
-        if start and start[0] is not None and classes[start[0]] in ("scan flops", "other flops") \
-                and start[1] in ("Q", "QN") and ends \
+                    (frontier if owner in passed else ends).append(owner if owner in passed else (owner, pin))
+
+        if start is None or start[0] in passed:
+            kind = "no driver"
+        elif is_flop(start[0]) and start[1] in ("Q", "QN") and ends \
                 and all(owner is not None and classes[owner] == "scan flops" and pin == "SI" for owner, pin in ends):
             kind = f"scan link from {start[1]}"
-        elif start is None:
-            kind = "no driver"
         elif is_block(start[0]) or any(is_block(owner) for owner, _ in ends):
             kind = "macro pins"
         elif is_port(start[0]) or any(is_port(owner) for owner, _ in ends):
             kind = "ports"
         else:
             kind = "functional paths"
-        counts[kind] += 1
-        if start and start[0] is not None and start[1] in ("Q", "QN") \
-                and classes[start[0]] in ("scan flops", "other flops"):
-            fed_from[start[1]] += 1
-            flops.add(start[0])
-        for member in members:
-            kinds[member] = kind
-    for cell in hold:
-        if cell not in kinds:
-            kinds[cell] = "no driver"
-    return kinds, counts, fed_from, len(flops)
+        kinds[cell] = kind
+
+        nearest = driver(cell)
+        if nearest is None or nearest[0] not in hold:
+            chains[kind] += 1
+        if nearest is not None and is_flop(nearest[0]) and nearest[1] in ("Q", "QN"):
+            fed_from[nearest[1]] += 1
+            flops.add(nearest[0])
+    return kinds, chains, fed_from, len(flops)
 
 
 # DENSITY
@@ -625,12 +630,15 @@ def main():
     lines = [f"Cells of {design['name']} ({args.def_file})", ""]
     header = f"{'Class':<34}{'Cells':>9}{'Area (um2)':>14}{'Area %':>8}{'Power (mW)':>12}"
     lines += [header, "-" * len(header)]
-    tsv = ["section\tname\tcells\tarea_um2\tinternal_mw\tswitching_mw\tleakage_mw\tspecified_mw\ttotal_mw"]
+    tsv = ["section\tname\tcells\tarea_um2\tinternal_mw\tswitching_mw\tleakage_mw\tspecified_mw\ttotal_mw\tvalue"]
+
+    def figure(label, value):
+        tsv.append("\t".join(["figure", label] + [""] * 7 + [str(value)]))
 
     def add(label, row, share=True, shown=True):
         tsv.append("\t".join(["cells", label, str(row["cells"]), f"{row['area']:.4f}"]
                              + [f"{value:.6f}" for value in row["power"]]
-                             + [f"{row['specified']:.6f}", f"{total_mw(row):.6f}"]))
+                             + [f"{row['specified']:.6f}", f"{total_mw(row):.6f}", ""]))
         if shown:
             portion = f"{100 * row['area'] / standard_area:7.1f}%" if share and standard_area else " " * 8
             lines.append(f"{label:<34}{grouped(row['cells']):>9}{row['area']:>14,.2f}{portion}{total_mw(row):>12.3f}")
@@ -666,7 +674,13 @@ def main():
                  f"less macros and {rules['halo_um']} um halos = {100 * placed:.1f}%"
                  + (f" (the floorplan rule holds the placed netlist to {100 * rules['placed_utilization_max']:.0f}%)"
                     if "placed_utilization_max" in rules else ""))
-    tsv.append(f"figure\tdensity_pct\t\t{standard_area:.4f}\t\t\t\t\t{100 * placed:.4f}")
+    for label, value in (("hold_chains", sum(chains.values())), ("hold_fed_from_qn", fed_from["QN"]),
+                         ("hold_fed_from_q", fed_from["Q"]), ("hold_fed_flops", fed_flops),
+                         ("tie_pins_mean", f"{sum(tie_loads) / len(tie_loads):.4f}" if tie_loads else ""),
+                         ("tie_pins_max", max(tie_loads, default="")), ("ties_on_block_pins", tie_to_blocks),
+                         ("synthesized_removed", removed), ("resized_vt_only", resized_vt),
+                         ("core_less_macros_um2", f"{free:.4f}"), ("placed_density_pct", f"{100 * placed:.4f}")):
+        figure(label, value)
     lines.append("")
 
     # POWER GROUPS
@@ -695,17 +709,18 @@ def main():
         share = f"{100 * total / all_power:7.1f}%" if all_power else ""
         lines.append(f"{label:<30}" + "".join(f"{value:>{width}.3f}" for value, width in zip(figures, (10, 11, 10, 11)))
                      + f"{total:>10.3f}{share}")
-        tsv.append("\t".join(["power", label, "", ""] + [f"{value:.6f}" for value in figures] + [f"{total:.6f}"]))
+        tsv.append("\t".join(["power", label, "", ""] + [f"{value:.6f}" for value in figures] + [f"{total:.6f}", ""]))
     lines.append("-" * len(header))
     total = sum(grand)
     lines.append(f"{'total':<30}" + "".join(f"{value:>{width}.3f}" for value, width in zip(grand, (10, 11, 10, 11)))
                  + f"{total:>10.3f}")
-    tsv.append("\t".join(["power", "total", "", ""] + [f"{value:.6f}" for value in grand] + [f"{total:.6f}"]))
+    tsv.append("\t".join(["power", "total", "", ""] + [f"{value:.6f}" for value in grand] + [f"{total:.6f}", ""]))
     lines.append("Specified is the power.macro_mw of the sign-off configuration for each memory or block, "
                  "and the power_mw of each hardened block's own sign-off run.")
     lines.append("")
 
     matched = abs(total - signoff_mw) <= POWER_TOLERANCE_MW
+    figure("signoff_power_mw", f"{signoff_mw:.6f}")
     verdict = "PASS" if matched else "FAIL"
     lines.append(f"cell_table: {verdict} {design['name']} {grouped(standard_cells)} standard cells, "
                  f"{standard_area:,.2f} um2, {100 * placed:.1f}% placed density; {total:.3f} mW against the "
