@@ -30,8 +30,12 @@ CELL_CLASSES = (["logic as synthesized", "logic resized", "scan flops", "other f
                 + ["setup repair", "slew and load repair", "port buffers", "tie cells", "unclassified"])
 PHYSICAL_CLASSES = ["taps", "fill and decap"]
 
+ADDED = {kind: kind.split(",")[0] for kind in CELL_CLASSES
+         if kind.startswith(("clock", "hold", "setup", "slew", "port", "tie"))}
+
 POWER_COLUMNS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 POWER_TOLERANCE_MW = 0.001
+SHOWN = 5
 
 
 class CannotRun(Exception):
@@ -350,6 +354,17 @@ def prefix_of(name):
     return re.match(r"[^\d\[.]*", name).group(0) or name[:8]
 
 
+def family_of(name, master):
+    for pattern in (HOLD_NAMES, SETUP_NAMES, SLEW_NAMES, PORT_NAMES):
+        found = pattern.match(name)
+        if found:
+            return found.group(1) + "*"
+    found = CLOCK_NAMES.search(name)
+    if found:
+        return found.group(1) + "*" if found.group(1) else "*" + found.group(0)
+    return re.sub(r"x\w+$", "", master) + "*"
+
+
 def connect(design, macros):
     """Drivers and loads of each signal net, with instance pins as (instance, pin) and ports as (None, port)."""
     drivers = defaultdict(list)
@@ -560,6 +575,8 @@ def main():
                 for kind in CELL_CLASSES + PHYSICAL_CLASSES}
         macro_rows = {}
         unclassified = Counter()
+        families = defaultdict(Counter)
+        masters = defaultdict(Counter)
         for name, master in components.items():
             kind = classes[name]
             if kind == "macro":
@@ -568,6 +585,9 @@ def main():
                 macro_rows[kind] = master
             elif kind == "unclassified":
                 unclassified[prefix_of(name)] += 1
+            elif kind in ADDED:
+                families[ADDED[kind]][family_of(name, master)] += 1
+                masters[ADDED[kind]][master] += 1
             size = macros[master]["size"]
             rows[kind]["cells"] += 1
             rows[kind]["area"] += size[0] * size[1]
@@ -656,6 +676,14 @@ def main():
     lines.append("")
 
     hold_cells = sum(rows[f"hold, {kind}"]["cells"] for kind in HOLD_KINDS)
+    lines.append("Added cells by name and master:")
+    for kind in dict.fromkeys(ADDED.values()):
+        if families[kind]:
+            lines.append(f"  {kind}: " + ", ".join(f"{family} {grouped(count)}"
+                                                   for family, count in families[kind].most_common())
+                         + "; " + ", ".join(f"{master} {grouped(count)}"
+                                            for master, count in masters[kind].most_common(SHOWN))
+                         + (f" and {len(masters[kind]) - SHOWN} more masters" if len(masters[kind]) > SHOWN else ""))
     lines.append(f"Hold cells: {grouped(hold_cells)} in {grouped(sum(chains.values()))} chains "
                  f"({', '.join(f'{kind} {grouped(chains[kind])}' for kind in HOLD_KINDS if chains[kind])}). "
                  f"Fed straight from a flop: {grouped(fed_from['QN'])} from QN and {grouped(fed_from['Q'])} from Q, "
