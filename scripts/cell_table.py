@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import hashlib
 import json
 import math
 import os
@@ -290,7 +291,7 @@ def read_power(path):
     return rows
 
 
-def read_report_power(path):
+def read_report(path):
     try:
         report = json.loads(open_text(path))
         value = report["figures"]["power_mw"]
@@ -298,7 +299,19 @@ def read_report_power(path):
         raise CannotRun(f"{path}: no figures.power_mw")
     if not isinstance(value, (int, float)):
         raise CannotRun(f"{path}: power_mw is not a number")
-    return float(value)
+    return float(value), report.get("inputs")
+
+
+def check_judged(report_path, inputs, def_path):
+    """The sign-off report must have judged this very DEF, or its power belongs to another layout."""
+    if not isinstance(inputs, dict):
+        raise CannotRun(f"{report_path}: no inputs, so the DEF it judged is unknown")
+    digest = hashlib.sha256()
+    with open(def_path, "rb") as layout:
+        for block in iter(lambda: layout.read(1 << 20), b""):
+            digest.update(block)
+    if digest.hexdigest() not in inputs.values():
+        raise CannotRun(f"{report_path} judged another DEF than {def_path}: run the sign-off on this layout first")
 
 
 def read_macro_power(path, seen=None):
@@ -549,13 +562,14 @@ def main():
             master, _, path = entry.partition("=")
             if not path:
                 raise CannotRun(f"--block-report {entry} is not MASTER=REPORT")
-            blocks[master] = read_report_power(path)
+            blocks[master] = read_report(path)[0]
 
         sites, macros = read_lefs(args.lefs)
         design = read_def(args.def_file)
         synthesized = read_netlist(args.netlist, design["name"])
         power = read_power(args.power)
-        signoff_mw = read_report_power(args.report)
+        signoff_mw, judged = read_report(args.report)
+        check_judged(args.report, judged, args.def_file)
         specified = read_macro_power(args.config)
 
         components = design["components"]
