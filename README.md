@@ -87,8 +87,9 @@ It took 9.3 minutes on 15 cores at 0e64699, with mutants at both levels.
 `make signoff` rebuilds both levels from the sources to GDS, runs the sign-off
 command on each and then our own checks (`scripts/`: SLVT share, PLL
 keep-out, scan flush, four-state reset check, flat timing, VDDA drop, the
-engine's GDS inside the cluster's, and the engine port trace of the three
-clock-gate enable mutants that the sign-off's proof leaves open). It ends
+engine's GDS inside the cluster's, the engine port trace of the three
+clock-gate enable mutants that the sign-off's proof leaves open, and the table
+of each level's cells, area and power by class in `build/cell_table/`). It ends
 with `make views`, which writes the hand-off views of both levels from the
 final databases and checks them, as the Integration notes describe. A whole
 run took about two hours on 15 cores (run r6).
@@ -107,6 +108,7 @@ runs are in [tools/README.rst](tools/README.rst).
 | `make final-engine`, `make final-cluster` | clock tree, routing, the cluster's hold ECO on the routed layout, GDS, and the engine's views (LEF, Liberty per corner, netlist, SPEF, SDC) |
 | `make views` | hand-off folders of both levels in `build/handoff/` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of each mode), each view checked against its database |
 | `make signoff` | every level to GDS, the sign-off command, our own checks and the hand-off views |
+| `make cell-table-engine`, `make cell-table-cluster` | cells and area by class and power at TT by group of a routed level, from its last sign-off run, in `build/cell_table/` |
 | `make ci` | everything that CI runs |
 
 `build/` is never committed. Every result is rebuilt from the committed files.
