@@ -431,6 +431,7 @@ def hold_chains(hold, design, macros, classes, drivers, loads, pins_of):
     chains = Counter()
     fed_from = Counter()
     flops = set()
+    on_blocks = Counter()
     for cell in sorted(hold):
         # Slew and load buffers are passed over like wire, both ways.
         start = driver(cell)
@@ -457,6 +458,8 @@ def hold_chains(hold, design, macros, classes, drivers, loads, pins_of):
             kind = f"scan link from {start[1]}"
         elif is_block(start[0]) or any(is_block(owner) for owner, _ in ends):
             kind = "macro pins"
+            touched = [owner for owner in [start[0]] + [owner for owner, _ in ends] if is_block(owner)]
+            on_blocks[components[touched[0]]] += 1
         elif is_port(start[0]) or any(is_port(owner) for owner, _ in ends):
             kind = "ports"
         else:
@@ -469,7 +472,7 @@ def hold_chains(hold, design, macros, classes, drivers, loads, pins_of):
         if nearest is not None and is_flop(nearest[0]) and nearest[1] in ("Q", "QN"):
             fed_from[nearest[1]] += 1
             flops.add(nearest[0])
-    return kinds, chains, fed_from, len(flops)
+    return kinds, chains, fed_from, len(flops), on_blocks
 
 
 # DENSITY
@@ -581,7 +584,7 @@ def main():
         classes = {name: cell_class(name, master, macros[master], synthesized) for name, master in components.items()}
         drivers, loads, pins_of = connect(design, macros)
         hold = {name for name, kind in classes.items() if kind == "hold"}
-        kinds, chains, fed_from, fed_flops = hold_chains(hold, design, macros, classes, drivers, loads, pins_of)
+        kinds, chains, fed_from, fed_flops, on_blocks = hold_chains(hold, design, macros, classes, drivers, loads, pins_of)
         for name in hold:
             classes[name] = f"hold, {kinds[name]}"
 
@@ -702,6 +705,9 @@ def main():
                  f"({', '.join(f'{kind} {grouped(chains[kind])}' for kind in HOLD_KINDS if chains[kind])}). "
                  f"Fed straight from a flop: {grouped(fed_from['QN'])} from QN and {grouped(fed_from['Q'])} from Q, "
                  f"behind {grouped(fed_flops)} flops.")
+    if on_blocks:
+        lines.append("Hold cells on macro pins by master: "
+                     + ", ".join(f"{master} {grouped(count)}" for master, count in on_blocks.most_common()) + ".")
     if tie_loads:
         lines.append(f"Tie cells: {grouped(len(tie_loads))}, tying {sum(tie_loads) / len(tie_loads):.2f} pins each "
                      f"on average and {max(tie_loads)} at most; {grouped(tie_to_blocks)} drive block pins.")
@@ -723,6 +729,8 @@ def main():
                          ("synthesized_removed", removed), ("resized_vt_only", resized_vt),
                          ("core_less_macros_um2", f"{free:.4f}"), ("placed_density_pct", f"{100 * placed:.4f}")):
         figure(label, value)
+    for master, count in on_blocks.most_common():
+        figure(f"hold_on_{master}", count)
     lines.append("")
 
     # POWER GROUPS
