@@ -91,7 +91,7 @@ def read_lefs(paths):
                     if not inner:
                         continue
                     if pin is None and inner[0] == "CLASS":
-                        macro["class"] = inner[1]
+                        macro["class"] = " ".join(word for word in inner[1:] if word != ";")
                     elif pin is None and inner[0] == "SIZE":
                         macro["size"] = (float(inner[1]), float(inner[3]))
                     elif inner[0] == "PIN":
