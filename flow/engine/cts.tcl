@@ -96,6 +96,13 @@ foreach clock {core_clk ring_clk} {
   }
 }
 
+# SCAN ORDER
+# Links between flops on different leaf buffers carry the skew of the tree
+# and needed most of the scan hold buffers, so the chains are ordered again
+# by leaf buffer now that the tree stands. Later stages read the new order.
+source [file dirname [info script]]/scan_stitch.tcl
+reorder_scan_chains $block $build/scan_chains.txt $build/scan_chains_tree.txt
+
 # PORT BUDGETS
 # They count from the tree's mean arrival at the registers, so the
 # constraints are read again now that it exists, after its wires.

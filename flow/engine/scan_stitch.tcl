@@ -97,3 +97,164 @@ proc stitch_scan_chains {block path {scan_enable NULL}} {
   }
   return $scan_flops
 }
+
+# RE-ORDER ON THE CLOCK TREE
+set scan_reorder_script [file normalize [file join [file dirname [info script]] .. scripts scan_reorder.py]]
+
+# Chains as {header names} pairs, with the names as the chains file has them
+proc read_scan_chains {path} {
+  set chains {}
+  set file [open $path]
+  while {[gets $file line] >= 0} {
+    if {[string match "chain *" $line]} {
+      if {[info exists header]} {
+        lappend chains [list $header $names]
+      }
+      set header $line
+      set names {}
+    } elseif {[string trim $line] ne ""} {
+      lappend names [string trim $line]
+    }
+  }
+  lappend chains [list $header $names]
+  close $file
+  return $chains
+}
+
+proc scan_flop {block name} {
+  set flop [$block findInst [string map {\[ \\\[ \] \\\]} $name]]
+  if {$flop eq "NULL"} {
+    error "scan flop $name not found"
+  }
+  return $flop
+}
+
+# Name of the cell that drives a pin's net, or of the net when a port drives it
+proc pin_driver {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return [$net getName]
+  }
+  return [[$driver getInst] getName]
+}
+
+# The flop whose QN reaches a scan input over buffers and inverters, or NULL
+proc scan_launch {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master]} {
+      return $inst
+    }
+    if {![regexp {^(BUF|INV|HB)} $master]} {
+      return NULL
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return NULL
+}
+
+# Buffers and inverters left feeding nothing are removed with their nets.
+# Flops and held cells stay.
+proc drop_scan_branch {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        return
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      odb::dbNet_destroy $net
+      return
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+      return
+    }
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+# Orders the flops of each chain again once the clock tree stands, so that
+# most links join flops on one leaf buffer and stay short, and links them in
+# that order. The flops of each chain and its two end flops stay as they
+# were. The new order goes to out_path.
+proc reorder_scan_chains {block path out_path} {
+  set sinks_path [file rootname $out_path]_sinks.tsv
+  set sinks [open $sinks_path w]
+  foreach chain [read_scan_chains $path] {
+    foreach name [lindex $chain 1] {
+      set flop [scan_flop $block $name]
+      set clock [$flop findITerm CLK]
+      set leaf [pin_driver $clock]
+      set parent ""
+      set leaf_inst [$block findInst $leaf]
+      if {$leaf_inst ne "NULL"} {
+        foreach pin {A CLK} {
+          set input [$leaf_inst findITerm $pin]
+          if {$input ne "NULL"} {
+            set parent [pin_driver $input]
+            break
+          }
+        }
+      }
+      set box [$flop getBBox]
+      puts $sinks [format "%s\t%s\t%s\t%.3f\t%.3f" $name $leaf $parent \
+        [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+    }
+  }
+  close $sinks
+  puts [exec python3 $::scan_reorder_script $path $sinks_path $out_path]
+
+  # Every new link is made before the old branches go, because a flop whose
+  # QN fed only a scan input would otherwise lose its last load.
+  set old_nets {}
+  set changed 0
+  foreach chain [read_scan_chains $out_path] {
+    set launch ""
+    foreach name [lindex $chain 1] {
+      set flop [scan_flop $block $name]
+      if {$launch ne ""} {
+        set si [$flop findITerm SI]
+        if {[scan_launch $si] ne $launch} {
+          lappend old_nets [[$si getNet] getName]
+          $si disconnect
+          $si connect [[$launch findITerm QN] getNet]
+          incr changed
+        }
+      }
+      set launch $flop
+    }
+  }
+  set cells [llength [$block getInsts]]
+  # A branch can hang from another, so the nets are found again by name.
+  foreach name [lsort -unique $old_nets] {
+    drop_scan_branch [$block findNet $name]
+  }
+  puts [format "scan links changed %d, cells removed with old links %d" $changed \
+    [expr {$cells - [llength [$block getInsts]]}]]
+
+  foreach chain [read_scan_chains $out_path] {
+    set launch ""
+    foreach name [lindex $chain 1] {
+      set flop [scan_flop $block $name]
+      if {$launch ne "" && [scan_launch [$flop findITerm SI]] ne $launch} {
+        error "scan flop $name is not linked to [$launch getName] after the new order"
+      }
+      set launch $flop
+    }
+  }
+}
