@@ -167,9 +167,9 @@ KEEPOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 own-checks: final-engine final-cluster
 	python3 scripts/slvt_share.py $(CLUSTER_FINAL_DEF) $(ENGINE_FINAL_DEF)
 	python3 scripts/keepout.py $(CLUSTER_FINAL_DEF) $(KEEPOUT_LEFS)
-	python3 scripts/scan_shift.py build/engine/final/wfa_engine.v --chains build/engine/scan_chains.txt
+	python3 scripts/scan_shift.py build/engine/final/wfa_engine.v --chains build/engine/scan_chains_tree.txt
 	python3 scripts/scan_shift.py build/cluster/final/dungun_cluster.v build/engine/final/wfa_engine.v \
-	  --chains build/cluster/scan_chains.txt --block-chains build/engine/scan_chains.txt
+	  --chains build/cluster/scan_chains_tree.txt --block-chains build/engine/scan_chains_tree.txt
 	SIM_THREADS=$(SIM_THREADS) bash tools/fourstate.sh
 	sta -no_splash -exit scripts/flat_timing.tcl
 	python3 scripts/gds_match.py build/cluster/final/dungun_cluster.gds build/engine/final/wfa_engine.gds wfa_engine

@@ -103,7 +103,9 @@ $(CLUSTER_BUILD)/4_tree.odb: $(CLUSTER_BUILD)/place.odb $(TREE_OPTIONS) flow/clu
 	$(call cluster_stage,cts)
 	@cat $(CLUSTER_BUILD)/reports/tree_clocks.rpt
 
-$(CLUSTER_BUILD)/cts.odb: $(CLUSTER_BUILD)/4_tree.odb flow/cluster/cts_repair.tcl flow/cluster/repair.tcl
+$(CLUSTER_BUILD)/cts.odb $(CLUSTER_BUILD)/scan_chains_tree.txt &: $(CLUSTER_BUILD)/4_tree.odb \
+  $(CLUSTER_BUILD)/scan_chains.txt flow/cluster/cts_repair.tcl flow/cluster/repair.tcl flow/engine/scan_stitch.tcl \
+  flow/scripts/scan_reorder.py
 	$(call cluster_stage,cts_repair)
 	@cat $(CLUSTER_BUILD)/reports/cts_wns.rpt $(CLUSTER_BUILD)/reports/cts_clocks.rpt
 

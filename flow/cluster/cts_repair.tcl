@@ -5,6 +5,7 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
 source [file join [file dirname [info script]] repair.tcl]
+source [file join [file dirname [info script]] .. engine scan_stitch.tcl]
 set reports $build/reports
 set_routing_layers -signal M2-M7 -clock M4-M7
 
@@ -15,6 +16,11 @@ report_tns >> $reports/tree_wns.rpt
 report_wns -min >> $reports/tree_wns.rpt
 report_tns -min >> $reports/tree_wns.rpt
 
+# SCAN ORDER
+# The chains are ordered again by leaf buffer, as in the engine, and later
+# stages read the new order.
+reorder_scan_chains $block $build/scan_chains.txt $build/scan_chains_tree.txt
+
 # CHAIN 38 PORT REGISTERS
 # In shift the ports of chain 38 count from the mean ref_clk arrival at the
 # port registers, most of which are core flops behind the clock mux and the
@@ -23,7 +29,7 @@ report_tns -min >> $reports/tree_wns.rpt
 # that they stay well inside the 0.5 ns of that mean that sign-off allows.
 set chain_clock_delay 120.0
 set out [open $reports/chain_clock.rpt w]
-foreach flop [dict get [chain_ends $build/scan_chains.txt] 38] {
+foreach flop [dict get [chain_ends $build/scan_chains_tree.txt] 38] {
   set pin [get_pins [string map {[ \\[ ] \\]} $flop/CLK]]
   set before [get_property $pin arrival_max_rise]
   set count 0

@@ -34,7 +34,7 @@ foreach pin [get_pins {u_engine*/scan_in[*]}] {
 # 10 ns period for setup.
 set chain_hold_target 30.0
 set first_flops {}
-dict for {chain ends} [chain_ends $build/scan_chains.txt] {
+dict for {chain ends} [chain_ends $build/scan_chains_tree.txt] {
   if {$chain >= 32} {
     lappend first_flops $chain [lindex $ends 0]
   }
