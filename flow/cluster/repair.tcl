@@ -2,7 +2,9 @@
 proc repair_and_legalize {hold_margin} {
   repair_design
   repair_timing -setup -skip_pin_swap
+  unset_dont_use $::hold_delay_cells
   repair_timing -hold -hold_margin $hold_margin
+  set_dont_use $::hold_delay_cells
   detailed_placement
 }
 

@@ -52,6 +52,10 @@ source $platform/setRC.tcl
 # cells the platform bars, but they may size the scan flops.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* *_ASAP7_75t_SL}
 
+# Hold repair alone may use the kit's RVT delay cells. At FF the largest
+# gives 2.3 times the delay of BUFx2 for 1.4 times its area.
+set hold_delay_cells {HB*xp67_ASAP7_75t_R}
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

@@ -334,7 +334,9 @@ foreach buffer [concat [list $root] [dict values $group_buffers] [dict values $m
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 10
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin 12
+set_dont_use $hold_delay_cells
 detailed_placement
 improve_placement
 check_placement

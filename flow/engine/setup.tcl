@@ -43,3 +43,7 @@ source $platform/setRC.tcl
 # allowed, and the engine's paths from core_rst_n, whose port budget follows
 # the clock tree, need the speed.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*}
+
+# Hold repair alone may use the kit's RVT delay cells. At FF the largest
+# gives 2.3 times the delay of BUFx2 for 1.4 times its area.
+set hold_delay_cells {HB*xp67_ASAP7_75t_R}
