@@ -11,12 +11,12 @@ proc repair_and_legalize {hold_margin} {
 # Buffers go one at a time in front of load_pin until the object meets the
 # target, and each is kept from later repairs. Each buffer is named after
 # stem, and with numbered set carries its count as well.
-proc mend_hold {out object load_pin stem target limit {numbered 0}} {
+proc mend_hold {out object load_pin stem target limit {numbered 0} {cell BUFx2_ASAP7_75t_L}} {
   set before [get_property $object slack_min]
   set count 0
   while {[get_property $object slack_min] < $target && $count < $limit} {
     set name $stem[expr {$numbered ? "_$count" : ""}]
-    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $load_pin] \
+    set buffer [insert_buffer -buffer_cell $cell -load_pins [list $load_pin] \
       -buffer_name $name -net_name $name]
     set_dont_touch $buffer
     estimate_parasitics -placement
