@@ -246,13 +246,17 @@ proc reorder_scan_chains {block path out_path} {
   }
   puts [format "scan links changed %d, cells removed with old links %d" $changed \
     [expr {$cells - [llength [$block getInsts]]}]]
+  check_scan_links $block $out_path
+}
 
-  foreach chain [read_scan_chains $out_path] {
+# Each flop's scan input must reach back to the flop before it in the file
+proc check_scan_links {block path} {
+  foreach chain [read_scan_chains $path] {
     set launch ""
     foreach name [lindex $chain 1] {
       set flop [scan_flop $block $name]
       if {$launch ne "" && [scan_launch [$flop findITerm SI]] ne $launch} {
-        error "scan flop $name is not linked to [$launch getName] after the new order"
+        error "scan flop $name is not linked to [$launch getName] as $path orders it"
       }
       set launch $flop
     }
