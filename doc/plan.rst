@@ -838,7 +838,15 @@ reset would then reach other domains in ``func``. The engine ties
 have no bypass.
 
 Every chain holds one clock domain and none ends on the first stage of a
-synchronizer. A chain holds at most about 1,000 flops. The reset
+synchronizer. A chain holds at most about 1,000 flops.
+
+The chains are stitched by location after the first global placement and
+ordered again once the clock tree stands. Within each chain the flops are
+grouped by the leaf buffer or clock gate that drives their clock pin, the
+groups follow each other by distance, and the flops of a group by a
+nearest-neighbour path. The flops of each chain and its two end flops stay as
+stitched. A link between flops on one leaf buffer carries none of the tree's
+skew, so it rarely needs a hold buffer, and it stays short. The reset
 synchronizer flops are not scanned. Clock gates are ``ICGx1_ASAP7_75t_L``
 behind the ``icg`` wrapper, with their test enable on ``scan_en``.
 ``scan_en`` gets a buffer tree and is not registered.
