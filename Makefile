@@ -181,11 +181,11 @@ check-keepout:
 	python3 scripts/keepout.py $(CLUSTER_FINAL_DEF) $(KEEPOUT_LEFS)
 
 check-scan-engine:
-	python3 scripts/scan_shift.py build/engine/final/wfa_engine.v --chains build/engine/scan_chains.txt
+	python3 scripts/scan_shift.py build/engine/final/wfa_engine.v --chains build/engine/scan_chains_tree.txt
 
 check-scan-cluster:
 	python3 scripts/scan_shift.py build/cluster/final/dungun_cluster.v build/engine/final/wfa_engine.v \
-	  --chains build/cluster/scan_chains.txt --block-chains build/engine/scan_chains.txt
+	  --chains build/cluster/scan_chains_tree.txt --block-chains build/engine/scan_chains_tree.txt
 
 check-fourstate:
 	SIM_THREADS=$(SIM_THREADS) bash tools/fourstate.sh
