@@ -307,3 +307,21 @@ the backtrace SRAMs rest on their typical-only views and are estimates.
      - 0
      - 0
      - 445.504 x 237.6
+   * - scan order on the clock tree, delay cells for hold (``cluster/11_scan_order_tree.rst``), c471b8e
+     - engine
+     - routing, timing group
+     - +17.0
+     - 0
+     - +10.5
+     - 0 (13 edges over the adjusted capacity, all with free tracks)
+     - 0 (router)
+     - 90.126 x 117.72
+   * - scan order on the clock tree, delay cells for hold (``cluster/11_scan_order_tree.rst``), c471b8e
+     - cluster
+     - GDS, timing group
+     - +93.1
+     - 0
+     - +11.8
+     - 0
+     - 0 (router)
+     - 445.504 x 237.6
