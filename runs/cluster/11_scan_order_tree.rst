@@ -206,10 +206,16 @@ at 15 ps of hold, and the link we traced had about 13 ps without its buffer
 which we did not trace.
 
 The equivalence and RTL checks passed at both levels (with ``scan_en`` and
-``test_mode`` at 0, as always), and the engine's gate-level simulation and
-DRC passed too (no violation in the 36 windows that the deck ran on). The
-rest of the sign-off was not run on these layouts: the bench, coverage and
-mutants, whose RTL is unchanged, the top's gate-level simulation, the top's
-DRC and LVS, the engine's LVS, and the project checks. Of our own checks,
-the four-state run and the clock-gate enable mutants run on the RTL and were
-not run again.
+``test_mode`` at 0, as always), and so did macros, grid and size. The
+engine's gate-level simulation, DRC (no violation in the 36 windows that the
+deck ran on) and LVS passed too. The rest of the sign-off was not run on
+these layouts: the bench, coverage and mutants, whose RTL is unchanged, the
+top's gate-level simulation, DRC and LVS, and the project checks. Of our own
+checks, the four-state run and the clock-gate enable mutants run on the RTL
+and were not run again.
+
+We also tried allowing only ``HB3xp67`` and ``HB4xp67``. The engine then
+took 547 hold buffers (45.7 um2) and kept +15.8 ps of setup in the flow, but
+its scan inputs came out with less hold inside, and the top on its views
+needed 3,610 + 124 + 15 hold buffers, 122 of them ``BUFx2`` in front of the
+engines' scan inputs. We kept all four delay cells.
