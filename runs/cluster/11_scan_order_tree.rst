@@ -216,6 +216,6 @@ and were not run again.
 
 We also tried allowing only ``HB3xp67`` and ``HB4xp67``. The engine then
 took 547 hold buffers (45.7 um2) and kept +15.8 ps of setup in the flow, but
-its scan inputs came out with less hold inside, and the top on its views
+its scan input pins asked the top for more hold, and the top on its views
 needed 3,610 + 124 + 15 hold buffers, 122 of them ``BUFx2`` in front of the
 engines' scan inputs. We kept all four delay cells.
