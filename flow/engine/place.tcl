@@ -49,6 +49,77 @@ if {$moved != 2} {
   error "found $moved clear pins of the ring-side reset synchronizer, expected 2"
 }
 
+# MACRO TIE CELLS
+# Synthesis ties every constant pin to one cell, and repair_design would then
+# give each register file's write-mask pin a tie cell of its own. Each macro
+# gets one tie cell for each constant instead, beside the middle of the pins
+# that it holds, and the cell and its net are held so that repairs do not
+# split them again. A tie output has no timing arc and no load limit.
+proc output_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "[$inst getName] has no output"
+}
+
+set macro_ties 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set tied {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+      dict lappend tied [[$driver getInst] getMaster] $iterm
+    }
+  }
+  set box [$inst getBBox]
+  dict for {master iterms} $tied {
+    set tie [odb::dbInst_create $block $master macro_tie$macro_ties]
+    set net [odb::dbNet_create $block macro_tied$macro_ties]
+    incr macro_ties
+    [output_pin $tie] connect $net
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $net
+      set pin [$iterm getBBox]
+      lappend xs [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      lappend ys [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    if {$x - [$box xMin] < [$box xMax] - $x} {
+      set x [expr {[$box xMin] - [$master getWidth]}]
+    } else {
+      set x [$box xMax]
+    }
+    $tie setLocation $x [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    $tie setPlacementStatus PLACED
+    set_dont_touch [$tie getName]
+    set_dont_touch [$net getName]
+  }
+}
+puts "macro tie cells: $macro_ties"
+
+# Synthesis ties left without a load
+foreach inst [$block getInsts] {
+  if {[string match TIE* [[$inst getMaster] getName]] && ![string match macro_tie* [$inst getName]]} {
+    set net [[output_pin $inst] getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+    }
+  }
+}
+
 # REPAIR AND LEGALIZE
 # A fanout limit here is what gives scan_en its buffer tree.
 set_max_fanout 24 [get_ports scan_en]
