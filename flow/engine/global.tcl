@@ -2,7 +2,10 @@ set from_db floorplan.odb
 source [file dirname [info script]]/setup.tcl
 read_sdc $::env(ENGINE_SDC)
 
-global_placement -timing_driven -density 0.65
+# The placer's own buffering is left out. It kept about 1,700 buffers and
+# inverters, mostly inverter trees on nets that met their limits later
+# anyway; repair_design and the repairs after the tree add what is needed.
+global_placement -timing_driven -density 0.65 -keep_resize_below_overflow 0
 
 # SCAN FLOPS BY DOMAIN
 set flops [open $build/scan_flops.tsv w]
