@@ -168,9 +168,16 @@ proc add_clock_buffer {block master name input x y} {
 # each sequence column and one for the wavefront block, and one beside each
 # macro's clock pins. The root stands at the middle of the groups and hangs
 # on the ungated core_clk tree, or on the port itself, at the tap that brings
-# the memories closest to 50 ps before the registers' mean at SS. The group
-# buffers are then sized to even out the groups.
-set macro_advance 50.0
+# the memories closest to the advance before the registers' mean at SS. The
+# group buffers are then sized to even out the groups.
+# The advance is 80 ps, not the 50 ps of the memories' hold, because at FF
+# the memories come out only about 45% as far ahead, and with 50 ps a
+# third of their inputs needed hold cells. Setup into the memories had
+# 240 ps to spare at SS and hold from them 125 ps.
+# Its buffers are SLVT, as the register tree's are. In RVT its three stages
+# took about 185 ps at SS, which a register tree of about 180 ps left no tap
+# for, and the memories came only 5 ps ahead.
+set macro_advance 80.0
 set groups {}
 set xs {}
 set ys {}
@@ -183,7 +190,7 @@ dict for {name pins} $macro_clock_pins {
   lappend xs $x
   lappend ys $y
 }
-set root [add_clock_buffer $block BUFx16f_ASAP7_75t_R macro_clock_root [[$block findBTerm core_clk] getNet] \
+set root [add_clock_buffer $block BUFx16f_ASAP7_75t_SL macro_clock_root [[$block findBTerm core_clk] getNet] \
   [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
 set root_net [[$root findITerm Y] getNet]
 
@@ -199,13 +206,13 @@ dict for {group names} $groups {
   }
   set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
   set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-  set buffer [add_clock_buffer $block BUFx8_ASAP7_75t_R macro_clock_$group $root_net $x $y]
+  set buffer [add_clock_buffer $block BUFx8_ASAP7_75t_SL macro_clock_$group $root_net $x $y]
   dict set group_buffers $group $buffer
   set group_net [[$buffer findITerm Y] getNet]
   foreach name $names {
     set inst [$block findInst $name]
     lassign [pin_centre [$inst findITerm rclk]] x y
-    set buffer [add_clock_buffer $block BUFx12f_ASAP7_75t_R ${name}_clock $group_net $x $y]
+    set buffer [add_clock_buffer $block BUFx12f_ASAP7_75t_SL ${name}_clock $group_net $x $y]
     foreach pin [dict get $macro_clock_pins $name] {
       [$inst findITerm $pin] connect [[$buffer findITerm Y] getNet]
     }
@@ -278,8 +285,8 @@ $root_input disconnect
 $root_input connect $best
 
 # Group buffer sizes, one step at a time
-set sizes {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R
-  BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+set sizes {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
+  BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 for {set pass 0} {$pass < 4} {incr pass} {
   estimate_parasitics -placement
   set changed 0
