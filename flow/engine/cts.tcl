@@ -329,12 +329,13 @@ foreach buffer [concat [list $root] [dict values $group_buffers] [dict values $m
 }
 
 # TIMING REPAIR
-# Hold is repaired at both corners with a margin that leaves some slack for
-# the top's flat timing after routing.
+# Hold is only mended where it misses. Its margin is added once, on global
+# routes, where hold reads a few ps worse than here, so that cells added here
+# for a margin are not topped up there again.
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 12
+repair_timing -hold -hold_margin 0
 detailed_placement
 improve_placement
 check_placement
