@@ -332,10 +332,16 @@ foreach buffer [concat [list $root] [dict values $group_buffers] [dict values $m
 # Hold is only mended where it misses. Its margin is added once, on global
 # routes, where hold reads a few ps worse than here, so that cells added here
 # for a margin are not topped up there again.
+# Hold repair alone may use the kit's hold buffers (HB1xp67 to HB4xp67),
+# which the platform bars to ease congestion. One HB4xp67 gives about 35 ps
+# at FF against 17 ps of a BUFx4, and the load_data inputs need about 38 ps.
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 10
+set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 0
+set_dont_use $hold_cells
 detailed_placement
 improve_placement
 check_placement

@@ -38,7 +38,10 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
+set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 10
+set_dont_use $hold_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/grt_congestion.rpt
 estimate_parasitics -global_routing
