@@ -284,6 +284,40 @@ set best [lindex [lsort -real -index 1 [lmap {net error} $tried {list $net [expr
 $root_input disconnect
 $root_input connect $best
 
+# Where even the port leaves the memories late, the register tree gets a
+# buffer of its own behind the port. The registers then come later by its
+# delay and the memories, which keep the port, come ahead by as much. The
+# buffer that leaves the smallest error is kept.
+set macro_clock_cells [list $root]
+if {$best eq $port_net && [dict get $tried $best] > 5.0} {
+  set delay [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] register_clock_delay]
+  set delayed [odb::dbNet_create $block register_clock]
+  $delayed setSigType CLOCK
+  set tree_root ""
+  foreach iterm [$port_net getITerms] {
+    if {$iterm ne $root_input} {
+      set tree_root [$iterm getInst]
+      $iterm disconnect
+      $iterm connect $delayed
+    }
+  }
+  [$delay findITerm A] connect $port_net
+  [$delay findITerm Y] connect $delayed
+  $delay setLocation {*}[$tree_root getLocation]
+  $delay setPlacementStatus PLACED
+  detailed_placement
+  set delay_errors {}
+  foreach master {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL} {
+    $delay swapMaster [[ord::get_db] findMaster $master]
+    estimate_parasitics -placement
+    lappend delay_errors [list $master [macro_error [dict keys $macro_buffers] $macro_advance]]
+  }
+  set master [lindex [lsort -real -index 1 [lmap entry $delay_errors {list [lindex $entry 0] [expr {abs([lindex $entry 1])}]}]] 0 0]
+  $delay swapMaster [[ord::get_db] findMaster $master]
+  puts "register clock delay: $delay_errors, kept $master"
+  lappend macro_clock_cells $delay
+}
+
 # Group buffer sizes, one step at a time
 set sizes {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
   BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
@@ -324,7 +358,7 @@ dict for {name buffer} $macro_buffers {
     [expr {[dict get $means FF] - [mid_arrival [get_pins $name/rclk] FF]}]]
 }
 close $report
-foreach buffer [concat [list $root] [dict values $group_buffers] [dict values $macro_buffers]] {
+foreach buffer [concat $macro_clock_cells [dict values $group_buffers] [dict values $macro_buffers]] {
   set_dont_touch [$buffer getName]
 }
 
