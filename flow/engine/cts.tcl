@@ -75,6 +75,11 @@ foreach inst [$block getInsts] {
 global_connect
 detailed_placement
 
+# Leaves take up to 48 registers within 50 um. With the builder's own limits
+# the tree took 120 leaf buffers from one placement and 184 from another that
+# differed in one gate, about 0.2 mW apart at TT.
+set_cts_config -sink_clustering_size 48 -sink_clustering_max_diameter 50
+
 # CLOCK TREE
 file mkdir $build/reports
 set_wire_rc -clock -layer M5
