@@ -375,6 +375,7 @@ foreach buffer [concat $macro_clock_cells [dict values $group_buffers] [dict val
 # which the platform bars to ease congestion. One HB4xp67 gives about 35 ps
 # at FF against 17 ps of a BUFx4, and the load_data inputs need about 38 ps.
 estimate_parasitics -placement
+bound_ring_reset
 repair_design
 repair_timing -setup -setup_margin 10
 set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]

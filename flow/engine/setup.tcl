@@ -43,3 +43,16 @@ source $platform/setRC.tcl
 # allowed, and the engine's paths from core_rst_n, whose port budget follows
 # the clock tree, need the speed.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*}
+
+# The cluster bounds ring_rst_n to the clears of the core-side reset
+# synchronizer by one core period from its own reset register, and leaves the
+# engine about 60 ps of it, while the engine's constraints give the path 4 ns.
+# Stages that repair timing add this bound of their own after the constraints.
+proc bound_ring_reset {} {
+  with_output_to_variable text {report_arrival -scene SS -digits 3 [get_ports ring_rst_n]}
+  if {![regexp {r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+    error "no rising arrival at ring_rst_n"
+  }
+  set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] \
+    -to [get_cells u_ring_stop.u_handshake.u_dst_remote.stage*] [expr {$late + 30.0}]
+}
