@@ -49,42 +49,6 @@ if {$moved != 2} {
   error "found $moved clear pins of the ring-side reset synchronizer, expected 2"
 }
 
-# CORE-SIDE RESET SYNCHRONIZER
-# The gate that joins ring_rst_n into the clear of the two flops that carry
-# it to the core side takes the port's own net as well. At the cluster this
-# path has one core period from the ring's reset register, and behind the
-# input buffer and the ring side's reset tree the gate stood three slew
-# buffers deep, which took 140 ps of it.
-set reset_port [[$block findBTerm ring_rst_n] getNet]
-set reset_buffered ""
-foreach iterm [$reset_port getITerms] {
-  if {[string match input_buffer* [[$iterm getInst] getName]]} {
-    set reset_buffered [[[$iterm getInst] findITerm Y] getNet]
-  }
-}
-set gates {}
-foreach inst [$block getInsts] {
-  if {[string match {u_ring_stop.u_handshake.u_dst_remote.stage*} [$inst getName]]} {
-    set gate [[[$inst findITerm RESETN] getNet] getFirstOutput]
-    if {$gate ne "NULL"} {
-      dict set gates [[$gate getInst] getName] [$gate getInst]
-    }
-  }
-}
-set moved 0
-dict for {name gate} $gates {
-  foreach iterm [$gate getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] eq $reset_buffered} {
-      $iterm disconnect
-      $iterm connect $reset_port
-      incr moved
-    }
-  }
-}
-if {$moved != 1} {
-  error "found $moved ring_rst_n inputs of the core-side reset synchronizer's clear, expected 1"
-}
-
 # MACRO TIE CELLS
 # Synthesis ties every constant pin to one cell, and repair_design would then
 # give each register file's write-mask pin a tie cell of its own. Each macro
