@@ -75,10 +75,13 @@ foreach inst [$block getInsts] {
 global_connect
 detailed_placement
 
-# Leaves take up to 48 registers within 50 um. With the builder's own limits
-# the tree took 120 leaf buffers from one placement and 184 from another that
-# differed in one gate, about 0.2 mW apart at TT.
+# Leaves take up to 48 registers within 50 um, at a slew of up to 40 ps at
+# SS. With the builder's own limits the tree took 120 leaf buffers from one
+# placement and 184 from another that differed in one gate, about 0.2 mW
+# apart at TT, because its aim of 33 ps held only where it found the rows
+# crowded.
 set_cts_config -sink_clustering_size 48 -sink_clustering_max_diameter 50
+set_max_transition 52 -clock_path [get_clocks core_clk]
 
 # CLOCK TREE
 file mkdir $build/reports
@@ -176,9 +179,9 @@ proc add_clock_buffer {block master name input x y} {
 # the memories closest to the advance before the registers' mean at SS. The
 # group buffers are then sized to even out the groups.
 # The advance is 80 ps, not the 50 ps of the memories' hold, because at FF
-# the memories come out only about 45% as far ahead, and with 50 ps a
-# third of their inputs needed hold cells. Setup into the memories had
-# 240 ps to spare at SS and hold from them 125 ps.
+# the memories come out less than half as far ahead. With 50 ps about 260
+# hold cells stood at their pins, with 80 ps about 100. Setup into the
+# memories keeps about 200 ps at SS and hold from them about 135 ps at FF.
 # Its buffers are SLVT, as the register tree's are. In RVT its three stages
 # took about 185 ps at SS, which a register tree of about 180 ps left no tap
 # for, and the memories came only 5 ps ahead.
