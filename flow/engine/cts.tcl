@@ -181,7 +181,7 @@ proc add_clock_buffer {block master name input x y} {
 # The advance is 80 ps, not the 50 ps of the memories' hold, because at FF
 # the memories come out less than half as far ahead. With 50 ps about 260
 # hold cells stood at their pins, with 80 ps about 100. Setup into the
-# memories keeps about 200 ps at SS and hold from them about 135 ps at FF.
+# memories keeps over 200 ps at SS and hold from them about 135 ps at FF.
 # Its buffers are SLVT, as the register tree's are. In RVT its three stages
 # took about 185 ps at SS, which a register tree of about 180 ps left no tap
 # for, and the memories came only 5 ps ahead.
