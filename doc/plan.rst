@@ -703,8 +703,12 @@ ahead of the last register. Every gate with more than 400 registers is
 therefore cloned before the tree is built, each clone taking a part of the
 registers split by position. The regfile clock pins are taken off the tree
 first and hung back on a small tree of their own (a root, one buffer per
-macro group and a ``BUFx12f`` beside each macro), whose root is tapped where
-the advance comes closest to 50 ps.
+macro group and a ``BUFx12f`` beside each macro, all SLVT), whose root is
+tapped where the advance comes closest to 80 ps at SS. Where even the port
+leaves the memories late, the register tree gets a buffer of its own behind
+the port, sized for the least error. Global placement lines the registers up
+for their clock, and a leaf of the tree takes at most 48 registers within
+50 um.
 
 In the cluster the tree builder treats the mux gates as sinks, so the mux
 output carries a clock of its own while the tree is built. The engines
@@ -723,13 +727,13 @@ and flat timing failed hold on every ring input.
      - engine
      - cluster
    * - ``core_clk`` mean insertion to the registers
-     - about 276 ps
+     - about 233 ps
      - not reported
    * - register skew
-     - 9.4 ps
+     - 13.1 ps
      - 60 ps bound
    * - regfiles or backtrace macros ahead of the register mean
-     - 45 to 56 ps (15 to 21 ps at FF)
+     - 77 to 83 ps (27 to 39 ps at FF)
      - nearest to 50 ps among the nets tried (about 0.6 of that at FF)
    * - engines' ring registers ahead of the top's
      -
@@ -888,11 +892,14 @@ and one or two 4:1 mux levels.
 
 Every macro input has 50 ps of hold in its Liberty, 55 ps with the derate.
 To avoid several thousand hold buffers, the macro clock pins are fed about
-50 ps ahead of the registers, as given under Clock tree. The read paths gain
-that time, and the write and address paths have several hundred ps to
-spare. The routed engine holds 1,454 hold buffers, 1,050 from the tree stage
-and 404 after global routing (case R14). Every figure on a macro path rests
-on the macros' typical-only views and is an estimate.
+80 ps ahead of the registers at SS, as given under Clock tree. The read
+paths gain that time, and the write and address paths keep over 200 ps to
+spare. Hold repair may use the kit's hold buffers (``HB1xp67`` to
+``HB4xp67``), which the platform otherwise bars. The tree stage mends only
+hold misses, and the margin of 10 ps is added once, after global routing.
+The routed engine holds 500 hold cells, 214 from the tree stage and 286
+after global routing, of which 77 stand in front of macro pins. Every figure
+on a macro path rests on the macros' typical-only views and is an estimate.
 
 The quasi-static PLL inputs (mult and trim) get a false path, because the
 interlock keeps them static while the PLL runs. The lock output goes only
