@@ -307,3 +307,12 @@ the backtrace SRAMs rest on their typical-only views and are estimates.
      - 0
      - 0
      - 445.504 x 237.6
+   * - engine area and power recovery (run record of that title), 1482ee1
+     - engine
+     - sign-off
+     - +26.7
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 90.126 x 117.72

@@ -20,16 +20,16 @@ engine,bench_cycles,22937
 engine,bench_diagonals_per_cycle,14.39
 engine,bench_identical_pair_cycles,202
 engine,bench_review_r5_cycles,273
-engine,cell_area_um2,3294.48
+engine,cell_area_um2,3144.72
 engine,core_area_um2,10165.4
 engine,die_area_um2,10609.6
 engine,excepted_endpoints,152
 engine,exceptions,14
-engine,hold_slack_ns,0.010217
+engine,hold_slack_ns,0.007779
 engine,max_delays_ns,10.909
 engine,period_ns,0.909
-engine,power_mw,51.5258
-engine,setup_slack_ns,0.018261
+engine,power_mw,51.3526
+engine,setup_slack_ns,0.026654
 engine,synth_cells,17827
 engine,timed_endpoints,20588
-engine,wire_length_um,181324
+engine,wire_length_um,183279
