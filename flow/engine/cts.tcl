@@ -75,6 +75,14 @@ foreach inst [$block getInsts] {
 global_connect
 detailed_placement
 
+# Leaves take up to 48 registers within 50 um, at a slew of up to 40 ps at
+# SS. With the builder's own limits the tree took 120 leaf buffers from one
+# placement and 184 from another that differed in one gate, about 0.2 mW
+# apart at TT, because its aim of 33 ps held only where it found the rows
+# crowded.
+set_cts_config -sink_clustering_size 48 -sink_clustering_max_diameter 50
+set_max_transition 52 -clock_path [get_clocks core_clk]
+
 # CLOCK TREE
 file mkdir $build/reports
 set_wire_rc -clock -layer M5
@@ -175,9 +183,16 @@ proc add_clock_buffer {block master name input x y} {
 # each sequence column and one for the wavefront block, and one beside each
 # macro's clock pins. The root stands at the middle of the groups and hangs
 # on the ungated core_clk tree, or on the port itself, at the tap that brings
-# the memories closest to 50 ps before the registers' mean at SS. The group
-# buffers are then sized to even out the groups.
-set macro_advance 50.0
+# the memories closest to the advance before the registers' mean at SS. The
+# group buffers are then sized to even out the groups.
+# The advance is 80 ps, not the 50 ps of the memories' hold, because at FF
+# the memories come out less than half as far ahead. With 50 ps about 260
+# hold cells stood at their pins, with 80 ps about 100. Setup into the
+# memories keeps over 200 ps at SS and hold from them about 135 ps at FF.
+# Its buffers are SLVT, as the register tree's are. In RVT its three stages
+# took about 185 ps at SS, which a register tree of about 180 ps left no tap
+# for, and the memories came only 5 ps ahead.
+set macro_advance 80.0
 set groups {}
 set xs {}
 set ys {}
@@ -190,7 +205,7 @@ dict for {name pins} $macro_clock_pins {
   lappend xs $x
   lappend ys $y
 }
-set root [add_clock_buffer $block BUFx16f_ASAP7_75t_R macro_clock_root [[$block findBTerm core_clk] getNet] \
+set root [add_clock_buffer $block BUFx16f_ASAP7_75t_SL macro_clock_root [[$block findBTerm core_clk] getNet] \
   [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
 set root_net [[$root findITerm Y] getNet]
 
@@ -206,13 +221,13 @@ dict for {group names} $groups {
   }
   set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
   set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-  set buffer [add_clock_buffer $block BUFx8_ASAP7_75t_R macro_clock_$group $root_net $x $y]
+  set buffer [add_clock_buffer $block BUFx8_ASAP7_75t_SL macro_clock_$group $root_net $x $y]
   dict set group_buffers $group $buffer
   set group_net [[$buffer findITerm Y] getNet]
   foreach name $names {
     set inst [$block findInst $name]
     lassign [pin_centre [$inst findITerm rclk]] x y
-    set buffer [add_clock_buffer $block BUFx12f_ASAP7_75t_R ${name}_clock $group_net $x $y]
+    set buffer [add_clock_buffer $block BUFx12f_ASAP7_75t_SL ${name}_clock $group_net $x $y]
     foreach pin [dict get $macro_clock_pins $name] {
       [$inst findITerm $pin] connect [[$buffer findITerm Y] getNet]
     }
@@ -284,9 +299,43 @@ set best [lindex [lsort -real -index 1 [lmap {net error} $tried {list $net [expr
 $root_input disconnect
 $root_input connect $best
 
+# Where even the port leaves the memories late, the register tree gets a
+# buffer of its own behind the port. The registers then come later by its
+# delay and the memories, which keep the port, come ahead by as much. The
+# buffer that leaves the smallest error is kept.
+set macro_clock_cells [list $root]
+if {$best eq $port_net && [dict get $tried $best] > 5.0} {
+  set delay [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] register_clock_delay]
+  set delayed [odb::dbNet_create $block register_clock]
+  $delayed setSigType CLOCK
+  set tree_root ""
+  foreach iterm [$port_net getITerms] {
+    if {$iterm ne $root_input} {
+      set tree_root [$iterm getInst]
+      $iterm disconnect
+      $iterm connect $delayed
+    }
+  }
+  [$delay findITerm A] connect $port_net
+  [$delay findITerm Y] connect $delayed
+  $delay setLocation {*}[$tree_root getLocation]
+  $delay setPlacementStatus PLACED
+  detailed_placement
+  set delay_errors {}
+  foreach master {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL} {
+    $delay swapMaster [[ord::get_db] findMaster $master]
+    estimate_parasitics -placement
+    lappend delay_errors [list $master [macro_error [dict keys $macro_buffers] $macro_advance]]
+  }
+  set master [lindex [lsort -real -index 1 [lmap entry $delay_errors {list [lindex $entry 0] [expr {abs([lindex $entry 1])}]}]] 0 0]
+  $delay swapMaster [[ord::get_db] findMaster $master]
+  puts "register clock delay: $delay_errors, kept $master"
+  lappend macro_clock_cells $delay
+}
+
 # Group buffer sizes, one step at a time
-set sizes {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R
-  BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+set sizes {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
+  BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 for {set pass 0} {$pass < 4} {incr pass} {
   estimate_parasitics -placement
   set changed 0
@@ -324,18 +373,21 @@ dict for {name buffer} $macro_buffers {
     [expr {[dict get $means FF] - [mid_arrival [get_pins $name/rclk] FF]}]]
 }
 close $report
-foreach buffer [concat [list $root] [dict values $group_buffers] [dict values $macro_buffers]] {
+foreach buffer [concat $macro_clock_cells [dict values $group_buffers] [dict values $macro_buffers]] {
   set_dont_touch [$buffer getName]
 }
 
 # TIMING REPAIR
-# Hold is repaired at both corners with a margin that leaves some slack for
-# the top's flat timing after routing.
+# Hold is only mended where it misses. Its margin is added once, on global
+# routes, where hold reads a few ps worse than here, so that cells added here
+# for a margin are not topped up there again. One HB4xp67 gives about 35 ps
+# at FF against 17 ps of a BUFx4, and the load_data inputs need about 38 ps.
 estimate_parasitics -placement
+bound_ring_reset
 repair_design
 repair_timing -setup -setup_margin 10
 unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin 12
+repair_timing -hold -hold_margin 0
 set_dont_use $hold_delay_cells
 detailed_placement
 improve_placement
