@@ -1,6 +1,18 @@
-# Setup at SS and hold at both corners, then legalization
+# Nets over a slew, capacitance or fanout limit
+proc limit_violations {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+    + [sta::max_fanout_violation_count]}]
+}
+
+# Limits where one is broken, setup at SS and hold at both corners, then
+# legalization. On the global routes a design repair of a layout that met
+# every limit still buffered about 7,600 nets that cross the backtrace
+# macros or feed a block, for edge rates that no Liberty or SDC limit asks
+# for, and setup and hold repair then paid for those buffers as well.
 proc repair_and_legalize {hold_margin} {
-  repair_design
+  if {[limit_violations]} {
+    repair_design
+  }
   repair_timing -setup -skip_pin_swap
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
