@@ -16,7 +16,7 @@ puts [format "Engine clock tree at core_clk in %s: %.1f ps" $::env(ENGINE_LIB_SS
 # BACKTRACE MACRO CLOCKS
 # Every macro input has 50 ps of hold. The macros' clock pins are taken off
 # the net before the tree, which would otherwise put them on the macro tree
-# with the engines, and are hung on the register tree afterwards, about 50 ps
+# with the engines, and are hung on the register tree afterwards, about 100 ps
 # ahead of the registers.
 set rams [insts_of fakeram7_256x256]
 foreach ram $rams {
@@ -45,10 +45,21 @@ estimate_parasitics -placement
 # HANG THE MACROS
 # The tree's nets ahead of any clock gate are found by walking down from the
 # mux output through its buffers. For each macro, the sixteen nets within
-# 120 um of its clock pin whose drivers promise to clock it nearest to 50 ps
+# 160 um of its clock pin whose drivers promise to clock it nearest to 100 ps
 # ahead of the mean register arrival are tried in turn, and the macro keeps
 # the one that measures closest. A second pass settles the macros that share nets. Where
-# the tree near a macro runs late, the macro can end up less than 50 ps ahead.
+# the tree near a macro runs late, the macro can end up less than 100 ps ahead.
+#
+# Each try also counts twice the time by which the macro's load delays the
+# last register. Without that, macros on long wires from upper nets pushed
+# the last registers 55 ps later and doubled the skew.
+#
+# The advance is 100 ps, not the 50 ps of the macro's hold, because at FF only
+# about 0.6 of it is left after the derates while the hold stays 55 ps, and
+# the routed tree gives back up to 25 ps of the estimate. At 50 ps the write
+# data missed hold at FF on nearly every bit, and hold repair put about 2,400
+# buffers on the wd_in pins. As routed, the write and address paths keep over
+# 200 ps of setup and the read data over 80 ps of hold.
 set tree_nets [list [$block findNet core_clk]]
 for {set index 0} {$index < [llength $tree_nets]} {incr index} {
   foreach load [[lindex $tree_nets $index] getITerms] {
@@ -69,24 +80,31 @@ proc driver_arrival {net} {
   return [get_property [get_pins $name] arrival_max_rise]
 }
 
+# How far the macro is clocked ahead of the mean register arrival, and the
+# price of that try
 proc ram_ahead {ram} {
   estimate_parasitics -placement
   set arrival [get_property [get_pins [$ram getName]/clk] arrival_max_rise]
-  return [expr {[mean [clock_arrivals core_tree]] - $arrival}]
+  set arrivals [clock_arrivals core_tree]
+  set ahead [expr {[mean $arrivals] - $arrival}]
+  set delayed [expr {max(0.0, [lindex $arrivals end] - $::register_last)}]
+  return [list $ahead [expr {abs($ahead - $::ram_early) + 2.0 * $delayed}]]
 }
 
-set ram_early 50.0
-set reach 120.0
+set ram_early 100.0
+set reach 160.0
 set register_latency [mean [clock_arrivals core_tree]]
+set register_last [lindex [clock_arrivals core_tree] end]
 foreach pass {1 2} {
   foreach ram $rams {
     set pin [$ram findITerm clk]
     set best {}
     set best_ahead 0.0
+    set best_price 0.0
     if {$pass == 2} {
       set best [$pin getNet]
-      set best_ahead [ram_ahead $ram]
-      if {abs($best_ahead - $ram_early) <= 15.0} {
+      lassign [ram_ahead $ram] best_ahead best_price
+      if {$best_price <= 15.0} {
         continue
       }
       $pin disconnect
@@ -109,11 +127,12 @@ foreach pass {1 2} {
     foreach entry [lrange [lsort -real -index 0 $ranked] 0 15] {
       set net [lindex $entry 1]
       $pin connect $net
-      set ahead [ram_ahead $ram]
+      lassign [ram_ahead $ram] ahead price
       $pin disconnect
-      if {$best eq "" || abs($ahead - $ram_early) < abs($best_ahead - $ram_early)} {
+      if {$best eq "" || $price < $best_price} {
         set best $net
         set best_ahead $ahead
+        set best_price $price
       }
     }
     $pin connect $best
