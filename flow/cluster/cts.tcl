@@ -16,8 +16,8 @@ puts [format "Engine clock tree at core_clk in %s: %.1f ps" $::env(ENGINE_LIB_SS
 # BACKTRACE MACRO CLOCKS
 # Every macro input has 50 ps of hold. The macros' clock pins are taken off
 # the net before the tree, which would otherwise put them on the macro tree
-# with the engines, and are hung on the register tree afterwards, about 100 ps
-# ahead of the registers.
+# with the engines, and are hung on the register tree afterwards, 80 to
+# 100 ps ahead of the registers.
 set rams [insts_of fakeram7_256x256]
 foreach ram $rams {
   [$ram findITerm clk] disconnect
@@ -42,24 +42,45 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# MACRO CLOCK BUFFERS
+# Each macro's clock pin is driven by a buffer of its own, placed at the pin,
+# and the buffer's input is what is hung on the tree below. A tree net then
+# carries one buffer input instead of the macro's 25 fF clock pin. Hung on
+# the pins themselves, the macros slowed the registers of the nets that clock
+# them furthest ahead, and the register skew after the tree was 56 ps instead
+# of 25 ps.
+set feeds [dict create]
+foreach ram $rams {
+  set pin [$ram findITerm clk]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  $pin connect [$block findNet core_clk]
+  regsub -all {[^A-Za-z0-9]+} [$ram getName] _ stem
+  set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list [get_pins [$ram getName]/clk]] \
+    -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
+    -buffer_name macro_clock_$stem -net_name macro_clock_$stem]
+  set input [[sta::sta_to_db_inst $buffer] findITerm A]
+  $input disconnect
+  dict set feeds $ram $input
+}
+
 # HANG THE MACROS
 # The tree's nets ahead of any clock gate are found by walking down from the
 # mux output through its buffers. For each macro, the sixteen nets within
-# 160 um of its clock pin whose drivers promise to clock it nearest to 100 ps
+# 160 um of its clock buffer whose drivers promise to clock it nearest to 100 ps
 # ahead of the mean register arrival are tried in turn, and the macro keeps
 # the one that measures closest. A second pass settles the macros that share nets. Where
 # the tree near a macro runs late, the macro can end up less than 100 ps ahead.
 #
 # Each try also counts twice the time by which the macro's load delays the
-# last register. Without that, macros on long wires from upper nets pushed
-# the last registers 55 ps later and doubled the skew.
+# last register, which keeps the long wires from upper nets off the nets
+# that carry the latest registers.
 #
-# The advance is 100 ps, not the 50 ps of the macro's hold, because at FF only
-# about 0.6 of it is left after the derates while the hold stays 55 ps, and
-# the routed tree gives back up to 25 ps of the estimate. At 50 ps the write
-# data missed hold at FF on nearly every bit, and hold repair put about 2,400
-# buffers on the wd_in pins. As routed, the write and address paths keep over
-# 200 ps of setup and the read data over 80 ps of hold.
+# The advance aimed at is 100 ps, not the 50 ps of the macro's hold, because
+# at FF only about 0.6 of it is left after the derates while the hold stays
+# 55 ps. At 50 ps the write data missed hold at FF on nearly every bit, and
+# hold repair put about 2,400 buffers on the wd_in pins. As routed the macros
+# stand 78 to 89 ps ahead, the write and address paths keep over 200 ps of
+# setup and the read data over 70 ps of hold.
 set tree_nets [list [$block findNet core_clk]]
 for {set index 0} {$index < [llength $tree_nets]} {incr index} {
   foreach load [[lindex $tree_nets $index] getITerms] {
@@ -97,7 +118,7 @@ set register_latency [mean [clock_arrivals core_tree]]
 set register_last [lindex [clock_arrivals core_tree] end]
 foreach pass {1 2} {
   foreach ram $rams {
-    set pin [$ram findITerm clk]
+    set pin [dict get $feeds $ram]
     set best {}
     set best_ahead 0.0
     set best_price 0.0
@@ -120,8 +141,8 @@ foreach pass {1 2} {
       if {$distance > $reach} {
         continue
       }
-      # About 0.15 ps a micron of wire to the macro
-      set promise [expr {$register_latency - [driver_arrival $net] - 0.15 * $distance}]
+      # About 0.15 ps a micron of wire to the macro and 15 ps in its buffer
+      set promise [expr {$register_latency - [driver_arrival $net] - 0.15 * $distance - 15.0}]
       lappend ranked [list [expr {abs($promise - $ram_early)}] $net]
     }
     foreach entry [lrange [lsort -real -index 0 $ranked] 0 15] {
@@ -138,6 +159,9 @@ foreach pass {1 2} {
     $pin connect $best
     puts [format "pass %d %-44s on %-28s %5.1f ps ahead" $pass [$ram getName] [$best getName] $best_ahead]
   }
+}
+foreach input [dict values $feeds] {
+  set_dont_touch [get_cells [[$input getInst] getName]]
 }
 estimate_parasitics -placement
 
