@@ -38,6 +38,28 @@ foreach path_end [find_timing_paths -from $ring_ports -path_delay min -corner FF
 }
 set endpoints [lsort -unique $endpoints]
 
+# FAST PATHS
+# Detailed routing and extraction take up to 8 ps from paths that the repair
+# on the global routes left at 10 ps, such as u_dispatcher.upper_half into
+# the scan input of g_store[2].u_bt_writer.collect[245] (2.7 ps at FF). Every
+# other register input under 10 ps at FF therefore gets one buffer, which
+# adds 9 to 13 ps there. The count is fixed, because after the first buffer
+# only placement estimates are left to measure by.
+set fast_target 10.0
+set fast_endpoints [dict create]
+foreach path_end [find_timing_paths -path_delay min -corner FF -group_path_count 1000 \
+    -endpoint_path_count 1 -slack_max $fast_target] {
+  set pin [get_property $path_end endpoint]
+  set name [get_full_name $pin]
+  if {$name in $endpoints || ![get_property [get_cells -of_objects $pin] is_sequential]} {
+    continue
+  }
+  set slack [get_property $path_end slack]
+  if {![dict exists $fast_endpoints $name] || $slack < [dict get $fast_endpoints $name]} {
+    dict set fast_endpoints $name $slack
+  }
+}
+
 remove_fillers
 global_route -start_incremental
 set locked {}
@@ -53,6 +75,13 @@ foreach name $endpoints {
   set pin [get_pins [string map {[ \\[ ] \\]} $name]]
   regsub -all {[^A-Za-z0-9]+} $name _ stem
   mend_hold $out $pin $name eco_hold_$stem $ring_target 4 1
+}
+dict for {name slack} $fast_endpoints {
+  set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+  regsub -all {[^A-Za-z0-9]+} $name _ stem
+  set_dont_touch [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $pin] \
+    -buffer_name eco_hold_$stem -net_name eco_hold_$stem]
+  puts $out [format "%-28s %8.1f %8s 1" $name $slack fast]
 }
 close $out
 
@@ -104,7 +133,7 @@ foreach corner $corners {
 # REPORTS
 set out [open $reports/eco_hold.rpt a]
 puts $out "\nafter routing"
-foreach name $endpoints {
+foreach name [concat $endpoints [dict keys $fast_endpoints]] {
   set pin [get_pins [string map {[ \\[ ] \\]} $name]]
   puts $out [format "%-28s %8.1f" $name [get_property $pin slack_min]]
 }
