@@ -710,10 +710,14 @@ In the cluster the tree builder treats the mux gates as sinks, so the mux
 output carries a clock of its own while the tree is built. The engines
 present their SS view's internal tree (243 ps) at their clock pins and are
 clocked that much ahead of the top's registers. Each backtrace macro's clock
-pin is hung on the register tree net, among up to sixteen within 120 um, that
-clocks it closest to 50 ps early. The tree is built with a skew bound of
-60 ps. Without it the top's ring registers stood 148 ps after the engines'
-and flat timing failed hold on every ring input.
+pin is driven by a ``BUFx4`` of its own, and the buffer's input is hung on
+the register tree net, among up to sixteen within 160 um, that clocks the
+macro closest to 100 ps early. A net whose extra load makes the last register
+later pays twice that delay in the choice. Hung on the tree without the
+buffers, the macros' 25 fF clock pins had slowed the registers of those nets
+and left 56 ps of register skew after the tree instead of 25 ps. The tree is
+built with a skew bound of 60 ps. Without it the top's ring registers stood
+148 ps after the engines' and flat timing failed hold on every ring input.
 
 .. list-table:: Clock tree, routed, SS
    :header-rows: 1
@@ -730,7 +734,7 @@ and flat timing failed hold on every ring input.
      - 60 ps bound
    * - regfiles or backtrace macros ahead of the register mean
      - 45 to 56 ps (15 to 21 ps at FF)
-     - nearest to 50 ps among the nets tried (about 0.6 of that at FF)
+     - 78 to 89 ps, aimed at 100 ps (about 0.6 of that at FF)
    * - engines' ring registers ahead of the top's
      -
      - 9 to 25 ps
@@ -886,13 +890,21 @@ parasitics of both levels. The RTL is pipelined so that a stage holds about
 0.8 ns of LVT logic at SS after placement, roughly a 16-bit add and compare
 and one or two 4:1 mux levels.
 
-Every macro input has 50 ps of hold in its Liberty, 55 ps with the derate.
-To avoid several thousand hold buffers, the macro clock pins are fed about
-50 ps ahead of the registers, as given under Clock tree. The read paths gain
-that time, and the write and address paths have several hundred ps to
-spare. The routed engine holds 1,454 hold buffers, 1,050 from the tree stage
-and 404 after global routing (case R14). Every figure on a macro path rests
-on the macros' typical-only views and is an estimate.
+Every macro input has 50 ps of hold in its Liberty, 55 ps with the derate. To
+avoid several thousand hold buffers, the macro clock pins are fed ahead of
+the registers, as given under Clock tree: about 50 ps in the engine and 80 to
+100 ps in the cluster. At 50 ps the cluster's backtrace macros kept only
+about 30 ps of advance at FF, and hold repair put some 2,400 buffers on their
+write data. The read paths gain the advance, and the write and address paths
+have over 200 ps to spare. The routed engine holds 1,454 hold buffers, 1,050
+from the tree stage and 404 after global routing (case R14). Every figure on
+a macro path rests on the macros' typical-only views and is an estimate.
+
+In the cluster, design repair on the global routes runs only where a slew,
+capacitance or fanout limit is broken. Run on a layout that met every limit,
+it buffered about 7,600 nets that cross the backtrace macros or feed a block,
+which no Liberty or SDC limit asked for, and setup and hold repair then had
+to make up for those buffers as well.
 
 The quasi-static PLL inputs (mult and trim) get a false path, because the
 interlock keeps them static while the PLL runs. The lock output goes only
