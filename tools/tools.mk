@@ -49,6 +49,8 @@ yaml_list = $(subst $(space),$(comma)$(space),$(foreach word,$(1),'$(word)'))
 
 # LAYOUT AND SIMULATION
 PNR = $(PNR_EXE) -no_splash -threads $(PNR_THREADS) -exit
+# Settings that only the router's own commands can give, sourced by the stages
+export LAYOUT_HOOKS := $(abspath tools/hooks)
 # The tree builder spends skew on timing unless it is bounded.
 CTS_ARGS ?= -max_skew 60
 
