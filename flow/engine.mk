@@ -48,7 +48,7 @@ $(ENGINE_BUILD)/floorplan.odb: $(ENGINE_NETLIST) $(ENGINE_SDC_FILES) flow/engine
   flow/engine/floorplan.tcl flow/engine/scan_swap.tcl flow/engine/grid.tcl flow/engine/pins.tcl
 	$(call engine_stage,floorplan.tcl,floorplan)
 
-$(ENGINE_BUILD)/global.odb: $(ENGINE_BUILD)/floorplan.odb flow/engine/global.tcl
+$(ENGINE_BUILD)/global.odb: $(ENGINE_BUILD)/floorplan.odb flow/engine/global.tcl $(LAYOUT_HOOKS)/engine_global_placement.tcl
 	$(call engine_stage,global.tcl,global)
 
 $(ENGINE_BUILD)/scan_chains.txt: $(ENGINE_BUILD)/global.odb flow/scripts/scan_order.py

@@ -5,10 +5,11 @@ read_sdc $::env(ENGINE_SDC)
 # The placer's own buffering is left out. It kept about 1,700 buffers and
 # inverters, mostly inverter trees on nets that met their limits later
 # anyway; repair_design and the repairs after the tree add what is needed.
-# Placement also prices the registers' clock pins and lines registers up for
-# their clock. The tree then needs 120 leaf buffers instead of 162, with
-# 3,500 um of wire instead of 4,900, about 0.3 mW less at TT.
-set_opt_config -area_per_power 1
+# Placement also lines registers up for their clock, by a setting of the
+# router's own kept with the tools. The tree then needs 120 leaf buffers
+# instead of 162, with 3,500 um of wire instead of 4,900, about 0.3 mW less at
+# TT.
+source $::env(LAYOUT_HOOKS)/engine_global_placement.tcl
 global_placement -timing_driven -density 0.65 -keep_resize_below_overflow 0
 
 # SCAN FLOPS BY DOMAIN
