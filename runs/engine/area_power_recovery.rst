@@ -12,15 +12,12 @@ Causes and fixes
 ----------------
 
 - Tie cells. Synthesis gives one TIEHI for all 1,152 constant write-mask
-  pins, and repair_design in the placement stage split it, one cell a pin::
-
-    [INFO RSZ-9912] Tie cells held too many pins or too much wire: added 1180
-
-  The TIEHI cell has no load limit in Liberty, so the split came from the
+  pins, and repair_design in the placement stage split it into 1,180 tie
+  cells, one a pin, for too many pins or too much wire on one tie. The TIEHI cell has no load limit in Liberty, so the split came from the
   repair's own rule on pins and wire. Each register file now gets one tie
   cell per constant beside the middle of its tied pins, held with
-  set_dont_touch on the cell and its net. Later repairs report and leave
-  them (RSZ-9918). Every ``wmask_in`` pin of the 18 register files with a
+  set_dont_touch on the cell and its net, and later repairs leave them.
+  Every ``wmask_in`` pin of the 18 register files with a
   tied mask reads one TIEHI in the final netlist.
 - Setup buffers. Timing-driven global placement inserted 1,732 buffers and
   inverters (``rebuffer*``), mostly inverter trees, and later repairs left
