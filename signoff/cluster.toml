@@ -90,7 +90,7 @@ load_ff = 10
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+reason = "scan flops are swapped in after the floorplan, stitched after global placement and linked again in leaf-buffer order after the clock tree"
 
 # PLL supply: 3 mA at 0.7 V on VDDA, which is never joined to VDD
 [power.macro_mw]

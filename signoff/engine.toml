@@ -54,7 +54,7 @@ load_ff = 10
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+reason = "scan flops are swapped in after the floorplan, stitched after global placement and linked again in leaf-buffer order after the clock tree"
 
 # CROSSINGS
 # Ring requests reach the core through a toggle pair with held data.
