@@ -32,6 +32,7 @@ foreach flop $scan_flops {
 set_max_fanout 24 [get_ports scan_en]
 
 # REPAIR
+tighten_reset_hold
 estimate_parasitics -placement
 repair_design
 
