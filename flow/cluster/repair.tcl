@@ -9,10 +9,9 @@ proc limit_violations {} {
 # every limit still buffered about 7,600 nets that cross the backtrace
 # macros or feed a block, for edge rates that no Liberty or SDC limit asks
 # for, and setup and hold repair then paid for those buffers as well.
-# Setup repair leaves out its last step, which sizes and buffers cells all
-# over the die once any end fails: on the global routes three port paths
-# of the reset hold, 33 ps short, brought 6,777 buffers that way, while the
-# steps on the failing paths had already closed them to within 4 ps.
+# Setup repair leaves out its last gasp (higher prices for near misses and
+# changes to the clock tree), so that the tree stays as the tree stage and
+# the chain 38 delay left it. A run with it differed by one hold cell.
 proc repair_and_legalize {hold_margin} {
   if {[limit_violations]} {
     repair_design
