@@ -920,6 +920,14 @@ it buffered about 7,600 nets that cross the backtrace macros or feed a block,
 which no Liberty or SDC limit asked for, and setup and hold repair then had
 to make up for those buffers as well.
 
+The reset hold from ``clock_ctrl`` to ``job_ready`` and ``res_valid``
+crosses the top from the west strip to the south edge through two reset
+bypass gates, and its 909 ps bound leaves 459 ps after the ports' 450 ps
+output delay. The top's placement stages time it 40 ps tighter, so that its
+cells stay close. Without that it missed by 33 ps on the global routes, and
+the setup repair's final sizing step then added about 6,800 buffers over the
+whole top to close it.
+
 The quasi-static PLL inputs (mult and trim) get a false path, because the
 interlock keeps them static while the PLL runs. The lock output goes only
 into its synchronizer. Each exception carries its reason in the
