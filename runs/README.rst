@@ -334,3 +334,48 @@ the backtrace SRAMs rest on their typical-only views and are estimates.
      - 0
      - 0
      - 90.126 x 117.72
+   * - top recovery: design repair only on broken limits, macro clock buffers 100 ps ahead (``recovery_release_1_1.rst``), 834d80f, r6's engine views
+     - cluster
+     - GDS, timing, power and ir groups
+     - +65.7
+     - 0
+     - +10.6
+     - 0
+     - not run
+     - 445.504 x 237.6
+   * - the three recovery branches merged, first build on the merged engine's views (``recovery_release_1_1.rst``), 67e1c57
+     - cluster
+     - GDS, flow reports
+     - 0 (flow)
+     - 0
+     - not read
+     - 0
+     - 0 (router)
+     - 445.504 x 237.6
+   * - reset hold timed tighter in placement (``recovery_release_1_1.rst``), 64521b6
+     - cluster
+     - GDS, all sign-off groups but design, bench, coverage, mutants, gatesim, drc, lvs
+     - +56.8
+     - 0
+     - +12.8
+     - 0
+     - 0 (router)
+     - 445.504 x 237.6
+   * - clean ``make signoff``, r7, release 1.1 (``signoff_release_1_1.rst``), 40d2776
+     - engine
+     - sign-off
+     - +16.1
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 90.126 x 117.72
+   * - clean ``make signoff``, r7, release 1.1 (``signoff_release_1_1.rst``), 40d2776
+     - cluster
+     - sign-off
+     - +56.8
+     - 0
+     - +12.8
+     - 0
+     - 0
+     - 445.504 x 237.6

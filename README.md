@@ -10,61 +10,105 @@ node, clock and reset control and the analog team's PLL.
 
 ![Routed cluster](doc/images/cluster_routed.png)
 
-## Status
+## Release 1.1
 
-Neither level is signed off. Each item that keeps a level from SIGNOFF PASS
-is a sign-off tool row or follows from one. One `make signoff` from a fresh
-clone at commit f8d90aa, with an empty `build/` (run r6 of 2026-12-21, recorded in
-[runs/signoff_clean.rst](runs/signoff_clean.rst)), rebuilt both levels from
-the sources to GDS and gave:
+Release 1.1 is the commit that brings this section (its message begins
+"Release 1.1"). The repository keeps no tags, so this section names the
+commit. Its design, flow and constraints are those of
+commit 40d2776, which run r7 built and judged: one `make -k signoff
+SIGNOFF_FLAGS=--record` from a fresh clone with an empty `build/`, at the
+pinned thread counts ([runs/signoff_release_1_1.rst](runs/signoff_release_1_1.rst)).
+The commits after it change documents, pictures, run records and the cell
+table's naming of two instance prefixes only. Release 1.1 keeps the RTL,
+constraints' intent, outlines and margins of release 1.0, and recovers area
+and power in the layout flow at both levels
+([runs/recovery_release_1_1.rst](runs/recovery_release_1_1.rst)).
 
-- engine: **SIGNOFF OPEN**, 27 checks passed, open: mutants. Every bench,
-  gate-level, coverage, layout, timing and power check passes. The mutant
-  draw catches 25 of 30 against a bar of 26. Three survivors hold a
-  clock-gate enable at 1. The command's help says its proof replaces such
-  power-saving enables, and here it does not (a 'tool:' row).
-  `scripts/gate_enable_mutants.py` stands in and finds that none of the
-  three moves a port of any engine in any bench run. The other two
-  survivors have no test.
-- cluster: **SIGNOFF OPEN**, 27 checks passed, open: lvs and levels. The lvs
-  wells item counts the engines' n-wells as untapped from the level above (a
-  'tool:' row; the engine's own wells check and `scripts/gds_match.py` stand
-  in), and levels follows the engine's OPEN verdict.
+Neither level is signed off. Verdicts as printed:
 
-Every open item is a row of `signoff/pending` with its reason, or follows
-from one. The RTL was frozen at commit 2047caa; the changes since then (the streamed extension
-path, the kept reset bypass cells, the shared ring read handshake, the
-job-cycle register and the launch past a held word) each name their reason
-in their commit.
+| level | `make signoff` (r7) | `signoff run --release` (r7 databases) |
+|---|---|---|
+| engine | SIGNOFF OPEN, 27 passed; open: mutants | SIGNOFF FAIL, 28 passed; failed: mutants |
+| cluster | SIGNOFF OPEN, 27 passed; open: lvs, levels | SIGNOFF FAIL, 28 passed; failed: lvs, levels |
 
-The step-cost bound holds for every job of every vector set, and the bench
-checks it in every run. It is not met by every job that the engine can take:
-`model/repeat_bound.py` finds 29 of 900 random repeat jobs over it, by one
-to five cycles after the last launch. This check fails, no sign-off item
-measures it, and it stays open (the plan, Step-cost bound).
+Every sign-off check at both levels passes except mutants at the engine and
+lvs and levels at the cluster, each a row of `signoff/pending` or following
+from one. The release bars count every
+listed row as a failure, so `--release` fails at both levels. `make signoff`
+itself ends with one failed own check, the random repeat jobs against the
+step-cost bound (`step_cost_random`), and every other own check passes.
 
-| target | specification | measured (run r6, f8d90aa) |
+### Recovery against r6
+
+Figures from `scripts/cell_table.py` on the routed databases of r6 (commit
+f8d90aa, the last clean run of release 1.0's design) and of r7, and from the
+sign-off runs of each.
+
+| figure | engine r6 | engine r7 | top r6 | top r7 | target |
+|---|---|---|---|---|---|
+| hold-fix cells | 1,259 | 380 | 7,547 | 2,381 | at most half of r6 (629, 3,773) |
+| of them on scan links | 472 | 21 | 2,839 | 725 | |
+| of them on macro pins, ports, functional paths | 45, 525, 217 | 80, 253, 26 | 3,137, 735, 836 | 946, 312, 398 | |
+| slew and load repair buffers | 122 | 432 | 8,199 | 498 | |
+| setup repair cells | 1,788 | 680 | 1,597 | 1,820 | |
+| slew and setup repair at the top | | | 9,796 | 2,318 | at most half of r6 (4,898) |
+| tie cells (on register file pins) | 1,182 (1,168) | 35 (20) | 19 | 18 | one per write-mask bus and what other pins need |
+| standard cells, area | 22,232, 3,294 um2 | 19,557, 3,130 um2 | 34,349, 4,985 um2 | 21,730, 3,861 um2 | |
+| placed utilization (floorplan rule) | 71.9% | 68.9% | | | below 71.9% |
+| power at TT on the workload | 51.53 mW | 51.35 mW | 262.85 mW | 261.99 mW | lower than r6 |
+| static IR drop, VDD | 0.49% | 0.43% | 2.14% (2.1423) | 2.14% (2.1351) | top not above r6 |
+
+The top's figures count its own cells; its power includes the four engines.
+The causes, fixes and trials are in
+[runs/recovery_release_1_1.rst](runs/recovery_release_1_1.rst).
+
+### Targets
+
+| target | specification | measured (run r7, 40d2776) |
 |---|---|---|
 | throughput, sustained workload | at least 14.0 diagonals per cycle | 14.39 (bench `test=workload`, goal item passes) |
-| step cost | 32 cycles a step plus one cycle per extra window, with the plan's derived fixed terms | met by every job of every vector set, counted at the engine: R5 273 cycles (bound 273), identical 4,096-base pair 202 (202), the review set's repeat jobs 1,020, 2,805, 553 and 2,194 (bounds 1,020, 2,807, 553, 2,196); **not met** by 29 of 900 random repeat jobs in the model (`python3 -m model.repeat_bound`, seeds 7, 8 and 9, run at b0a57bc, which has r6's rule; open) |
+| step cost | 32 cycles a step plus one cycle per extra window, with the plan's derived fixed terms | met by every job of every vector set, counted at the engine in every bench run (R5 273 cycles, bound 273; identical 4,096-base pair 202, bound 202); **not met** by 29 of 900 random repeat jobs in the model, by 1 to 5 cycles (`make check-step-cost-random`, open) |
 | testbench | every run passes | engine 16 of 16 bench items, cluster 17 of 17; gate level 24 of 24 at each level |
 | coverage | 90% of lines and of branches | engine 100% / 99.58%, cluster 100% / 99.40% |
 | mutants | 85% of 30 drawn, 70% of 20 in control logic | cluster 30 of 30 and 17 of 20; engine **25 of 30** (open, tool row) and 18 of 20 |
-| engine setup, SS, func / shift | no negative slack | +18.3 ps / +466.7 ps |
-| engine hold, SS and FF, func / shift | no negative slack | SS +31.5 ps, FF +10.2 ps / SS +31.5 ps, FF +10.2 ps |
-| cluster setup, SS, func / shift | no negative slack | +62.0 ps / +500.7 ps (engines by their Liberty views) |
-| cluster hold, SS and FF, func / shift | no negative slack | SS +29.2 ps, FF +9.0 ps / SS +29.2 ps, FF +7.9 ps |
-| flat timing, four engines' netlists and parasitics | no negative slack | func SS +22.4 / +30.6 ps, func FF +350.6 / +9.7 ps, shift SS +461.8 / +34.0 ps, shift FF +680.0 / +10.0 ps (setup / hold, `scripts/flat_timing.tcl`) |
-| engine static IR drop | 0.75% (share of 3%) | 0.49% VDD, 0.47% VSS (estimate) |
-| cluster static IR drop | 2.25% (share of 3%); VDDA 2% | 2.14% VDD, 1.64% VSS; VDDA 0.11% (estimate) |
+| engine setup, SS, func / shift | no negative slack | +16.1 ps / +484.4 ps |
+| engine hold, SS and FF, func / shift | no negative slack | SS +28.2 ps, FF +9.7 ps / SS +28.2 ps, FF +9.7 ps |
+| cluster setup, SS, func / shift | no negative slack | +56.8 ps / +506.3 ps (engines by their Liberty views) |
+| cluster hold, SS and FF, func / shift | no negative slack | SS +33.8 ps, FF +12.8 ps / SS +33.8 ps, FF +4.8 ps |
+| flat timing, four engines' netlists and parasitics | no negative slack | func SS +29.1 / +28.9 ps, func FF +350.9 / +10.6 ps, shift SS +479.6 / +28.9 ps, shift FF +686.5 / +10.6 ps (setup / hold, `scripts/flat_timing.tcl`) |
+| engine static IR drop | 0.75% (share of 3%) | 0.43% VDD, 0.48% VSS (estimate) |
+| cluster static IR drop | 2.25% (share of 3%); VDDA 2% | 2.14% VDD, 1.63% VSS; VDDA 0.11% (estimate) |
 | DRC, LVS | clean | engine clean; cluster DRC clean, LVS all items but wells (tool row, open) |
-| SLVT share | at most 32% | 3.88% (routed cluster with four engines, `scripts/slvt_share.py`) |
+| SLVT share | at most 32% | 5.73% (5,732 of 99,958 standard cells of the routed cluster with four engines, `scripts/slvt_share.py`) |
 | PLL keep-out | no cell, no signal shape | 0 cells, 0 signal shapes (`scripts/keepout.py`) |
-| scan shift through every chain | every chain flushes | engine 8 chains, 4,256 flops; cluster 40 chains, 23,432 flops, longest 1,082; every bit right (`scripts/scan_shift.py`); four-state reset check: no unknown output in 3,072 samples (`tools/fourstate.sh`) |
-| outlines | engine at most 10,610 um2, cluster at most 105,852 um2 (fixed at RTL freeze) | engine 90.126 x 117.72 um (10,610 um2, 60.6% of the free core at synthesis, 71.9% placed), cluster 445.504 x 237.6 um (105,852 um2); both goal items pass |
+| scan shift through every chain | every chain flushes | engine 8 chains, 4,256 flops; cluster 40 chains, 23,432 flops, longest 1,082; every bit right (`scripts/scan_shift.py`, chains in their order on the clock tree); four-state reset check: no unknown output in 3,072 samples (`tools/fourstate.sh`) |
+| outlines | engine at most 10,610 um2, cluster at most 105,852 um2 (fixed at RTL freeze) | engine 90.126 x 117.72 um (10,610 um2, 60.6% of the free core at synthesis, 68.9% placed), cluster 445.504 x 237.6 um (105,852 um2); both goal items pass |
 | cells (synthesis) | engine 24,000 and top 13,000 planned | engine 17,827, top 16,046 |
-| power, workload at TT | none given | engine 51.5 mW, cluster 262.9 mW (memories at 2 mW and 6 mW each; estimate) |
-| hand-off views | `make views` with its checks | both folders written from the r6 databases; pins, outline, obstructions, GDS and plain SDC checks pass, and the Liberty views at SS, TT and FF lie within 2.4 ps of flat timing on the checked ports |
+| power, workload at TT | none given | engine 51.35 mW, cluster 261.99 mW (memories at 2 mW and 6 mW each; estimate) |
+| hand-off views | `make views` with its checks | both folders written from the r7 databases; 270 engine and 446 cluster signal pins agree across the views, outline, obstructions, GDS and plain SDC checks pass, and the Liberty views at SS, TT and FF lie within 1.2 ps of flat timing on the checked ports |
+
+### Open items
+
+- Engine mutants (`engine:mutants:all`, a 'tool:' row): 25 of 30 caught
+  against the bar of 26. Three survivors hold a clock-gate enable at 1, which
+  the command's help says its proof replaces as a power-saving enable, and
+  here it does not. `scripts/gate_enable_mutants.py` stands in: with each of the three edits, no port of any engine moves in any of the 12 cluster bench runs (48 runs, 681,213 trace lines in r7). The
+  other two survivors (bit 12 of the tail stream's target, set only within
+  64 bases of a 4,096-base end, and the ring acknowledge synchronizer
+  inverted) have no test.
+- Cluster lvs wells (`cluster:lvs:wells`, a 'tool:' row): the command counts
+  the 1,360 n-wells of the four engines as untapped from the level above.
+  The engine's own wells check passes, and `scripts/gds_match.py` shows that
+  the engine inside the cluster's GDS is that same layout (36 layers equal in r7).
+- Cluster levels: follows from the engine's run being OPEN.
+- Step cost on random repeat jobs (`step_cost_random`, the project's own
+  row): 29 of 900 random repeat jobs in the reference model take 1 to 5
+  cycles more than the bound, all after the last launch of a step. Every job
+  of every vector set meets it. `make check-step-cost-random` fails while
+  this stands (the plan, Step-cost bound).
+- Margins that fell from r6 while passing: engine setup at SS +18.3 to
+  +16.1 ps, engine hold at FF +10.2 to +9.7 ps, cluster func setup at SS
+  +62.0 to +56.8 ps, cluster shift hold at FF +7.9 to +4.8 ps.
 
 Figures that rest on the kit memories' typical-only views (register files and
 backtrace SRAMs) are estimates, and so are those that rest on the PLL's
@@ -74,6 +118,16 @@ IR drop take every memory at the specification's 2 mW (register file) and
 run-time copies (`make memory-views`), because sign-off adds the specified
 power to them.
 
+## Earlier releases
+
+| release | commit | run | engine | cluster |
+|---|---|---|---|---|
+| 1.0 | d8e0a30 (design of b3aa6e8) | r2 | SIGNOFF OPEN; `--release` FAIL | SIGNOFF OPEN; `--release` FAIL |
+
+Release 1.1 is measured against run r6 (f8d90aa), the last clean run of
+release 1.0's design with its later fixes, which gave SIGNOFF OPEN at both
+levels on tool rows alone ([runs/signoff_clean.rst](runs/signoff_clean.rst)).
+
 ## Building and testing
 
 The test command is `make ci`; `.ci/run` calls it on a clean clone. It runs
@@ -82,33 +136,53 @@ mutants at both levels, the engine's flow through placement with its rule
 checks (unconstrained endpoints, constraints that match nothing, illegal
 macros, unconnected supplies, floorplan and scan rules), the equivalence of
 the placed engine netlist with its RTL, and the early sign-off of both levels.
-It took 9.3 minutes on 15 cores at 0e64699, with mutants at both levels.
+It took about 6 minutes on 15 cores at 81dbfa4, with mutants at both levels.
 
 `make signoff` rebuilds both levels from the sources to GDS, runs the sign-off
-command on each and then our own checks (`scripts/`: SLVT share, PLL
-keep-out, scan flush, four-state reset check, flat timing, VDDA drop, the
-engine's GDS inside the cluster's, the engine port trace of the three
-clock-gate enable mutants that the sign-off's proof leaves open, and the table
-of each level's cells, area and power by class in `build/cell_table/`). It ends
-with `make views`, which writes the hand-off views of both levels from the
-final databases and checks them, as the Integration notes describe. A whole
-run took about two hours on 15 cores (run r6).
+command on each, writes and checks the hand-off views of both levels (as the
+Integration notes describe), and then runs our own checks (`scripts/` and
+`make own-checks`: SLVT share, PLL keep-out, scan flush, four-state reset
+check, flat timing, VDDA drop, the engine's GDS inside the cluster's, the
+engine port trace of the three clock-gate enable mutants that the sign-off's
+proof leaves open, the floorplan rules, the random repeat jobs against the
+step-cost bound, and the table of each level's cells, area and power by
+class in `build/cell_table/`). Each own check is a make target of its own and
+runs under `make -k`, so one failure leaves the others running. The random
+repeat-job check fails while its miss stands (`step_cost_random` in
+`signoff/pending`), so `make signoff` ends with that failure; run it as
+`make -k signoff` to let every other target finish. A whole run took
+1 hour 42 minutes on 15 cores (run r7).
+
+Each tool runs at one thread count, pinned in `tools/tools.mk` (synthesis 2,
+place and route 4, simulation 2, equivalence 2). The layout scripts set no
+count of their own. The timing checks take theirs from
+`scripts/check_setup.tcl` and the sign-off command its job count from the
+Makefile (`SIGNOFF_JOBS`). At these counts the routed DEFs of both levels in run r7 are
+byte-identical to those of a second build of the same flow in another
+folder, which started from r6's synthesis netlists, so the results repeat
+([runs/recovery_release_1_1.rst](runs/recovery_release_1_1.rst)).
+
+The layout pictures are drawn into `build/`. `make pictures` copies them into
+`doc/images/` when a release commits them.
 
 The project needs the installed sign-off command `signoff` (only its verdict
 SIGNOFF PASS is a sign-off), OpenROAD and OpenSTA, Verilator, KLayout,
-Python 3 with pytest and docutils, and the ASAP7 platform of
+ImageMagick, Python 3 with pytest and docutils, and the ASAP7 platform of
 OpenROAD-flow-scripts in `$FLOW_HOME`. The synthesis, layout, simulation and
-equivalence tools that the team uses, their versions and the step each one
-runs are in [tools/README.rst](tools/README.rst).
+equivalence tools that the team uses, their versions, hooks and the step each
+one runs are in [tools/README.rst](tools/README.rst).
 
 | target | what it builds |
 |---|---|
 | `make synth-engine`, `make synth-cluster` | netlists and cell counts in `build/engine/synth`, `build/cluster/synth` |
 | `make place-engine`, `make place-cluster` | floorplan, power grid, scan swap and stitch, placement |
-| `make final-engine`, `make final-cluster` | clock tree, routing, the cluster's hold ECO on the routed layout, GDS, and the engine's views (LEF, Liberty per corner, netlist, SPEF, SDC) |
+| `make final-engine`, `make final-cluster` | clock tree, scan order on the tree, routing, the cluster's hold ECO on the routed layout, GDS, and the engine's views (LEF, Liberty per corner, netlist, SPEF, SDC) |
 | `make views` | hand-off folders of both levels in `build/handoff/` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of each mode), each view checked against its database |
-| `make signoff` | every level to GDS, the sign-off command, our own checks and the hand-off views |
+| `make signoff` | every level to GDS, the sign-off command, the hand-off views and our own checks |
+| `make own-checks` | our own checks of the final layouts, each as its own target (`check-*`, `cell-table-*`) |
 | `make cell-table-engine`, `make cell-table-cluster` | cells and area by class and power at TT by group of a routed level, from its last sign-off run, in `build/cell_table/` |
+| `make pictures` | the layout pictures copied into `doc/images/` |
+| `make sim` | the bench's runs in RTL simulation (the four-state runs are in `tools/README.rst`) |
 | `make ci` | everything that CI runs |
 
 `build/` is never committed. Every result is rebuilt from the committed files.
@@ -129,60 +203,3 @@ runs are in [tools/README.rst](tools/README.rst).
 | `doc/` | the specification (`plan.rst`), interfaces, design review and integration notes |
 | `runs/` | the table of runs (`runs/README.rst`), a record of each run that decided something, sign-off excerpts |
 | `tools/` | all that names the team's own tools |
-
-## Release 1.0
-
-Release 1.0 is commit d8e0a30, tagged `v1.0` where the repository keeps
-tags. Its design, flow and constraints are those of commit b3aa6e8, which the
-clean sign-off run r2 built and judged. This section describes the release as
-it stood. Since then the engine launches past a held word, the cluster flow
-has its hold ECO and the chain 38 clock delay, the bench has the band-edge
-`long_match` jobs, and the own checks have the gate enable port trace; the
-Status above gives the state of run r6. `signoff run --release` was not run
-on r6; its bars count every listed row as a failure.
-
-It contains the RTL of the engine and the cluster, the testbench, model and
-vectors, the constraints of both modes, the flow from RTL to GDS, the
-sign-off configurations with the locked limits, our own checks, the PLL's
-views, the hand-off views target (`make views`) and the documents in `doc/`.
-The layouts themselves are rebuilt by `make signoff`, since `build/` is
-never committed.
-
-| level | `make signoff` (r2) | `signoff run --release` |
-|---|---|---|
-| engine | SIGNOFF OPEN | SIGNOFF FAIL: bench, coverage, mutants, gatesim |
-| cluster | SIGNOFF OPEN | SIGNOFF FAIL: bench, coverage, mutants, gatesim, lvs, levels |
-
-The release bars count every listed row as a failure, so the rows below
-stop the release at both levels.
-
-Open items:
-
-- Step cost: four repeat jobs of the `review` set take 561, 1,042, 2,825 and
-  2,200 engine cycles against bounds of 553, 1,020, 2,807 and 2,196. With
-  one streaming word and one in the hold, a third neighbour that extends at
-  the same time goes round the delay line. The `review` run fails in the
-  bench and at gate level at both levels.
-- Coverage and mutants are not measured while that run fails. Last measured
-  at b6430b9: 100% of lines at both levels, mutants 30/30 at the cluster and
-  25/30 at the engine (bar 26/30); the added survivor is a stream address bit
-  that no sequence of 4,096 bases or fewer reaches.
-- Cluster lvs wells: the command counts the 1,360 n-wells of the four engines
-  as untapped from the level above (a 'tool:' row). The engine's own wells
-  check passes, and `scripts/gds_match.py` shows that the engine inside the
-  cluster's GDS is that same layout.
-- Cluster levels: follows from the engine's run being OPEN.
-- Flat timing of the cluster with the four engines' netlists and parasitics
-  misses hold at FF by 2.9 ps in func and 0.6 ps in shift, on one path from
-  `ring_in_data[2]` to `u_ring_top.u_node.req_address[2]`, whose input budget
-  is referenced to the ring clock inside `u_engine2`. The cluster's own
-  sign-off, which times the engines by their Liberty views, passes it. The
-  fix, a hold buffer placed by a scripted ECO on the routed cluster, was not
-  made in this release.
-
-Estimates: power, IR drop and every path through the register files and the
-backtrace SRAMs rest on the kit's typical-only memory views, and the PLL's
-timing, supply and keep-out figures rest on the assumptions listed in
-[doc/integration.rst](doc/integration.rst) for the analog team to confirm.
-Cluster hold in shift at FF is +1.7 ps in sign-off, the thinnest margin that
-passes.
