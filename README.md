@@ -12,9 +12,8 @@ node, clock and reset control and the analog team's PLL.
 
 ## Release 1.1
 
-Release 1.1 is the commit that brings this section (its message begins
-"Release 1.1"). The repository keeps no tags, so this section names the
-commit. Its design, flow and constraints are those of
+Release 1.1 is commit 6e51d75. The repository keeps no tags, so this
+section names the commit. Its design, flow and constraints are those of
 commit 40d2776, which run r7 built and judged: one `make -k signoff
 SIGNOFF_FLAGS=--record` from a fresh clone with an empty `build/`, at the
 pinned thread counts ([runs/signoff_release_1_1.rst](runs/signoff_release_1_1.rst)).
