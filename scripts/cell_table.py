@@ -9,6 +9,9 @@ import sys
 import tomllib
 from collections import Counter, defaultdict
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "flow"))
+from geometry import clip, union_area
+
 SCAN_FLOP = re.compile(r"^SDF")
 FLOP = re.compile(r"^(DFF|ASYNC_DFF|DHL|DLL)")
 CLOCK_GATE = re.compile(r"^ICG")
@@ -477,23 +480,6 @@ def hold_chains(hold, design, macros, classes, drivers, loads, pins_of):
 
 # DENSITY
 
-def union_area(boxes):
-    xs = sorted({x for box in boxes for x in (box[0], box[2])})
-    total = 0
-    for left, right in zip(xs, xs[1:]):
-        spans = sorted((box[1], box[3]) for box in boxes if box[0] <= left and box[2] >= right)
-        covered, top = 0, None
-        for low, high in spans:
-            if top is None or low > top:
-                covered += high - low
-                top = high
-            elif high > top:
-                covered += high - top
-                top = high
-        total += covered * (right - left)
-    return total
-
-
 def density(design, macros, sites, halo_um):
     """Standard-cell area over the core less the macros and their halos, as the floorplan rule counts it."""
     units = design["units"]
@@ -525,7 +511,7 @@ def density(design, macros, sites, halo_um):
         if orient in ("E", "W", "FE", "FW"):
             width, height = height, width
         box = (x - halo, y - halo, x + width + halo, y + height + halo)
-        blocked.append((max(box[0], core[0]), max(box[1], core[1]), min(box[2], core[2]), min(box[3], core[3])))
+        blocked.append(clip(box, core))
     blocked = [box for box in blocked if box[2] > box[0] and box[3] > box[1]]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     return (core_area - union_area(blocked)) / units ** 2
