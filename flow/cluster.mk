@@ -109,7 +109,8 @@ $(CLUSTER_BUILD)/cts.odb $(CLUSTER_BUILD)/scan_chains_tree.txt &: $(CLUSTER_BUIL
 	$(call cluster_stage,cts_repair)
 	@cat $(CLUSTER_BUILD)/reports/cts_wns.rpt $(CLUSTER_BUILD)/reports/cts_clocks.rpt
 
-$(CLUSTER_BUILD)/shift_hold.odb: $(CLUSTER_BUILD)/cts.odb flow/cluster/shift_hold.tcl flow/cluster/repair.tcl
+$(CLUSTER_BUILD)/shift_hold.odb: $(CLUSTER_BUILD)/cts.odb flow/cluster/shift_hold.tcl flow/cluster/repair.tcl \
+  flow/engine/scan_stitch.tcl
 	$(call cluster_stage,shift_hold)
 	@cat $(CLUSTER_BUILD)/reports/shift_hold.rpt
 

@@ -39,24 +39,3 @@ proc mend_hold {out object load_pin stem target limit {numbered 0} {cell BUFx2_A
   }
   puts $out [format "%-28s %8.1f %8.1f %d" [get_full_name $object] $before [get_property $object slack_min] $count]
 }
-
-# First and last flop of each scan chain, as a dict of chain number to a list
-proc chain_ends {path} {
-  set ends [dict create]
-  set chains [open $path]
-  set chain -1
-  while {[gets $chains line] >= 0} {
-    if {[regexp {^chain (\d+) } $line -> number]} {
-      set chain $number
-    } elseif {$chain >= 0} {
-      set flop [string trim $line]
-      if {![dict exists $ends $chain]} {
-        dict set ends $chain [list $flop $flop]
-      } else {
-        dict set ends $chain [list [lindex [dict get $ends $chain] 0] $flop]
-      }
-    }
-  }
-  close $chains
-  return $ends
-}

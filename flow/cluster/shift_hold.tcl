@@ -7,6 +7,7 @@ set stage_sdc $::env(CLUSTER_SHIFT_SDC)
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] repair.tcl]
+source [file join [file dirname [info script]] .. engine scan_stitch.tcl]
 set reports $build/reports
 set_routing_layers -signal M2-M7 -clock M4-M7
 

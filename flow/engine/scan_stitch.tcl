@@ -121,6 +121,16 @@ proc read_scan_chains {path} {
   return $chains
 }
 
+# First and last flop of each chain, as a dict of chain number to a list
+proc chain_ends {path} {
+  set ends [dict create]
+  foreach chain [read_scan_chains $path] {
+    lassign $chain header names
+    dict set ends [lindex $header 1] [list [lindex $names 0] [lindex $names end]]
+  }
+  return $ends
+}
+
 proc scan_flop {block name} {
   set flop [$block findInst [string map {\[ \\\[ \] \\\]} $name]]
   if {$flop eq "NULL"} {

@@ -18,7 +18,10 @@ commit 40d2776, which run r7 built and judged: one `make -k signoff
 SIGNOFF_FLAGS=--record` from a fresh clone with an empty `build/`, at the
 pinned thread counts ([runs/signoff_release_1_1.rst](runs/signoff_release_1_1.rst)).
 The commits after it change documents, pictures, run records and the cell
-table's naming of two instance prefixes only. Release 1.1 keeps the RTL,
+table's naming of two instance prefixes only. Commit 182532a, after the release, moves
+the box-area helpers that the floorplan check and the cell table both used
+into one module (`flow/geometry.py`); both give the same figures on r7's
+databases. Release 1.1 keeps the RTL,
 constraints' intent, outlines and margins of release 1.0, and recovers area
 and power in the layout flow at both levels
 ([runs/recovery_release_1_1.rst](runs/recovery_release_1_1.rst)).
