@@ -18,12 +18,14 @@ commit 40d2776, which run r7 built and judged: one `make -k signoff
 SIGNOFF_FLAGS=--record` from a fresh clone with an empty `build/`, at the
 pinned thread counts ([runs/signoff_release_1_1.rst](runs/signoff_release_1_1.rst)).
 The commits after it change documents, pictures, run records and the cell
-table's naming of two instance prefixes only. Commit 182532a, after the release, moves
-the box-area helpers that the floorplan check and the cell table both used
-into one module (`flow/geometry.py`); both give the same figures on r7's
-databases. Release 1.1 keeps the RTL,
-constraints' intent, outlines and margins of release 1.0, and recovers area
-and power in the layout flow at both levels
+table's naming of two instance prefixes only. After the release, commit
+182532a moves the box-area helpers that the floorplan check and the cell
+table both used into one module (`flow/geometry.py`), and 4b9f85c builds the
+chain-end reader of the cluster flow on the scan scripts' own chains reader.
+Both checks give the same figures on r7's databases, and the flow rebuilt
+with 4b9f85c gives placed and routed DEFs byte-identical to r7's at both
+levels. Release 1.1 keeps the RTL, constraints' intent, outlines and margins
+of release 1.0, and recovers area and power in the layout flow at both levels
 ([runs/recovery_release_1_1.rst](runs/recovery_release_1_1.rst)).
 
 Neither level is signed off. Verdicts as printed:
