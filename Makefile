@@ -71,6 +71,25 @@ $(CLUSTER_SYNTH)/cells.tsv: $(CLUSTER_NETLIST)
 
 -include flow/engine.mk flow/cluster.mk flow/views.mk
 
+# ECO SOURCES
+# A functional ECO leaves rtl/, model/ and the locked tests/cases/ as released. Its
+# changes stand as patches in eco/, which are applied here to a copy in build/.
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_SOURCE := build/eco/src
+
+.PHONY: eco-source
+eco-source: $(ECO_SOURCE)/applied
+
+$(ECO_SOURCE)/applied: $(ECO_PATCHES) $(RTL_SOURCES) $(wildcard model/*.py model/tests/*.py tests/cases/* tb/*.sv tb/models/*)
+	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)/tests
+	cp -r rtl model tb $(ECO_SOURCE)/
+	cp -r tests/cases $(ECO_SOURCE)/tests/
+	for patch in $(ECO_PATCHES); do \
+	  echo "applying $$patch"; \
+	  patch -p1 -s --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch; \
+	done
+	printf '%s\n' $(ECO_PATCHES) > $@
+
 # MEMORY VIEWS FOR POWER
 # Run-time copies of the kit memories' Liberty without their placeholder energies, so
 # that sign-off takes each memory at the specification's power.
