@@ -69,11 +69,12 @@ cells: $(ENGINE_SYNTH)/cells.tsv $(CLUSTER_SYNTH)/cells.tsv
 $(ENGINE_SYNTH)/cells.tsv: $(ENGINE_NETLIST)
 $(CLUSTER_SYNTH)/cells.tsv: $(CLUSTER_NETLIST)
 
--include flow/engine.mk flow/cluster.mk flow/views.mk
+-include flow/engine.mk flow/cluster.mk flow/views.mk flow/cluster_eco.mk
 
 # ECO SOURCES
 # A functional ECO leaves rtl/, model/ and the locked tests/cases/ as released. Its
 # changes stand as patches in eco/, which are applied here to a copy in build/.
+# The copy's file lists name the copy's sources.
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_SOURCE := build/eco/src
 
@@ -88,6 +89,7 @@ $(ECO_SOURCE)/applied: $(ECO_PATCHES) $(RTL_SOURCES) $(wildcard model/*.py model
 	  echo "applying $$patch"; \
 	  patch -p1 -s --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch; \
 	done
+	sed -i 's#^\(-f \)\?rtl/#\1$(ECO_SOURCE)/rtl/#' $(ECO_SOURCE)/rtl/engine.f $(ECO_SOURCE)/rtl/cluster.f
 	printf '%s\n' $(ECO_PATCHES) > $@
 
 # MEMORY VIEWS FOR POWER
@@ -111,8 +113,8 @@ pictures: $(ENGINE_PICTURE) $(ENGINE_ROUTED_PICTURE) $(CLUSTER_PICTURE) $(CLUSTE
 # The README's test command. It runs the model tests, the testbench and mutants
 # at both levels, the engine's flow through placement with its netlist proved
 # equal to the RTL, the early sign-off of every level and the floorplan rules.
-.PHONY: ci ci-model ci-docs ci-bench ci-bench-engine ci-bench-cluster ci-layout ci-equiv ci-early
-ci: ci-model ci-docs ci-bench ci-layout ci-equiv ci-early
+.PHONY: ci ci-model ci-docs ci-bench ci-bench-engine ci-bench-cluster ci-bench-eco ci-layout ci-equiv ci-early
+ci: ci-model ci-docs ci-bench ci-bench-eco ci-layout ci-equiv ci-early
 
 ci-model:
 	python3 -m pytest -q -p no:cacheprovider model/tests
@@ -133,6 +135,12 @@ ci-bench-engine: $(MEMORY_VIEWS)
 	$(SIGNOFF) run signoff/engine.toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/ci-engine
 ci-bench-cluster: $(MEMORY_VIEWS)
 	$(SIGNOFF) run signoff/cluster.toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/ci-cluster
+
+# The ECO levels' sources and bench, on the patched copy
+ECO_CI_CHECKS := lock,design,bench
+ci-bench-eco: $(MEMORY_VIEWS) $(ECO_SOURCE)/applied
+	$(SIGNOFF) run signoff/engine_eco.toml --only $(ECO_CI_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/ci-engine-eco
+	$(SIGNOFF) run signoff/cluster_eco.toml --only $(ECO_CI_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/ci-cluster-eco
 
 # Unconstrained endpoints, constraints that match nothing, illegal macros and
 # unconnected supply pins each fail the placed engine.
@@ -166,8 +174,8 @@ ci-early: $(ENGINE_BUILD)/place.odb $(CLUSTER_NETLIST) $(MEMORY_VIEWS)
 # Every level from its sources to GDS, the sign-off command on each, the hand-off
 # views, then our own checks. The own checks run to the end even when one of them
 # fails, and make signoff then fails with them.
-.PHONY: signoff signoff-engine signoff-cluster own-checks
-signoff: signoff-engine signoff-cluster .WAIT views .WAIT own-checks
+.PHONY: signoff signoff-engine signoff-cluster signoff-engine-eco signoff-cluster-eco own-checks own-checks-eco
+signoff: signoff-engine signoff-cluster signoff-engine-eco signoff-cluster-eco .WAIT views .WAIT own-checks own-checks-eco
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_FLAGS ?=
@@ -178,6 +186,14 @@ signoff-engine: final-engine $(MEMORY_VIEWS)
 signoff-cluster: final-cluster signoff-engine $(MEMORY_VIEWS)
 	$(SIGNOFF) run signoff/cluster.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/cluster
 	python3 scripts/vdda_drop.py build/signoff/cluster/report.json
+
+# The ECO levels start from the released databases, so they follow their sign-off.
+signoff-engine-eco: final-engine-eco signoff-engine $(MEMORY_VIEWS)
+	$(SIGNOFF) run signoff/engine_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/engine_eco
+
+signoff-cluster-eco: final-cluster-eco signoff-engine-eco signoff-cluster $(MEMORY_VIEWS)
+	$(SIGNOFF) run signoff/cluster_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/cluster_eco
+	python3 scripts/vdda_drop.py build/signoff/cluster_eco/report.json
 
 CLUSTER_FINAL_DEF := build/cluster/final/dungun_cluster.def
 ENGINE_FINAL_DEF := build/engine/final/wfa_engine.def
@@ -223,6 +239,50 @@ check-gate-enable:
 check-step-cost-random:
 	status=0; for seed in 7 8 9; do python3 -m model.repeat_bound --seed $$seed || status=1; done; exit $$status
 
+# OWN CHECKS ON THE ECO LEVELS
+# The same checks on the ECO engine and the released top around it.
+ENGINE_ECO_FINAL_DEF := build/engine_eco/final/wfa_engine.def
+CLUSTER_ECO_FINAL_DEF := build/cluster_eco/final/dungun_cluster.def
+OWN_CHECKS_ECO := check-slvt-eco check-keepout-eco check-scan-engine-eco check-scan-cluster-eco \
+  check-fourstate-eco check-flat-timing-eco check-gds-eco check-floorplan-engine-eco \
+  check-step-cost-random-eco cell-table-engine-eco cell-table-cluster-eco
+.PHONY: $(OWN_CHECKS_ECO)
+
+own-checks-eco: final-engine-eco final-cluster-eco
+	$(MAKE) -k $(OWN_CHECKS_ECO)
+
+check-slvt-eco:
+	python3 scripts/slvt_share.py $(CLUSTER_ECO_FINAL_DEF) $(ENGINE_ECO_FINAL_DEF)
+
+check-keepout-eco:
+	python3 scripts/keepout.py $(CLUSTER_ECO_FINAL_DEF) $(filter-out build/engine/final/wfa_engine.lef,$(KEEPOUT_LEFS)) \
+	  build/engine_eco/final/wfa_engine.lef
+
+check-scan-engine-eco:
+	python3 scripts/scan_shift.py build/engine_eco/final/wfa_engine.v --chains build/engine_eco/scan_chains_tree.txt \
+	  --out build/scan_shift_eco
+
+check-scan-cluster-eco:
+	python3 scripts/scan_shift.py build/cluster_eco/final/dungun_cluster.v build/engine_eco/final/wfa_engine.v \
+	  --chains build/cluster/scan_chains_tree.txt --block-chains build/engine_eco/scan_chains_tree.txt \
+	  --out build/scan_shift_eco
+
+check-fourstate-eco: $(ECO_SOURCE)/applied
+	SIM_THREADS=$(SIM_THREADS) bash tools/fourstate.sh $(ECO_SOURCE) build/xcheck_eco
+
+check-flat-timing-eco:
+	FLAT_NETLIST=build/cluster_eco/final/dungun_cluster.v FLAT_BLOCK_NETLIST=build/engine_eco/final/wfa_engine.v \
+	  FLAT_SPEF=build/cluster_eco/final/dungun_cluster_@CORNER@.spef \
+	  FLAT_BLOCK_SPEF=build/engine_eco/final/wfa_engine_@CORNER@.spef FLAT_OUT=build/flat_timing_eco \
+	  sta -no_splash -exit scripts/flat_timing.tcl
+
+check-gds-eco:
+	python3 scripts/gds_match.py build/cluster_eco/final/dungun_cluster.gds build/engine_eco/final/wfa_engine.gds wfa_engine
+
+check-floorplan-engine-eco:
+	FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -no_splash -python -exit flow/check_floorplan.py \
+	  --rules flow/engine/rules.toml --def $(ENGINE_ECO_FINAL_DEF) --netlist build/engine_eco/synth/wfa_engine.v
+
 # CELL AND POWER TABLES
 # Cells and area by class and power at TT by group, for each routed level. They
 # read what the layout and the sign-off run left in build/ and start neither.
@@ -240,3 +300,16 @@ cell-table-cluster:
 	  --config signoff/cluster.toml --rules flow/cluster/rules.toml --name cluster --out build/cell_table \
 	  --block-report wfa_engine=build/signoff/engine/report.json \
 	  $(CELL_TABLE_LEFS) $(PLATFORM_DIR)/lef/fakeram7_256x256.lef build/engine/final/wfa_engine.lef views/pll/pll.lef
+
+cell-table-engine-eco:
+	python3 scripts/cell_table.py --def $(ENGINE_ECO_FINAL_DEF) --netlist build/engine_eco/synth/wfa_engine.v \
+	  --power build/signoff/engine_eco/power/instances.tsv --report build/signoff/engine_eco/report.json \
+	  --config signoff/engine_eco.toml --rules flow/engine/rules.toml --name engine_eco --out build/cell_table \
+	  $(CELL_TABLE_LEFS) $(ENGINE_MACRO_LEFS)
+
+cell-table-cluster-eco:
+	python3 scripts/cell_table.py --def $(CLUSTER_ECO_FINAL_DEF) --netlist build/cluster_eco/synth/dungun_cluster.v \
+	  --power build/signoff/cluster_eco/power/instances.tsv --report build/signoff/cluster_eco/report.json \
+	  --config signoff/cluster_eco.toml --rules flow/cluster/rules.toml --name cluster_eco --out build/cell_table \
+	  --block-report wfa_engine=build/signoff/engine_eco/report.json \
+	  $(CELL_TABLE_LEFS) $(PLATFORM_DIR)/lef/fakeram7_256x256.lef build/engine_eco/final/wfa_engine.lef views/pll/pll.lef

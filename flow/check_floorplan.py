@@ -89,8 +89,9 @@ def check_utilization(check, block, rules, args):
         size = ((die[2] - die[0]) / dbu, (die[3] - die[1]) / dbu)
         check.expect(all(abs(got - want) < 0.0005 for got, want in zip(size, rules["die_um"])),
                      f"die is {size[0]:.3f} x {size[1]:.3f} um, fixed at {rules['die_um'][0]} x {rules['die_um'][1]}")
+    # Fill of a routed layout is not placed logic
     placed = sum(masters[inst.getMaster().getName()] for inst in block.getInsts()
-                 if not inst.getMaster().isBlock() and inst.getMaster().getType() != "CORE_WELLTAP"
+                 if not inst.getMaster().isBlock() and inst.getMaster().getType() not in ("CORE_WELLTAP", "CORE_SPACER")
                  and not inst.getMaster().getName().startswith("TAPCELL")) / free
     check.expect(placed <= rules["placed_utilization_max"],
                  f"placed utilization is {placed:.3f}, over {rules['placed_utilization_max']}")
