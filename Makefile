@@ -223,6 +223,15 @@ check-gate-enable:
 check-step-cost-random:
 	status=0; for seed in 7 8 9; do python3 -m model.repeat_bound --seed $$seed || status=1; done; exit $$status
 
+# WORST PATHS
+# The worst setup and hold path of each mode at SS and FF, for each level and for flat
+# timing, as a table for the run record. It reads what signoff-engine, signoff-cluster and
+# check-flat-timing left in build/ and starts none of them.
+.PHONY: worst-paths
+worst-paths:
+	python3 scripts/worst_paths.py --signoff engine=build/signoff/engine \
+	  --signoff cluster=build/signoff/cluster --flat build/flat_timing | tee build/worst_paths.rst
+
 # CELL AND POWER TABLES
 # Cells and area by class and power at TT by group, for each routed level. They
 # read what the layout and the sign-off run left in build/ and start neither.

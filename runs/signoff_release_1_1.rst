@@ -138,6 +138,235 @@ clone's tree was unchanged afterwards but for ``runs/signoff.csv``, which
 ``--record`` rewrites. ``make pictures`` then drew the placed pictures and
 copied all four into ``doc/images``.
 
+Worst paths
+-----------
+
+For each level's sign-off and for flat timing of the cluster with the four
+engines inside, the table gives the worst setup and hold path of each mode at
+SS and FF. The worst path is taken over every path group, so in ``shift`` a
+crossing under ``set_max_delay`` can be the worst setup path. Where the four
+engines tie in flat timing, the first in the report is named. Hold is timed on
+the scan inputs of the flops in ``func`` too, so scan links appear there.
+
+The first seven columns were printed by the script below, with ``R7`` set to
+r7's build folder, which is what ``make worst-paths`` reads in a build of its
+own. The last column was written from the RTL and the plan::
+
+  scripts/worst_paths.py --signoff engine=$R7/signoff/engine \
+      --signoff cluster=$R7/signoff/cluster --flat $R7/flat_timing
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 6 6 6 22 22 7 24
+
+   * - level
+     - mode
+     - corner
+     - check
+     - startpoint
+     - endpoint
+     - slack (ps)
+     - what the path does
+   * - engine
+     - func
+     - SS
+     - setup
+     - ``core_rst_n``
+     - ``u_ring_stop.job_cycles[15]$_SDFFE_PP0P_/D``
+     - +16.1
+     - core reset input, after its 545 ps outside, through the enable and carry logic of the ring node's job-cycle counter into its top bit
+   * - engine
+     - func
+     - SS
+     - hold
+     - ``ring_rst_n``
+     - ``u_ring_stop.u_handshake.src_ready$_SDFF_PP0_/D``
+     - +28.2
+     - ring reset input to the ring-side ready flop of the ring node's read handshake into the core domain
+   * - engine
+     - func
+     - FF
+     - setup
+     - ``core_rst_n``
+     - ``u_ring_stop.job_cycles[15]$_SDFFE_PP0P_/D``
+     - +150.3
+     - core reset input, after its 545 ps outside, through the enable and carry logic of the ring node's job-cycle counter into its top bit
+   * - engine
+     - func
+     - FF
+     - hold
+     - ``g_lane[3].u_lane.u_select.limit[4]$_DFF_P_``
+     - ``g_lane[3].u_lane.u_select.limit[11]$_DFF_P_/SI``
+     - +9.7
+     - scan link between two flops of the trim limit in lane 3's candidate stage
+   * - engine
+     - shift
+     - SS
+     - setup
+     - ``u_ring_stop.u_handshake.held_select[0]$_SDFFE_PP0P_``
+     - ``u_ring_stop.u_handshake.held_value[12]$_SDFFE_PP0P_/D``
+     - +484.4
+     - ring-side register select of a ring read into the core-side held value, a crossing under its maximum delay
+   * - engine
+     - shift
+     - SS
+     - hold
+     - ``ring_rst_n``
+     - ``u_ring_stop.u_handshake.src_ready$_SDFF_PP0_/D``
+     - +28.2
+     - ring reset input to the ring-side ready flop of the ring node's read handshake into the core domain
+   * - engine
+     - shift
+     - FF
+     - setup
+     - ``u_ring_stop.u_handshake.held_select[0]$_SDFFE_PP0P_``
+     - ``u_ring_stop.u_handshake.held_value[12]$_SDFFE_PP0P_/D``
+     - +688.5
+     - ring-side register select of a ring read into the core-side held value, a crossing under its maximum delay
+   * - engine
+     - shift
+     - FF
+     - hold
+     - ``g_lane[3].u_lane.u_select.limit[4]$_DFF_P_``
+     - ``g_lane[3].u_lane.u_select.limit[11]$_DFF_P_/SI``
+     - +9.7
+     - scan link between two flops of the trim limit in lane 3's candidate stage
+   * - cluster
+     - func
+     - SS
+     - setup
+     - ``u_walker.t[0]$_SDFFE_PP0P_``
+     - ``u_walker.release_store[2]$_SDFF_PP0_/D``
+     - +56.8
+     - the walker's step, through its end-of-walk test, to the store release of engine 2 (``bt_free``)
+   * - cluster
+     - func
+     - SS
+     - hold
+     - ``g_store[2].u_bt_writer.write_lower$_SDFF_PP0_``
+     - ``g_store[2].u_bt_writer.beat_count[12]$_SDFFE_PP0P_/SI``
+     - +33.8
+     - scan link in engine 2's backtrace writer
+   * - cluster
+     - func
+     - FF
+     - setup
+     - ``u_fabric_reset.stage2$_DFF_PN0_``
+     - ``job_ready``
+     - +351.5
+     - fabric reset synchronizer, which drops ``job_ready`` at once, to the ``job_ready`` port (450 ps outside)
+   * - cluster
+     - func
+     - FF
+     - hold
+     - ``g_store[2].u_bt_writer.collect[242]$_DFF_P_``
+     - ``g_store[2].u_bt_writer.collect[244]$_DFF_P_/SI``
+     - +12.8
+     - scan link in the origin collect register of engine 2's backtrace writer
+   * - cluster
+     - shift
+     - SS
+     - setup
+     - ``u_result_path.u_fifo.g_entry[2].entry[64]$_DFF_P_``
+     - ``u_result_path.total[3]$_DFFE_PP_/D``
+     - +506.3
+     - last-word flag of result FIFO entry 2, written on the core clock, through the fabric side's read mux into the result's word count, a crossing under its maximum delay
+   * - cluster
+     - shift
+     - SS
+     - hold
+     - ``g_store[2].u_bt_writer.write_lower$_SDFF_PP0_``
+     - ``g_store[2].u_bt_writer.beat_count[12]$_SDFFE_PP0P_/SI``
+     - +33.8
+     - scan link in engine 2's backtrace writer
+   * - cluster
+     - shift
+     - FF
+     - setup
+     - ``u_result_path.u_fifo.g_entry[2].entry[64]$_DFF_P_``
+     - ``u_result_path.total[3]$_DFFE_PP_/D``
+     - +710.0
+     - last-word flag of result FIFO entry 2, written on the core clock, through the fabric side's read mux into the result's word count, a crossing under its maximum delay
+   * - cluster
+     - shift
+     - FF
+     - hold
+     - ``scan_in[27]``
+     - ``u_engine3/scan_in[3]``
+     - +4.8
+     - scan input of chain 27 straight into engine 3's chain 3, through its shift hold buffers
+   * - flat
+     - func
+     - SS
+     - setup
+     - ``u_engine0/u_store.i_current[33]$_DFFE_PP_``
+     - ``u_engine0/g_lane[3].u_lane.u_select.i_q[11]$_DFF_P_/D``
+     - +29.1
+     - engine 0, I offset of the wavefront store's stage 2 register through lane 3's trim compare, open or extend choice and +1 into its I candidate (stage 3)
+   * - flat
+     - func
+     - SS
+     - hold
+     - ``u_engine0/u_ctrl.end_word[4]$_DFFE_PP_``
+     - ``u_engine0/u_ctrl.x_half[0]$_DFFE_PP_/SI``
+     - +28.9
+     - scan link between two job header registers of the engine's control, alike in all four engines
+   * - flat
+     - func
+     - FF
+     - setup
+     - ``u_fabric_reset.stage2$_DFF_PN0_``
+     - ``job_ready``
+     - +350.9
+     - fabric reset synchronizer, which drops ``job_ready`` at once, to the ``job_ready`` port (450 ps outside)
+   * - flat
+     - func
+     - FF
+     - hold
+     - ``u_engine0/u_ctrl.end_word[4]$_DFFE_PP_``
+     - ``u_engine0/u_ctrl.x_half[0]$_DFFE_PP_/SI``
+     - +10.6
+     - scan link between two job header registers of the engine's control, alike in all four engines
+   * - flat
+     - shift
+     - SS
+     - setup
+     - ``u_engine1/u_ring_stop.u_handshake.held_select[0]$_SDFFE_PP0P_``
+     - ``u_engine1/u_ring_stop.u_handshake.held_value[5]$_SDFFE_PP0P_/D``
+     - +479.6
+     - engine 1, the ring-side register select of a ring read into the core-side held value, a crossing under its maximum delay
+   * - flat
+     - shift
+     - SS
+     - hold
+     - ``u_engine1/u_ctrl.end_word[4]$_DFFE_PP_``
+     - ``u_engine1/u_ctrl.x_half[0]$_DFFE_PP_/SI``
+     - +28.9
+     - scan link between two job header registers of the engine's control, alike in all four engines
+   * - flat
+     - shift
+     - FF
+     - setup
+     - ``u_engine0/u_ring_stop.u_handshake.held_select[0]$_SDFFE_PP0P_``
+     - ``u_engine0/u_ring_stop.u_handshake.held_value[12]$_SDFFE_PP0P_/D``
+     - +686.5
+     - engine 0, the ring-side register select of a ring read into the core-side held value, a crossing under its maximum delay
+   * - flat
+     - shift
+     - FF
+     - hold
+     - ``u_engine0/u_ctrl.end_word[4]$_DFFE_PP_``
+     - ``u_engine0/u_ctrl.x_half[0]$_DFFE_PP_/SI``
+     - +10.6
+     - scan link between two job header registers of the engine's control, alike in all four engines
+
+The slacks agree with the main figures above and with the flat timing lines.
+Each report lists only the worst paths of each group (five at sign-off, ten in
+flat timing), so the table names the single worst path and says nothing of
+how many paths lie near it. The script was seen to fail, with the file named,
+on a report cut short, a missing report and a report whose worst slack
+disagreed with its session's figure (Project checks, section Worst paths).
+
 Repeatability
 -------------
 
