@@ -15,14 +15,15 @@ fix is in ``doc/plan.rst`` and
 The last column names the bench run, script or sign-off check that covers
 each fault. The bench runs are listed in the plan (Verification). With the
 fixes of T1 to T5 every run passes at both levels, ``review`` included.
-Sign-off then measures 30 of 30 mutants at the cluster and 25 of 30 at the
-engine, one short of its bar (three survivors are clock-gate enables, which
+Figures measured on the design come from the clean sign-off run r7 of
+release 1.1 unless a run record is named. In r7 the sign-off measured 30 of 30
+mutants at the cluster and 25 of 30 at the engine, one short of its bar
+(three survivors are clock-gate enables, which
 ``scripts/gate_enable_mutants.py`` covers in place of the sign-off's proof),
-and 100% of the RTL lines at both levels. In the clean sign-off
-run r6 of commit f8d90aa both routed levels pass every layout, timing and
-power check, and the cluster's lvs check passes all items but its wells
-item (a listed tool row). A later change to the architecture gets the same
-review and adds its rows here.
+and 100% of the RTL lines at both levels. Both routed levels pass every
+layout, timing and power check, and the cluster's lvs check passes all items
+but its wells item (a listed tool row). A later change to the architecture
+gets the same review and adds its rows here.
 
 .. list-table::
    :header-rows: 1
@@ -88,8 +89,9 @@ review and adds its rows here.
      - A word fetches its further windows without a launch, because their
        addresses are known. The second window takes the delay line, and a
        word that still extends then streams one window a cycle, with windows
-       fetched ahead of the stage 8 decision dropped. The case takes 273
-       cycles, which is its step-cost bound (was 430 with groups of four
+       fetched ahead of the stage 8 decision dropped. The bench measures 273
+       cycles for the case, which is its step-cost bound (430 with groups of
+       four windows, in the run record Engine step cost: streamed extension
        windows). The bound is stated in the plan, and the model computes it
        beside the cost rule.
      - ``long_match``, steps and pause cycles of each job alone against the
@@ -161,8 +163,7 @@ review and adds its rows here.
        chain, and no register on ``scan_en``, ``test_mode``, clocks or
        resets.
      - scan shift simulation through every chain (``scripts/scan_shift.py``):
-       8 chains of the engine and 40 of the cluster pass in the clean run
-       r6 of f8d90aa
+       8 chains of the engine and 40 of the cluster pass
    * - R12
      - Each engine's memories draw 40 mW in 115 x 140 um, or 2.5 W/mm2.
        Scaled from 1.3% at 1.6 W/mm2 with 50 um bumps and pad-sized sources,
@@ -171,9 +172,9 @@ review and adds its rows here.
      - Bumps at most 40 um apart for each rail, sources as the area under
        each pad, and the split moved to 0.75% in the engine and 2.25% in the
        cluster.
-     - sign-off IR check in the clean run r6 of f8d90aa: engine 0.49% VDD
-       and 0.47% VSS against 0.75%, cluster 2.14% VDD and 1.64% VSS against
-       2.25% (estimates, typical-only memory views)
+     - sign-off IR check: engine 0.43% VDD and 0.48% VSS against 0.75%,
+       cluster 2.14% VDD and 1.63% VSS against 2.25% (estimates,
+       typical-only memory views)
    * - R13
      - M6 and M8 both run horizontally, so the top's M8 straps meet the
        engines' M6 pins only where they happen to overlap. The backtrace
@@ -181,8 +182,7 @@ review and adds its rows here.
      - serious
      - M7 straps over the top's logic and the engines, and an M5 macro grid
        over each backtrace macro.
-     - sign-off grid check, passed at both levels. Cluster IR not run
-       yet.
+     - sign-off grid and IR checks, passed at both levels
    * - R14
      - 50 ps of Liberty hold at the macro inputs (55 ps with the derate) and
        10 ps of uncertainty, against about 30 ps of flop clock-to-output at
@@ -191,9 +191,9 @@ review and adds its rows here.
      - moderate
      - Macro clock pins are fed about 50 ps early at SS, in the engine from
        a small tree of their own and in the cluster from the register tree.
-     - routed engine, 1,454 hold buffers against the review's 4,500 or so
-       for the engine (three on each of 1,500 nets). Cluster count not
-       taken yet.
+     - routed levels (``make cell-table-engine``, ``cell-table-cluster``),
+       380 hold cells in the engine against the review's 4,500 or so (three
+       on each of 1,500 nets), and 2,381 in the top
    * - R15
      - With a 260 um outline, fewer than 40 um remain below the backtrace
        row, and the PLL with its keep-out needs 40 um. It overlaps engine
@@ -297,14 +297,16 @@ review and adds its rows here.
    * - T4
      - The four jobs of T1 and T2 exceed the step-cost bound under the
        exact rule (1,042 against 1,020, 2,825 against 2,807, 561 against 553
-       and 2,200 against 2,196 cycles). All are low-complexity repeats in
+       and 2,200 against 2,196 cycles, in the run record Engine step cost:
+       launches past a held word). All are low-complexity repeats in
        which several neighbouring words extend at once.
      - moderate
      - The engine launched nothing while a word waited in the hold, and
        the bubbles beyond the held word's windows reached stage 5 empty.
        A launch now waits only while the windows of the stream and of the
-       held word exceed the free slots. The four jobs take 1,020, 2,805, 553
-       and 2,194 cycles, each within its bound (the plan, Step-cost bound).
+       held word exceed the free slots. The bench measures 1,020, 2,805, 553
+       and 2,194 cycles for the four jobs on every engine, each within its
+       bound (the plan, Step-cost bound).
      - ``review``, each job alone against the rule and the bound
    * - T5
      - An engine that held ``done_valid`` 16 cycles longer on every job

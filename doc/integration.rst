@@ -8,25 +8,21 @@ team's PLL inside it. These notes give its outline and pins, the budgets it
 was timed against, its supplies and what the chip must provide, followed by
 the figures we assumed for the PLL and the views that we deliver.
 
-Figures measured on the layout are marked with the run that made them. The
-outline, the pins and the first view checks were read by ``make views`` from
-the final databases of the sign-off build of commit a4a63ec, which we call
-the views build below. The clean sign-off run r6 of commit f8d90aa keeps
-that floorplan and those pins; its own ``make views`` passed every check,
-with the Liberty views within 2.4 ps of flat timing at every corner, and its
-timing and drop figures are given where they are used.
+Every figure measured on the layout comes from the clean sign-off run r7 of
+release 1.1, whose ``make views`` wrote and checked the views from the final
+databases. The outline, placement and pins were read from r7's routed DEF.
 
 
 Outline and pins
 ================
 
 The outline is 445.504 x 237.6 um, with its origin at the south-west corner
-(views build, LEF ``SIZE`` and DEF ``DIEAREA``). Its derivation is in the
+(LEF ``SIZE`` and DEF ``DIEAREA``). Its derivation is in the
 specification, Dungun-WFA cluster, section Cluster outline. Signals are
 routed on M2 to M7 with pin access on M1, and M8 and M9 carry the power grid
 alone, so the abstract obstructs M1 to M9 over the whole outline.
 
-.. list-table:: Placement inside the outline, views build
+.. list-table:: Placement inside the outline, run r7
    :header-rows: 1
    :widths: 30 70
 
@@ -41,12 +37,12 @@ alone, so the abstract obstructs M1 to M9 over the whole outline.
      - west strip above the PLL
 
 Signal pins are 24 x 84 nm, on M5 along the south edge and on M4 along the
-west and east edges. Positions are the pin centres along the edge, from the
-views build's routed DEF. They follow from ``flow/cluster/pins.tcl``, which
+west and east edges. Positions are the pin centres along the edge, from
+r7's routed DEF. They follow from ``flow/cluster/pins.tcl``, which
 gives each interface a region of its edge and lets the pin placer order the
 pins inside it, so a later layout can move them within their region.
 
-.. list-table:: Pins by interface, views build
+.. list-table:: Pins by interface, run r7
    :header-rows: 1
    :widths: 30 8 10 30 22
 
@@ -63,27 +59,27 @@ pins inside it, so a later layout can move them within their region.
    * - job port (``job_valid``, ``job_data``, ``job_ready``)
      - 258
      - south
-     - x = 195.324 to 296.796
+     - x = 234.972 to 296.892
      - middle 240 um of the edge
    * - result port (``res_valid``, ``res_data``, ``res_ready``)
      - 66
      - south
-     - x = 183.612 to 221.148
+     - x = 174.3 to 194.076
      - middle 240 um of the edge
    * - ``fabric_clk``, ``fabric_rst_n``
      - 2
      - south
-     - x = 188.508, 186.204
+     - x = 213.084, 198.012
      - middle 240 um of the edge
    * - ``core_rst_n``, ``scan_en``, ``test_mode``
      - 3
      - south
-     - x = 179.388, 385.212, 382.14
+     - x = 45.18, 90.204, 388.284
      - east of the PLL
    * - scan chains 32 to 39 (top)
      - 16
      - south
-     - x = 45.18 to 442.428
+     - x = 45.276 to 442.428
      - east of the PLL
    * - scan chains 8i to 8i+7 (engine i)
      - 16 each
@@ -95,12 +91,12 @@ pins inside it, so a later layout can move them within their region.
        ``ring_in_data``)
      - 19
      - west
-     - y = 82.908 to 125.148
+     - y = 72.348 to 120.828
      - 3 um above the PLL to 3 um below the north edge
    * - ring out (``ring_out_valid``, ``ring_out_data``)
      - 17
      - east
-     - y = 121.884 to 128.412
+     - y = 120.828 to 124.764
      - 3 um from either corner
 
 The north edge has no pins. The supply pins are described under Power.
@@ -165,8 +161,7 @@ Test
 both are held at 1, every clock runs at 100 MHz from the tester, and the
 three resets are held released (high) while the chains shift. ``test_mode``
 moves the core clock onto ``ref_clk``. The cluster has 40 chains of
-22,228 flops in all (stitched chain lists of the views build), each on one
-clock.
+23,432 flops in all (stitched chain lists of run r7), each on one clock.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -179,11 +174,11 @@ clock.
    * - 8i to 8i+6 (engine i)
      - core clock
      - ``ref_clk``
-     - 551, and 550 for 8i+3
+     - 594, and 593 for 8i+1 and 8i+5
    * - 8i+7 (engine i)
      - ``ring_clk``
      - ``ring_clk``
-     - 99
+     - 100
    * - 32 to 35
      - core clock
      - ``ref_clk``
@@ -297,7 +292,7 @@ Power
 The supplies are VDD (0.7 V typical), VSS and VDDA (0.7 V). VDDA feeds the
 PLL alone and is never joined to VDD. VSS is shared by the core and the PLL.
 
-.. list-table:: Supply pins, views build
+.. list-table:: Supply pins, run r7
    :header-rows: 1
    :widths: 12 88
 
@@ -318,7 +313,7 @@ Bump plan
 The bump plan is our assumption, for chip integration to confirm. It is
 written by ``flow/scripts/cluster_bumps.py`` onto the M9 straps.
 
-.. list-table:: Bumps, views build (``build/cluster/bumps.toml``)
+.. list-table:: Bumps, run r7 (``build/cluster/bumps.toml``)
    :header-rows: 1
    :widths: 14 14 72
 
@@ -348,7 +343,7 @@ engine 0.75% inside. The chip's own share, from the package to the bumps,
 is not part of this budget. VDDA is held to 2% (14 mV at 3 mA), so the
 path from the VDDA bumps to the PLL's pins may have at most 4.7 ohm.
 
-.. list-table:: Static drop, clean sign-off run r6 of f8d90aa
+.. list-table:: Static drop, run r7
    :header-rows: 1
    :widths: 20 20 60
 
@@ -360,7 +355,7 @@ path from the VDDA bumps to the PLL's pins may have at most 4.7 ohm.
      - 2.14%
    * - VSS
      - 2.25%
-     - 1.64%
+     - 1.63%
    * - VDDA
      - 2%
      - 0.11%
@@ -476,8 +471,8 @@ design. We need the analog team to confirm each row.
        10 ps hold uncertainty
      - assumption
      - More jitter takes the difference from every core path's setup
-       slack, of which the least was +18.3 ps in flat timing at SS
-       (``scripts/flat_timing.tcl``, 16bcc27).
+       slack, of which the least was +29.1 ps in flat timing at SS in run
+       r7.
    * - lock timing in the testbench
      - ``lock`` rises at the 17th ``ref_clk`` edge after ``reset`` falls
        (170 ns), and the output then runs at ``ref_clk`` x ``mult``
@@ -593,15 +588,16 @@ uncertainty of 30 ps comes out of the inside share. The engine's reset
 inputs are already synchronized and are used synchronously, so they carry
 ordinary budgets, and the engine's reset buffer tree has to fit its 40%.
 
-Against these budgets the engine alone has +18.3 ps of setup at SS and
-+10.2 ps of hold at FF (clean sign-off run r6 of f8d90aa). Timed flat inside
-the cluster, with the four engines' netlists and parasitics, the whole
-cluster has +22.4 ps of setup at SS in ``func`` and +9.7 ps of hold at FF
-(+10.0 ps in ``shift``; ``scripts/flat_timing.tcl``, same run), so the
-engine's budgets hold in context. The ring inputs' budgets are referenced to
-the ring clock at an engine register in flat timing and at a top register in
-the cluster's own timing, about 10 ps apart, so the cluster's hold ECO gives
-the top's paths from those inputs 25 ps at FF.
+Against these budgets the engine alone has +16.1 ps of setup at SS and
++9.7 ps of hold at FF in run r7. Timed flat inside the cluster, with the four
+engines' netlists and parasitics, the whole cluster has +29.1 ps of setup at
+SS in ``func`` and +10.6 ps of hold at FF in both modes (``make
+check-flat-timing``, same run), so the engine's budgets hold in context. The
+worst path of each mode is listed in Clean sign-off of release 1.1, section
+Worst paths. The ring inputs' budgets are referenced to the ring clock at an
+engine register in flat timing and at a top register in the cluster's own
+timing, which are clocked apart, so the cluster's hold ECO gives the top's
+paths from those inputs 25 ps at FF.
 
 
 Views delivered
@@ -638,8 +634,9 @@ the final files by their checksums.
    * - SPEF
      - ``TOP_SS.spef``, ``TOP_TT.spef``, ``TOP_FF.spef``
      - the kit has one set of extraction rules, so the three hold the same
-       values. The cluster's TT file is extracted in the views session and
-       gave every net the capacitance of the SS file (views build).
+       values. The cluster's TT file is extracted in the views session. In
+       run r7 sign-off read 44.91 pF of wire capacitance from each of the
+       cluster's three files.
    * - SDC
      - ``TOP_func.sdc``, ``TOP_shift.sdc``
      - each mode's constraints as the timer resolved them, plain SDC that
@@ -657,14 +654,14 @@ model gives every supply the corner's voltage, so the views session sets
 VDDA back to 0.7 V.
 
 Each view is checked against its database within ``make views``, as given
-in Project checks, section Hand-off views. In the views build every check
-passed. The Liberty views agreed with flat timing of the routed netlists
-within the figures below, over the setup or the late and early
-clock-to-output of six named port registers at each level. The largest
-difference in the cluster is the late clock-to-output of ``job_ready``,
-512.7 ps in the view against 507.3 ps flat at SS.
+in Project checks, section Hand-off views. In run r7 every check passed. The
+Liberty views agreed with flat timing of the routed netlists within the
+figures below, over the setup or the late and early clock-to-output of six
+named port registers at each level. The largest difference in the cluster is
+the late clock-to-output of ``job_ready`` at TT, 356.1 ps in the view against
+355.5 ps flat.
 
-.. list-table:: Liberty against flat timing, largest difference, views build
+.. list-table:: Liberty against flat timing, largest difference, run r7
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -673,13 +670,13 @@ difference in the cluster is the late clock-to-output of ``job_ready``,
      - TT
      - FF
    * - ``wfa_engine``
-     - 2.4 ps
-     - 1.9 ps
-     - 1.4 ps
+     - 1.2 ps
+     - 0.8 ps
+     - 0.7 ps
    * - ``dungun_cluster``
-     - 5.4 ps
-     - 3.9 ps
-     - 2.8 ps
+     - 0.5 ps
+     - 0.6 ps
+     - 0.4 ps
 
 The SRAM macros have typical views only, so the macro timing inside the
 Liberty views is an estimate, taken with a 10% derate. Figures that rest on

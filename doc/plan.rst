@@ -416,6 +416,12 @@ pending word are not counted.
 Without extensions a job of S launched steps costs exactly 32 S + 11
 cycles, and no job costs less.
 
+The now and bound columns below are the model's rule and bound, as
+``python3 -m model.gen_cases --check`` sums them over the vector sets. In
+run r7 (release 1.1) the bench measured 273 and 202 cycles for the first two
+jobs. The before column is the former engine's, from the run record Engine
+step cost: streamed extension windows.
+
 .. list-table:: Engine cycles under the rule
    :header-rows: 1
    :widths: 46 18 18 18
@@ -512,7 +518,11 @@ and one bubble reaches stage 5 empty. The launch rule now counts the held
 word's windows with the stream's against the free slots (see Extension
 windows), which needs five bits of compare per lane and a few gates in the
 control. Every job of every vector set now meets the bound, and no job
-outside the ``review`` set changed its cycles.
+outside the ``review`` set changed its cycles. The figures of the former
+engines in this section come from the run records Engine step cost: streamed
+extension windows and Engine step cost: launches past a held word. In the
+table the now column is the cycles that the bench measured on every engine
+in the ``review`` run of run r7, and the bound is the model's.
 
 =========================================  ==========  ==========  =====
 job                                        before      now         bound
@@ -528,8 +538,9 @@ The bound is not met by every job that the engine can take.
 ``model/repeat_bound.py`` draws random repeat jobs (periods of one to eight
 bases, 40 to 400 bases, up to three edits) and fails if any exceeds its
 bound. Of 900 such jobs from seeds 7, 8 and 9, 29 still exceed it, by one
-to five cycles, where the rule before this change missed it on 240 of them,
-by up to 249 cycles. In each of the 29 the loss lies after the last
+to five cycles (``make check-step-cost-random`` in run r7), where the rule
+before this change missed it on 240 of them, by up to 249 cycles. In each of
+the 29 the loss lies after the last
 launch. A word launched among the last few of a job learns in stage 8 that
 it extends, and its next window reaches stage 5 some cycles after the last
 launched word, where the bound counts only the window itself. None of these
@@ -555,8 +566,9 @@ once every engine has launched a step and closes when the last job header is
 taken, while the job input is still full and every engine busy. The steps
 are read from the engines' step counters over the ring at both ends. The
 workload keeps the job input full, with 16 targets of 1,000 to 4,096 bases
-and queries with 2% edits. The cluster reaches 14.39 diagonals per cycle,
-down from 14.92 with the former group route (see Cost of a step).
+and queries with 2% edits. The cluster reaches 14.39 diagonals per cycle in
+the ``workload`` run of run r7, down from 14.92 with the former group route
+(run record Engine step cost: streamed extension windows).
 
 
 Memories
@@ -697,59 +709,65 @@ groups. In ``shift`` every clock is 10 ns, ``test_mode`` holds the mux on
 Clock tree
 ----------
 
-The engine's pipeline clock gate had 3,120 registers under it and missed
-setup on its enable, because its deep tree put the gate's clock pin 207 ps
-ahead of the last register. Every gate with more than 400 registers is
-therefore cloned before the tree is built, each clone taking a part of the
-registers split by position. The regfile clock pins are taken off the tree
-first and hung back on a small tree of their own (a root, one buffer per
-macro group and a ``BUFx12f`` beside each macro, all SLVT), whose root is
-tapped where the advance comes closest to 80 ps at SS. Where even the port
-leaves the memories late, the register tree gets a buffer of its own behind
-the port, sized for the least error. Global placement lines the registers up
-for their clock, and a leaf of the tree takes at most 48 registers within
-50 um.
+The engine's pipeline clock gate drives most of its registers. As one gate,
+its deep tree put the gate's clock pin so far ahead of the last register
+that its enable missed setup (run record Engine clock tree: pipeline clock
+gate). Every gate with more than 400 registers is therefore cloned before
+the tree is built, each clone taking a part of the registers split by
+position. The regfile clock pins are taken off the tree first and hung back
+on a small tree of their own (a root, one buffer per macro group and a
+``BUFx12f`` beside each macro, all SLVT), whose root is tapped where the
+advance comes closest to 80 ps at SS. Where even the port leaves the
+memories late, the register tree gets a buffer of its own behind the port,
+sized for the least error. Global placement lines the registers up for their
+clock, and a leaf of the tree takes at most 48 registers within 50 um.
 
 In the cluster the tree builder treats the mux gates as sinks, so the mux
 output carries a clock of its own while the tree is built. The engines
-present their SS view's internal tree (243 ps) at their clock pins and are
-clocked that much ahead of the top's registers. Each backtrace macro's clock
-pin is driven by a ``BUFx4`` of its own, and the buffer's input is hung on
-the register tree net, among up to sixteen within 160 um, that clocks the
-macro closest to 100 ps early. A net whose extra load makes the last register
-later pays twice that delay in the choice. Hung on the tree without the
-buffers, the macros' 25 fF clock pins had slowed the registers of those nets
-and left 56 ps of register skew after the tree instead of 25 ps. The tree is
-built with a skew bound of 60 ps. Without it the top's ring registers stood
-148 ps after the engines' and flat timing failed hold on every ring input.
+present their SS view's internal tree at their clock pins (194 to 201 ps at
+the pins' slew in run r7) and are clocked that much ahead of the top's
+registers. Each backtrace macro's clock pin is driven by a ``BUFx4`` of its
+own, and the buffer's input is hung on the register tree net, among up to
+sixteen within 160 um, that clocks the macro closest to 100 ps early. A net
+whose extra load makes the last register later pays twice that delay in the
+choice. Hung on the tree without the buffers, the macros' 25 fF clock pins
+slowed the registers of those nets and widened the register skew after the
+tree. The tree is built with a skew bound of 60 ps. Without it the top's
+ring registers stood far behind the engines' and flat timing failed hold on
+every ring input (run record Cluster clock tree).
 
-.. list-table:: Clock tree, routed, SS
+The table gives the figures of run r7 (release 1.1) at SS. The mean arrivals
+are the sign-off's, and so is the engine's skew, the widest spread of a
+clock's register arrivals at any corner. The rest come from the flow's clock
+reports, the engine's after its tree stage (``cts_macro_clocks.rpt``) and the
+cluster's after its ECO (``route_clocks.rpt``).
+
+.. list-table:: Clock tree, SS, run r7
    :header-rows: 1
    :widths: 56 22 22
 
    * - figure
      - engine
      - cluster
-   * - ``core_clk`` mean insertion to the registers
-     - about 233 ps
-     - not reported
+   * - ``core_clk`` mean arrival at the registers, routed
+     - 229.7 ps
+     - 552.0 ps
    * - register skew
-     - 13.1 ps
-     - 60 ps bound
+     - 15.4 ps
+     - 35.1 ps (bound 60 ps)
    * - regfiles or backtrace macros ahead of the register mean
-     - 77 to 83 ps (27 to 39 ps at FF)
-     - 78 to 89 ps, aimed at 100 ps (about 0.6 of that at FF)
+     - 76.8 to 82.8 ps (27.4 to 39.1 ps at FF)
+     - 79.8 to 124.4 ps, aimed at 100 ps
    * - engines' ring registers ahead of the top's
      -
-     - 9 to 25 ps
-   * - engines' core registers after the top's
+     - 20.8 to 30.0 ps
+   * - engines' core registers ahead of the top's
      -
-     - 20 to 24 ps
+     - -0.5 to 11.9 ps
 
 The advance at FF is well under that at SS, because a macro's hold time is
 the same at every corner while the tree's delays are not. Hold at FF is
-repaired with buffers on the shortest macro inputs. The skew bound is not
-yet in the make flow, so ``make`` builds the cluster tree without it.
+repaired with buffers on the shortest macro inputs.
 
 PLL sequencing
 --------------
@@ -857,13 +875,14 @@ stitched. A link between flops on one leaf buffer carries none of the tree's
 skew, so it rarely needs a hold buffer, and it stays short. The reset
 synchronizer flops are not scanned. Clock gates are ``ICGx1_ASAP7_75t_L``
 behind the ``icg`` wrapper, with their test enable on ``scan_en``.
-``scan_en`` gets a buffer tree and is not registered.
+``scan_en`` gets a buffer tree and is not registered. The chain lengths
+below are those of the stitched chains of run r7 (release 1.1).
 
 =======  ========  ================================  ================
 level    chains    clock                             flops a chain
 =======  ========  ================================  ================
-engine   0 to 6    ``core_clk``                      550 or 551
-engine   7         ``ring_clk``                      99
+engine   0 to 6    ``core_clk``                      593 or 594
+engine   7         ``ring_clk``                      100
 cluster  0 to 31   engine i chain c at 8i + c        as in the engine
 cluster  32 to 35  top ``core_clk``                  1,082
 cluster  36, 39    top ``fabric_clk``                978
@@ -904,21 +923,22 @@ and one or two 4:1 mux levels.
 
 Every macro input has 50 ps of hold in its Liberty, 55 ps with the derate.
 To avoid several thousand hold buffers, the macro clock pins are fed ahead
-of the registers, as given under Clock tree: about 80 ps at SS in the
-engine and 80 to 100 ps in the cluster. At 50 ps the cluster's backtrace
-macros kept only about 30 ps of advance at FF, and hold repair put some 2,400
-buffers on their write data. The read paths gain the advance, and the write
-and address paths keep over 200 ps to spare. Hold repair may use the kit's
-hold buffers (``HB1xp67`` to ``HB4xp67``), which the platform otherwise
-bars. The engine's tree stage mends only hold misses, and the margin of
-10 ps is added once, after global routing. Every figure on a macro path
-rests on the macros' typical-only views and is an estimate.
+of the registers, as given under Clock tree: about 80 ps at SS in the engine
+and 80 to 100 ps in the cluster. At 50 ps the cluster's backtrace macros
+kept too little advance at FF, and hold repair put buffers on their write
+data (run r6, in the run record Area and power recovery of release 1.1). The
+read paths gain the advance, and the write and address paths still meet
+setup in run r7. Hold repair may use the kit's hold buffers (``HB1xp67`` to
+``HB4xp67``), which the platform otherwise bars. The engine's tree stage
+mends only hold misses, and the margin of 10 ps is added once, after global
+routing. Every figure on a macro path rests on the macros' typical-only
+views and is an estimate.
 
 In the cluster, design repair on the global routes runs only where a slew,
 capacitance or fanout limit is broken. Run on a layout that met every limit,
-it buffered about 7,600 nets that cross the backtrace macros or feed a block,
-which no Liberty or SDC limit asked for, and setup and hold repair then had
-to make up for those buffers as well.
+it buffered the nets that cross the backtrace macros or feed a block, which
+no Liberty or SDC limit asked for, and setup and hold repair then had to make
+up for those buffers as well (run r6, in the same run record).
 
 The reset hold from ``clock_ctrl`` to ``job_ready`` and ``res_valid``
 crosses the top from the west strip to the south edge through two reset
@@ -938,9 +958,8 @@ Size
 ====
 
 The plan estimated 24,000 cells per engine and 13,000 in the top, so 37,000
-unique cells and about 109,000 placed. The top's figures were measured at
-the first synthesis (commit 5fd39ea), and the engine's after its extension
-path was changed to stream its windows.
+unique cells and about 109,000 placed. The synthesized figures are those of
+run r7 (release 1.1), as ``make cells`` lists them, without the macros.
 
 .. list-table::
    :header-rows: 1
@@ -952,15 +971,15 @@ path was changed to stream its windows.
      - registers
    * - ``wfa_engine``
      - 24,000
-     - 17,613
-     - 4,240
+     - 17,827
+     - 4,262
    * - ``dungun_cluster`` top logic
      - 13,000
-     - 16,309
+     - 16,046
      - 6,455
    * - cluster as placed, top and four engines
      - 109,000
-     - 86,761
+     - 87,354
      -
 
 .. list-table:: cells by unit
@@ -972,33 +991,33 @@ path was changed to stream its windows.
      - top unit
      - cells
    * - ``lane`` (each)
-     - about 3,220
+     - 3,168 to 3,414
      - ``walker``
-     - 3,277
+     - 3,125
    * - ``engine_ctrl``
-     - 2,264
+     - 2,296
      - ``dispatcher``
-     - 2,549
+     - 2,535
    * - ``wf_store``
-     - 1,228
+     - 1,224
      - ``result_path``
-     - 2,433
+     - 2,346
    * - ``ring_stop``
-     - 708
+     - 762
      - ``job_ingress``
-     - 1,641
-   * -
-     -
+     - 1,656
+   * - ``seq_loader``
+     - 260
      - ``bt_writer`` (each)
-     - about 1,260
-   * -
-     -
+     - 1,247 to 1,260
+   * - ``origin_pack``
+     - 221
      - ``ring_top``
-     - 719
+     - 728
    * -
      -
      - ``clock_ctrl``
-     - 66
+     - 76
 
 The lanes came out smaller than we estimated. ``WINDOW_BASES``, the setting
 that moves the engine's size most, is already at its maximum of 32, so no
@@ -1006,15 +1025,15 @@ setting brings the engine nearer the estimate. The top came out larger
 because most of it is storage registers, and every ASAP7 flip-flop has only
 an inverted output, which costs about one inverter a register.
 
-The streamed extension added 1,312 cells (8.0%) and 185.5 um2 of cell area
-to the engine (2,608.0 um2 against 2,422.5 um2), mostly in the lanes: the
-registers of the stream and the hold, the window counts and the adders of
-the stream's addresses. The launch rule that counts the held word's windows
-added 113 cells and 17.9 um2 (0.7%), bringing the engine to 17,847 cells,
-4,262 registers and 2,635.4 um2. The outline below was fixed from the former
-figure. In it the cells now take 60.6% of the free area. At 56% the
-floorplan script widened the first streamed engine to 92.988 x 117.72 um
-(10,947 um2), which exceeds the 10,610 um2 outline fixed at RTL freeze.
+The streamed extension grew the engine mostly in the lanes: the registers of
+the stream and the hold, the window counts and the adders of the stream's
+addresses. The launch rule that counts the held word's windows added a little
+more. The run records Engine step cost: streamed extension windows and Engine
+step cost: launches past a held word give the cells and area that each
+added. The outline below was fixed before both, and the utilization that
+results is given under Engine outline. At the outline's 56% the floorplan
+script would have widened the engine past the 10,610 um2 fixed at RTL freeze
+(run record Engine in its fixed outline after the streamed extension).
 
 
 Floorplan
@@ -1034,7 +1053,9 @@ sequence columns with a halo and a 2 um band of rows along the south edge,
 and never narrower than the macros with 14 um rows beside the wavefront
 block. For the engine as built the columns set the height, and the width that
 the cell area then needs lies within 0.7 um of the narrowest width that the
-macros allow.
+macros allow. The table derives the outline from the cell area of the
+synthesis from which it was fixed (the run record Engine step cost: streamed
+extension windows gives that synthesis).
 
 .. list-table::
    :header-rows: 1
@@ -1056,13 +1077,13 @@ macros allow.
      - 87.966 x 115.56 um
    * - die, with a 1.08 um margin
      - 90.126 x 117.72 um
-   * - utilization (``flow/check_floorplan.py``)
-     - 55.9%
 
 This outline was fixed at RTL freeze and is a sign-off goal (at most
 10,610 um2). The floorplan keeps it for any later netlist and reports the
 utilization that results, and ``flow/check_floorplan.py`` fails a die of
-any other size (seen to fail on a rule of 90.18 um width).
+any other size (seen to fail on a rule of 90.18 um width). In run r7 the
+check measured 60.6% for the synthesized cells and 68.9% after placement,
+against the placed limit of 72%.
 
 The 28.08 um pitch is a whole number of M4 tracks and keeps 80 nm between
 the stacked memories' M4 obstructions, where M4 needs 72 nm beside wide
@@ -1172,8 +1193,8 @@ pin on the body would cross the keep-out, and the top has no signal layer
 above M7. Our abstract is therefore 40 x 40 um, the body with the keep-out
 drawn as an obstruction on M1 to M7, and the signal pins carried out to the
 outer north edge by the macro's own leads. The top places nothing inside
-it, and its wires enter it only where they land on a lead's own pin shape
-(44 nm in the routed cluster). The figures we assumed are listed in ``doc/integration.rst`` for
+it, and its wires enter it only where they land on a lead's own pin shape.
+The figures we assumed are listed in ``doc/integration.rst`` for
 the analog team to confirm.
 
 
@@ -1203,10 +1224,11 @@ the top's grid to reach them, so the top needs the larger share. VDDA is
 held to 2% (14 mV) by the sign-off IR check, which is given the VDDA bumps as
 sources and the PLL's 3 mA.
 
-The routed engine drops 0.444% on VDD (3.11 mV) and 0.404% on VSS, worst
-at the memories and a macro clock buffer. The memories' power rests on their
-typical-only views, so these figures are estimates. The cluster's drop has
-not been run yet.
+In run r7 (release 1.1) the routed engine drops 0.435% on VDD (3.04 mV) and
+0.479% on VSS (3.35 mV), each worst at the clock buffer of a register file.
+The cluster drops 2.135% on VDD (14.9 mV) and 1.631% on VSS, worst at
+engines 3 and 2, and 0.114% on VDDA. The memories' power rests on their
+typical-only views, so these figures are estimates.
 
 =====================  ===========  ======================================
 macro                  power        total
@@ -1275,14 +1297,15 @@ and serves both levels. Its runs are:
 
 Every run passes at both levels, ``review`` included, since the launch rule
 counts the held word's windows (case T4 of the design review). With every
-run passing, sign-off measured 100% of the RTL lines at both levels, 30 of
-30 mutants at the cluster and 25 of 30 at the engine, one short of the bar.
-Three of the engine's survivors hold a clock-gate enable at 1. The sign-off's
-proof does not set them aside as power-saving enables, and
-``scripts/gate_enable_mutants.py`` stands in for it: with each of them, no
-port of any engine moves in any run of the cluster bench. The other two are
-a bit of a stream address that only a sequence longer than 4,096 bases could
-use and a reset corner of the ring handshake's acknowledge synchronizer.
+run passing, the sign-off of run r7 (release 1.1) measured 100% of the RTL
+lines at both levels, 30 of 30 mutants at the cluster and 25 of 30 at the
+engine, one short of the bar. Three of the engine's survivors hold a
+clock-gate enable at 1. The sign-off's proof does not set them aside as
+power-saving enables, and ``scripts/gate_enable_mutants.py`` stands in for
+it: with each of them, no port of any engine moves in any run of the cluster
+bench. The other two are a bit of a stream address that only a sequence
+longer than 4,096 bases could use and a reset corner of the ring handshake's
+acknowledge synchronizer.
 
 Our own scripts cover a scan shift through every chain, a four-state run in
 which no control output is unknown after reset, flat timing of the cluster,
