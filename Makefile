@@ -283,6 +283,15 @@ check-floorplan-engine-eco:
 	FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -no_splash -python -exit flow/check_floorplan.py \
 	  --rules flow/engine/rules.toml --def $(ENGINE_ECO_FINAL_DEF) --netlist build/engine_eco/synth/wfa_engine.v
 
+# WORST PATHS
+# The worst setup and hold path of each mode at SS and FF, for each level and for flat
+# timing, as a table for the run record. It reads what signoff-engine, signoff-cluster and
+# check-flat-timing left in build/ and starts none of them.
+.PHONY: worst-paths
+worst-paths:
+	python3 scripts/worst_paths.py --signoff engine=build/signoff/engine \
+	  --signoff cluster=build/signoff/cluster --flat build/flat_timing | tee build/worst_paths.rst
+
 # CELL AND POWER TABLES
 # Cells and area by class and power at TT by group, for each routed level. They
 # read what the layout and the sign-off run left in build/ and start neither.
