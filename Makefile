@@ -119,6 +119,11 @@ ci: ci-model ci-docs ci-bench ci-bench-eco ci-layout ci-equiv ci-early
 ci-model:
 	python3 -m pytest -q -p no:cacheprovider model/tests
 
+# The ECO's model tests, in the patched copy of the sources. Not yet part of ci.
+.PHONY: ci-model-eco
+ci-model-eco: eco-source
+	cd $(ECO_SOURCE) && python3 -m pytest -q -p no:cacheprovider model/tests
+
 ci-docs:
 	mkdir -p build/doc
 	for page in doc/*.rst; do \
@@ -282,6 +287,10 @@ check-gds-eco:
 check-floorplan-engine-eco:
 	FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -no_splash -python -exit flow/check_floorplan.py \
 	  --rules flow/engine/rules.toml --def $(ENGINE_ECO_FINAL_DEF) --netlist build/engine_eco/synth/wfa_engine.v
+
+# The random repeat jobs under the ECO's model, in the patched copy of the sources.
+check-step-cost-random-eco: eco-source
+	cd $(ECO_SOURCE) && status=0; for seed in 7 8 9; do python3 -m model.repeat_bound --seed $$seed || status=1; done; exit $$status
 
 # WORST PATHS
 # The worst setup and hold path of each mode at SS and FF, for each level and for flat
