@@ -276,10 +276,17 @@ slot serves the windows of all four lanes.
   a hold register and takes over in the cycle in which the first fetches its
   last window or loses its last lane. Any further word takes the delay line
   again.
-- Once launching has stopped, nothing else needs stage 5. A launched word
-  then streams from its first window, with its second window taken from the
-  first in the next cycle, and a word whose first window is written back
-  after that streams at once.
+- Once launching has stopped, nothing but the last launched words and
+  delayed windows still on their way needs stage 5. From release 1.2 (the
+  ECO "tail streams start at once") a launched word's first window or a
+  delayed window that reaches stage 5 then starts the tail stream at once,
+  if no lane of the stream has windows left and no word waits in the hold.
+  When the window is a launched word's and stage 4 is empty, the second
+  window is taken from the first in the next cycle. Otherwise the stream is
+  loaded with the window after the one in stage 5 and fetches it in the
+  first cycle with stage 4 empty, right behind the last launched word. A
+  word whose window is written back after that streams at once from its
+  write-back.
 
 Launching waits while a stream or a held word still needs slots. In each
 cycle the engine counts the launched and delayed words in stages 1 to 4,
@@ -294,12 +301,72 @@ dropped, so that the end of a job never waits for windows that cannot
 write. Every stream load (a start, a move out of the hold or a tail start)
 counts a two-bit generation on, and the stop signals of stage 8 act only on
 windows of the current generation, so the last windows of one stream cannot
-stop the lanes of the next. Two loads are never in consecutive cycles, so at
-most two fall between a window's fetch and its stage 8 and the count cannot
-come round to the same value. A third assertion checks the spacing of the
-loads in every run. One bit was not enough, because a window fetched before
-two loads matched the third stream and stopped one of its lanes early, which
-left the word pending and hung the engine.
+stop the lanes of the next. One bit was not enough, because a window fetched
+before two loads matched the third stream and stopped one of its lanes
+early, which left the word pending and hung the engine.
+
+Release 1.1 started a tail stream only from a launched word's first window
+and only with stage 4 empty, which after the last launches is mostly the
+last launched word alone. A word launched among the last few learned in
+stage 8 that it extends, and its next window reached stage 5 several cycles
+behind the last launched word (see Step-cost bound). The tail start of
+release 1.2 removes that gap for every word whose window reaches stage 5
+while the stream is free. It is built as follows, with no new register.
+
+- Condition in cycle p. The slot in stage 5 is valid, is a launched word's
+  first window or a delayed window, is not a streamed window, and has at
+  least one lane that fetches. Launching has stopped, no lane of the stream
+  has windows left, the hold is empty and no stream starts in cycle p. This
+  is the condition of ``stream_tail`` in release 1.1 without its terms for a
+  delayed slot and for an empty stage 4.
+- Form. The tail start is "at once" when the slot is a launched word's and
+  stage 4 is empty (no launched word in stage 4 and no delayed window about
+  to enter stage 5). It then injects the second window into stage 5 in
+  cycle p + 1, as in release 1.1. In every other case it is "later" and
+  injects nothing.
+- Control, both forms. The stream's step and word are loaded from stage 5,
+  the generation counts on, and the window in stage 5 enters stage 6 marked
+  as streamed with the new generation, so that its stage 8 result stops the
+  stream's lanes and its write-back starts nothing. The fresh flag
+  (``stream_fresh``) is cleared, so the first window fetched later chains
+  on the window in stage 5.
+- Lanes, both forms. A lane takes part if it fetches in stage 5 (a valid M
+  offset for a launched word, a lane still extending for a delayed window).
+  With R5 the bases left from the address of the window in stage 5, a lane
+  loads its stream address with that address plus 2W and its windows left
+  with floor((R5 - 1) / W) - 1 at once, or the address plus W and
+  floor((R5 - 1) / W) later. A lane with R5 <= W loads no windows left.
+
+Both sums and both window counts exist in the released lane (the injected
+second window's address and the quotient inside the released count), so
+each lane gains a two-way select on 34 bits (two 13-bit addresses and the
+8-bit count), and the control gains a few gates and one more signal to the
+lanes. The select comes from registers of the control, so no path runs from
+a lane's stage 5 offset through the load condition. That path grew the
+variant that we did not keep (a tail start while the last launched word is
+still in stage 4, conditioned on some lane having a window past its first,
+in the run record "Engine step cost: launches past a held word"). The new rule needs no such condition, because a
+tail start whose lanes have no window left leaves the stream free in the
+next cycle and changes no cycle count.
+
+Loads can therefore fall in consecutive cycles. The two-bit generation
+still suffices. A window fetched in cycle f reaches stage 8 in cycle f + 4,
+and only loads in cycles f to f + 3 can change the count before then. In
+cycle f the stream still fetches, so only a move can load, and after a
+start or a move the stream has windows left, so the next cycle loads
+nothing. In cycle f + 1 the fetched window is in stage 5, so no tail start
+happens. At most one load falls in cycles f and f + 1 and at most two in
+f + 2 and f + 3, three in all, and the count cannot come round. A window
+that a tail start marks as streamed takes the new generation and meets at
+most two further loads before its stage 8. The model counts at most two on
+every vector set and on the 900 random repeat jobs, where 165 jobs have
+loads in consecutive cycles. The third assertion of release 1.1, that two
+loads are never in consecutive cycles, would fire under this rule. It is
+replaced by a check in every run that a streamed window in stage 8 of the
+current generation has the step and word of the streaming word. The second
+assertion is kept, and we expect it to hold. A tail start comes after the
+last launch, so it falls in the three cycles before the last launched word
+reaches stage 4, which its exception already allows.
 
 A stream whose lanes all stop in its first window costs the pause of its
 start and up to seven slots of windows fetched ahead, which the step-cost
@@ -384,12 +451,19 @@ cycle in which the stream fetches its last window moves one cycle later. A lane 
 not match in full. When that stops the last lane, the stream's windows in
 stages 5 to 7 and the window it fetches in that cycle are dropped.
 
-After launching has stopped, a launched word whose first window is in
-stage 5 in cycle p starts a stream in that cycle if no word streams or
-waits in the hold, no stream starts or moves in cycle p and stage 4 is
-empty. Its second window enters stage 5 in cycle p + 1, every lane with a
-valid M offset takes part, and each has ceil(R / W) - 2 windows left, or
-none.
+After launching has stopped, window j of a word in stage 5 in cycle p, if
+it is a launched word's first window or a delayed window, starts a tail
+stream in that cycle when no lane of the stream has windows left, no word
+waits in the hold and no stream starts or moves in cycle p. Every lane with
+a valid M offset takes part for a launched word, and every lane that
+matched window j - 1 in full for a delayed one. When j = 1 and stage 4 is
+empty, the second window enters stage 5 in cycle p + 1 and each lane has
+ceil(R / W) - 2 windows left, or none. Otherwise the stream fetches window
+j + 1 onwards as a started stream does, and each lane has ceil(R / W) - j
+windows left, or none. Window j then belongs to the stream, so its
+write-back starts nothing, and stage 8 stops each lane whose window j did
+not match in full. This is the rule from release 1.2. Release 1.1 started
+a tail stream only from a launched word's first window with stage 4 empty.
 
 In cycle q a word may be launched only if no stream start, hold entry or
 delay line takes the cycle and a + b <= 4 - m. Here m is the number of
@@ -537,18 +611,53 @@ GGCA repeat, 260 and 232 bases (6, 0, 4)   2,331       2,331       2,337
 The bound is not met by every job that the engine can take.
 ``model/repeat_bound.py`` draws random repeat jobs (periods of one to eight
 bases, 40 to 400 bases, up to three edits) and fails if any exceeds its
-bound. Of 900 such jobs from seeds 7, 8 and 9, 29 still exceed it, by one
-to five cycles (``make check-step-cost-random`` in run r7), where the rule
-before this change missed it on 240 of them, by up to 249 cycles. In each of
-the 29 the loss lies after the last
-launch. A word launched among the last few of a job learns in stage 8 that
-it extends, and its next window reaches stage 5 some cycles after the last
-launched word, where the bound counts only the window itself. None of these
-jobs is in a vector set, and this item is open. Most of the 29 go when a
-word whose first window reaches stage 5 behind the last launched word may
-start its tail stream at once (5 jobs left over in the model). In the form
-we built, that change grew the engine past the outline's placed utilization
-limit of 72%, so it was not kept.
+bound. Of 900 such jobs from seeds 7, 8 and 9, release 1.1 takes 29 over
+the bound, by one to five cycles (``make check-step-cost-random`` in run
+r7), where the rule before the hold change missed it on 240 of them, by up
+to 249 cycles. In each of the 29 the loss
+lies after the last launch. A word launched among the last few of a job
+learns in stage 8 that it extends, and its next window reaches stage 5 some
+cycles after the last launched word, where the bound counts only the window
+itself. In three of them the late window is a delayed one, whose word
+streams only from its write-back. An earlier tail start while the last
+launched word is still in stage 4 left 5 jobs over in the model, but the
+form we built grew the engine past the outline's placed utilization limit
+of 72%, so it was not kept.
+
+The tail start of release 1.2 (see Extension windows) takes both the
+launched and the delayed windows and needs no new register. With it the
+model takes 2 of the 900 jobs over the bound (``make
+check-step-cost-random-eco``, which runs the three seeds on the model with
+the ECO's patches applied). Both are over by 3 cycles:
+
+===============================  ====  =====  =====  =====
+job                              seed  1.1    1.2    bound
+===============================  ====  =====  =====  =====
+296 and 247 bases (4, 4, 2)      8     2,223  2,223  2,220
+142 and 91 bases (2, 4, 2)       9     1,875  1,875  1,872
+===============================  ====  =====  =====  =====
+
+In both, word 28 of the last step has a lane that ends more than a window
+away, so it takes the tail stream, and then stops in its first window.
+Word 29 extends to its sequence end, but it passes stage 5 while the stream
+is taken and learns in stage 8 that it extends, so its stream starts at its
+write-back, three slots behind the last launched word. One stream at a time
+is what limits these two. We tried in the model letting a later word take
+over a stream that had fetched nothing yet, which left 8 jobs over, and
+taking it into the hold from stage 5, which left 6, so we kept neither.
+The bound itself is unchanged, because every term of its derivation still
+holds. The ECO removes empty slots after the last launch and adds no cycle
+that the bound does not count.
+
+Of the 900 jobs, 47 take fewer cycles under release 1.2 and 4 take more,
+by one to four cycles and all within their bounds. In the one we traced
+(306 and 268 bases, four cycles) a word that extends waits in the hold
+behind a tail stream that started before its own write-back. No job of
+the vector sets of release 1.1 changes its cycles. Twelve of the 900 jobs, nine of which release 1.1 takes over the
+bound, are added to the ``review`` set. Their tail streams start in stage 5
+from a first or a delayed window and run to the sequence end in each lane,
+with both odd and even window counts. The ``review`` set then costs 30,013
+cycles against a bound of 30,087 (30,042 under release 1.1).
 
 Throughput
 ----------
@@ -569,6 +678,9 @@ workload keeps the job input full, with 16 targets of 1,000 to 4,096 bases
 and queries with 2% edits. The cluster reaches 14.39 diagonals per cycle in
 the ``workload`` run of run r7, down from 14.92 with the former group route
 (run record Engine step cost: streamed extension windows).
+Under the tail start of release 1.2 every workload job keeps its cycles in
+the model (71,742 in all), so we expect the same figure. The bench has not
+yet measured it with the ECO.
 
 
 Memories
