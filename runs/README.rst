@@ -379,3 +379,12 @@ the backtrace SRAMs rest on their typical-only views and are estimates.
      - 0
      - 0
      - 445.504 x 237.6
+   * - tail streams that start at once, reference model of the ECO (``engine/tail_stream_model.rst``), 4fcbdf9
+     - engine
+     - model only
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not built
