@@ -44,10 +44,19 @@ def defined_modules(path):
     return set(re.findall(r"^\s*module\s+(\w+)", path.read_text(), re.M))
 
 
-def bench_sources(design, config):
+def config_macros(path):
+    config = tomllib.loads(path.read_text())
+    included = config.get("include", [])
+    macros = []
+    for name in [included] if isinstance(included, str) else included:
+        macros += config_macros(ROOT / name)
+    return macros + config.get("macro", [])
+
+
+def bench_sources(design, macros):
     models = []
     modelled = set()
-    for macro in config.get("macro", []):
+    for macro in macros:
         for model in macro.get("model", []):
             models.append(model)
             modelled |= defined_modules(ROOT / model)
@@ -187,8 +196,7 @@ def main():
 
     try:
         design = json.loads(DESIGN.read_text())
-        config = tomllib.loads(CONFIG.read_text())
-        sources = bench_sources(design, config)
+        sources = bench_sources(design, config_macros(CONFIG))
         period = design["clocks"][0]["period_ns"]
         runs = [entry.split() + [f"+period_ns={period:g}"] for entry in design["bench"]["plusargs"]]
         out.mkdir(parents=True, exist_ok=True)
