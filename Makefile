@@ -301,6 +301,11 @@ worst-paths:
 	python3 scripts/worst_paths.py --signoff engine=build/signoff/engine \
 	  --signoff cluster=build/signoff/cluster --flat build/flat_timing | tee build/worst_paths.rst
 
+.PHONY: worst-paths-eco
+worst-paths-eco:
+	python3 scripts/worst_paths.py --signoff engine_eco=build/signoff/engine_eco \
+	  --signoff cluster_eco=build/signoff/cluster_eco --flat build/flat_timing_eco | tee build/worst_paths_eco.rst
+
 # CELL AND POWER TABLES
 # Cells and area by class and power at TT by group, for each routed level. They
 # read what the layout and the sign-off run left in build/ and start neither.
