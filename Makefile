@@ -92,6 +92,8 @@ $(ECO_SOURCE)/applied: $(ECO_PATCHES) $(RTL_SOURCES) $(wildcard model/*.py model
 	sed -i 's#^\(-f \)\?rtl/#\1$(ECO_SOURCE)/rtl/#' $(ECO_SOURCE)/rtl/engine.f $(ECO_SOURCE)/rtl/cluster.f
 	printf '%s\n' $(ECO_PATCHES) > $@
 
+-include flow/engine_eco.mk
+
 # MEMORY VIEWS FOR POWER
 # Run-time copies of the kit memories' Liberty without their placeholder energies, so
 # that sign-off takes each memory at the specification's power.
