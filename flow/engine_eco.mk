@@ -6,7 +6,6 @@ ENGINE_ECO_BUILD := build/engine_eco
 ENGINE_ECO_SYNTH := $(ENGINE_ECO_BUILD)/synth
 ENGINE_ECO_FINAL := $(ENGINE_ECO_BUILD)/final
 ENGINE_ECO_NETLIST := $(ENGINE_ECO_SYNTH)/wfa_engine.v
-ENGINE_ECO_LIST := $(ENGINE_ECO_BUILD)/engine.f
 ENGINE_ECO_START := $(ENGINE_FINAL)/wfa_engine.odb
 
 .PHONY: synth-engine-eco
@@ -14,13 +13,9 @@ ENGINE_ECO_START := $(ENGINE_FINAL)/wfa_engine.odb
 synth-engine-eco: $(ENGINE_ECO_NETLIST)
 
 # SYNTHESIS
-# The release's file list, pointed at the patched copy
-$(ENGINE_ECO_LIST): $(ENGINE_LIST) $(ECO_SOURCE)/applied
-	mkdir -p $(dir $@)
-	sed -e 's|^\(\s*\)rtl/|\1$(ECO_SOURCE)/rtl/|' $< > $@
-
-$(ENGINE_ECO_NETLIST): $(ENGINE_ECO_LIST) $(ECO_SOURCE)/applied constraints/engine_func.sdc constraints/engine_crossings.sdc $(SYNTH_SCRIPT)
-	$(call synthesize,wfa_engine,$(ENGINE_ECO_LIST),constraints/engine_func.sdc,$(SYNTH_LIBS),$(call engine_macro_libs),,$(ENGINE_ECO_SYNTH))
+# The copy's file list names the patched sources.
+$(ENGINE_ECO_NETLIST): $(ECO_SOURCE)/applied constraints/engine_func.sdc constraints/engine_crossings.sdc $(SYNTH_SCRIPT)
+	$(call synthesize,wfa_engine,$(ECO_SOURCE)/rtl/engine.f,constraints/engine_func.sdc,$(SYNTH_LIBS),$(call engine_macro_libs),,$(ENGINE_ECO_SYNTH))
 
 # CHANGED CONES
 $(ENGINE_ECO_BUILD)/cones/patch.tsv: $(ENGINE_NETLIST) $(ENGINE_ECO_NETLIST) $(ENGINE_FINAL)/wfa_engine.v flow/scripts/eco_cones.py
@@ -76,3 +71,13 @@ $(ENGINE_ECO_FINAL)/wfa_engine.gds: $(ENGINE_ECO_FINAL)/wfa_engine.def flow/scri
 	  -rd gds_files=$(call engine_comma_list,$(ENGINE_GDS_FILES)) \
 	  -rd allow_empty='fakeregfile_.*' > $(ENGINE_ECO_BUILD)/logs/gds.log 2>&1 \
 	  || { tail -n 30 $(ENGINE_ECO_BUILD)/logs/gds.log; exit 1; }
+
+# EQUIVALENCE
+# The ECO's netlist against the patched RTL, with the patched synthesis' stages as hints
+# and the scan outputs left out, as for the placed release
+.PHONY: equiv-engine-eco
+equiv-engine-eco: $(ENGINE_ECO_BUILD)/equiv/passed
+
+$(ENGINE_ECO_BUILD)/equiv/passed: $(ENGINE_ECO_FINAL)/wfa_engine.v $(ENGINE_ECO_NETLIST) $(EQUIV_TEMPLATE)
+	$(call equivalence,wfa_engine,$(ECO_SOURCE)/rtl/engine.f,$(ENGINE_ECO_FINAL)/wfa_engine.v,$(ENGINE_ECO_SYNTH)/stages,$(ALL_VT_LIBS),$(call engine_macro_libs),core_clk ring_clk,$(ENGINE_ECO_BUILD)/equiv,scan_out)
+	touch $@

@@ -192,6 +192,27 @@ foreach line $lines {
   lappend new_registers [list $flop $clock $pins]
 }
 
+# REPLACED DRIVERS
+# A released net that carries a changed signal lets go of its driver, and the
+# patched cone that takes its place drives it below.
+set dropped_cells {}
+foreach line $lines {
+  set fields [split $line \t]
+  if {[lindex $fields 0] ne "drive"} {
+    continue
+  }
+  set net [$block findNet [db_name [lindex $fields 1]]]
+  if {$net eq "NULL"} {
+    error "net [lindex $fields 1] is not in the database"
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend dropped_cells [[$iterm getInst] getName]
+      $iterm disconnect
+    }
+  }
+}
+
 # NEW LOGIC
 set cell_lines {}
 foreach line $lines {
@@ -357,7 +378,7 @@ proc net_drivers {name} {
 }
 
 set swept 0
-set candidates {}
+set candidates $dropped_cells
 foreach name [lsort -unique $dropped_nets] {
   lappend candidates {*}[net_drivers $name]
 }

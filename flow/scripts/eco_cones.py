@@ -13,6 +13,10 @@ REGISTER = re.compile(r"^(DFF|SDF|ASYNC)")
 CLOCK_PINS = {"CLK", "rclk", "wclk"}
 PATTERN_BITS = 2048
 PROOF_SECONDS = 600
+FIX_PREFIX = "eco_fix_"
+FIX_NETS_TRIED = 24
+FIX_ROUNDS = 8
+FIX_CANDIDATES = 12
 PROOF_ROUNDS = 200
 LEAF_KINDS = ("port", "register", "gate", "macro", "undriven")
 
@@ -187,10 +191,10 @@ def pin_direction(library, master, pin):
 class Design:
     """A flat netlist with its drivers, kinds of cells and structural keys of nets."""
 
-    def __init__(self, path, library):
+    def __init__(self, path, library, parsed=None):
         self.path = path
         self.library = library
-        self.ports, self.instances = read_netlist(path, library)
+        self.ports, self.instances = parsed if parsed else read_netlist(path, library)
         self.driver = {}
         self.loads = {}
         for port, direction in self.ports.items():
@@ -409,11 +413,13 @@ def run_cec(old, new, pairs, leaf_names, folder, label):
 # COMPARISON
 
 class Comparison:
-    def __init__(self, old, new, kept_nets, folder):
+    def __init__(self, old, new, kept_nets, folder, cones=True):
         self.old = old
         self.new = new
         self.ids = {}
         self.folder = folder
+        old.keys = {}
+        new.keys = {}
         old_points = old.endpoints()
         new_points = new.endpoints()
         old_registers = old.registers()
@@ -477,6 +483,10 @@ class Comparison:
         self.refuted = len(refuted)
         self.changed += [points[number][0] for number in refuted]
         self.changed.sort()
+        self.cells = []
+        self.reuse = {}
+        if not cones:
+            return
 
         # REUSE
         # A net of the patched netlist is taken from the database where an old net with the
@@ -559,6 +569,213 @@ def cone(design, nets, reuse):
     return sorted(cells)
 
 
+# REPLACEMENT
+# A change in the RTL most often alters a few signals that many registers read. Rather
+# than copy every changed register's cone, the net of the released logic that carried
+# such a signal is given a new driver: the patched netlist's cone of the new signal.
+# Nets of the patched netlist that many changed endpoints read are tried against the
+# released nets whose values differ least from theirs, by simulation. A replacement is
+# kept where it mends changed endpoints and spoils no other. The released design with
+# the replacements is then compared again and proved in full, so a poor choice costs
+# cells, never a wrong result.
+
+def fanout_order(design, start):
+    """Nets that the given net reaches through logic, in an order that evaluates each after its inputs."""
+    reached = set()
+    stack = [start]
+    while stack:
+        net = stack.pop()
+        for name, _ in design.loads.get(net, []):
+            instance = design.instances[name]
+            if instance["kind"] != "logic":
+                continue
+            for pin, output in instance["pins"].items():
+                if pin_direction(design.library, instance["master"], pin) == "output" and output not in reached:
+                    reached.add(output)
+                    stack.append(output)
+    done = {start}
+    order = []
+    for net in design.order(sorted(reached)):
+        if net in reached:
+            order.append(net)
+    return order
+
+
+def resimulate(design, values, overrides, ones, leaf_values):
+    changed = dict(values)
+    changed.update(overrides)
+    for start in overrides:
+        for net in fanout_order(design, start):
+            if net in overrides:
+                continue
+            name, pin = design.driver[net]
+            tree = design.library[design.instances[name]["master"]]["trees"][pin]
+            pins = {}
+            for input_pin, input_net in design.inputs(name):
+                pins[input_pin] = changed[input_net] if input_net in changed else leaf_values(design.leaf(input_net))
+            changed[net] = evaluate(tree, pins, ones)
+    return changed
+
+
+def find_replacements(comparison, kept_nets):
+    old = comparison.old
+    new = comparison.new
+    ones = (1 << comparison.width) - 1
+
+    def leaf_value(leaf):
+        if leaf[0] == "const":
+            return ones if leaf[1] == "one" else 0
+        return comparison.leaf_values[leaf]
+
+    old_points = old.endpoints()
+    new_points = new.endpoints()
+    points = [point for point in new_points if point in old_points and point[2] not in CLOCK_PINS]
+    wanted = {point: comparison.new_values[new_points[point]] for point in points}
+    changed = set(comparison.changed)
+
+    old_nets = [net for net in old.driver if net in kept_nets and old.leaf(net) is None]
+    values = comparison.old_values
+    overrides = {}
+    replacements = []
+    for round_number in range(FIX_ROUNDS):
+        # Nets of the patched netlist by the changed endpoints that they reach
+        reach = {}
+        for point in changed:
+            for net in new.order([new_points[point]]):
+                reach[net] = reach.get(net, 0) + 1
+        old_by_value = {values[net]: net for net in old_nets}
+        tried = [net for net in sorted(reach, key=lambda net: -reach[net])
+                 if comparison.new_values[net] not in old_by_value][:FIX_NETS_TRIED]
+        found = False
+        for fix in tried:
+            target = comparison.new_values[fix]
+            inverse = ~target & ones
+            ranked = sorted(old_nets, key=lambda net: min((values[net] ^ target).bit_count(),
+                                                          (values[net] ^ inverse).bit_count()))[:FIX_CANDIDATES]
+            best = None
+            for candidate in ranked:
+                if candidate in overrides:
+                    continue
+                inverted = (values[candidate] ^ inverse).bit_count() < (values[candidate] ^ target).bit_count()
+                value = inverse if inverted else target
+                trial = resimulate(old, values, {**overrides, candidate: value}, ones, leaf_value)
+                mended = 0
+                spoiled = 0
+                for point in points:
+                    net = old_points[point]
+                    now = trial[net] if net in trial else leaf_value(old.leaf(net))
+                    if point in changed and now == wanted[point]:
+                        mended += 1
+                    elif point not in changed and now != wanted[point]:
+                        spoiled += 1
+                if spoiled == 0 and mended > 0 and (best is None or mended > best[1]):
+                    best = (candidate, mended, trial, value, inverted)
+            if best:
+                candidate, mended, trial, value, inverted = best
+                overrides[candidate] = value
+                values = trial
+                replacements.append((candidate, fix, inverted))
+                found = True
+                changed = {point for point in changed
+                           if (values[old_points[point]] if old_points[point] in values
+                               else leaf_value(old.leaf(old_points[point]))) != wanted[point]}
+                if not changed:
+                    return replacements, values
+        if not found:
+            break
+    return replacements, values
+
+
+def replaced_design(comparison, replacements, values):
+    """The released design with the replacement cones in, as a new Design, and the names of their cells."""
+    old = comparison.old
+    new = comparison.new
+    instances = {name: {"master": instance["master"], "pins": dict(instance["pins"])}
+                 for name, instance in old.instances.items()}
+    by_value = {}
+    for net in old.driver:
+        if old.leaf(net) is None and net in values:
+            by_value.setdefault(values[net], net)
+    names = {}
+    added = {}
+
+    def mapped(net):
+        """The released net, leaf or new register output that stands for a net of the patched netlist."""
+        leaf = new.leaf(net)
+        if leaf is not None:
+            if leaf[0] in ("register", "gate", "macro"):
+                if leaf[1] not in old.instances:
+                    added.setdefault(leaf[1], f"{FIX_PREFIX}q_{len(added)}")
+                    return added[leaf[1]]
+                return old.instances[leaf[1]]["pins"][leaf[2]]
+            if leaf[0] == "port":
+                return leaf[1]
+            if leaf[0] == "const":
+                tie = f"{FIX_PREFIX}const_{leaf[1]}"
+                instances.setdefault(tie, {"master": "TIEHIx1_ASAP7_75t_L" if leaf[1] == "one" else "TIELOx1_ASAP7_75t_L",
+                                           "pins": {"H" if leaf[1] == "one" else "L": tie}})
+                return tie
+            raise Failure(f"net {net} of the patched netlist has no driver")
+        if comparison.new_values[net] in by_value:
+            return by_value[comparison.new_values[net]]
+        return None
+
+    for old_net, fix, inverted in replacements:
+        root = f"{FIX_PREFIX}root_{old_net.strip('_')}" if inverted else old_net
+        if inverted:
+            names[f"{FIX_PREFIX}cell_{len(names)}"] = None
+            instances[f"{FIX_PREFIX}cell_{len(names) - 1}"] = {"master": "INVx2_ASAP7_75t_L",
+                                                             "pins": {"A": root, "Y": old_net}}
+        cells = []
+        seen = set()
+        stack = [fix]
+        while stack:
+            net = stack.pop()
+            if net != fix and (new.leaf(net) is not None or mapped(net) is not None):
+                continue
+            name, _ = new.driver[net]
+            if name in seen:
+                continue
+            seen.add(name)
+            cells.append(name)
+            stack.extend(input_net for _, input_net in new.inputs(name))
+        for name in cells:
+            names[f"{FIX_PREFIX}cell_{len(names)}"] = name
+        local = {name: fix_name for fix_name, name in names.items() if name in seen}
+        for name in cells:
+            instance = new.instances[name]
+            pins = {}
+            for pin, net in instance["pins"].items():
+                if pin_direction(new.library, instance["master"], pin) == "output":
+                    pins[pin] = root if net == fix else f"{FIX_PREFIX}{net.strip('_')}"
+                elif net != fix and mapped(net) is not None:
+                    pins[pin] = mapped(net)
+                else:
+                    pins[pin] = f"{FIX_PREFIX}{net.strip('_')}"
+            instances[local[name]] = {"master": instance["master"], "pins": pins}
+        driver, pin = old.driver[old_net]
+        instances[driver]["pins"][pin] = f"{FIX_PREFIX}released_{old_net.strip('_')}"
+    for name in list(names):
+        if names[name] is None:
+            names[name] = name
+
+    # New registers that the replacements read stand with open inputs, which the
+    # comparison then finds changed.
+    for name, output in added.items():
+        instance = new.instances[name]
+        pins = {}
+        for pin, net in instance["pins"].items():
+            if pin_direction(new.library, instance["master"], pin) == "output":
+                pins[pin] = output
+            elif pin == "CLK":
+                pins[pin] = mapped(net)
+            else:
+                pins[pin] = f"{FIX_PREFIX}open_{len(pins)}_{output}"
+        instances[name] = {"master": instance["master"], "pins": pins}
+    design = Design(f"{old.path} with replacements", old.library, (dict(old.ports), instances))
+    return design, sorted(names)
+
+
 # PATCH
 # One edit a line, fields split by tabs. A net is named as net:NAME for a new one,
 # db:NAME for one of the database, register:, gate: or macro:INSTANCE:PIN for an output
@@ -566,6 +783,8 @@ def cone(design, nets, reuse):
 
 def reference(design, net, reuse, new_nets):
     if net in reuse:
+        if reuse[net].startswith(FIX_PREFIX):
+            return f"net:{reuse[net]}"
         return f"db:{reuse[net]}"
     leaf = design.leaf(net)
     if leaf is None:
@@ -579,11 +798,30 @@ def reference(design, net, reuse, new_nets):
     return f"{leaf[0]}:{leaf[1]}:{leaf[2]}"
 
 
-def write_patch(path, comparison):
+def write_patch(path, comparison, fix_cells=(), replacements=()):
     new = comparison.new
+    patched = comparison.old
     new_nets = {}
     cell_names = {}
     lines = []
+    for old_net, _, _ in replacements:
+        lines.append(["drive", old_net])
+    kept = {old_net for old_net, _, _ in replacements}
+    for name in fix_cells:
+        instance = patched.instances[name]
+        fields = ["cell", name, instance["master"]]
+        for pin, net in sorted(instance["pins"].items()):
+            if pin_direction(patched.library, instance["master"], pin) == "output":
+                fields.append(f"{pin}=db:{net}" if net in kept else f"{pin}=net:{net}")
+                continue
+            leaf = patched.leaf(net)
+            if leaf is None:
+                fields.append(f"{pin}=net:{net}" if net.startswith(FIX_PREFIX) else f"{pin}=db:{net}")
+            elif leaf[0] in ("port", "const"):
+                fields.append(f"{pin}={leaf[0]}:{leaf[1]}")
+            else:
+                fields.append(f"{pin}={leaf[0]}:{leaf[1]}:{leaf[2]}")
+        lines.append(fields)
     for name in comparison.added:
         instance = new.instances[name]
         clock = new.leaf(instance["pins"]["CLK"])
@@ -641,22 +879,35 @@ def main():
         library = read_liberty(args.liberty)
         old = Design(args.old, library)
         new = Design(args.new, library)
-        comparison = Comparison(old, new, final_nets(args.final), folder)
-        nets = write_patch(folder / "patch.tsv", comparison)
+        kept = final_nets(args.final)
+        first = Comparison(old, new, kept, folder, cones=False)
+        replacements, values = find_replacements(first, kept) if first.changed else ([], None)
+        fix_cells = []
+        if replacements:
+            patched, fix_cells = replaced_design(first, replacements, values)
+            kept = kept | {net for net in patched.driver if net.startswith(FIX_PREFIX)}
+            comparison = Comparison(patched, new, kept, folder)
+            comparison.added = sorted(set(new.registers()) - set(old.registers()))
+        else:
+            comparison = Comparison(old, new, kept, folder)
+        nets = write_patch(folder / "patch.tsv", comparison, fix_cells, replacements)
     except (Failure, OSError) as error:
         print(f"eco_cones: FAIL {error}")
         return 1
     kinds = {}
-    for kind, _, _ in comparison.changed:
+    for kind, _, _ in first.changed:
         kinds[kind] = kinds.get(kind, 0) + 1
     figures = [
-        ("changed_endpoints", len(comparison.changed)),
+        ("changed_endpoints", len(first.changed)),
+        ("replaced_nets", len(replacements)),
+        ("replacement_cells", len(fix_cells)),
+        ("endpoints_left_changed", len(comparison.changed)),
         *((f"changed_{kind}_pins", count) for kind, count in sorted(kinds.items())),
         ("new_registers", len(comparison.added)),
         ("removed_registers", len(comparison.removed)),
-        ("same_structure", comparison.structural),
-        ("proved_equal", comparison.proved),
-        ("shown_different", comparison.refuted),
+        ("same_structure", first.structural),
+        ("proved_equal", first.proved),
+        ("shown_different", first.refuted),
         ("reused_nets", len(comparison.reuse)),
         ("new_cells", len(comparison.cells)),
         ("new_nets", nets),
@@ -664,8 +915,12 @@ def main():
     with open(folder / "cones.rpt", "w") as report:
         for name, count in figures:
             report.write(f"{name} {count}\n")
-        for kind, name, pin in comparison.changed:
+        for kind, name, pin in first.changed:
             report.write(f"changed {kind} {name} {pin}\n")
+        for old_net, fix, inverted in replacements:
+            report.write(f"replaced {old_net}\n")
+        for kind, name, pin in comparison.changed:
+            report.write(f"rebuilt {kind} {name} {pin}\n")
         for name in comparison.added:
             report.write(f"added {name}\n")
         for name in comparison.removed:
