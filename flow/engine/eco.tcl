@@ -312,7 +312,7 @@ foreach line $lines {
     $sink disconnect
     $sink connect $scan_in
     set names [lreplace $names $position $position]
-    lset chains $index [list [lreplace $header end end [llength $names]] $names]
+    lset chains $index [list "[join [lrange $header 0 end-1] { }] [llength $names]" $names]
   }
   foreach iterm [$flop getITerms] {
     if {[$iterm getNet] ne "NULL" && ![supply_pin $iterm]} {
@@ -554,7 +554,7 @@ foreach register $new_registers {
   $next_si connect [[$flop findITerm QN] getNet]
   lassign [lindex $chains $index] header names
   set names [linsert $names $position [string map {\\ {}} [$flop getName]]]
-  lset chains $index [list [lreplace $header end end [llength $names]] $names]
+  lset chains $index [list "[join [lrange $header 0 end-1] { }] [llength $names]" $names]
   incr chained
 }
 puts "eco: $chained new scan flops chained"
@@ -621,6 +621,7 @@ foreach net [$block getNets] {
   }
 }
 
+set held [hold_placement $new_names]
 estimate_parasitics -placement
 report_worst_slack -max > $build/reports/eco_repair.rpt
 report_worst_slack -min >> $build/reports/eco_repair.rpt
@@ -631,6 +632,7 @@ repair_timing -hold -hold_margin 10
 set_dont_use $hold_delay_cells
 report_worst_slack -max >> $build/reports/eco_repair.rpt
 report_worst_slack -min >> $build/reports/eco_repair.rpt
+release_placement $held
 
 foreach inst $kept {
   $inst setDoNotTouch 0

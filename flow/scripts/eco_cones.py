@@ -13,6 +13,7 @@ REGISTER = re.compile(r"^(DFF|SDF|ASYNC)")
 CLOCK_PINS = {"CLK", "rclk", "wclk"}
 PATTERN_BITS = 2048
 PROOF_SECONDS = 600
+REUSE_EXTRA_LEVELS = 1
 FIX_PREFIX = "eco_fix_"
 FIX_NETS_TRIED = 24
 FIX_ROUNDS = 8
@@ -317,6 +318,16 @@ class Design:
                 stack.extend((input_net, False) for _, input_net in self.inputs(name) if input_net not in done)
         return result
 
+    def depths(self):
+        """Levels of logic from the leaves to each net."""
+        if getattr(self, "depth", None) is None:
+            self.depth = {}
+            for net in self.order(list(self.driver)):
+                name, _ = self.driver[net]
+                self.depth[net] = 1 + max((self.depth.get(input_net, 0) for _, input_net in self.inputs(name)),
+                                          default=0)
+        return self.depth
+
     def signatures(self, leaf_values, ones):
         """Values of every net under random leaf values, one bit for each pattern."""
         values = {}
@@ -490,23 +501,31 @@ class Comparison:
 
         # REUSE
         # A net of the patched netlist is taken from the database where an old net with the
-        # same structure, or the same values and a proof, still stands there.
+        # same structure, or the same values and a proof, still stands there. A proved net
+        # is taken only if it lies at most one level of logic deeper than the patched one,
+        # because the released logic often computes the same signal late, off its critical
+        # paths, and new cells behind it then missed setup by 330 ps.
         by_key = {}
         by_value = {}
+        old_depth = old.depths()
         for net in old.driver:
             if net in kept_nets and old.leaf(net) is None:
                 by_key.setdefault(old.key(net, self.ids), net)
-                by_value.setdefault(self.old_values[net], net)
+                value = self.old_values[net]
+                if value not in by_value or old_depth[net] < old_depth[by_value[value]]:
+                    by_value[value] = net
         self.reuse = {}
         wanted = [new_points[point] for point in self.changed]
         wanted += [net for name in self.added for _, net in new.inputs(name)]
         reuse_candidates = {}
+        new_depth = new.depths()
         cone_nets = new.order(wanted)
         for number, net in enumerate(cone_nets):
             key = new.key(net, self.ids)
             if key in by_key:
                 self.reuse[net] = by_key[key]
-            elif self.new_values[net] in by_value:
+            elif (self.new_values[net] in by_value and
+                  old_depth[by_value[self.new_values[net]]] <= new_depth[net] + REUSE_EXTRA_LEVELS):
                 reuse_candidates[number] = (by_value[self.new_values[net]], net)
         proved, _ = self.settle(reuse_candidates, "reuse")
         for number in proved:
@@ -693,9 +712,12 @@ def replaced_design(comparison, replacements, values):
     instances = {name: {"master": instance["master"], "pins": dict(instance["pins"])}
                  for name, instance in old.instances.items()}
     by_value = {}
+    old_depth = old.depths()
+    new_depth = new.depths()
     for net in old.driver:
         if old.leaf(net) is None and net in values:
-            by_value.setdefault(values[net], net)
+            if values[net] not in by_value or old_depth[net] < old_depth[by_value[values[net]]]:
+                by_value[values[net]] = net
     names = {}
     added = {}
 
@@ -716,8 +738,9 @@ def replaced_design(comparison, replacements, values):
                                            "pins": {"H" if leaf[1] == "one" else "L": tie}})
                 return tie
             raise Failure(f"net {net} of the patched netlist has no driver")
-        if comparison.new_values[net] in by_value:
-            return by_value[comparison.new_values[net]]
+        match = by_value.get(comparison.new_values[net])
+        if match is not None and old_depth[match] <= new_depth[net] + REUSE_EXTRA_LEVELS:
+            return match
         return None
 
     for old_net, fix, inverted in replacements:
