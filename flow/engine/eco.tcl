@@ -672,27 +672,48 @@ puts "eco: wires of $destroyed nets removed"
 global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
 
 # The router can stop on a pin without access on a net that the patch did
-# not touch. Those nets lose their wires too, and it runs again.
-for {set attempt 0} {$attempt < 3} {incr attempt} {
-  if {![catch {detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1} message]} {
-    break
+# not touch. Those nets lose their wires too, and it runs again. A call that
+# ends with markers left is followed by another, which goes on from its wires.
+proc route_markers {path} {
+  if {![file exists $path]} {
+    error "no marker report $path"
   }
-  if {![string match *DRT-1231* $message] || $attempt == 2} {
-    error $message
-  }
-  puts "eco: detailed route stopped: $message"
-  foreach {- inst_name} [regexp -all -inline {(?:pin|instance|inst) ([^\s/]+)/} $message] {
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      continue
+  set file [open $path]
+  set count [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  return $count
+}
+
+set markers -1
+for {set attempt 0} {$attempt < 4} {incr attempt} {
+  if {[catch {detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1} message]} {
+    if {![string match *DRT-1231* $message]} {
+      error $message
     }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+    puts "eco: detailed route stopped: $message"
+    foreach {- inst_name} [regexp -all -inline {(?:pin|instance|inst) ([^\s/]+)/} $message] {
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
       }
     }
+    continue
   }
+  set markers [route_markers $build/reports/eco_drc.rpt]
+  puts "eco: detailed route call [expr {$attempt + 1}] left $markers markers"
+  if {$markers == 0} {
+    break
+  }
+}
+if {$markers != 0} {
+  write_db $build/route_failed.odb
+  error "detailed route left $markers markers, see $build/reports/eco_drc.rpt"
 }
 write_db $build/route.odb
 
@@ -731,7 +752,7 @@ foreach net [$block getNets] {
 set report [open $build/reports/eco.rpt w]
 foreach {label value} [list cells_added $added cells_removed $removed_cells cells_resized $resized \
   cells_moved $moved nets_rerouted $rerouted wires_removed $destroyed new_registers [llength $new_registers] \
-  removed_registers $removed scan_flops_chained $chained dead_cells_swept $swept] {
+  removed_registers $removed scan_flops_chained $chained dead_cells_swept $swept route_markers $markers] {
   puts $report "$label $value"
   puts "eco: $label $value"
 }
