@@ -379,3 +379,12 @@ the backtrace SRAMs rest on their typical-only views and are estimates.
      - 0
      - 0
      - 445.504 x 237.6
+   * - ECO stage on a stand-in change, first run (run record "Engine ECO flow"), 35ef457
+     - engine
+     - route
+     - -332.3 (flow)
+     - -34858 (flow)
+     - +10.1 (flow)
+     - not read
+     - 0
+     - 90.126 x 117.72
