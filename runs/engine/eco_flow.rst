@@ -171,59 +171,89 @@ nets at any depth; the second bounds their depth as described above.
      - 2 (chain 3)
    * - router markers left
      - 0
-     - 50, then 48, 31 after further calls
+     - 50, 48, 31, then 0 on the fourth call
    * - setup WNS after repair, placement estimate (flow)
      - -243
      - -255
    * - setup WNS, extracted (flow)
      - -332
-     - not reached
+     - -411
+   * - placed utilization
+     - not run
+     - 0.727
 
 Results and what failed
 -----------------------
 
-We count the ECO unfinished on the stand-in. What was run and read:
+We count the ECO unfinished on the stand-in. The second run was checked by
+sign-off (equiv, frozen and slack only, with the ECO level's configuration)
+and by our own checks:
 
-- The comparison and the stage ran to the end in the first run. The router
-  closed with 0 markers, the stage wrote every output, and
-  ``scripts/scan_shift.py`` passed on its netlist and chains file (8 chains,
-  4,258 flops, chain 3 now 596 long). That chains file was written with
-  braces around the port names, which the scan check refused. The header is
-  now written plainly, and the file of that run was mended by hand before
-  the check. The mended writer has not yet produced a file that the check
-  read.
-- Setup missed by 332 ps after extraction in the first run (TNS -34.9 ns, all
-  of it in the copied cones). The worst path ran through 12 levels of
-  released logic into a released net that the copied cone reused::
+.. list-table::
+   :header-rows: 1
 
-      _21636_/Y (AO21x2_ASAP7_75t_L)     1116.0
-      _29173_/Y (INVx1_ASAP7_75t_R)      1231.1
-      eco_422/Y (OA332x2_ASAP7_75t_SL)   1325.3
-      eco_424/Y (AO332x2_ASAP7_75t_SL)   1404.3
-      target_even_addr[1]/D              1416.4   slack -332.3
+   * - check
+     - result
+   * - sign-off equiv
+     - FAIL, 132 of 4,264 registers' next states differ from the patched
+       synthesis netlist
+   * - sign-off frozen
+     - FAIL on placement (444 cells removed) and clock_tree (2 flops added);
+       ports, pins, pin order and outline kept
+   * - sign-off slack
+     - FAIL, setup -378.8 ps at SS, hold +10.3 ps
+   * - scan shift on the ECO netlist and chains file
+     - PASS, 8 chains, 4,258 flops, chain 3 now 596 long
+   * - floorplan rules on the ECO DEF
+     - FAIL, placed utilization 0.727 over the rules' 0.72 (0.606
+       synthesized)
 
-  The depth bound did not cure it: the repair that may touch only new cells
-  ended at -255 ps on the placement estimate. The paths start at lane
-  registers and run through released logic that the release's own repairs
-  had sized, so the new cells alone cannot make up the time. Hold met in both
-  runs (+10.1 ps after extraction in the first).
-- The second run's detailed route did not close in four calls. The markers
-  lie on M6 and V5 over the wavefront memory ``u_store.u_m_x``, where the
-  rerouted nets cross it.
+The causes, as far as we have read them:
+
+- Equiv. Of the 132 registers, 108 are among the 140 whose cones were
+  copied, and 24 are lane registers that the replaced nets feed. The copied
+  cones and the replacement cones take released nets by the name that the
+  released synthesis netlist gives them. The release's repairs rebuilt
+  cones of logic and swapped pins after synthesis, so a net of that name in
+  the database need not carry the synthesis netlist's signal. The flow's
+  proofs compare two synthesis netlists and do not see this. The mend is to
+  take the released routed netlist as the old side of the comparison, so
+  that every net that the flow reuses or replaces is proved on the logic
+  that the database holds. That has not been done.
+- Slack. The worst paths run from a lane's stream registers through
+  released logic into copied cones of another lane (``s5_query``,
+  ``query_even_addr``, ``target_even_addr``). A released net that gains the
+  new loads keeps its small driver, because the repair may change only new
+  cells and nets::
+
+      _28757_/Y (OA332x1_ASAP7_75t_R)   19.7 fF  174.7 ps  1302.1
+      eco_459/Y (OA332x1_ASAP7_75t_SL)           105.1 ps  1407.1
+      s5_query[4]/D                                        1510.3   slack -411.2 (flow)
+
+  Freeing the drivers of nets that gain loads for the repair, and placing a
+  copied cone near its endpoint rather than at the middle of its pins, are
+  the next steps. Neither has been tried.
+- Frozen. The removed cells are the dead gates of the old cones and the
+  added clock sinks are the two new flops. Both are what an ECO does, so the
+  ECO level's [frozen] table needs them under except: every cell of the old
+  cones that the stage removes (the names change with the patch, so they are
+  best taken from the stage's own list) and the new flops on clock_tree.
+- Utilization. The released engine placed 0.72 or less. The ECO adds 755
+  cells and removes 444.
+- The first run's chains file was written with braces around the port
+  names, which the scan check refused. The header is now written plainly,
+  and the second run's file passed unedited.
 - The equivalence macro does not settle a routed netlist. On the first ECO
   netlist it reported 4,708 differing points, with the 15 clock-gate clones
   of the tree left without partners. The same macro on the released routed
-  netlist against the released RTL ended without an answer (exit 2). We read
-  both as a limit of the method, not as a verdict on the ECO. Sign-off's own
-  equiv check, which takes cloned clock gates, has not been run on an ECO
-  result yet.
+  netlist against the released RTL ended without an answer (exit 2). We
+  read both as a limit of the method, and took sign-off's equiv, which pairs
+  cloned clock gates, as the check.
 - The proof step was seen to find differences that simulation missed: 315
   endpoints with equal values on the random patterns were shown to differ.
-- Not run: the sign-off timing, frozen and equiv checks on an ECO database,
-  the floorplan check on the ECO DEF, and a stand-in with a removed
-  register. The code that unlinks a removed register from its chain has not
-  run.
-
+- Not run: a stand-in with a removed register (the code that unlinks one
+  from its chain has not run), and the rest of the sign-off checks on the
+  ECO level.
 
 Running it on the real change
 -----------------------------
