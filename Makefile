@@ -69,7 +69,7 @@ cells: $(ENGINE_SYNTH)/cells.tsv $(CLUSTER_SYNTH)/cells.tsv
 $(ENGINE_SYNTH)/cells.tsv: $(ENGINE_NETLIST)
 $(CLUSTER_SYNTH)/cells.tsv: $(CLUSTER_NETLIST)
 
--include flow/engine.mk flow/cluster.mk flow/views.mk flow/cluster_eco.mk
+-include flow/engine.mk flow/cluster.mk flow/views.mk
 
 # ECO SOURCES
 # A functional ECO leaves rtl/, model/ and the locked tests/cases/ as released. Its
@@ -91,6 +91,8 @@ $(ECO_SOURCE)/applied: $(ECO_PATCHES) $(RTL_SOURCES) $(wildcard model/*.py model
 	done
 	sed -i 's#^\(-f \)\?rtl/#\1$(ECO_SOURCE)/rtl/#' $(ECO_SOURCE)/rtl/engine.f $(ECO_SOURCE)/rtl/cluster.f
 	printf '%s\n' $(ECO_PATCHES) > $@
+
+-include flow/engine_eco.mk flow/cluster_eco.mk
 
 # MEMORY VIEWS FOR POWER
 # Run-time copies of the kit memories' Liberty without their placeholder energies, so
