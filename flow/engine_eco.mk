@@ -18,9 +18,11 @@ $(ENGINE_ECO_NETLIST): $(ECO_SOURCE)/applied constraints/engine_func.sdc constra
 	$(call synthesize,wfa_engine,$(ECO_SOURCE)/rtl/engine.f,constraints/engine_func.sdc,$(SYNTH_LIBS),$(call engine_macro_libs),,$(ENGINE_ECO_SYNTH))
 
 # CHANGED CONES
-$(ENGINE_ECO_BUILD)/cones/patch.tsv: $(ENGINE_NETLIST) $(ENGINE_ECO_NETLIST) $(ENGINE_FINAL)/wfa_engine.v flow/scripts/eco_cones.py
-	$(PYTHON) flow/scripts/eco_cones.py $(ENGINE_NETLIST) $(ENGINE_ECO_NETLIST) --final $(ENGINE_FINAL)/wfa_engine.v \
-	  --liberty $(SYNTH_LIBS) $(call engine_macro_libs) --out $(ENGINE_ECO_BUILD)/cones
+# The patched synthesis netlist is compared with the released routed netlist, which is
+# what the database holds, so every net that the ECO reuses is proved on the real logic.
+$(ENGINE_ECO_BUILD)/cones/patch.tsv: $(ENGINE_FINAL)/wfa_engine.v $(ENGINE_ECO_NETLIST) flow/scripts/eco_cones.py
+	$(PYTHON) flow/scripts/eco_cones.py $(ENGINE_FINAL)/wfa_engine.v $(ENGINE_ECO_NETLIST) \
+	  --liberty $(ALL_VT_LIBS) $(call engine_macro_libs) --out $(ENGINE_ECO_BUILD)/cones
 
 # ECO STAGE
 ENGINE_ECO_RESULTS := $(ENGINE_ECO_FINAL)/wfa_engine.def $(ENGINE_ECO_FINAL)/wfa_engine.v \

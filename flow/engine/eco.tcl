@@ -124,7 +124,7 @@ proc resolve {reference} {
       return [dict get $new_nets $rest]
     }
     db {
-      set net [$block findNet [db_name $rest]]
+      set net [$block findNet $rest]
       if {$net eq "NULL"} {
         error "net $rest is not in the database"
       }
@@ -192,27 +192,6 @@ foreach line $lines {
   lappend new_registers [list $flop $clock $pins]
 }
 
-# REPLACED DRIVERS
-# A released net that carries a changed signal lets go of its driver, and the
-# patched cone that takes its place drives it below.
-set dropped_cells {}
-foreach line $lines {
-  set fields [split $line \t]
-  if {[lindex $fields 0] ne "drive"} {
-    continue
-  }
-  set net [$block findNet [db_name [lindex $fields 1]]]
-  if {$net eq "NULL"} {
-    error "net [lindex $fields 1] is not in the database"
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lappend dropped_cells [[$iterm getInst] getName]
-      $iterm disconnect
-    }
-  }
-}
-
 # NEW LOGIC
 set cell_lines {}
 foreach line $lines {
@@ -236,7 +215,6 @@ foreach entry [concat $cell_lines [lmap register $new_registers {list [lindex $r
 }
 
 # ENDPOINTS
-# A clock gate's clones share its enable, so they move with it.
 set endpoints 0
 set dropped_nets {}
 foreach line $lines {
@@ -252,22 +230,12 @@ foreach line $lines {
     $bterm disconnect
     $bterm connect $net
   } else {
-    set insts [list [find_inst $name]]
-    if {$kind eq "gate"} {
-      foreach inst [$block getInsts] {
-        if {[string match [db_name $name]_clone* [$inst getName]]} {
-          lappend insts $inst
-        }
-      }
+    set iterm [[find_inst $name] findITerm $pin]
+    if {[$iterm getNet] ne "NULL"} {
+      lappend dropped_nets [[$iterm getNet] getName]
     }
-    foreach inst $insts {
-      set iterm [$inst findITerm $pin]
-      if {[$iterm getNet] ne "NULL"} {
-        lappend dropped_nets [[$iterm getNet] getName]
-      }
-      $iterm disconnect
-      $iterm connect $net
-    }
+    $iterm disconnect
+    $iterm connect $net
   }
   incr endpoints
 }
@@ -378,7 +346,7 @@ proc net_drivers {name} {
 }
 
 set swept 0
-set candidates $dropped_cells
+set candidates {}
 foreach name [lsort -unique $dropped_nets] {
   lappend candidates {*}[net_drivers $name]
 }

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Finds what a functional ECO changes between two synthesis netlists of one top."""
+"""Finds what a functional ECO changes between the released routed netlist and a patched synthesis netlist."""
 import argparse
 import gzip
 import random
@@ -9,15 +9,12 @@ import sys
 from pathlib import Path
 
 SCAN_OUTPUTS = re.compile(r"^scan_out\[\d+\]$")
+SCAN_PINS = ("SE", "SI")
 REGISTER = re.compile(r"^(DFF|SDF|ASYNC)")
 CLOCK_PINS = {"CLK", "rclk", "wclk"}
 PATTERN_BITS = 2048
 PROOF_SECONDS = 600
 REUSE_EXTRA_LEVELS = 1
-FIX_PREFIX = "eco_fix_"
-FIX_NETS_TRIED = 24
-FIX_ROUNDS = 8
-FIX_CANDIDATES = 12
 PROOF_ROUNDS = 200
 LEAF_KINDS = ("port", "register", "gate", "macro", "undriven")
 
@@ -53,7 +50,14 @@ def read_liberty(paths):
             if not sequential:
                 trees = {pin: parse_function(function) for pin, (direction, function) in pins.items()
                          if direction == "output" and function}
-            cells[name] = {"pins": pins, "sequential": sequential, "trees": trees}
+            flop = re.search(r"\bff\s*\(\s*(\w+)\s*,\s*(\w+)\s*\)\s*\{(.*?)\}", body, re.S)
+            state = None
+            if flop:
+                next_state = re.search(r"\bnext_state\s*:\s*\"([^\"]*)\"", flop.group(3))
+                clocked_on = re.search(r"\bclocked_on\s*:\s*\"([^\"]*)\"", flop.group(3))
+                state = (flop.group(1), flop.group(2), next_state.group(1) if next_state else None,
+                         clocked_on.group(1) if clocked_on else None)
+            cells[name] = {"pins": pins, "sequential": sequential, "trees": trees, "state": state}
     return cells
 
 
@@ -135,6 +139,47 @@ def evaluate(tree, values, ones):
     return left ^ right
 
 
+# The flow swaps plain flops for scan flops after the floorplan, on the same D, CLK and QN
+# nets. Two masters of different kinds are taken as one register only where Liberty gives
+# them the same outputs and, with SE low and SI either way, the same next state.
+SCAN_HELD = {"SE": 0}
+
+
+def same_register(library, old_master, new_master):
+    if old_master.split("x")[0] == new_master.split("x")[0]:
+        return True
+    old = library[old_master]
+    new = library[new_master]
+    if not (old["state"] and new["state"] and old["state"][2] and new["state"][2]):
+        return False
+    if old["state"][3] != new["state"][3]:
+        return False
+    rename = {old["state"][0]: new["state"][0], old["state"][1]: new["state"][1]}
+
+    def outputs(cell, names):
+        result = {}
+        for pin, (direction, function) in cell["pins"].items():
+            if direction == "output":
+                result[pin] = re.sub(r"\w+", lambda word: names.get(word.group(0), word.group(0)), function or "")
+        return result
+
+    if outputs(old, rename) != outputs(new, {}):
+        return False
+    old_inputs = {pin for pin, (direction, _) in old["pins"].items() if direction == "input"}
+    new_inputs = {pin for pin, (direction, _) in new["pins"].items() if direction == "input"}
+    if not new_inputs <= old_inputs or not set(SCAN_HELD) <= old_inputs - new_inputs:
+        return False
+    free = sorted(old_inputs - set(SCAN_HELD))
+    old_tree = parse_function(old["state"][2])
+    new_tree = parse_function(new["state"][2])
+    for number in range(1 << len(free)):
+        values = {pin: (number >> index) & 1 for index, pin in enumerate(free)}
+        values.update(SCAN_HELD)
+        if evaluate(old_tree, values, 1) != evaluate(new_tree, values, 1):
+            return False
+    return True
+
+
 # NETLIST
 
 def read_netlist(path, library):
@@ -152,6 +197,15 @@ def read_netlist(path, library):
             for bit in range(int(low), int(high) + 1):
                 ports[f"{name}[{bit}]"] = direction
     instances = {}
+    net_names = {port: port for port in ports}
+
+    def net_name(token):
+        name = plain(token)
+        stored = database_name(token)
+        if net_names.setdefault(name, stored) != stored:
+            raise Failure(f"{path}: nets {net_names[name]} and {stored} read alike")
+        return name
+
     for found in re.finditer(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", body, re.M | re.S):
         master, name, connections = found.groups()
         if master in ("input", "output", "wire", "assign"):
@@ -163,13 +217,17 @@ def read_netlist(path, library):
         for pin in re.finditer(r"\.(\w+)\s*\(\s*(\{[^}]*\}|[^()]*?)\s*\)", connections):
             pin_name, nets = pin.groups()
             if nets.startswith("{"):
-                bits = [plain(net) for net in nets[1:-1].split(",")]
+                bits = [net_name(net) for net in nets[1:-1].split(",")]
                 for index, net in enumerate(reversed(bits)):
                     pins[f"{pin_name}[{index}]"] = net
             elif nets:
-                pins[pin_name] = plain(nets)
+                pins[pin_name] = net_name(nets)
         instances[name] = {"master": master, "pins": pins}
-    return ports, instances
+    return ports, instances, net_names
+
+
+def clone_base(name):
+    return re.sub(r"_clone\d+$", "", name)
 
 
 def plain(net):
@@ -177,6 +235,15 @@ def plain(net):
     if net.startswith("\\"):
         return net[1:].strip()
     return net
+
+
+# The router keeps a bus bit of a port as name[3] and an escaped Verilog name with its
+# brackets escaped, so both spellings are kept for the nets of the database.
+def database_name(token):
+    token = token.strip()
+    if token.startswith("\\"):
+        return token[1:].strip().replace("[", "\\[").replace("]", "\\]")
+    return token
 
 
 def pin_direction(library, master, pin):
@@ -195,7 +262,7 @@ class Design:
     def __init__(self, path, library, parsed=None):
         self.path = path
         self.library = library
-        self.ports, self.instances = parsed if parsed else read_netlist(path, library)
+        self.ports, self.instances, self.net_names = parsed if parsed else read_netlist(path, library)
         self.driver = {}
         self.loads = {}
         for port, direction in self.ports.items():
@@ -272,6 +339,23 @@ class Design:
             self.keys[current] = ids.setdefault(shape, len(ids))
             stack.pop()
         return self.keys[net]
+
+    def clock_source(self, net):
+        """The port or clock gate behind a clock pin, through the tree's buffers and inverters."""
+        inverted = False
+        while True:
+            leaf = self.leaf(net)
+            if leaf is not None:
+                if leaf[0] == "gate":
+                    return ("gate", clone_base(leaf[1]), leaf[2]), inverted
+                return leaf, inverted
+            name, pin = self.driver[net]
+            inputs = self.inputs(name)
+            tree = self.library[self.instances[name]["master"]]["trees"][pin]
+            if len(inputs) != 1 or tree not in (("pin", inputs[0][0]), ("not", ("pin", inputs[0][0]))):
+                raise Failure(f"{self.path}: clock net {net} is driven by logic ({name})")
+            inverted ^= tree[0] == "not"
+            net = inputs[0][1]
 
     def endpoints(self):
         """Each endpoint as (kind, instance or port, pin) with the net that it reads."""
@@ -424,7 +508,7 @@ def run_cec(old, new, pairs, leaf_names, folder, label):
 # COMPARISON
 
 class Comparison:
-    def __init__(self, old, new, kept_nets, folder, cones=True):
+    def __init__(self, old, new, folder, cones=True):
         self.old = old
         self.new = new
         self.ids = {}
@@ -438,12 +522,32 @@ class Comparison:
         self.added = sorted(set(new_registers) - set(old_registers))
         self.removed = sorted(set(old_registers) - set(new_registers))
         for name in set(old_registers) & set(new_registers):
-            if old_registers[name]["master"].split("x")[0] != new_registers[name]["master"].split("x")[0]:
+            if not same_register(old.library, old_registers[name]["master"], new_registers[name]["master"]):
                 raise Failure(f"register {name} changed its kind from {old_registers[name]['master']} "
                               f"to {new_registers[name]['master']}")
-        vanished = [point for point in old_points if point not in new_points and point[1] not in self.removed]
+
+        # Each endpoint of the database is compared with its partner in the patched netlist,
+        # which is itself or, for a clone of a clock gate, the gate that it was cloned from.
+        # The scan pins that the flow added have none.
+        self.partner = {}
+        vanished = []
+        for point in old_points:
+            kind, name, pin = point
+            base = clone_base(name)
+            if point in new_points:
+                self.partner[point] = point
+            elif kind == "gate" and base != name and (kind, base, pin) in new_points:
+                self.partner[point] = (kind, base, pin)
+            elif kind == "register" and name in new_registers and pin in SCAN_PINS:
+                continue
+            elif name not in self.removed:
+                vanished.append(point)
         if vanished:
             raise Failure(f"{len(vanished)} endpoints vanished without their register, such as {vanished[0]}")
+        partnered = set(self.partner.values())
+        for kind, name, pin in new_points:
+            if (kind, name, pin) not in partnered and not (kind == "register" and name in self.added):
+                raise Failure(f"endpoint {name} {pin} is new and belongs to no new register")
 
         # Keys first, so that every leaf has its number
         for net in old_points.values():
@@ -471,16 +575,13 @@ class Comparison:
         self.changed = []
         self.structural = 0
         candidates = {}
-        points = sorted(new_points.items())
-        for number, (point, net) in enumerate(points):
+        points = sorted(self.partner.items())
+        for number, (point, partner) in enumerate(points):
             kind, name, pin = point
-            if kind == "register" and name in self.added:
-                continue
-            if point not in old_points:
-                raise Failure(f"endpoint {name} {pin} is new and belongs to no new register")
             old_net = old_points[point]
+            net = new_points[partner]
             if pin in CLOCK_PINS:
-                if old.key(old_net, self.ids) != new.key(net, self.ids):
+                if old.clock_source(old_net) != new.clock_source(net):
                     raise Failure(f"the clock of {name} changed, which this flow does not handle")
                 continue
             if old.key(old_net, self.ids) == new.key(net, self.ids):
@@ -509,13 +610,13 @@ class Comparison:
         by_value = {}
         old_depth = old.depths()
         for net in old.driver:
-            if net in kept_nets and old.leaf(net) is None:
+            if old.leaf(net) is None:
                 by_key.setdefault(old.key(net, self.ids), net)
                 value = self.old_values[net]
                 if value not in by_value or old_depth[net] < old_depth[by_value[value]]:
                     by_value[value] = net
         self.reuse = {}
-        wanted = [new_points[point] for point in self.changed]
+        wanted = [new_points[self.partner[point]] for point in self.changed]
         wanted += [net for name in self.added for _, net in new.inputs(name)]
         reuse_candidates = {}
         new_depth = new.depths()
@@ -588,227 +689,14 @@ def cone(design, nets, reuse):
     return sorted(cells)
 
 
-# REPLACEMENT
-# A change in the RTL most often alters a few signals that many registers read. Rather
-# than copy every changed register's cone, the net of the released logic that carried
-# such a signal is given a new driver: the patched netlist's cone of the new signal.
-# Nets of the patched netlist that many changed endpoints read are tried against the
-# released nets whose values differ least from theirs, by simulation. A replacement is
-# kept where it mends changed endpoints and spoils no other. The released design with
-# the replacements is then compared again and proved in full, so a poor choice costs
-# cells, never a wrong result.
-
-def fanout_order(design, start):
-    """Nets that the given net reaches through logic, in an order that evaluates each after its inputs."""
-    reached = set()
-    stack = [start]
-    while stack:
-        net = stack.pop()
-        for name, _ in design.loads.get(net, []):
-            instance = design.instances[name]
-            if instance["kind"] != "logic":
-                continue
-            for pin, output in instance["pins"].items():
-                if pin_direction(design.library, instance["master"], pin) == "output" and output not in reached:
-                    reached.add(output)
-                    stack.append(output)
-    done = {start}
-    order = []
-    for net in design.order(sorted(reached)):
-        if net in reached:
-            order.append(net)
-    return order
-
-
-def resimulate(design, values, overrides, ones, leaf_values):
-    changed = dict(values)
-    changed.update(overrides)
-    for start in overrides:
-        for net in fanout_order(design, start):
-            if net in overrides:
-                continue
-            name, pin = design.driver[net]
-            tree = design.library[design.instances[name]["master"]]["trees"][pin]
-            pins = {}
-            for input_pin, input_net in design.inputs(name):
-                pins[input_pin] = changed[input_net] if input_net in changed else leaf_values(design.leaf(input_net))
-            changed[net] = evaluate(tree, pins, ones)
-    return changed
-
-
-def find_replacements(comparison, kept_nets):
-    old = comparison.old
-    new = comparison.new
-    ones = (1 << comparison.width) - 1
-
-    def leaf_value(leaf):
-        if leaf[0] == "const":
-            return ones if leaf[1] == "one" else 0
-        return comparison.leaf_values[leaf]
-
-    old_points = old.endpoints()
-    new_points = new.endpoints()
-    points = [point for point in new_points if point in old_points and point[2] not in CLOCK_PINS]
-    wanted = {point: comparison.new_values[new_points[point]] for point in points}
-    changed = set(comparison.changed)
-
-    old_nets = [net for net in old.driver if net in kept_nets and old.leaf(net) is None]
-    values = comparison.old_values
-    overrides = {}
-    replacements = []
-    for round_number in range(FIX_ROUNDS):
-        # Nets of the patched netlist by the changed endpoints that they reach
-        reach = {}
-        for point in changed:
-            for net in new.order([new_points[point]]):
-                reach[net] = reach.get(net, 0) + 1
-        old_by_value = {values[net]: net for net in old_nets}
-        tried = [net for net in sorted(reach, key=lambda net: -reach[net])
-                 if comparison.new_values[net] not in old_by_value][:FIX_NETS_TRIED]
-        found = False
-        for fix in tried:
-            target = comparison.new_values[fix]
-            inverse = ~target & ones
-            ranked = sorted(old_nets, key=lambda net: min((values[net] ^ target).bit_count(),
-                                                          (values[net] ^ inverse).bit_count()))[:FIX_CANDIDATES]
-            best = None
-            for candidate in ranked:
-                if candidate in overrides:
-                    continue
-                inverted = (values[candidate] ^ inverse).bit_count() < (values[candidate] ^ target).bit_count()
-                value = inverse if inverted else target
-                trial = resimulate(old, values, {**overrides, candidate: value}, ones, leaf_value)
-                mended = 0
-                spoiled = 0
-                for point in points:
-                    net = old_points[point]
-                    now = trial[net] if net in trial else leaf_value(old.leaf(net))
-                    if point in changed and now == wanted[point]:
-                        mended += 1
-                    elif point not in changed and now != wanted[point]:
-                        spoiled += 1
-                if spoiled == 0 and mended > 0 and (best is None or mended > best[1]):
-                    best = (candidate, mended, trial, value, inverted)
-            if best:
-                candidate, mended, trial, value, inverted = best
-                overrides[candidate] = value
-                values = trial
-                replacements.append((candidate, fix, inverted))
-                found = True
-                changed = {point for point in changed
-                           if (values[old_points[point]] if old_points[point] in values
-                               else leaf_value(old.leaf(old_points[point]))) != wanted[point]}
-                if not changed:
-                    return replacements, values
-        if not found:
-            break
-    return replacements, values
-
-
-def replaced_design(comparison, replacements, values):
-    """The released design with the replacement cones in, as a new Design, and the names of their cells."""
-    old = comparison.old
-    new = comparison.new
-    instances = {name: {"master": instance["master"], "pins": dict(instance["pins"])}
-                 for name, instance in old.instances.items()}
-    by_value = {}
-    old_depth = old.depths()
-    new_depth = new.depths()
-    for net in old.driver:
-        if old.leaf(net) is None and net in values:
-            if values[net] not in by_value or old_depth[net] < old_depth[by_value[values[net]]]:
-                by_value[values[net]] = net
-    names = {}
-    added = {}
-
-    def mapped(net):
-        """The released net, leaf or new register output that stands for a net of the patched netlist."""
-        leaf = new.leaf(net)
-        if leaf is not None:
-            if leaf[0] in ("register", "gate", "macro"):
-                if leaf[1] not in old.instances:
-                    added.setdefault(leaf[1], f"{FIX_PREFIX}q_{len(added)}")
-                    return added[leaf[1]]
-                return old.instances[leaf[1]]["pins"][leaf[2]]
-            if leaf[0] == "port":
-                return leaf[1]
-            if leaf[0] == "const":
-                tie = f"{FIX_PREFIX}const_{leaf[1]}"
-                instances.setdefault(tie, {"master": "TIEHIx1_ASAP7_75t_L" if leaf[1] == "one" else "TIELOx1_ASAP7_75t_L",
-                                           "pins": {"H" if leaf[1] == "one" else "L": tie}})
-                return tie
-            raise Failure(f"net {net} of the patched netlist has no driver")
-        match = by_value.get(comparison.new_values[net])
-        if match is not None and old_depth[match] <= new_depth[net] + REUSE_EXTRA_LEVELS:
-            return match
-        return None
-
-    for old_net, fix, inverted in replacements:
-        root = f"{FIX_PREFIX}root_{old_net.strip('_')}" if inverted else old_net
-        if inverted:
-            names[f"{FIX_PREFIX}cell_{len(names)}"] = None
-            instances[f"{FIX_PREFIX}cell_{len(names) - 1}"] = {"master": "INVx2_ASAP7_75t_L",
-                                                             "pins": {"A": root, "Y": old_net}}
-        cells = []
-        seen = set()
-        stack = [fix]
-        while stack:
-            net = stack.pop()
-            if net != fix and (new.leaf(net) is not None or mapped(net) is not None):
-                continue
-            name, _ = new.driver[net]
-            if name in seen:
-                continue
-            seen.add(name)
-            cells.append(name)
-            stack.extend(input_net for _, input_net in new.inputs(name))
-        for name in cells:
-            names[f"{FIX_PREFIX}cell_{len(names)}"] = name
-        local = {name: fix_name for fix_name, name in names.items() if name in seen}
-        for name in cells:
-            instance = new.instances[name]
-            pins = {}
-            for pin, net in instance["pins"].items():
-                if pin_direction(new.library, instance["master"], pin) == "output":
-                    pins[pin] = root if net == fix else f"{FIX_PREFIX}{net.strip('_')}"
-                elif net != fix and mapped(net) is not None:
-                    pins[pin] = mapped(net)
-                else:
-                    pins[pin] = f"{FIX_PREFIX}{net.strip('_')}"
-            instances[local[name]] = {"master": instance["master"], "pins": pins}
-        driver, pin = old.driver[old_net]
-        instances[driver]["pins"][pin] = f"{FIX_PREFIX}released_{old_net.strip('_')}"
-    for name in list(names):
-        if names[name] is None:
-            names[name] = name
-
-    # New registers that the replacements read stand with open inputs, which the
-    # comparison then finds changed.
-    for name, output in added.items():
-        instance = new.instances[name]
-        pins = {}
-        for pin, net in instance["pins"].items():
-            if pin_direction(new.library, instance["master"], pin) == "output":
-                pins[pin] = output
-            elif pin == "CLK":
-                pins[pin] = mapped(net)
-            else:
-                pins[pin] = f"{FIX_PREFIX}open_{len(pins)}_{output}"
-        instances[name] = {"master": instance["master"], "pins": pins}
-    design = Design(f"{old.path} with replacements", old.library, (dict(old.ports), instances))
-    return design, sorted(names)
-
-
 # PATCH
 # One edit a line, fields split by tabs. A net is named as net:NAME for a new one,
-# db:NAME for one of the database, register:, gate: or macro:INSTANCE:PIN for an output
-# pin, port:NAME or const:one and const:zero.
+# db:NAME for one of the database (as the database spells it), register:, gate: or
+# macro:INSTANCE:PIN for an output pin, port:NAME or const:one and const:zero.
 
-def reference(design, net, reuse, new_nets):
+def reference(design, net, reuse, new_nets, names):
     if net in reuse:
-        if reuse[net].startswith(FIX_PREFIX):
-            return f"net:{reuse[net]}"
-        return f"db:{reuse[net]}"
+        return f"db:{names[reuse[net]]}"
     leaf = design.leaf(net)
     if leaf is None:
         return f"net:{new_nets.setdefault(net, f'eco_net_{len(new_nets)}')}"
@@ -821,37 +709,19 @@ def reference(design, net, reuse, new_nets):
     return f"{leaf[0]}:{leaf[1]}:{leaf[2]}"
 
 
-def write_patch(path, comparison, fix_cells=(), replacements=()):
+def write_patch(path, comparison):
     new = comparison.new
-    patched = comparison.old
+    names = comparison.old.net_names
     new_nets = {}
     cell_names = {}
     lines = []
-    for old_net, _, _ in replacements:
-        lines.append(["drive", old_net])
-    kept = {old_net for old_net, _, _ in replacements}
-    for name in fix_cells:
-        instance = patched.instances[name]
-        fields = ["cell", name, instance["master"]]
-        for pin, net in sorted(instance["pins"].items()):
-            if pin_direction(patched.library, instance["master"], pin) == "output":
-                fields.append(f"{pin}=db:{net}" if net in kept else f"{pin}=net:{net}")
-                continue
-            leaf = patched.leaf(net)
-            if leaf is None:
-                fields.append(f"{pin}=net:{net}" if net.startswith(FIX_PREFIX) else f"{pin}=db:{net}")
-            elif leaf[0] in ("port", "const"):
-                fields.append(f"{pin}={leaf[0]}:{leaf[1]}")
-            else:
-                fields.append(f"{pin}={leaf[0]}:{leaf[1]}:{leaf[2]}")
-        lines.append(fields)
     for name in comparison.added:
         instance = new.instances[name]
         clock = new.leaf(instance["pins"]["CLK"])
         if clock is None or clock[0] not in ("port", "gate"):
             raise Failure(f"new register {name} is clocked by logic")
         fields = ["register", name, instance["master"], f"{clock[0]}:{clock[1]}"]
-        fields += [f"{pin}={reference(new, net, comparison.reuse, new_nets)}" for pin, net in new.inputs(name)
+        fields += [f"{pin}={reference(new, net, comparison.reuse, new_nets, names)}" for pin, net in new.inputs(name)
                    if pin != "CLK"]
         lines.append(fields)
     for number, name in enumerate(comparison.cells):
@@ -864,12 +734,13 @@ def write_patch(path, comparison, fix_cells=(), replacements=()):
                 if net in new.loads or net in new.ports:
                     fields.append(f"{pin}=net:{new_nets.setdefault(net, f'eco_net_{len(new_nets)}')}")
             else:
-                fields.append(f"{pin}={reference(new, net, comparison.reuse, new_nets)}")
+                fields.append(f"{pin}={reference(new, net, comparison.reuse, new_nets, names)}")
         lines.append(fields)
     points = comparison.new.endpoints()
     for point in comparison.changed:
         kind, name, pin = point
-        lines.append(["connect", kind, name, pin, reference(new, points[point], comparison.reuse, new_nets)])
+        net = points[comparison.partner[point]]
+        lines.append(["connect", kind, name, pin, reference(new, net, comparison.reuse, new_nets, names)])
     for name in comparison.removed:
         lines.append(["remove", name])
     with open(path, "w") as patch:
@@ -878,21 +749,10 @@ def write_patch(path, comparison, fix_cells=(), replacements=()):
     return len(new_nets)
 
 
-def final_nets(path):
-    """Nets of the routed netlist, in the plain form of the synthesis netlists."""
-    nets = set()
-    with open(path) as netlist:
-        for line in netlist:
-            for found in re.finditer(r"\.\w+\((\\\S+|[^()\s,]+)\s*\)", line):
-                nets.add(plain(found.group(1)).replace("\\[", "[").replace("\\]", "]"))
-    return nets
-
-
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("old", help="released synthesis netlist")
+    parser.add_argument("old", help="released routed netlist, written from the database that the ECO edits")
     parser.add_argument("new", help="patched synthesis netlist")
-    parser.add_argument("--final", required=True, help="released routed netlist, for the nets that it keeps")
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--out", required=True, help="folder of the edit list and report")
     args = parser.parse_args()
@@ -902,35 +762,22 @@ def main():
         library = read_liberty(args.liberty)
         old = Design(args.old, library)
         new = Design(args.new, library)
-        kept = final_nets(args.final)
-        first = Comparison(old, new, kept, folder, cones=False)
-        replacements, values = find_replacements(first, kept) if first.changed else ([], None)
-        fix_cells = []
-        if replacements:
-            patched, fix_cells = replaced_design(first, replacements, values)
-            kept = kept | {net for net in patched.driver if net.startswith(FIX_PREFIX)}
-            comparison = Comparison(patched, new, kept, folder)
-            comparison.added = sorted(set(new.registers()) - set(old.registers()))
-        else:
-            comparison = Comparison(old, new, kept, folder)
-        nets = write_patch(folder / "patch.tsv", comparison, fix_cells, replacements)
+        comparison = Comparison(old, new, folder)
+        nets = write_patch(folder / "patch.tsv", comparison)
     except (Failure, OSError) as error:
         print(f"eco_cones: FAIL {error}")
         return 1
     kinds = {}
-    for kind, _, _ in first.changed:
+    for kind, _, _ in comparison.changed:
         kinds[kind] = kinds.get(kind, 0) + 1
     figures = [
-        ("changed_endpoints", len(first.changed)),
-        ("replaced_nets", len(replacements)),
-        ("replacement_cells", len(fix_cells)),
-        ("endpoints_left_changed", len(comparison.changed)),
+        ("changed_endpoints", len(comparison.changed)),
         *((f"changed_{kind}_pins", count) for kind, count in sorted(kinds.items())),
         ("new_registers", len(comparison.added)),
         ("removed_registers", len(comparison.removed)),
-        ("same_structure", first.structural),
-        ("proved_equal", first.proved),
-        ("shown_different", first.refuted),
+        ("same_structure", comparison.structural),
+        ("proved_equal", comparison.proved),
+        ("shown_different", comparison.refuted),
         ("reused_nets", len(comparison.reuse)),
         ("new_cells", len(comparison.cells)),
         ("new_nets", nets),
@@ -938,12 +785,8 @@ def main():
     with open(folder / "cones.rpt", "w") as report:
         for name, count in figures:
             report.write(f"{name} {count}\n")
-        for kind, name, pin in first.changed:
-            report.write(f"changed {kind} {name} {pin}\n")
-        for old_net, fix, inverted in replacements:
-            report.write(f"replaced {old_net}\n")
         for kind, name, pin in comparison.changed:
-            report.write(f"rebuilt {kind} {name} {pin}\n")
+            report.write(f"changed {kind} {name} {pin}\n")
         for name in comparison.added:
             report.write(f"added {name}\n")
         for name in comparison.removed:
