@@ -373,8 +373,10 @@ while {[llength $candidates] > 0} {
 puts "eco: $swept dead cells removed, $removed registers removed"
 
 # FIRST PLACES
-# Each new cell starts at the middle of the pins that it connects to, taken
-# again as its neighbours find their places.
+# Each new cell starts between the drivers of its inputs and the loads of its
+# outputs, taken again as its neighbours find their places. A released net
+# that a new cell reads counts by its driver alone, because its other loads
+# may lie in any lane.
 proc pin_places {inst} {
   set xs {}
   set ys {}
@@ -383,9 +385,13 @@ proc pin_places {inst} {
     if {$net eq "NULL" || [supply_pin $iterm] || [$net getSigType] eq "CLOCK"} {
       continue
     }
+    set input [$iterm isInputSignal]
     foreach other [$net getITerms] {
       set other_inst [$other getInst]
-      if {$other_inst ne $inst && [$other_inst getPlacementStatus] ne "NONE"} {
+      if {$other_inst eq $inst || [$other_inst getPlacementStatus] eq "NONE"} {
+        continue
+      }
+      if {($input && [$other isOutputSignal]) || (!$input && [$other isInputSignal])} {
         lassign [centre [$other_inst getBBox]] x y
         lappend xs $x
         lappend ys $y
@@ -400,7 +406,7 @@ proc pin_places {inst} {
   return [list $xs $ys]
 }
 
-for {set pass 0} {$pass < 4} {incr pass} {
+for {set pass 0} {$pass < 12} {incr pass} {
   foreach inst $new_cells {
     lassign [pin_places $inst] xs ys
     if {[llength $xs] == 0} {
@@ -562,44 +568,64 @@ global_connect
 set held [hold_placement $new_names]
 detailed_placement
 release_placement $held
+global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
+
+proc slack_line {label} {
+  return [format "%s setup %.1f hold %.1f" $label [sta::worst_slack -max] [sta::worst_slack -min]]
+}
+
+estimate_parasitics -global_routing
+set repair_report [open $build/reports/eco_repair.rpt w]
+puts $repair_report [slack_line "global route before repair"]
 
 # TIMING REPAIR
-# Repairs may change the new logic and its nets alone, so the rest of the
-# block is held for them.
+# Repairs may change the new logic and the released nets that gained loads,
+# with their drivers, which they may size or buffer. The rest of the block is
+# held for them.
+set gained [dict create]
+set free_cells $new_names
+foreach net [$block getNets] {
+  if {[$net isSpecial] || ![dict exists $released_pins [$net getName]]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [dict exists $new_names [[$iterm getInst] getName]]} {
+      dict set gained [$net getName] 1
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL"} {
+        dict set free_cells [[$driver getInst] getName] 1
+      }
+      break
+    }
+  }
+}
 set kept {}
 foreach inst [$block getInsts] {
-  if {![dict exists $new_names [$inst getName]] && ![$inst isDoNotTouch]} {
+  if {![dict exists $free_cells [$inst getName]] && ![$inst isDoNotTouch]} {
     $inst setDoNotTouch 1
     lappend kept $inst
   }
 }
 set kept_nets {}
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net isDoNotTouch] || [dict exists $new_nets [$net getName]]} {
+  set name [$net getName]
+  if {[$net isSpecial] || [$net isDoNotTouch] || [dict exists $new_nets $name] || [dict exists $gained $name]} {
     continue
   }
-  set new_driver 0
   set driver [$net getFirstOutput]
-  if {$driver ne "NULL" && [dict exists $new_names [[$driver getInst] getName]]} {
-    set new_driver 1
-  }
-  if {!$new_driver} {
+  if {$driver eq "NULL" || ![dict exists $new_names [[$driver getInst] getName]]} {
     $net setDoNotTouch 1
     lappend kept_nets $net
   }
 }
 
-set held [hold_placement $new_names]
-estimate_parasitics -placement
-report_worst_slack -max > $build/reports/eco_repair.rpt
-report_worst_slack -min >> $build/reports/eco_repair.rpt
+global_route -start_incremental
+set held [hold_placement $free_cells]
 repair_design
 repair_timing -setup -setup_margin 5
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin 10
 set_dont_use $hold_delay_cells
-report_worst_slack -max >> $build/reports/eco_repair.rpt
-report_worst_slack -min >> $build/reports/eco_repair.rpt
 release_placement $held
 
 foreach inst $kept {
@@ -622,6 +648,14 @@ set held [hold_placement $moving]
 detailed_placement
 release_placement $held
 check_placement
+global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
+estimate_parasitics -global_routing
+set grt_setup [sta::worst_slack -max]
+set grt_hold [sta::worst_slack -min]
+puts $repair_report [slack_line "global route after repair"]
+close $repair_report
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew capacitance fanout} \
+  > $build/reports/eco_grt_paths.rpt
 
 # ROUTING
 # Nets whose pins changed or moved lose their wires and are routed again.
@@ -637,7 +671,6 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: wires of $destroyed nets removed"
-global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
 
 # The router can stop on a pin without access on a net that the patch did
 # not touch. Those nets lose their wires too, and it runs again. A call that
@@ -720,7 +753,8 @@ foreach net [$block getNets] {
 set report [open $build/reports/eco.rpt w]
 foreach {label value} [list cells_added $added cells_removed $removed_cells cells_resized $resized \
   cells_moved $moved nets_rerouted $rerouted wires_removed $destroyed new_registers [llength $new_registers] \
-  removed_registers $removed scan_flops_chained $chained dead_cells_swept $swept route_markers $markers] {
+  removed_registers $removed scan_flops_chained $chained dead_cells_swept $swept route_markers $markers \
+  nets_gaining_loads [dict size $gained] grt_setup_ps [format %.1f $grt_setup] grt_hold_ps [format %.1f $grt_hold]] {
   puts $report "$label $value"
   puts "eco: $label $value"
 }
