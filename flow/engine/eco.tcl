@@ -620,7 +620,7 @@ foreach net [$block getNets] {
 }
 
 global_route -start_incremental
-set held [hold_placement $free_cells]
+set held [hold_placement $new_names]
 repair_design
 repair_timing -setup -setup_margin 5
 unset_dont_use $hold_delay_cells
