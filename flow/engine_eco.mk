@@ -49,7 +49,8 @@ $(ENGINE_ECO_BUILD)/start.odb: $(ENGINE_ECO_START)
 	mkdir -p $(dir $@)
 	cp $< $@
 
-$(ENGINE_ECO_RESULTS) $(ENGINE_ECO_BUILD)/scan_chains_tree.txt &: $(ENGINE_ECO_BUILD)/start.odb \
+$(ENGINE_ECO_RESULTS) $(ENGINE_ECO_BUILD)/scan_chains_tree.txt $(ENGINE_ECO_BUILD)/reports/frozen_except.toml &: \
+  $(ENGINE_ECO_BUILD)/start.odb \
   $(ENGINE_ECO_BUILD)/cones/patch.tsv $(ENGINE_BUILD)/scan_chains_tree.txt $(ENGINE_SDC_FILES) \
   flow/engine/eco.tcl flow/engine/setup.tcl flow/engine/scan_stitch.tcl
 	$(call engine_eco_stage,eco.tcl,eco,ENGINE_ECO_PATCH=$(abspath $(ENGINE_ECO_BUILD)/cones/patch.tsv) \
@@ -59,6 +60,13 @@ $(ENGINE_ECO_RESULTS) $(ENGINE_ECO_BUILD)/scan_chains_tree.txt &: $(ENGINE_ECO_B
 $(ENGINE_ECO_BUILD)/reports/route_wns.rpt: $(ENGINE_ECO_RESULTS) $(ENGINE_FUNC_SDC) flow/engine/report.tcl
 	$(call engine_eco_stage,report.tcl,report_route,ENGINE_STAGE=route)
 	@cat $@
+
+# FROZEN EXCEPTIONS
+# The cells that the ECO removes and the flops that it adds, with their reasons, as the
+# stage lists them, go into the committed file that sign-off reads.
+.PHONY: frozen-except-engine-eco
+frozen-except-engine-eco: $(ENGINE_ECO_BUILD)/reports/frozen_except.toml
+	cp $< signoff/engine_eco_except.toml
 
 # VIEWS AND GDS
 $(ENGINE_ECO_FINAL)/wfa_engine_%.lib: $(ENGINE_ECO_RESULTS) $(ENGINE_SDC_FILES) flow/engine/views.tcl

@@ -1,4 +1,4 @@
-include = ["signoff/engine.limits.toml", "signoff/engine_common.toml"]
+include = ["signoff/engine.limits.toml", "signoff/engine_common.toml", "signoff/engine_eco_except.toml"]
 design = "designs/engine_eco.json"
 
 # Release 1.1's routed engine with the tail-stream change carried in by the ECO stage
