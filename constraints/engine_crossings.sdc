@@ -39,7 +39,23 @@ set_false_path -hold -from [get_cells $handshake.held_value*] -to [get_cells $st
 set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] -to [get_cells $handshake.u_src_remote.stage*] $reset_bound
 # Released through the ring side's two flops, so removal needs no check.
 set_false_path -hold -from [get_ports core_rst_n] -to [get_cells $handshake.u_src_remote.stage*]
-# The ring side's reset into the core side's reset_sync, as above.
-set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_cells $handshake.u_dst_remote.stage*] 10000
+# The ring side's copy of the core reset into the core side's reset_sync, as above.
+set_max_delay -ignore_clock_latency -from [get_cells $handshake.u_src_remote.stage2*] -to [get_cells $handshake.u_dst_remote.stage*] 10000
 # Released through the core side's two flops, so removal needs no check.
-set_false_path -hold -from [get_clocks ring_clk] -to [get_cells $handshake.u_dst_remote.stage*]
+set_false_path -hold -from [get_cells $handshake.u_src_remote.stage2*] -to [get_cells $handshake.u_dst_remote.stage*]
+
+# RING RESET
+# ring_rst_n comes from the top's ring reset register, which the top bounds to these clears
+# by reset_bound. The top's wire to the farthest engine takes ring_reset_outside of that
+# bound, and the engine has the rest from its port. The port's arrival counts from the mean
+# ring_clk arrival and its input budget, so the bound starts there. With both corners
+# loaded the slow corner's mean serves, which only loosens the fast one. Flat timing reads
+# this file under an instance prefix and takes the top's own bound over the whole path.
+set ring_reset_outside 809
+if {$prefix eq ""} {
+    set ring_reset_arrival [expr {[mean_clock_arrival ring_clk SS] + $ring_budget}]
+    set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_cells $handshake.u_dst_remote.stage*] \
+        [expr {$ring_reset_arrival + $reset_bound - $ring_reset_outside}]
+    # Released through the core side's two flops, so removal needs no check.
+    set_false_path -hold -from [get_ports ring_rst_n] -to [get_cells $handshake.u_dst_remote.stage*]
+}

@@ -49,11 +49,12 @@ set_output_delay {*}[at_mean_arrival core_clk] -max 545 $core_outputs
 set_output_delay {*}[at_mean_arrival core_clk] -min 0 $core_outputs
 
 # RING PORTS
+set ring_budget 6000
 set ring_inputs [get_ports {ring_in_valid ring_in_data[*] ring_rst_n scan_in[7]}]
 set ring_outputs [get_ports {ring_out_valid ring_out_data[*] scan_out[7]}]
-set_input_delay {*}[at_mean_arrival ring_clk] -max 6000 $ring_inputs
+set_input_delay {*}[at_mean_arrival ring_clk] -max $ring_budget $ring_inputs
 set_input_delay {*}[at_mean_arrival ring_clk] -min 0 $ring_inputs
-set_output_delay {*}[at_mean_arrival ring_clk] -max 6000 $ring_outputs
+set_output_delay {*}[at_mean_arrival ring_clk] -max $ring_budget $ring_outputs
 set_output_delay {*}[at_mean_arrival ring_clk] -min 0 $ring_outputs
 
 # CROSSINGS

@@ -383,7 +383,6 @@ foreach buffer [concat $macro_clock_cells [dict values $group_buffers] [dict val
 # for a margin are not topped up there again. One HB4xp67 gives about 35 ps
 # at FF against 17 ps of a BUFx4, and the load_data inputs need about 38 ps.
 estimate_parasitics -placement
-bound_ring_reset
 repair_design
 repair_timing -setup -setup_margin 10
 unset_dont_use $hold_delay_cells

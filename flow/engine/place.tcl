@@ -124,7 +124,6 @@ foreach inst [$block getInsts] {
 # A fanout limit here is what gives scan_en its buffer tree.
 set_max_fanout 24 [get_ports scan_en]
 estimate_parasitics -placement
-bound_ring_reset
 repair_design
 detailed_placement
 improve_placement

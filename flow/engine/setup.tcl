@@ -48,16 +48,3 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*}
 # ease congestion. At FF the largest gives 2.3 times the delay of BUFx2 for
 # 1.4 times its area.
 set hold_delay_cells {HB*xp67_ASAP7_75t_*}
-
-# The cluster bounds ring_rst_n to the clears of the core-side reset
-# synchronizer by one core period from its own reset register, and leaves the
-# engine about 60 ps of it, while the engine's constraints give the path 4 ns.
-# Stages that repair timing add this bound of their own after the constraints.
-proc bound_ring_reset {} {
-  with_output_to_variable text {report_arrival -scene SS -digits 3 [get_ports ring_rst_n]}
-  if {![regexp {r ([-\d.]+):([-\d.]+)} $text -> early late]} {
-    error "no rising arrival at ring_rst_n"
-  }
-  set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] \
-    -to [get_cells u_ring_stop.u_handshake.u_dst_remote.stage*] [expr {$late + 30.0}]
-}
