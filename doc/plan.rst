@@ -914,11 +914,12 @@ bars. The engine's tree stage mends only hold misses, and the margin of
 10 ps is added once, after global routing. Every figure on a macro path
 rests on the macros' typical-only views and is an estimate.
 
-In the cluster, design repair on the global routes runs only where a slew,
-capacitance or fanout limit is broken. Run on a layout that met every limit,
-it buffered about 7,600 nets that cross the backtrace macros or feed a block,
-which no Liberty or SDC limit asked for, and setup and hold repair then had
-to make up for those buffers as well.
+In the cluster, design repair after the tree and on the global routes acts
+only on the nets that break a slew, capacitance or fanout limit, and every
+other signal net is held while it runs. Run over the whole top, it buffered
+about 7,600 nets that cross the backtrace macros or feed a block, which no
+Liberty or SDC limit asked for, and setup and hold repair then had to make
+up for those buffers as well. One broken net was enough to bring that back.
 
 The reset hold from ``clock_ctrl`` to ``job_ready`` and ``res_valid``
 crosses the top from the west strip to the south edge through two reset
