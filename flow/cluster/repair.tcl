@@ -64,14 +64,11 @@ proc repair_broken_limits {} {
 
 # Limits where one is broken, setup at SS and hold at both corners, then
 # legalization.
-# Setup repair leaves out its last gasp (higher prices for near misses and
-# changes to the clock tree), so that the tree stays as the tree stage and
-# the chain 38 delay left it. A run with it differed by one hold cell.
 proc repair_and_legalize {hold_margin} {
   if {[limit_violations]} {
     repair_broken_limits
   }
-  repair_timing -setup -skip_pin_swap -skip_last_gasp
+  repair_timing -setup -skip_pin_swap
   unset_dont_use $::hold_delay_cells
   repair_timing -hold -hold_margin $hold_margin
   set_dont_use $::hold_delay_cells
