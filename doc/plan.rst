@@ -929,6 +929,52 @@ cells stay close. Without that it missed by 33 ps on the global routes, and
 the setup repair's final sizing step then added about 6,800 buffers over the
 whole top to close it.
 
+The ring reset reaches each engine's ``ring_rst_n`` from ``u_ring_reset`` in
+the west strip, and inside the engine it clears the core side's reset
+synchronizer (``u_ring_stop.u_handshake.u_dst_remote``). The top bounds the
+whole path, from the clock pin of ``u_ring_reset.stage2`` to those clears, by
+``reset_bound`` (909 ps in func). Of that bound the top keeps 809 ps to bring
+the reset to the farthest engine, and the engine's constraints give the
+engine the other 100 ps from its port. The split follows the r7 layouts,
+with ``u_engine3`` the farthest engine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the path in r7
+     - SS
+     - FF
+     - share
+   * - top, from the clock pin to the last buffer before ``u_engine3``
+     - 515 ps
+     - 244 ps
+     - 809 ps
+   * - engine, from that buffer's output to the clear, in flat timing
+     - 89 ps
+     - 55 ps
+     - 100 ps
+   * - engine alone, from its port, driven by ``BUFx2_ASAP7_75t_L``
+     - 56 ps
+     - 33 ps
+     -
+   * - recovery of the clear, which the bound gives back
+     - -31.6 ps
+     - -14.4 ps
+     -
+
+The top keeps 294 ps over its r7 wire at SS, because its buffer chain across
+the die changes with every placement of the top. The engine keeps 42 ps over
+what its path took behind the top's slower edge, after the recovery. At the
+engine level the port's arrival counts from the mean ``ring_clk`` arrival
+plus the 6 ns input budget, so the bound there is that sum plus 100 ps. The
+reference register of that budget arrives about 5 ps after the mean at SS,
+which makes the engine's own check that much tighter. In shift the same
+809 ps is taken from the shift bound of 10 ns. The engine's timing views
+cannot carry this bound, because the router leaves path exceptions that name
+an end point out of its timing models. Their ``ring_rst_n`` check against
+``core_clk`` is the clear's plain recovery, and flat timing checks the whole
+path.
+
 The quasi-static PLL inputs (mult and trim) get a false path, because the
 interlock keeps them static while the PLL runs. The lock output goes only
 into its synchronizer. Each exception carries its reason in the
