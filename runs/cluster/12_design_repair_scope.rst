@@ -75,10 +75,12 @@ count, as if a line of the report had not been read, the restricted repair
 stopped with an error (6 pins read in the report, 7 counted) before it
 changed anything.
 
-What was not run
-----------------
+In the flow
+-----------
 
-No layout built with this change has yet had a broken limit at either of
-the two stages, so the restricted repair has only run on the copy above.
-The flow's rebuild with this change and its sign-off are in the record of
-the ring reset budget (``engine/ring_reset_budget.rst``).
+In the rebuild of this branch the tree stage again found two nets over the
+slew limit. The repair held 21,700 other nets and inserted 2 buffers in
+those 2 nets. The first rebuild, with the whole-top repair and the same
+engine, inserted 28 buffers in 20 nets there, and r7 20 buffers in 16 nets.
+On the global routes no limit was broken in any of the three, and the repair
+was skipped. The rebuild's sign-off is in ``../signoff_review_fixes.rst``.
