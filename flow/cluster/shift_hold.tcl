@@ -13,20 +13,21 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 # SHIFT HOLD
 # Only the engines' scan inputs get buffers, one at a time in front of the
-# pin until it meets hold with 20 ps to spare, because sign-off read one of
-# them 13 ps below this estimate (u_engine3/scan_in[1], +13.4 ps here, +0.3 ps
-# at FF). They are kept from later repairs, which time the func mode alone.
-# The rest of the core keeps the func repair, since the mux's two ref_clk
-# inputs cost every core path some hold in this mode and a general repair
-# pads most of the core.
+# pin until it meets hold with 45 ps to spare. Sign-off read them up to 39 ps
+# below this estimate (u_engine3/scan_in[6], +40.5 ps here, +1.2 ps at FF),
+# where a strong setup buffer drives the pin over a short wire that the
+# placement estimate takes as slow. They are kept from later repairs, which
+# time the func mode alone. The rest of the core keeps the func repair, since
+# the mux's two ref_clk inputs cost every core path some hold in this mode
+# and a general repair pads most of the core.
 estimate_parasitics -placement
-set hold_target 20.0
+set hold_target 45.0
 set out [open $reports/shift_hold.rpt w]
 
 foreach pin [get_pins {u_engine*/scan_in[*]}] {
   set name [get_full_name $pin]
   regsub -all {[^A-Za-z0-9]+} $name _ stem
-  mend_hold $out $pin $name shift_hold_$stem $hold_target 4
+  mend_hold $out $pin $name shift_hold_$stem $hold_target 8
 }
 
 # The top's own chains start at their scan ports. Their first flops take
