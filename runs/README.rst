@@ -379,3 +379,30 @@ the backtrace SRAMs rest on their typical-only views and are estimates.
      - 0
      - 0
      - 445.504 x 237.6
+   * - review fixes rebuilt from synthesis (``signoff_review_fixes.rst``), 15def01
+     - engine
+     - sign-off
+     - +36.0
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 90.126 x 117.72
+   * - review fixes rebuilt from synthesis (``signoff_review_fixes.rst``), 15def01
+     - cluster
+     - sign-off
+     - +69.2
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - 445.504 x 237.6
+   * - shift hold target of the engines' scan inputs at 45 ps (``signoff_review_fixes.rst``)
+     - cluster
+     - GDS, sign-off slack and electrical
+     - +149.9
+     - 0
+     - +12.1
+     - 0
+     - 0 (router)
+     - 445.504 x 237.6
