@@ -397,7 +397,7 @@ the backtrace SRAMs rest on their typical-only views and are estimates.
      - 0
      - 0
      - 445.504 x 237.6
-   * - shift hold target of the engines' scan inputs at 45 ps (``signoff_review_fixes.rst``)
+   * - shift hold target of the engines' scan inputs at 45 ps (``signoff_review_fixes.rst``), bce4b2d
      - cluster
      - GDS, sign-off slack and electrical
      - +149.9

@@ -2,10 +2,11 @@ Sign-off after the review fixes
 ===============================
 
 We rebuilt both levels from synthesis in an empty build folder with three
-changes on top of release 1.1: the engine's ring reset budget
-(``engine/ring_reset_budget.rst``), design repair at the top limited to the
-nets that break a limit (``cluster/12_design_repair_scope.rst``), and the
-top's setup repair with its last step (``cluster/13_setup_repair_last_step.rst``).
+changes on top of release 1.1, each with a run record of its own: the
+engine's ring reset budget (Ring reset budget of the engine), design repair
+at the top limited to the nets that break a limit (Scope of the top's design
+repair), and the top's setup repair with its last step (Last step of the
+top's setup repair).
 The flow ran at the pinned thread counts. We then ran ``make signoff-engine``
 and the cluster's whole sign-off once, ``make check-flat-timing``, the scan
 and floorplan checks and both cell tables. The figures were not recorded in

@@ -83,4 +83,5 @@ slew limit. The repair held 21,700 other nets and inserted 2 buffers in
 those 2 nets. The first rebuild, with the whole-top repair and the same
 engine, inserted 28 buffers in 20 nets there, and r7 20 buffers in 16 nets.
 On the global routes no limit was broken in any of the three, and the repair
-was skipped. The rebuild's sign-off is in ``../signoff_review_fixes.rst``.
+was skipped. The rebuild's sign-off is in the run record Sign-off after the
+review fixes.

@@ -41,9 +41,10 @@ meant to keep.
      - 702
 
 The two rebuilds also differ by the scope of design repair at the tree stage
-(28 buffers in 20 nets, against 2 buffers in the 2 nets over a limit,
-``12_design_repair_scope.rst``), so the table does not separate the two
-changes. The sign-off of the second rebuild is in ``../signoff_review_fixes.rst``.
+(28 buffers in 20 nets, against 2 buffers in the 2 nets over a limit, as
+the run record Scope of the top's design repair gives), so the table does
+not separate the two changes. The sign-off of the second rebuild is in the
+run record Sign-off after the review fixes.
 
 Other settings without a written reason
 ---------------------------------------

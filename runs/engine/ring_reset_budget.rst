@@ -165,7 +165,7 @@ What moved and what was not checked
 - The new engine's views moved the top's placement. In the second rebuild
   the cluster's sign-off failed hold in shift at FF by 0.6 ps, at
   ``u_engine1/scan_in[5]`` from ``scan_in[13]``, which the top's shift hold
-  stage had read at +27.9 ps. The diagnosis and the mend are in the record
-  of this branch's sign-off (``../signoff_review_fixes.rst``).
+  stage had read at +27.9 ps. The diagnosis and the mend are in the run
+  record Sign-off after the review fixes.
 - The top's constraints were not changed. Its own sign-off still times the
   top's part against the engine views' plain recovery.
