@@ -1,5 +1,5 @@
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index 496d53c..93bcbef 100644
+index 496d53c..364c46b 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -11,7 +11,7 @@ from pathlib import Path
@@ -28,7 +28,7 @@ index 496d53c..93bcbef 100644
  # CASE SETS
  
  def directed_set():
-@@ -261,6 +271,12 @@ def review_set():
+@@ -261,6 +271,20 @@ def review_set():
      # a held word streams after a launch and yields stage 5 to it
      repeat = "GGCA" * 65
      jobs.append(letters_job(repeat, (repeat[:36] + "A" + repeat[37:])[:232], 6, 0, 4))
@@ -38,11 +38,19 @@ index 496d53c..93bcbef 100644
 +    jobs += drawn_repeat_jobs(7, [39, 49, 188, 193])
 +    jobs += drawn_repeat_jobs(8, [188, 189, 203, 215, 259, 279])
 +    jobs += drawn_repeat_jobs(9, [32, 156])
++
++    # a delayed window takes the tail stream with no window left, and the next cycle's tail
++    # start moves the generation on before its stage 8, so its write-back alone ends the word
++    jobs += drawn_repeat_jobs(21, [132])
++
++    # a tail stream whose lanes all stop in the window that started it, one cycle slower
++    # than release 1.1 and within the bound
++    jobs += drawn_repeat_jobs(8, [6])
      return jobs
  
  
 diff --git a/model/tests/test_wfa.py b/model/tests/test_wfa.py
-index 396fb6e..4f89c26 100644
+index 396fb6e..bec6893 100644
 --- a/model/tests/test_wfa.py
 +++ b/model/tests/test_wfa.py
 @@ -2,7 +2,7 @@ import random
@@ -54,7 +62,7 @@ index 396fb6e..4f89c26 100644
  
  INFINITY = float("inf")
  
-@@ -644,10 +644,22 @@ def test_held_word_takes_only_its_own_slots():
+@@ -644,10 +644,66 @@ def test_held_word_takes_only_its_own_slots():
      assert cost.cycles == wfa.cycle_bound(result, 4, 4, 2, cost.steps)
  
  
@@ -79,6 +87,50 @@ index 396fb6e..4f89c26 100644
 +    result = wfa.align(job.target, job.query, job.x, job.o, job.e)
 +    cost = wfa.engine_cycles(result, job.x, job.o, job.e)
 +    assert cost.cycles == cycles == wfa.cycle_bound(result, job.x, job.o, job.e, cost.steps)
++
++
++def test_tail_start_with_no_window_left_ends_its_word():
++    # Word 21 of step 31 loads the stream from its delayed window 2 with no window left, and
++    # word 22 loads it in the next cycle. Word 21 ends at that window's write-back although
++    # its generation is no longer the current one.
++    job = gen_cases.drawn_repeat_jobs(21, [132])[0]
++    result = wfa.align(job.target, job.query, job.x, job.o, job.e)
++    cost = wfa.engine_cycles(result, job.x, job.o, job.e)
++    assert (cost.cycles, cost.steps) == (1169, 32)
++    assert cost.cycles <= wfa.cycle_bound(result, job.x, job.o, job.e, cost.steps) == 1286
++
++
++def test_tail_stream_that_stops_in_its_start_window():
++    # Word 27 of the last step loads the stream from its first window with three lanes that
++    # end more than a window away, and all of them stop in that window. Release 1.1 took
++    # 1,842 cycles.
++    job = gen_cases.drawn_repeat_jobs(8, [6])[0]
++    result = wfa.align(job.target, job.query, job.x, job.o, job.e)
++    cost = wfa.engine_cycles(result, job.x, job.o, job.e)
++    assert cost.cycles == 1843
++    assert wfa.cycle_bound(result, job.x, job.o, job.e, cost.steps) == 1846
++
++
++KNOWN_MISSES = [(8, 209, 2223, 2220), (9, 47, 1875, 1872)]
++
++
++@pytest.mark.parametrize("seed, number, cycles, bound", KNOWN_MISSES)
++def test_known_misses_of_the_bound(seed, number, cycles, bound):
++    # word 28 of the last step holds the stream and stops in its first window, and word 29
++    # streams from its write-back, three slots behind the last launched word
++    job = gen_cases.drawn_repeat_jobs(seed, [number])[0]
++    result = wfa.align(job.target, job.query, job.x, job.o, job.e)
++    cost = wfa.engine_cycles(result, job.x, job.o, job.e)
++    assert (cost.cycles, wfa.cycle_bound(result, job.x, job.o, job.e, cost.steps)) == (cycles, bound)
++
++
++@pytest.mark.xfail(strict=True, reason="a tail stream whose lanes all stop in its start window costs slots that the bound does not count")
++@pytest.mark.parametrize("seed, number, cycles, bound", KNOWN_MISSES)
++def test_known_misses_meet_the_bound(seed, number, cycles, bound):
++    job = gen_cases.drawn_repeat_jobs(seed, [number])[0]
++    result = wfa.align(job.target, job.query, job.x, job.o, job.e)
++    cost = wfa.engine_cycles(result, job.x, job.o, job.e)
++    assert cost.cycles <= wfa.cycle_bound(result, job.x, job.o, job.e, cost.steps)
 diff --git a/model/wfa.py b/model/wfa.py
 index 805ad49..659e2f0 100644
 --- a/model/wfa.py
