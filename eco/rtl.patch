@@ -1,5 +1,5 @@
 diff --git a/rtl/engine/engine_ctrl.sv b/rtl/engine/engine_ctrl.sv
-index 21071cb..852e2da 100644
+index 21071cb..4eda7f8 100644
 --- a/rtl/engine/engine_ctrl.sv
 +++ b/rtl/engine/engine_ctrl.sv
 @@ -53,6 +53,7 @@ module engine_ctrl
@@ -20,15 +20,17 @@ index 21071cb..852e2da 100644
    always_comb begin
      pending_next = pending;
      if (slot_valid[9]) begin
-@@ -332,7 +336,7 @@ module engine_ctrl
+@@ -332,8 +336,8 @@ module engine_ctrl
  
    // STREAM
    // A word streams from its delayed window, so that a word with two windows never pays for
 -  // windows fetched ahead, or from its first window once launching has stopped. While one word
-+  // windows fetched ahead, or from the window in stage 5 once launching has stopped. While one word
-   // streams, the next one waits in the hold and takes over in the cycle in which the stream
+-  // streams, the next one waits in the hold and takes over in the cycle in which the stream
++  // windows fetched ahead, or from the window in stage 5 once launching has stopped. While one
++  // word streams, the next one waits in the hold and takes over in the cycle in which the stream
    // fetches its last window or its last lane stops, so its windows follow without a gap.
    always_comb begin
+     occupied = 3'd0;
 @@ -378,11 +382,12 @@ module engine_ctrl
    assign stream_load = stream_start || stream_move || stream_tail;
    assign drop = s8_current && (stream_alive != 4'd0) && (stream_live == 4'd0);
@@ -97,7 +99,7 @@ index 21071cb..852e2da 100644
      slot_gen[6]     <= stream_tail ? stream_gen + 2'd1 : slot_gen[5];
      for (int i = 6; i <= PIPE; i++) begin
        slot_first[i]   <= slot_first[i - 1];
-@@ -586,13 +591,20 @@ module engine_ctrl
+@@ -586,13 +591,21 @@ module engine_ctrl
    // cycles after the launch from a word that was not yet held may yield stage 5 to it, because
    // the launch could not see it. The held word takes the next generation, since its move is the
    // next load.
@@ -112,9 +114,10 @@ index 21071cb..852e2da 100644
                    && !($past(hold_valid, 4) && (stream_gen == $past(stream_gen, 4) + 2'd1))));
 -      assert (!(stream_load && $past(stream_load)));
 +      assert (!s8_current || ((slot_step[8] == stream_step) && (slot_word[8] == stream_word)));
-+      assert ((state != STATE_DONE) || !(slot_valid[5] || slot_valid[6] || slot_valid[7] || slot_valid[8] || slot_valid[9]
-+                                        || delay_valid[1] || delay_valid[2] || delay_valid[3] || delay_valid[4]
-+                                        || hit_q || streaming || hold_valid));
++      assert ((state != STATE_DONE)
++              || !(slot_valid[5] || slot_valid[6] || slot_valid[7] || slot_valid[8] || slot_valid[9]
++                   || delay_valid[1] || delay_valid[2] || delay_valid[3] || delay_valid[4]
++                   || hit_q || streaming || hold_valid));
 +      assert (!done_valid || (pending == '0));
      end
    end
@@ -140,7 +143,7 @@ index 39ddcf4..b4ed96b 100644
      .s9_extend      (s9_extend),
      .s9_target      (s9_target),
 diff --git a/rtl/engine/lane_fetch.sv b/rtl/engine/lane_fetch.sv
-index 5772d80..e853368 100644
+index 5772d80..f3d1935 100644
 --- a/rtl/engine/lane_fetch.sv
 +++ b/rtl/engine/lane_fetch.sv
 @@ -31,6 +31,7 @@ module lane_fetch
@@ -155,7 +158,7 @@ index 5772d80..e853368 100644
    logic [LEFT_BITS-1:0] stream_left;
    logic [12:0]          remain;
    logic                 tail_more;
-+  logic [LEFT_BITS-1:0] tail_windows;
++  logic [12:0]          tail_less;
    logic [LEFT_BITS-1:0] tail_left;
 +  logic [12:0]          tail_target;
 +  logic [12:0]          tail_query;
@@ -190,19 +193,21 @@ index 5772d80..e853368 100644
      end else begin
        next_fetch = s4_valid && m_valid;
        next_write = s4_valid;
-@@ -265,7 +269,10 @@ module lane_fetch
+@@ -265,7 +269,12 @@ module lane_fetch
    assign target_nearer = ({s5_word, lane_index} > end_index);
    assign remain = target_nearer ? target_left : query_left;
    assign tail_more = (remain > 13'(WINDOW_BASES));
 -  assign tail_left = tail_more ? LEFT_BITS'((remain - 13'd1) / 13'(WINDOW_BASES) - 13'd1) : '0;
-+  assign tail_windows = LEFT_BITS'((remain - 13'd1) / 13'(WINDOW_BASES));
-+  assign tail_left = !tail_more ? '0 : stream_inject ? tail_windows - 1'b1 : tail_windows;
++  // One subtract serves both forms, since floor((R - W - 1) / W) is one window fewer than
++  // floor((R - 1) / W). A select after the divide made this the engine's slowest path.
++  assign tail_less = stream_inject ? 13'(WINDOW_BASES + 1) : 13'd1;
++  assign tail_left = tail_more ? LEFT_BITS'((remain - tail_less) / 13'(WINDOW_BASES)) : '0;
 +  assign tail_target = s5_target + 13'(WINDOW_BASES);
 +  assign tail_query = s5_query + 13'(WINDOW_BASES);
    assign s5_live = s5_fetch;
  
    always_ff @(posedge pipe_clk) begin
-@@ -307,4 +314,14 @@ module lane_fetch
+@@ -307,4 +316,14 @@ module lane_fetch
      s7_query_part  <= s6_query[4] ? query_pair[32 +: PART_BITS] : query_pair[0 +: PART_BITS];
    end
  
