@@ -284,9 +284,9 @@ slot serves the windows of all four lanes.
   When the window is a launched word's and stage 4 is empty, the second
   window is taken from the first in the next cycle. Otherwise the stream is
   loaded with the window after the one in stage 5 and fetches it in the
-  first cycle with stage 4 empty, right behind the last launched word. A
-  word whose window is written back after that streams at once from its
-  write-back.
+  first cycle after the start with stage 4 empty, behind the last launched
+  word. A word whose window is written back after that streams at
+  once from its write-back.
 
 Launching waits while a stream or a held word still needs slots. In each
 cycle the engine counts the launched and delayed words in stages 1 to 4,
@@ -310,39 +310,58 @@ and only with stage 4 empty, which after the last launches is mostly the
 last launched word alone. A word launched among the last few learned in
 stage 8 that it extends, and its next window reached stage 5 several cycles
 behind the last launched word (see Step-cost bound). The tail start of
-release 1.2 removes that gap for every word whose window reaches stage 5
-while the stream is free. It is built as follows, with no new register.
+release 1.2 removes that gap for a word whose window reaches stage 5 while
+the stream is free. A delayed window in stage 5 with stage 4 empty still
+leaves the next slot empty, because its next window comes through the
+stream registers a cycle later. Fetching that window at once as well gave
+every random repeat job the same cycles in the model (run record Engine
+step cost: tail streams that start at once (model)), so we did not build
+it. The tail start is built as follows, with no new register.
 
 - Condition in cycle p. The slot in stage 5 is valid, is a launched word's
   first window or a delayed window, is not a streamed window, and has at
   least one lane that fetches. Launching has stopped, no lane of the stream
-  has windows left, the hold is empty and no stream starts in cycle p. This
+  has windows left at the start of cycle p (before that cycle's fetch),
+  the hold is empty and no stream starts in cycle p. This
   is the condition of ``stream_tail`` in release 1.1 without its terms for a
   delayed slot and for an empty stage 4.
 - Form. The tail start is "at once" when the slot is a launched word's and
   stage 4 is empty (no launched word in stage 4 and no delayed window about
   to enter stage 5). It then injects the second window into stage 5 in
   cycle p + 1, as in release 1.1. In every other case it is "later" and
-  injects nothing.
+  injects nothing, and the stream's first fetch falls at the end of cycle
+  p + 1 at the earliest.
 - Control, both forms. The stream's step and word are loaded from stage 5,
   the generation counts on, and the window in stage 5 enters stage 6 marked
   as streamed with the new generation, so that its stage 8 result stops the
   stream's lanes and its write-back starts nothing. The fresh flag
   (``stream_fresh``) is cleared, so the first window fetched later chains
-  on the window in stage 5.
+  on the window in stage 5. The word's scoreboard bit is left as it is
+  (see the scoreboard below).
 - Lanes, both forms. A lane takes part if it fetches in stage 5 (a valid M
   offset for a launched word, a lane still extending for a delayed window).
-  With R5 the bases left from the address of the window in stage 5, a lane
-  loads its stream address with that address plus 2W and its windows left
+  R5 is the distance to the nearer sequence end that every lane forms in
+  stage 5 for every window, launched, delayed or streamed, from the
+  window's address registers of stage 5. It feeds the end mask of stages 7
+  and 8. For window j of a diagonal, R5 = R - (j - 1) W. A lane loads its
+  stream address with the address in stage 5 plus 2W and its windows left
   with floor((R5 - 1) / W) - 1 at once, or the address plus W and
   floor((R5 - 1) / W) later. A lane with R5 <= W loads no windows left.
 
-Both sums and both window counts exist in the released lane (the injected
-second window's address and the quotient inside the released count), so
-each lane gains a two-way select on 34 bits (two 13-bit addresses and the
-8-bit count), and the control gains a few gates and one more signal to the
-lanes. The select comes from registers of the control, so no path runs from
-a lane's stage 5 offset through the load condition. That path grew the
+R5, both sums and the divide exist in the released lane (the end distance
+of stage 5, the injected second window's address, release 1.1's stream
+address and its count). Each lane gains a two-way select on its two 13-bit
+stream addresses and on the constant that its count subtracts from R5
+before the divide (W + 1 at once, 1 later), and no flop. The control gains
+one signal to the lanes, ``stream_inject``, the at-once form of
+``stream_tail``, and loses two terms of the release 1.1 condition.
+Synthesis of the patched engine keeps every register of release 1.1 under
+its name and gives 17,751 cells with 2,632 um2 of cell area, against
+17,827 and 2,635 um2 in run r7 (run record Engine: tail streams that start
+at once (RTL)). The placed utilization should therefore stay near the
+68.9% of run r7. The select comes from
+registers of the control, so no path runs from a lane's stage 5 offset
+through the load condition. That path grew the
 variant that we did not keep (a tail start while the last launched word is
 still in stage 4, conditioned on some lane having a window past its first,
 in the run record "Engine step cost: launches past a held word"). The new rule needs no such condition, because a
@@ -364,22 +383,40 @@ loads in consecutive cycles. The third assertion of release 1.1, that two
 loads are never in consecutive cycles, would fire under this rule. It is
 replaced by a check in every run that a streamed window in stage 8 of the
 current generation has the step and word of the streaming word. The second
-assertion is kept, and we expect it to hold. A tail start comes after the
-last launch, so it falls in the three cycles before the last launched word
-reaches stage 4, which its exception already allows.
+assertion is kept. Tail starts can fall in any cycle after the last launch
+L, but no launched word reaches stage 4 after cycle L + 4. A tail stream
+that meets a launched word in stage 4 was therefore loaded in one of the
+three cycles before, which the exception allows. Three more checks run in
+every run. Once the end is accepted, no window is in stages 5 to 9, the
+delay line, the hold or the stream. Every scoreboard bit is clear when
+``done_valid`` rises. A lane that takes part in a tail start loads the
+count that the write-back of the window in stage 5 forms, ceil(R / W) - j,
+less one in the at-once form.
 
-A stream whose lanes all stop in its first window costs the pause of its
-start and up to seven slots of windows fetched ahead, which the step-cost
-bound allows. Words of two windows never stream and pay only their bubble.
+A stream started at a write-back whose lanes all stop in its first
+streamed window costs the pause of its start and up to seven slots of
+windows fetched ahead, which the fetch-ahead term of the step-cost bound
+counts. A tail stream is loaded before stage 8 has seen the window that
+starts it. If all its lanes stop in that window, the stream is taken from
+the start cycle to that window's stage 8, and a word that passes stage 5
+meanwhile streams only from its write-back. The bound does not count these
+slots (see Step-cost bound). Words of two windows never stream and pay
+only their bubble.
 
 A lane is written back in the window in which it finishes, with its own
 write mask and at its own word's address. The one write port therefore never
 needs two addresses in one cycle (case S2).
 
-A scoreboard keeps one bit per word for each of the four stored steps. The
-bit is set while the word still extends and is cleared when its last window
-is written back. It stalls the launch of every word that reads the pending
-word, and of the word four steps later that would overwrite its slot.
+A scoreboard keeps one bit per word for each of the four stored steps.
+Every write-back of a window sets its word's bit if a lane of the window
+matched in full with bases left past it, and clears the bit otherwise.
+This holds for launched, delayed and streamed windows alike, whatever
+their generation. A tail start leaves the bit as it is. When no lane loads
+windows left, the window in stage 5 (or the injected second window) is
+therefore the last of its word, and its write-back clears the bit even if
+a later load has moved the generation on. The bit stalls the launch of
+every word that reads the pending word, and of the word four steps later
+that would overwrite its slot.
 
 Cost of a step
 --------------
@@ -441,6 +478,11 @@ window is not a streamed one, one of the following happens:
      - otherwise
      - launches nothing, window j + 1 is in stage 5 in cycle y + 5
 
+In this table a word streams while a lane of the stream has windows left
+at the start of cycle y. Windows that the stream has already fetched do
+not count, so a write-back that meets only those starts a stream, and a
+tail start in the same cycle yields to it.
+
 A started stream loads, for each lane whose window j matched in full, the
 number of windows left before its sequence end, ceil(R / W) - j. It fetches
 a window into stage 5 at the end of every cycle in which any lane still has
@@ -453,16 +495,18 @@ stages 5 to 7 and the window it fetches in that cycle are dropped.
 
 After launching has stopped, window j of a word in stage 5 in cycle p, if
 it is a launched word's first window or a delayed window, starts a tail
-stream in that cycle when no lane of the stream has windows left, no word
-waits in the hold and no stream starts or moves in cycle p. Every lane with
-a valid M offset takes part for a launched word, and every lane that
-matched window j - 1 in full for a delayed one. When j = 1 and stage 4 is
-empty, the second window enters stage 5 in cycle p + 1 and each lane has
-ceil(R / W) - 2 windows left, or none. Otherwise the stream fetches window
-j + 1 onwards as a started stream does, and each lane has ceil(R / W) - j
-windows left, or none. Window j then belongs to the stream, so its
-write-back starts nothing, and stage 8 stops each lane whose window j did
-not match in full. This is the rule from release 1.2. Release 1.1 started
+stream in that cycle when no lane of the stream has windows left at the
+start of cycle p, no word waits in the hold and no stream starts or moves
+in cycle p. Every lane with a valid M offset takes part for a launched
+word, and every lane that matched window j - 1 in full for a delayed one.
+A window in which no lane takes part starts nothing. When j = 1 and stage
+4 is empty, the second window enters stage 5 in cycle p + 1 and each lane
+has ceil(R / W) - 2 windows left, or none. Otherwise the stream fetches
+nothing in cycle p, fetches window j + 1 onwards from cycle p + 1 as a
+started stream does, and each lane has ceil(R / W) - j windows left, or
+none. Window j then belongs to the stream, so its write-back starts
+nothing, and stage 8 stops each lane whose window j did not match in
+full. This is the rule from release 1.2. Release 1.1 started
 a tail stream only from a launched word's first window with stage 4 empty.
 
 In cycle q a word may be launched only if no stream start, hold entry or
@@ -555,8 +599,10 @@ its bound. The terms are derived as follows.
   stage 5 another five cycles later. A lane that stops on a mismatch in a
   streamed window is therefore followed by seven slots of windows that were
   fetched ahead and are dropped. No lane fetches past its sequence end,
-  which is known from the remaining length, and a lane that stops in its
-  first window is known before the stream starts.
+  which is known from the remaining length. A lane that stops in the window
+  whose write-back starts a stream is known before the stream starts. This
+  does not hold for a tail stream, which the bound does not cover in full
+  (see below).
 - Stalls. A word that reads a pending word waits for its last write-back.
   The bound counts nothing for this, because a reader is launched at least 31
   words after the word it reads and launching waits while a word streams. A
@@ -645,19 +691,42 @@ write-back, three slots behind the last launched word. One stream at a time
 is what limits these two. We tried in the model letting a later word take
 over a stream that had fetched nothing yet, which left 8 jobs over, and
 taking it into the hold from stage 5, which left 6, so we kept neither.
-The bound itself is unchanged, because every term of its derivation still
-holds. The ECO removes empty slots after the last launch and adds no cycle
-that the bound does not count.
+
+The derivation of the bound does not cover this case. A tail stream is
+loaded from the window in stage 5 before stage 8 has seen that window.
+When every lane of the stream stops in it, the stream is taken from the
+start cycle p to cycle p + 3, and its fetches in that time are dropped. A
+word that passes stage 5 in those cycles streams only from its write-back,
+up to four slots later. A lane that stops in its first window has no
+fetch-ahead term, so the bound counts none of these slots. We keep the
+bound as it is and list the jobs that miss it as open items. A term for
+this case would have to follow the engine's own state after the last
+launch (which window meets a free stream in stage 5), while every other
+term is counted from the job's windows alone, and the bound would no longer
+check the cost rule from outside. Over 7,200 further random repeat jobs
+(seeds 10 to 33 of ``model/repeat_bound.py``), release 1.2 takes 39 over
+the bound, by one to five cycles, where release 1.1 takes 220. Of the 39,
+17 meet the bound under release 1.1 and miss it by this pattern, so the
+ECO is not free of new misses.
 
 Of the 900 jobs, 47 take fewer cycles under release 1.2 and 4 take more,
 by one to four cycles and all within their bounds. In the one we traced
 (306 and 268 bases, four cycles) a word that extends waits in the hold
-behind a tail stream that started before its own write-back. No job of
-the vector sets of release 1.1 changes its cycles. Twelve of the 900 jobs, nine of which release 1.1 takes over the
+behind a tail stream that started before its own write-back. The other
+three take one cycle more, each after a tail stream whose lanes all stop
+in its start window. No job of the vector sets of release 1.1 changes its
+cycles. Twelve of the 900 jobs, nine of which release 1.1 takes over the
 bound, are added to the ``review`` set. Their tail streams start in stage 5
 from a first or a delayed window and run to the sequence end in each lane,
-with both odd and even window counts. The ``review`` set then costs 30,013
-cycles against a bound of 30,087 (30,042 under release 1.1).
+with both odd and even window counts. Two more jobs follow the design
+review of the ECO (cases U1 and U2). In one, a delayed window takes the
+tail stream with no window left and the next cycle's tail start moves the
+generation on before its stage 8 (seed 21, job 132 of
+``model/repeat_bound.py``, 1,169 cycles). In the other, a tail stream's
+lanes all stop in its start window (seed 8, job 6, 1,843 cycles against
+1,842 under release 1.1 and a bound of 1,846). The ``review`` set then
+costs 33,025 cycles against a bound of 33,219 (33,056 under release
+1.1).
 
 Throughput
 ----------
@@ -679,8 +748,8 @@ and queries with 2% edits. The cluster reaches 14.39 diagonals per cycle in
 the ``workload`` run of run r7, down from 14.92 with the former group route
 (run record Engine step cost: streamed extension windows).
 Under the tail start of release 1.2 every workload job keeps its cycles in
-the model (71,742 in all), so we expect the same figure. The bench has not
-yet measured it with the ECO.
+the model (71,742 in all), and the bench measures the same 14.39 with the
+patched RTL at both ECO levels.
 
 
 Memories
@@ -1400,9 +1469,9 @@ and serves both levels. Its runs are:
        ``FIGURE review_r5_cycles`` and ``FIGURE identical_pair_cycles`` from
        those measured cycles
    * - ``review``
-     - the ``review`` set (cases T1 to T4 of the design review) with every
-       engine busy, then each job alone on every engine, checked as in
-       ``long_match``
+     - the ``review`` set (cases T1 to T4, U1 and U2 of the design
+       review) with every engine busy, then each job alone on every engine,
+       checked as in ``long_match``
    * - ``workload``
      - sustained workload, ``FIGURE diagonals_per_cycle`` and activity for
        power
