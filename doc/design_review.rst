@@ -318,3 +318,166 @@ gets the same review and adds its rows here.
        compares them with the rule for every job run alone, fails a job
        over its bound, and prints the cycle figures from them.
      - ``long_match`` and ``review``, each job alone
+
+
+Release 1.2: tail streams start at once
+=======================================
+
+The ECO of release 1.2 lets a launched word's first window or a delayed
+window in stage 5 load the tail stream once launching has stopped (the
+plan, Extension windows). Its rule and hardware form were reviewed against
+the requirements and the plan alone, in the same way. The review found
+U1 to U4 and worked U5 to U10 through without a fault. It also recomputed
+the plan's figures (R5 and identical-pair cycles, 36.6 cycles a step
+allowed against 34.1 measured, the over-bound excesses and the window
+counts) and found them consistent.
+
+The RTL and model of the ECO stand as patches on release 1.1. Each fix
+below is in the plan, and the runs named in the last column pass at both
+ECO levels unless the row says otherwise (run record Engine: tail streams
+that start at once (RTL)).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 28 21
+
+   * -
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - U1
+     - x = 4, o = 2, e = 2. A delayed window of a word pending from the
+       step before the end reaches stage 5 after the last launch, in the
+       bubble of a cycle that took the delay line, and loads the tail
+       stream in the later form with no window left. In the next cycle the
+       last launched word loads it at once, so the delayed window reaches
+       stage 8 under an old generation and its write-back starts nothing.
+       The plan gave no rule by which that window ends its word. Clearing
+       the scoreboard bit at the stream's last stop leaves the word pending
+       and the job never ends. Clearing it at any write-back that starts
+       nothing ends a word that still streams (x = 4, o = 2, e = 4), which
+       gives a wrong end step and score.
+     - serious
+     - The plan states the scoreboard rule that the engine follows. Every
+       write-back sets its word's bit if a lane matched the window in full
+       with bases left past it, and clears it otherwise, whatever the
+       window's kind or generation. A tail start leaves the bit alone. A
+       window that a tail start takes with no window left in any lane (or
+       the injected second window) is therefore the last of its word and
+       clears the bit. No gate was added for this.
+     - ``review`` job of seed 21, job 132 (a delayed window with no
+       window left, then a tail start in the next cycle), and assertions
+       in ``engine_ctrl`` that every scoreboard bit is clear at
+       ``done_valid`` and that nothing is in flight once the end is
+       accepted, each seen to fail on a faulty engine
+   * - U2
+     - Word 30 is launched in cycle L - 1 and word 31 in L. Word 30 has one
+       lane 100 bases from its end that mismatches in its first window,
+       and word 31 one lane that matches 150 bases to the end. Release 1.1
+       finishes this job at its bound. Under release 1.2 word 30 loads the
+       tail stream in L + 4 and holds it until its stop in L + 7, word 31
+       passes stage 5 meanwhile and streams only from its write-back, and
+       the job ends 4 cycles over the bound. The plan said that every term
+       of the bound's derivation still held.
+     - moderate
+     - The plan corrects the derivation. A tail stream whose lanes all
+       stop in the window that started it takes the stream for up to four
+       slots that no term counts. The bound is kept, because a term for
+       this would follow the engine's own state after the last launch
+       rather than the job's windows. The misses are open items: 2 of the
+       900 random repeat jobs of seeds 7 to 9, by 3 cycles each, and 39 of
+       7,200 further jobs (seeds 10 to 33), 17 of which release 1.1 met.
+     - ``review`` job of seed 8, job 6 (1,843 cycles, one more than
+       release 1.1, bound 1,846), the two misses as strict expected
+       failures in the model tests, and ``make
+       check-step-cost-random-eco``, which fails while they stand
+   * - U3
+     - R5 of a delayed window in stage 5 had no stated source. A delayed
+       window's count was formed at its write-back, so R5 would need four
+       more delay registers or two subtracts in stage 5, and "no new
+       register", "a few gates" and the 34-bit select understate the change
+       with the placed utilization at 68.9% against 72%.
+     - minor
+     - R5 is the end distance that every lane forms in stage 5 from the
+       window's own address registers, launched, delayed or streamed, for
+       the end mask of stages 7 and 8, so it needs no new flop. The plan
+       says so. Synthesis of the patched engine keeps every register and
+       its name and gives 17,751 cells (17,827 in r7), so the placed
+       utilization should stay near 68.9%.
+     - synthesis of the patched engine, and an assertion in
+       ``lane_fetch`` that each lane's loaded count equals the count that
+       the window's own write-back forms, less one at once, seen to fail
+       on a lane that ignores the at-once form. The floorplan check on the
+       ECO layout belongs to the layout flow of the ECO.
+   * - U4
+     - Five rule sentences could be read two ways, and the bench compares
+       exact cycles with the model: when "has windows left" is read,
+       whether the later form can fetch in its start cycle, what "a word
+       streams" means in the start and hold choice, whether the cost rule
+       needs a lane that fetches, and in which cycles a tail start falls
+       for the second assertion. Under one reading a stream's last fetch
+       and an injected window met in the same slot.
+     - minor
+     - One sentence each in the plan. Windows left are read at the start
+       of the cycle, before its fetch. The later form fetches from the end
+       of the next cycle. A word streams while a lane of the stream has
+       windows left, so a write-back start takes the cycle before a tail
+       start. A window with no lane taking part starts nothing. Tail starts
+       fall in any cycle after the last launch, and the second assertion
+       holds because no launched word reaches stage 4 after L + 4. The
+       model already followed each reading.
+     - ``long_match`` and ``review``, cycles of each job alone against the
+       rule
+   * - U5
+     - Nine-cycle limit with the later form and with two tail starts in
+       consecutive cycles.
+     - none
+     - No fault. The later form injects nothing, and the stream fetches
+       only with stage 4 empty. The at-once form needs stage 4 empty, so
+       its slot was free, and one window per slot gives one write-back a
+       cycle.
+     - the assertions on stage 4 and on streams meeting a launched word,
+       in every run
+   * - U6
+     - A reader launched while the word it reads streams from stage 5.
+     - none
+     - No fault. Tail starts need launching stopped, which never resumes
+       within a job, so the readers of the last launched words are never
+       launched, and a reader of a delayed word was already stalled.
+     - result checks of every run
+   * - U7
+     - The tail of one job against the first launch of the next.
+     - none
+     - No fault. Every window of a job is written back by its last
+       write-back cycle F, and the next job launches 3 cycles after
+       ``bt_free``, which comes after ``done_valid`` and the trace.
+     - the assertion that nothing is in flight once the end is accepted,
+       and back-to-back jobs in every run
+   * - U8
+     - Hold, delay line and stream together with loads in consecutive
+       cycles.
+     - none
+     - No fault. At most one load a cycle and three between a fetch and
+       its stage 8, and a window that a tail start marks meets at most two
+       more, so the two-bit generation never wraps.
+     - the check that a current-generation window in stage 8 belongs to
+       the streaming word, in every run, seen to fail with a one-bit
+       generation
+   * - U9
+     - Core reset during a tail start.
+     - none
+     - No fault. A core reset clears the stream, the hold, the delay line
+       and the stage flags, and the ECO adds no register. A core reset in
+       a later-form wait and one in an at-once injection cycle, each
+       followed by a job in the first cycle after, need bench changes, and
+       the bench is locked. No run resets the core in either cycle.
+     - not covered (``core_reset`` and ``pll`` reset the core with work in
+       flight, in other cycles)
+   * - U10
+     - Scan with the ECO.
+     - none
+     - No fault. No register is added, so all state stays on the existing
+       ``core_clk`` chains, and a core reset clears what a shift leaves.
+     - synthesis (same registers as release 1.1), and the scan check of
+       the ECO layout
