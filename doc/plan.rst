@@ -285,8 +285,8 @@ slot serves the windows of all four lanes.
   window is taken from the first in the next cycle. Otherwise the stream is
   loaded with the window after the one in stage 5 and fetches it in the
   first cycle after the start with stage 4 empty, behind the last launched
-  word. A word whose window is written back after that streams at
-  once from its write-back.
+  word. A word whose window is written back after that streams at once
+  from its write-back.
 
 Launching waits while a stream or a held word still needs slots. In each
 cycle the engine counts the launched and delayed words in stages 1 to 4,
@@ -322,9 +322,9 @@ it. The tail start is built as follows, with no new register.
   first window or a delayed window, is not a streamed window, and has at
   least one lane that fetches. Launching has stopped, no lane of the stream
   has windows left at the start of cycle p (before that cycle's fetch),
-  the hold is empty and no stream starts in cycle p. This
-  is the condition of ``stream_tail`` in release 1.1 without its terms for a
-  delayed slot and for an empty stage 4.
+  the hold is empty and no stream starts in cycle p. This is the condition
+  of ``stream_tail`` in release 1.1 without its terms for a delayed slot
+  and for an empty stage 4.
 - Form. The tail start is "at once" when the slot is a launched word's and
   stage 4 is empty (no launched word in stage 4 and no delayed window about
   to enter stage 5). It then injects the second window into stage 5 in
@@ -359,14 +359,14 @@ Synthesis of the patched engine keeps every register of release 1.1 under
 its name and gives 17,751 cells with 2,632 um2 of cell area, against
 17,827 and 2,635 um2 in run r7 (run record Engine: tail streams that start
 at once (RTL)). The placed utilization should therefore stay near the
-68.9% of run r7. The select comes from
-registers of the control, so no path runs from a lane's stage 5 offset
-through the load condition. That path grew the
-variant that we did not keep (a tail start while the last launched word is
-still in stage 4, conditioned on some lane having a window past its first,
-in the run record "Engine step cost: launches past a held word"). The new rule needs no such condition, because a
-tail start whose lanes have no window left leaves the stream free in the
-next cycle and changes no cycle count.
+68.9% of run r7. The select comes from registers of the control and from
+the lanes' fetch flags of stage 5, so no path runs from a lane's stage 5
+offset through the load condition. That path grew the variant that we did
+not keep (a tail start while the last launched word is still in stage 4,
+conditioned on some lane having a window past its first, in the run record
+"Engine step cost: launches past a held word"). The new rule needs no such
+condition, because a tail start whose lanes have no window left leaves the
+stream free in the next cycle and changes no cycle count.
 
 Loads can therefore fall in consecutive cycles. The two-bit generation
 still suffices. A window fetched in cycle f reaches stage 8 in cycle f + 4,
