@@ -1,5 +1,5 @@
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index 496d53c..364c46b 100644
+index 496d53c..a79dce2 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -11,7 +11,7 @@ from pathlib import Path
@@ -28,7 +28,20 @@ index 496d53c..364c46b 100644
  # CASE SETS
  
  def directed_set():
-@@ -261,6 +271,20 @@ def review_set():
+@@ -189,6 +199,12 @@ def long_match_set():
+     # each lane of that word
+     for shift in (60, 61, 63):
+         jobs.append(Job(identical, identical[shift:], 2, 0, 2))
++
++    # the tail stream at once in lanes 0 and 1 of the last launched word, with bit 1 of the
++    # injected window's query offset clear
++    short = random_bases(random.Random(3105), 400)
++    for shift in (60, 61):
++        jobs.append(Job(short, short[shift:], 2, 0, 2))
+     return jobs
+ 
+ 
+@@ -261,6 +277,20 @@ def review_set():
      # a held word streams after a launch and yields stage 5 to it
      repeat = "GGCA" * 65
      jobs.append(letters_job(repeat, (repeat[:36] + "A" + repeat[37:])[:232], 6, 0, 4))
