@@ -1486,7 +1486,9 @@ power-saving enables, and ``scripts/gate_enable_mutants.py`` stands in for
 it: with each of them, no port of any engine moves in any run of the cluster
 bench. The other two are a bit of a stream address that only a sequence
 longer than 4,096 bases could use and a reset corner of the ring handshake's
-acknowledge synchronizer.
+acknowledge synchronizer. The patched RTL of release 1.2 covers 100% of
+the lines at both ECO levels and gives the same mutant counts (run record
+Engine: tail streams that start at once (RTL)).
 
 Our own scripts cover a scan shift through every chain, a four-state run in
 which no control output is unknown after reset, flat timing of the cluster,

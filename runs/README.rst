@@ -388,3 +388,21 @@ the backtrace SRAMs rest on their typical-only views and are estimates.
      - not run
      - not run
      - not built
+   * - tail streams that start at once, RTL of the ECO (``engine/tail_stream_rtl.rst``), a964e0a
+     - engine
+     - bench, coverage, mutants, synthesis
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not built
+   * - tail streams that start at once, RTL of the ECO (``engine/tail_stream_rtl.rst``), a964e0a
+     - cluster
+     - bench, coverage and mutants
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not built
