@@ -166,7 +166,9 @@ Synthesis
 
 The patched engine was synthesized as ``$(ENGINE_NETLIST)`` is, from
 ``build/eco/src/rtl/engine.f``, and the released RTL again for the same
-tool build (17,847 cells with the macros and 7,405.3 um2, as in r7). The
+tool build (17,847 cells with the macros and 7,405.3 um2, as in r7). ``make
+synth-engine-eco`` of the ECO flow, merged later, gives the same netlist
+figures (17,771 cells with the macros, 7,401.6 um2). The
 ECO keeps all 4,262 registers, with the same names and the same fates in
 the register table. The cell count and area fall slightly, which is within
 what synthesis moves between runs of different logic, so we read the ECO as
