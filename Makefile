@@ -251,7 +251,7 @@ check-step-cost-random:
 ENGINE_ECO_FINAL_DEF := build/engine_eco/final/wfa_engine.def
 CLUSTER_ECO_FINAL_DEF := build/cluster_eco/final/dungun_cluster.def
 OWN_CHECKS_ECO := check-slvt-eco check-keepout-eco check-scan-engine-eco check-scan-cluster-eco \
-  check-fourstate-eco check-flat-timing-eco check-gds-eco check-floorplan-engine-eco \
+  check-fourstate-eco check-flat-timing-eco check-gds-eco check-gate-enable-eco check-floorplan-engine-eco \
   check-step-cost-random-eco cell-table-engine-eco cell-table-cluster-eco
 .PHONY: $(OWN_CHECKS_ECO)
 
@@ -282,6 +282,10 @@ check-flat-timing-eco:
 	  FLAT_SPEF=build/cluster_eco/final/dungun_cluster_@CORNER@.spef \
 	  FLAT_BLOCK_SPEF=build/engine_eco/final/wfa_engine_@CORNER@.spef FLAT_OUT=build/flat_timing_eco \
 	  sta -no_splash -exit scripts/flat_timing.tcl
+
+check-gate-enable-eco: $(ECO_SOURCE)/applied
+	python3 scripts/gate_enable_mutants.py --design designs/cluster_eco.json --config signoff/cluster_eco.toml \
+	  --source $(ECO_SOURCE) --out build/gate_enable_eco
 
 check-gds-eco:
 	python3 scripts/gds_match.py build/cluster_eco/final/dungun_cluster.gds build/engine_eco/final/wfa_engine.gds wfa_engine

@@ -66,10 +66,10 @@ def bench_sources(design, macros):
     return packages, models, rtl, design["bench"]["files"]
 
 
-def make_copy(out, edit):
+def make_copy(out, edit, source):
     tree = out / "rtl"
     shutil.rmtree(out, ignore_errors=True)
-    shutil.copytree(ROOT / "rtl", tree)
+    shutil.copytree(ROOT / source / "rtl", tree)
     if edit is None:
         return
     label, name, old, new = edit
@@ -81,9 +81,10 @@ def make_copy(out, edit):
     path.write_text(text.replace(old, new))
 
 
-def build(out, sources):
+def build(out, sources, source):
     packages, models, rtl, bench = sources
-    copied = lambda name: str(out / name) if name.startswith("rtl/") else str(ROOT / name)
+    prefix = "" if source == "." else source.rstrip("/") + "/"
+    copied = lambda name: str(out / name[len(prefix):]) if name.startswith(prefix + "rtl/") else str(ROOT / name)
     files = [copied(name) for name in packages] + [str(ROOT / name) for name in models]
     files += [str(ROOT / name) for name in KIT_CELL_MODELS]
     files += [copied(name) for name in rtl] + [str(ROOT / name) for name in bench] + [str(TRACE_BENCH)]
@@ -182,6 +183,9 @@ def main():
                         metavar=("LABEL", "FILE", "OLD", "NEW"), help="an edit to check besides the three")
     parser.add_argument("--only", help="labels of the edits to check, comma separated")
     parser.add_argument("--out", default="build/gate_enable")
+    parser.add_argument("--design", default=str(DESIGN), help="design of the cluster whose bench runs")
+    parser.add_argument("--config", default=str(CONFIG), help="its sign-off configuration, for the macro models")
+    parser.add_argument("--source", default=".", help="folder whose rtl/ the design names, such as a patched copy")
     args = parser.parse_args()
 
     started = time.time()
@@ -195,19 +199,19 @@ def main():
     out = ROOT / args.out
 
     try:
-        design = json.loads(DESIGN.read_text())
-        sources = bench_sources(design, config_macros(CONFIG))
+        design = json.loads((ROOT / args.design).read_text())
+        sources = bench_sources(design, config_macros(ROOT / args.config))
         period = design["clocks"][0]["period_ns"]
         runs = [entry.split() + [f"+period_ns={period:g}"] for entry in design["bench"]["plusargs"]]
         out.mkdir(parents=True, exist_ok=True)
 
         builds = [("reference", None)] + [(f"edit_{edit[0]}", edit) for edit in edits]
         for name, edit in builds:
-            make_copy(out / name, edit)
+            make_copy(out / name, edit, args.source)
 
         binaries = {}
         for name, edit in builds:
-            binaries[name] = build(out / name, sources)
+            binaries[name] = build(out / name, sources, args.source)
             print(f"built {name}" + (f": {edit[1]}: '{edit[2]}' -> '{edit[3]}'" if edit else ""), flush=True)
     except CannotRun as error:
         print(f"gate enable mutants: FAIL cannot run: {error}")
@@ -218,7 +222,7 @@ def main():
 
     def run_one(job):
         name, run = job
-        label = "_".join(arg.lstrip("+").replace("=", "-") for arg in run[:-1])
+        label = "_".join(arg.lstrip("+").replace("=", "-").replace("/", "-") for arg in run[:-1])
         return job, run_bench(binaries[name], run, out / name / f"{label}.log")
 
     # Runs are single-threaded, so four go side by side.
