@@ -397,3 +397,48 @@ the backtrace SRAMs rest on their typical-only views and are estimates.
      - not read
      - 0
      - 90.126 x 117.72
+   * - review fixes rebuilt from synthesis (``signoff_review_fixes.rst``), 15def01
+     - engine
+     - sign-off
+     - +36.0
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 90.126 x 117.72
+   * - review fixes rebuilt from synthesis (``signoff_review_fixes.rst``), 15def01
+     - cluster
+     - sign-off
+     - +69.2
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - 445.504 x 237.6
+   * - shift hold target of the engines' scan inputs at 45 ps (``signoff_review_fixes.rst``), bce4b2d
+     - cluster
+     - GDS, sign-off slack and electrical
+     - +149.9
+     - 0
+     - +12.1
+     - 0
+     - 0 (router)
+     - 445.504 x 237.6
+   * - tail streams that start at once, RTL of the ECO (``engine/tail_stream_rtl.rst``), a964e0a
+     - engine
+     - bench, coverage, mutants, synthesis
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not built
+   * - tail streams that start at once, RTL of the ECO (``engine/tail_stream_rtl.rst``), a964e0a
+     - cluster
+     - bench, coverage and mutants
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not built
