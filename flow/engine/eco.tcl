@@ -6,7 +6,6 @@ set ::clock_tree_built 1
 read_sdc $::env(ENGINE_SDC)
 set_propagated_clock [all_clocks]
 set_max_fanout 24 [get_ports scan_en]
-bound_ring_reset
 file mkdir $build/reports $build/final
 set released_chains $::env(ENGINE_RELEASED_CHAINS)
 set patch_path $::env(ENGINE_ECO_PATCH)
