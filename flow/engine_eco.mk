@@ -6,7 +6,31 @@ ENGINE_ECO_BUILD := build/engine_eco
 ENGINE_ECO_SYNTH := $(ENGINE_ECO_BUILD)/synth
 ENGINE_ECO_FINAL := $(ENGINE_ECO_BUILD)/final
 ENGINE_ECO_NETLIST := $(ENGINE_ECO_SYNTH)/wfa_engine.v
-ENGINE_ECO_START := $(ENGINE_FINAL)/wfa_engine.odb
+
+# RELEASED ENGINE
+# The ECO starts from release 1.1's routed engine. The flow of later commits builds a
+# different layout, so the release is built from its own commit in a tree of its own,
+# which make never rebuilds. ENGINE_RELEASE_FROM=FOLDER copies the engine/ of an earlier
+# build of that commit instead. Either way the database must match the release's DEF.
+RELEASE_COMMIT := 6e51d75
+# sha256 of the final DEF of run r7
+RELEASE_DEF_SHA256 := 96c8f1fc1fed906c1ee40dab886efc7ea66450a823e81f3817c9a2f9ef8efcea
+RELEASE_TREE := build/release_1_1
+ENGINE_RELEASE := $(RELEASE_TREE)/build/engine
+ENGINE_RELEASE_FILES := $(addprefix $(ENGINE_RELEASE)/,final/wfa_engine.odb final/wfa_engine.def final/wfa_engine.v \
+  scan_chains_tree.txt)
+ENGINE_ECO_START := $(ENGINE_RELEASE)/final/wfa_engine.odb
+
+.PHONY: release-engine
+release-engine: $(ENGINE_RELEASE_FILES)
+
+$(ENGINE_RELEASE_FILES) &:
+	rm -rf $(RELEASE_TREE) && mkdir -p $(RELEASE_TREE)
+	git archive $(RELEASE_COMMIT) | tar -x -C $(RELEASE_TREE)
+	if [ -n "$(ENGINE_RELEASE_FROM)" ]; then mkdir -p $(RELEASE_TREE)/build && cp -r $(ENGINE_RELEASE_FROM)/engine $(RELEASE_TREE)/build/; \
+	else $(MAKE) -C $(RELEASE_TREE) final-engine; fi
+	echo "$(RELEASE_DEF_SHA256)  $(ENGINE_RELEASE)/final/wfa_engine.def" | sha256sum -c \
+	  || { rm -rf $(RELEASE_TREE); echo "the engine built from $(RELEASE_COMMIT) is not release 1.1's"; exit 1; }
 
 .PHONY: synth-engine-eco
 
@@ -20,8 +44,8 @@ $(ENGINE_ECO_NETLIST): $(ECO_SOURCE)/applied constraints/engine_func.sdc constra
 # CHANGED CONES
 # The patched synthesis netlist is compared with the released routed netlist, which is
 # what the database holds, so every net that the ECO reuses is proved on the real logic.
-$(ENGINE_ECO_BUILD)/cones/patch.tsv: $(ENGINE_FINAL)/wfa_engine.v $(ENGINE_ECO_NETLIST) flow/scripts/eco_cones.py
-	$(PYTHON) flow/scripts/eco_cones.py $(ENGINE_FINAL)/wfa_engine.v $(ENGINE_ECO_NETLIST) \
+$(ENGINE_ECO_BUILD)/cones/patch.tsv: $(ENGINE_RELEASE)/final/wfa_engine.v $(ENGINE_ECO_NETLIST) flow/scripts/eco_cones.py
+	$(PYTHON) flow/scripts/eco_cones.py $(ENGINE_RELEASE)/final/wfa_engine.v $(ENGINE_ECO_NETLIST) \
 	  --liberty $(ALL_VT_LIBS) $(call engine_macro_libs) --out $(ENGINE_ECO_BUILD)/cones
 
 # ECO STAGE
@@ -51,10 +75,10 @@ $(ENGINE_ECO_BUILD)/start.odb: $(ENGINE_ECO_START)
 
 $(ENGINE_ECO_RESULTS) $(ENGINE_ECO_BUILD)/scan_chains_tree.txt $(ENGINE_ECO_BUILD)/reports/frozen_except.toml &: \
   $(ENGINE_ECO_BUILD)/start.odb \
-  $(ENGINE_ECO_BUILD)/cones/patch.tsv $(ENGINE_BUILD)/scan_chains_tree.txt $(ENGINE_SDC_FILES) \
+  $(ENGINE_ECO_BUILD)/cones/patch.tsv $(ENGINE_RELEASE)/scan_chains_tree.txt $(ENGINE_SDC_FILES) \
   flow/engine/eco.tcl flow/engine/setup.tcl flow/engine/scan_stitch.tcl
 	$(call engine_eco_stage,eco.tcl,eco,ENGINE_ECO_PATCH=$(abspath $(ENGINE_ECO_BUILD)/cones/patch.tsv) \
-	  ENGINE_RELEASED_CHAINS=$(abspath $(ENGINE_BUILD)/scan_chains_tree.txt))
+	  ENGINE_RELEASED_CHAINS=$(abspath $(ENGINE_RELEASE)/scan_chains_tree.txt))
 	grep '^eco:' $(ENGINE_ECO_BUILD)/logs/eco.log
 
 $(ENGINE_ECO_BUILD)/reports/route_wns.rpt: $(ENGINE_ECO_RESULTS) $(ENGINE_FUNC_SDC) flow/engine/report.tcl

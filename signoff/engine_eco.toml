@@ -8,6 +8,6 @@ def = "build/engine_eco/final/wfa_engine.def"
 gds = "build/engine_eco/final/wfa_engine.gds"
 
 [frozen]
-start = "build/engine/final/wfa_engine.def"
+start = "build/release_1_1/build/engine/final/wfa_engine.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "functional ECO on release 1.1's routed engine: only the changed cones, their new flops and the dead gates they leave may differ"
