@@ -195,7 +195,7 @@ signoff-cluster: final-cluster signoff-engine $(MEMORY_VIEWS)
 	python3 scripts/vdda_drop.py build/signoff/cluster/report.json
 
 # The ECO levels start from the released databases, so they follow their sign-off.
-signoff-engine-eco: final-engine-eco signoff-engine $(MEMORY_VIEWS)
+signoff-engine-eco: final-engine-eco check-frozen-except-engine-eco signoff-engine $(MEMORY_VIEWS)
 	$(SIGNOFF) run signoff/engine_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/engine_eco
 
 signoff-cluster-eco: final-cluster-eco signoff-engine-eco signoff-cluster $(MEMORY_VIEWS)

@@ -88,9 +88,14 @@ $(ENGINE_ECO_BUILD)/reports/route_wns.rpt: $(ENGINE_ECO_RESULTS) $(ENGINE_FUNC_S
 # FROZEN EXCEPTIONS
 # The cells that the ECO removes and the flops that it adds, with their reasons, as the
 # stage lists them, go into the committed file that sign-off reads.
-.PHONY: frozen-except-engine-eco
+.PHONY: frozen-except-engine-eco check-frozen-except-engine-eco
 frozen-except-engine-eco: $(ENGINE_ECO_BUILD)/reports/frozen_except.toml
 	cp $< signoff/engine_eco_except.toml
+
+# Sign-off of the ECO level reads the committed copy, so it must be the stage's own.
+check-frozen-except-engine-eco: $(ENGINE_ECO_BUILD)/reports/frozen_except.toml
+	cmp $< signoff/engine_eco_except.toml \
+	  || { echo "signoff/engine_eco_except.toml is not the ECO stage's list: make frozen-except-engine-eco"; exit 1; }
 
 # VIEWS AND GDS
 $(ENGINE_ECO_FINAL)/wfa_engine_%.lib: $(ENGINE_ECO_RESULTS) $(ENGINE_SDC_FILES) flow/engine/views.tcl
