@@ -578,9 +578,11 @@ set repair_report [open $build/reports/eco_repair.rpt w]
 puts $repair_report [slack_line "global route before repair"]
 
 # TIMING REPAIR
-# Repairs may change the new logic and the released nets that gained loads,
-# with their drivers, which they may size or buffer. The rest of the block is
-# held for them.
+# Repairs may change the new logic, and the released nets that gained loads
+# with their drivers. Every released cell stays locked in place, which the
+# repair reads as fixed, so it buffers those nets rather than sizing their
+# drivers. Left free to move, sizing and repair moved 137 released cells.
+# The rest of the block is held with dont_touch.
 set gained [dict create]
 set free_cells $new_names
 foreach net [$block getNets] {
@@ -657,7 +659,8 @@ report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -
   > $build/reports/eco_grt_paths.rpt
 
 # ROUTING
-# Nets whose pins changed or moved lose their wires and are routed again.
+# The incremental global route has already cut the wires of the nets that it
+# updated. Any other net whose pins changed or moved loses its wires here.
 set destroyed 0
 foreach net [$block getNets] {
   set name [$net getName]
