@@ -581,7 +581,7 @@ puts $repair_report [slack_line "global route before repair"]
 # Repairs may change the new logic, and the released nets that gained loads
 # with their drivers. Every released cell stays locked in place, which the
 # repair reads as fixed, so it buffers those nets rather than sizing their
-# drivers. Left free to move, sizing and repair moved 137 released cells.
+# drivers. Left free to move, sizing and repair moved 139 released cells.
 # The rest of the block is held with dont_touch.
 set gained [dict create]
 set free_cells $new_names
