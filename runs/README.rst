@@ -442,3 +442,39 @@ the backtrace SRAMs rest on their typical-only views and are estimates.
      - not run
      - not run
      - not built
+   * - ECO on the tail-stream patch, released nets held, repair on placement estimates (run record "Engine ECO flow"), e8ec742
+     - engine
+     - route, sign-off equiv and rtl
+     - -590.3 (flow)
+     - -62335 (flow)
+     - +10.1 (flow)
+     - not read
+     - 0 (router)
+     - 90.126 x 117.72
+   * - ECO on the tail-stream patch, drivers of nets that gain loads free for the repair (run record "Engine ECO flow"), cbfa9bb
+     - engine
+     - route, sign-off slack, clocks and electrical
+     - +10.7
+     - 0
+     - +9.1
+     - not read
+     - 0 (router)
+     - 90.126 x 117.72
+   * - ECO on the tail-stream patch, released cells locked during the repair (run record "Engine ECO flow"), 336a0a8
+     - engine
+     - route, sign-off equiv, rtl, frozen, slack, clocks and electrical
+     - +12.9
+     - 0
+     - +9.9
+     - not read
+     - 0 (router)
+     - 90.126 x 117.72
+   * - ECO on the tail-stream patch, on release 1.1's engine built from its commit, merged constraints (run record "Engine ECO flow"), 965425d
+     - engine
+     - whole sign-off
+     - +13.6
+     - 0
+     - +9.7
+     - not read
+     - 0
+     - 90.126 x 117.72

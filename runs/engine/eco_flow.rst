@@ -1,269 +1,341 @@
 Engine ECO flow: a functional change on the released routed engine
 ===================================================================
 
-Release 1.2 carries a functional change into release 1.1's routed engine
-without rebuilding it. The released RTL and flow stay as they are, so make
-still rebuilds the released database, and the change stands as a patch in
-``eco/`` that ``make eco-source`` applies to a copy in ``build/eco/src``. The
-ECO flow then works from that copy and the released database alone. Its
-outputs carry the names of ``build/engine`` under ``build/engine_eco``.
+Release 1.2 carries the tail-stream change (``eco/rtl.patch``, with its model and
+vector patches) into release 1.1's routed engine without rebuilding it. The released
+RTL stays as it is, and ``make eco-source`` applies the patches to a copy in
+``build/eco/src``. The ECO flow works from that copy and from release 1.1's engine
+database, and writes its outputs under ``build/engine_eco`` with the names of
+``build/engine``.
 
-The flow was developed on a stand-in change of our own, which is not
-committed. It changes the launch condition of a tail stream in
-``engine_ctrl``: the two terms on stage 4 and the recirculation delay leave
-the condition, and two new flops (``tail_armed``, ``tail_seen``) hold it off
-for a cycle after a tail stream. All figures below are from that stand-in.
+The flow was first developed on a stand-in change of our own (last section). All
+other figures are from the real patch.
 
 Steps
 -----
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 30 44
+   :widths: 30 30 40
 
    * - target
      - output
      - what it does
+   * - ``release-engine``
+     - ``build/release_1_1/build/engine``
+     - release 1.1's engine, built from commit 6e51d75 in a tree of its own and
+       checked against the SHA-256 of run r7's final DEF
    * - ``synth-engine-eco``
      - ``synth/wfa_engine.v``, ``synth/stages``
-     - synthesis of the patched copy with the released script and settings,
-       from the copy's own file list
+     - synthesis of the patched copy with the released script and settings
    * - ``cones-engine-eco``
      - ``cones/patch.tsv``, ``cones/cones.rpt``
-     - ``flow/scripts/eco_cones.py``: changed endpoints, replaced nets and the
-       cells to add, one edit a line
+     - ``flow/scripts/eco_cones.py``: changed endpoints and the cells to add,
+       one edit a line
    * - ``final-engine-eco``
      - ``final/wfa_engine.{odb,def,v,gds,lef,sdc}``,
-       ``final/wfa_engine_{SS,TT,FF}.{lib,spef}``,
-       ``scan_chains_tree.txt``, ``reports/eco.rpt``,
-       ``reports/route_wns.rpt``
+       ``final/wfa_engine_{SS,TT,FF}.{lib,spef}``, ``scan_chains_tree.txt``,
+       ``reports/eco.rpt``, ``reports/eco_repair.rpt``,
+       ``reports/frozen_except.toml``, ``reports/route_wns.rpt``
      - ``flow/engine/eco.tcl`` on a copy of the released database, then the
-       timing report, the GDS and the three corners' views as the release
-       writes them
-   * - ``equiv-engine-eco``
-     - ``equiv/``
-     - the equivalence macro on the ECO's netlist against the patched RTL
-       (see below: it does not settle a routed netlist)
+       timing report, the GDS and the three corners' views
+   * - ``frozen-except-engine-eco``
+     - ``signoff/engine_eco_except.toml``
+     - copies the stage's list of removed cells and new flops into the file
+       that the ECO level's configuration includes
+   * - ``check-frozen-except-engine-eco``
+     - none
+     - fails if the committed list is not the stage's own; ``signoff-engine-eco``
+       runs it first
 
-All paths are under ``build/engine_eco``. The scan check and the floorplan
-check on the ECO run as ``make check-scan-engine-eco`` and
-``make check-floorplan-engine-eco``.
+Paths without a folder are under ``build/engine_eco``. The scan and floorplan checks
+run as ``make check-scan-engine-eco`` and ``make check-floorplan-engine-eco``.
+
+The released database
+---------------------
+
+The flow of later commits no longer builds release 1.1's engine. The review fixes
+changed the engine's constraints, and ``make`` rebuilt ``build/engine`` under the ECO
+as soon as they were merged: the new final DEF holds 63,643 components against r7's
+63,629. The ECO therefore takes its start database, netlist and scan chains from
+``build/release_1_1``, which ``make release-engine`` fills from the release commit
+and which has no rule that a later change can trigger. The rebuild took 1 minute
+24 seconds, and its final DEF, ODB, netlist, scan chains and SPEF were
+byte-identical to r7's. ``ENGINE_RELEASE_FROM=FOLDER`` copies an earlier build of the
+release instead, under the same check. The frozen check of the ECO level starts
+from the same DEF.
 
 Finding the change
 ------------------
 
-Synthesis is not incremental. The stand-in moved 2,460 of the engine's
-endpoints structurally, against 385 that really changed, so a comparison by
-structure alone would have copied half the engine. The comparison therefore
-works in three tiers:
+The patched synthesis netlist is compared with the released *routed* netlist, which
+is what the database holds. The stand-in's runs compared it with the released
+synthesis netlist, and sign-off's equiv then found 132 registers wrong, because the
+release's repairs had rebuilt cones and swapped pins after synthesis, so a database
+net need not carry the signal of the synthesis net of its name.
 
-- An endpoint whose fan-in cone has the same structure in both netlists (up
-  to registers, ports, macro outputs and constants) is unchanged.
-- Both netlists are simulated on 2,048 random patterns. An endpoint whose
-  values differ is changed.
-- The rest are handed to ABC's combinational equivalence check (``cec``),
-  with registers, ports and macros as inputs. Each difference it finds comes
-  back as a pattern, which joins the simulation, and the check runs again
-  on what is left. Only a proof makes an endpoint unchanged.
+Registers, ports, macro outputs and constants are the leaves of the comparison, with
+registers paired by name. The flow swaps each plain flop for a scan flop on the
+same nets, so a pair of masters of different kinds counts as one register only where
+Liberty gives both the same outputs and, with SE low and SI either way, the same next
+state. ``SDFHx*`` and ``DFFHQNx*`` pass (both keep the state in IQN and drive QN from
+it). ``SDFLx1`` against ``DFFHQNx1`` was seen to fail on its clock edge. The scan pins
+have no partner, the clones of the pipeline clock gate are compared with the gate
+that they were cloned from, and clock pins must reach the same port or gate through
+the tree's buffers.
 
-Of the 2,460 endpoints that looked different, 2,075 were proved equal and
-315 were shown to differ by 63 patterns of ABC's. These 315 differ only where
-a tail stream would start, which random patterns rarely reach.
+Each endpoint then falls into one of three tiers: the same structure down to the
+leaves, different values on 2,048 random patterns, or a proof by ABC's ``cec``. Each
+difference that ABC finds comes back as a pattern, and the check runs again on what
+is left.
 
 Carrying the change
 -------------------
 
-Copying the cone of every changed endpoint took 1,407 cells for the stand-in
-and left the router with 62,000 markers around the controller. The flow
-first looks for released nets that carry a changed signal (here the tail
-stream's condition) and gives them a new driver, the patched netlist's cone
-of that signal. Candidates are tried by simulation, and a replacement is
-kept only where it mends changed endpoints and spoils none. The released
-netlist with the replacements is then compared and proved again in full, so
-a poor choice costs cells but never a wrong result.
-
-The endpoints still changed after that get their patched cones as new
-cells. A net of the patched netlist is taken from the database where a
-released net has the same structure, or has equal values and a proof, and
-lies at most one level of logic deeper. Without that bound the new cells
-sat behind released nets that compute the same signal late, and setup
-missed by 330 ps after routing.
+Every endpoint that differs gets its patched cone as new cells. A net of the cone is
+taken from the database instead where a routed net has the same structure, or the
+same values and a proof, and lies at most one level of logic deeper. Every reused
+net is therefore proved on the logic that the database holds. The replacement of
+released drivers that the stand-in used is gone: it saved cells on the stand-in, but
+it gave two drivers to one net on the real patch, and a whole-cone copy with proved
+reuse needs no such step.
 
 .. list-table::
    :header-rows: 1
 
    * - comparison figure
-     - stand-in
-   * - changed endpoints (register D pins)
-     - 385
-   * - released nets given a new driver
-     - 2 (4 cells)
-   * - endpoints with a copied cone
-     - 140
-   * - new registers
-     - 2
-   * - removed registers
-     - 0
+     - tail-stream patch
+   * - endpoints with the same structure
+     - 2,426
+   * - endpoints proved equal
+     - 4,667
+   * - changed endpoints (register D pins), random or shown by ABC
+     - 159, of which 43 shown by ABC
+   * - lane registers among them
+     - 140 (``stream_target``, ``stream_query``, ``stream_left``,
+       ``stream_alive`` of each lane)
+   * - controller registers among them
+     - 19 (``stream_step``, ``stream_word``, ``stream_gen``, ``stream_fresh``,
+       ``slot_stream[6]``, ``slot_gen[6]``)
+   * - new and removed registers
+     - 0 and 0
    * - nets taken from the database
-     - 1,472
+     - 865
    * - new cells of the cones
-     - 709
+     - 740
+
+Copying the same cones with nothing reused would take 1,631 cells.
 
 The ECO stage
 -------------
 
-``flow/engine/eco.tcl`` runs in the router on a copy of the released
-database, with the corners and constraints of the routing stages:
+``flow/engine/eco.tcl`` runs in the router on a copy of the released database, with
+the corners and constraints of the routing stages:
 
-- Fill is removed and the incremental global route is opened.
-- The replaced nets lose their drivers, the new registers and cells are
-  created (prefix ``eco_``) and the endpoints are connected to them. New
-  flops become the flow's scan flops as at the floorplan. Constants get tie
-  cells of their own.
-- Cells that drive nothing are removed, repeatedly, starting from the
-  drivers of the nets the edits left. Flops, clock gates, macros, taps and
-  cells on clock nets stay.
-- Each new cell starts at the middle of the pins that it connects to. A new
-  flop takes the leaf clock net of the nearest register behind the same port
-  or clock gate, and joins the chain of its clock domain just ahead of the
-  nearest flop of that chain. The new chains file is written and checked
-  link by link.
-- The released cells are locked while the new ones are legalised and
-  repaired (setup at SS, hold at FF, as at global route). Released cells and
-  nets are held with dont_touch during the repair, so only the new logic
-  changes.
-- Nets whose pins changed or moved lose their wires. The incremental global
-  route and the detailed route follow. A detailed route that leaves markers
-  is called again from its wires, up to four calls, and the stage stops if
-  markers remain.
-- Fill, supply connections, the database, DEF, netlist and each corner's
-  SPEF are written as the release writes them.
+- Fill is removed and an incremental global route is opened.
+- The new cells are created (prefix ``eco_``) and the endpoints are connected to
+  them. Constants get tie cells of their own. New flops would become scan flops,
+  take the leaf clock net of the nearest register of their clock and join its
+  chain. The real patch adds none.
+- Cells that drive nothing are removed, repeatedly, starting from the drivers of the
+  nets that the edits left.
+- Each new cell starts between the drivers of its inputs and the loads of its
+  outputs, over 12 passes, and the new cells alone are legalised. A released net
+  counts by its driver alone, because its other loads may lie in any lane.
+- The global route is closed and the slack read on global routes. The repair then
+  runs as at the release's global route stage: design repair, setup at SS with a
+  margin of 5 ps, and hold at FF with a margin of 10 ps and the delay cells freed.
+  It may change the new logic and buffer the released nets that gained loads.
+  Every released cell stays locked in place, and the rest of the block is held
+  with dont_touch.
+- The new and repaired cells are legalised, the global route is closed again and
+  the slack read once more. The detailed route follows, called again from its wires
+  while markers remain, up to four calls.
+- Fill, supply connections, the database, DEF, netlist and each corner's SPEF are
+  written as the release writes them, and the list of removed cells and new flops
+  goes to ``reports/frozen_except.toml``.
 
-Two runs of the stage on the stand-in are recorded. The first took proved
-nets at any depth; the second bounds their depth as described above.
+Timing
+------
+
+The first run on the real patch kept the stand-in's placement (the middle of all
+pins) and repaired on placement estimates with every released net held. Setup
+missed by 590 ps. Every worst path ran through two released nets that the new cones
+read in all four lanes and whose drivers had stayed small (``reports/route_paths.rpt``,
+SS)::
+
+      67   63.0  403.2  176.8  687.9 ^ _20462_/Y (AND2x2_ASAP7_75t_L)
+     120   79.2  865.7  580.8 1268.7 v _20467_/Y (INVx1_ASAP7_75t_R)
+       1    4.3   62.5  238.0 1506.7 v eco_434/Y (OA332x2_ASAP7_75t_L)
+     ...
+                              -590.3   slack (VIOLATED)
+
+In the release ``_06690_`` (the output of ``_20467_``) had one load and ``_06685_``
+eleven. 795 released nets gain loads on the final run. We freed the nets that gain
+loads and their drivers for the repair, placed new cells between drivers and loads,
+and moved the repair onto global routes. That closed setup, but the repair sized
+286 released cells and moved 139. With every released cell locked in place the
+repair buffered those nets instead, and no released cell was sized or moved. That
+is the flow as committed. The last row is the same flow after the merge of the
+review fixes, on release 1.1's engine built from its commit. Its constraints and
+its patched synthesis netlist (17,766 cells against 17,771) differ a little from
+the runs above it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 11 11 11 11 11 11
+
+   * - run, commit
+     - global route, before repair (flow)
+     - global route, after repair (flow)
+     - routed (flow)
+     - setup, SS
+     - hold, FF
+     - released cells sized, moved
+   * - held nets, placement estimates, e8ec742
+     - -555.1 (placement)
+     - -457.3 (placement)
+     - -590.3
+     - not run
+     - +10.1 (flow)
+     - 0, 0
+   * - drivers of nets that gain loads free, cbfa9bb
+     - -906.0
+     - -13.1
+     - +3.1
+     - +10.7
+     - +9.1
+     - 286, 139
+   * - released cells locked, 336a0a8
+     - -906.0
+     - -13.1
+     - +9.5
+     - +12.9
+     - +9.9
+     - 0, 0
+   * - the same on the merged constraints, 965425d
+     - -556.2
+     - -10.9
+     - +7.2
+     - +13.6
+     - +9.7
+     - 0, 0
+
+The flow's figures use the layout's constraints. The released engine reads -13.1 ps
+on the same global-route estimate and +16.1 ps setup and +9.7 ps hold at sign-off,
+also with the merged constraints. The ECO's worst setup path is the release's own,
+``core_rst_n`` into ``u_ring_stop.job_cycles[15]``. It lost 2.5 ps because the
+buffered ``core_rst_n`` net gained a load (3 against 2) for the new cones' resets.
+
+Utilization
+-----------
+
+The floorplan rule bounds placed cell area, fill and taps left out, at 0.72 of the
+core less the macros and their halo (4,351.2 um2). It was written for the
+placement, which read 0.689 in the release. The ECO's final DEF reads 0.730, which is
+0.010 over the rule, against 0.719 on the release's final DEF. The release's final
+DEF is already 0.030 above its placement because of the clock tree, the repairs and
+the hold cells. The ECO adds 44.6 um2 net:
 
 .. list-table::
    :header-rows: 1
 
-   * - stage figure (flow)
-     - first run
-     - second run
-   * - cells added
-     - 585
-     - 755
-   * - cells removed
-     - 390
-     - 444
-   * - cells resized
-     - 0
-     - 0
-   * - cells moved
-     - 13 (one site each)
-     - 0
-   * - nets rerouted
-     - 2,815
-     - 3,159
-   * - wires removed before the route
-     - 1,078
-     - 1,137
-   * - scan flops added to chains
-     - 2 (chain 3)
-     - 2 (chain 3)
-   * - router markers left
-     - 0
-     - 50, 48, 31, then 0 on the fourth call
-   * - setup WNS after repair, placement estimate (flow)
-     - -243
-     - -255
-   * - setup WNS, extracted (flow)
-     - -332
-     - -411
-   * - placed utilization
-     - not run
-     - 0.727
+   * - cells
+     - count
+     - area, um2
+   * - new cells of the cones, as routed
+     - 710
+     - 83.1
+   * - cells of the repair (buffers, delay cells)
+     - 300
+     - 22.1
+   * - removed released cells
+     - 536
+     - 60.5
+   * - net change
+     - +474
+     - +44.6
 
-Results and what failed
------------------------
+Thirty of the 740 cone cells were taken out again by the repair. The cones cost
+22.6 um2 more than the logic that they replace, and the buffers on the nets that
+gained loads make up the rest.
 
-We count the ECO unfinished on the stand-in. The second run was checked by
-sign-off (equiv, frozen and slack only, with the ECO level's configuration)
-and by our own checks:
+Frozen
+------
+
+The ECO level keeps ports, pins, pin order, outline, placement and clock tree from
+release 1.1's final DEF. The placement item lists the 536 removed cells, which the
+stage writes with their reason into ``reports/frozen_except.toml``, and
+``signoff/engine_eco_except.toml`` is the committed copy. The real patch adds no
+flop, so the clock tree is unchanged. The list is stable for a given patch and set
+of constraints: a second run of the stage gave a byte-identical DEF and list. It
+changes when synthesis of the patched copy does (the merge of the review fixes took
+it from 614 cells to 536), and ``check-frozen-except-engine-eco`` then fails until
+``make frozen-except-engine-eco`` is run and the file committed.
+
+Results
+-------
+
+One whole sign-off of the ECO level (``signoff run signoff/engine_eco.toml -j 6``)
+and our own checks on the final run:
 
 .. list-table::
    :header-rows: 1
 
    * - check
      - result
-   * - sign-off equiv
-     - FAIL, 132 of 4,264 registers' next states differ from the patched
-       synthesis netlist
-   * - sign-off frozen
-     - FAIL on placement (444 cells removed) and clock_tree (2 flops added);
-       ports, pins, pin order and outline kept
-   * - sign-off slack
-     - FAIL, setup -378.8 ps at SS, hold +10.3 ps
+   * - sign-off verdict
+     - SIGNOFF FAIL, 28 passed, failed: record, open: mutants, not applicable:
+       antenna, rebuilt, levels, faults
+   * - record
+     - ERROR, ``runs/signoff.csv`` has no row for engine_eco. The release run
+       writes it with ``SIGNOFF_FLAGS=--record``, and we did not record this run.
+   * - mutants
+     - OPEN, 25 of 30 caught against the bar of 26, on the pending row
+   * - equiv, rtl, frozen
+     - PASS
+   * - slack
+     - PASS, setup +13.6 ps (func, SS), hold +9.7 ps (func, FF)
+   * - routing, drc, lvs, electrical, clocks
+     - PASS
    * - scan shift on the ECO netlist and chains file
-     - PASS, 8 chains, 4,258 flops, chain 3 now 596 long
-   * - floorplan rules on the ECO DEF
-     - FAIL, placed utilization 0.727 over the rules' 0.72 (0.606
-       synthesized)
+     - PASS, 8 chains, 4,256 flops, longest 594, 1,214 shift cycles
+   * - floorplan rules on the ECO's final DEF
+     - FAIL, placed utilization 0.730 over 0.72 (see above)
 
-The causes, as far as we have read them:
+Open items and what was not run:
 
-- Equiv. Of the 132 registers, 108 are among the 140 whose cones were
-  copied, and 24 are lane registers that the replaced nets feed. The copied
-  cones and the replacement cones take released nets by the name that the
-  released synthesis netlist gives them. The release's repairs rebuilt
-  cones of logic and swapped pins after synthesis, so a net of that name in
-  the database need not carry the synthesis netlist's signal. The flow's
-  proofs compare two synthesis netlists and do not see this. The mend is to
-  take the released routed netlist as the old side of the comparison, so
-  that every net that the flow reuses or replaces is proved on the logic
-  that the database holds. That has not been done.
-- Slack. The worst paths run from a lane's stream registers through
-  released logic into copied cones of another lane (``s5_query``,
-  ``query_even_addr``, ``target_even_addr``). A released net that gains the
-  new loads keeps its small driver, because the repair may change only new
-  cells and nets::
+- Placed utilization stays over the rule on the final DEF, by 0.010.
+- The equivalence macro (``equiv-engine-eco``) was not run on this netlist. On
+  the stand-in it gave no answer on a netlist after the clock tree, and sign-off's
+  equiv stands as the check.
+- The paths for a new flop (scan swap, chain insertion, clock leaf) and for a
+  removed register have not run on the real patch, which has neither. A new flop
+  ran on the stand-in.
+- The cluster's ECO level starts from ``build/cluster/final``, which the flow of
+  later commits also rebuilds differently from release 1.1. Nothing at the cluster
+  was run here.
 
-      _28757_/Y (OA332x1_ASAP7_75t_R)   19.7 fF  174.7 ps  1302.1
-      eco_459/Y (OA332x1_ASAP7_75t_SL)           105.1 ps  1407.1
-      s5_query[4]/D                                        1510.3   slack -411.2 (flow)
+The stand-in change
+-------------------
 
-  Freeing the drivers of nets that gain loads for the repair, and placing a
-  copied cone near its endpoint rather than at the middle of its pins, are
-  the next steps. Neither has been tried.
-- Frozen. The removed cells are the dead gates of the old cones and the
-  added clock sinks are the two new flops. Both are what an ECO does, so the
-  ECO level's [frozen] table needs them under except: every cell of the old
-  cones that the stage removes (the names change with the patch, so they are
-  best taken from the stage's own list) and the new flops on clock_tree.
-- Utilization. The released engine placed 0.72 or less. The ECO adds 755
-  cells and removes 444.
-- The first run's chains file was written with braces around the port
-  names, which the scan check refused. The header is now written plainly,
-  and the second run's file passed unedited.
-- The equivalence macro does not settle a routed netlist. On the first ECO
-  netlist it reported 4,708 differing points, with the 15 clock-gate clones
-  of the tree left without partners. The same macro on the released routed
-  netlist against the released RTL ended without an answer (exit 2). We
-  read both as a limit of the method, and took sign-off's equiv, which pairs
-  cloned clock gates, as the check.
-- The proof step was seen to find differences that simulation missed: 315
-  endpoints with equal values on the random patterns were shown to differ.
-- Not run: a stand-in with a removed register (the code that unlinks one
-  from its chain has not run), and the rest of the sign-off checks on the
-  ECO level.
+The stand-in changed the launch condition of a tail stream in ``engine_ctrl`` and
+added two flops (``tail_armed``, ``tail_seen``). Its second run routed clean and
+passed the scan shift check, but sign-off found 132 of 4,264 registers wrong in
+equiv, setup at -378.8 ps, and frozen failing on 444 removed cells and the two new
+clock sinks. Placed utilization read 0.727. The comparison against the routed
+netlist and the repair above are the mends of the first two. The new flops were
+chained into chain 3, which grew to 596, and that chains file passed the scan check
+unedited.
 
-Running it on the real change
------------------------------
+Running it
+----------
 
-Put the change in ``eco/`` as a patch against the repository root and run::
+Put the change in ``eco/`` as patches against the repository root and run::
 
-    make eco-source
-    make final-engine-eco
+    make eco-source release-engine
+    make final-engine-eco frozen-except-engine-eco
     make check-scan-engine-eco check-floorplan-engine-eco
 
-``build/engine_eco/cones/cones.rpt`` lists every changed endpoint, every
-replaced net and every rebuilt cone, and ``build/engine_eco/reports/eco.rpt``
-holds the stage's figures.
+``build/engine_eco/cones/cones.rpt`` lists every changed endpoint, and
+``build/engine_eco/reports/eco.rpt`` holds the stage's figures.

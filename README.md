@@ -181,6 +181,7 @@ one runs are in [tools/README.rst](tools/README.rst).
 | `make synth-engine`, `make synth-cluster` | netlists and cell counts in `build/engine/synth`, `build/cluster/synth` |
 | `make place-engine`, `make place-cluster` | floorplan, power grid, scan swap and stitch, placement |
 | `make final-engine`, `make final-cluster` | clock tree, scan order on the tree, routing, the cluster's hold ECO on the routed layout, GDS, and the engine's views (LEF, Liberty per corner, netlist, SPEF, SDC) |
+| `make release-engine`, `make final-engine-eco` | release 1.1's engine built from its own commit in `build/release_1_1`, then the functional ECO of the patches in `eco/` on that database, in `build/engine_eco` (run record Engine ECO flow) |
 | `make views` | hand-off folders of both levels in `build/handoff/` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of each mode), each view checked against its database |
 | `make signoff` | every level to GDS, the sign-off command, the hand-off views and our own checks |
 | `make own-checks` | our own checks of the final layouts, each as its own target (`check-*`, `cell-table-*`) |
