@@ -508,7 +508,7 @@ def run_cec(old, new, pairs, leaf_names, folder, label):
 # COMPARISON
 
 class Comparison:
-    def __init__(self, old, new, folder, cones=True):
+    def __init__(self, old, new, folder):
         self.old = old
         self.new = new
         self.ids = {}
@@ -595,10 +595,6 @@ class Comparison:
         self.refuted = len(refuted)
         self.changed += [points[number][0] for number in refuted]
         self.changed.sort()
-        self.cells = []
-        self.reuse = {}
-        if not cones:
-            return
 
         # REUSE
         # A net of the patched netlist is taken from the database where an old net with the
