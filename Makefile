@@ -116,12 +116,12 @@ pictures: $(ENGINE_PICTURE) $(ENGINE_ROUTED_PICTURE) $(CLUSTER_PICTURE) $(CLUSTE
 # at both levels, the engine's flow through placement with its netlist proved
 # equal to the RTL, the early sign-off of every level and the floorplan rules.
 .PHONY: ci ci-model ci-docs ci-bench ci-bench-engine ci-bench-cluster ci-bench-eco ci-layout ci-equiv ci-early
-ci: ci-model ci-docs ci-bench ci-bench-eco ci-layout ci-equiv ci-early
+ci: ci-model ci-model-eco ci-docs ci-bench ci-bench-eco ci-layout ci-equiv ci-early
 
 ci-model:
 	python3 -m pytest -q -p no:cacheprovider model/tests
 
-# The ECO's model tests, in the patched copy of the sources. Not yet part of ci.
+# The ECO's model tests, in the patched copy of the sources.
 .PHONY: ci-model-eco
 ci-model-eco: eco-source
 	cd $(ECO_SOURCE) && python3 -m pytest -q -p no:cacheprovider model/tests
@@ -190,11 +190,15 @@ SIGNOFF_FLAGS ?=
 signoff-engine: final-engine $(MEMORY_VIEWS)
 	$(SIGNOFF) run signoff/engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/engine
 
-signoff-cluster: final-cluster signoff-engine $(MEMORY_VIEWS)
+# The top's flow reads whichever engine views stand, so it is built only once
+# the engine's final views are written, also under make -j.
+signoff-cluster: signoff-engine $(MEMORY_VIEWS)
+	$(MAKE) final-cluster
 	$(SIGNOFF) run signoff/cluster.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/cluster
 	python3 scripts/vdda_drop.py build/signoff/cluster/report.json
 
-# The ECO levels start from the released databases, so they follow their sign-off.
+# The ECO levels start from release 1.1's databases, rebuilt in a tree of
+# their own, and are signed off after the levels they patch.
 signoff-engine-eco: final-engine-eco check-frozen-except-engine-eco signoff-engine $(MEMORY_VIEWS)
 	$(SIGNOFF) run signoff/engine_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/engine_eco
 

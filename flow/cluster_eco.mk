@@ -11,6 +11,21 @@ ENGINE_ECO_VIEWS := $(ENGINE_ECO_FINAL)/wfa_engine.lef $(ENGINE_ECO_FINAL)/wfa_e
 CLUSTER_ECO_COPIED := dungun_cluster.def dungun_cluster.odb dungun_cluster.v dungun_cluster_SS.spef \
   dungun_cluster_FF.spef
 
+# RELEASED TOP
+# As the engine, the top is rebuilt from the release commit in the tree of the
+# released engine and must match run r7's DEF.
+CLUSTER_RELEASE_DEF_SHA256 := 129f8e3e61b4a6b5b6e81273f5beed4fd4bd4f20911b9d67587a067f4eb3ed23
+CLUSTER_RELEASE := $(RELEASE_TREE)/build/cluster
+CLUSTER_RELEASE_FILES := $(addprefix $(CLUSTER_RELEASE)/final/,$(CLUSTER_ECO_COPIED))
+
+.PHONY: release-cluster
+release-cluster: $(CLUSTER_RELEASE_FILES)
+
+$(CLUSTER_RELEASE_FILES) &: $(ENGINE_RELEASE_FILES)
+	$(MAKE) -C $(RELEASE_TREE) final-cluster
+	echo "$(CLUSTER_RELEASE_DEF_SHA256)  $(CLUSTER_RELEASE)/final/dungun_cluster.def" | sha256sum -c \
+	  || { echo "the top built from $(RELEASE_COMMIT) is not release 1.1's"; exit 1; }
+
 .PHONY: synth-cluster-eco final-cluster-eco
 synth-cluster-eco: $(CLUSTER_ECO_BUILD)/synth/dungun_cluster.v
 final-cluster-eco: $(CLUSTER_ECO_FINAL)/dungun_cluster.gds
@@ -20,7 +35,7 @@ $(CLUSTER_ECO_BUILD)/synth/dungun_cluster.v: $(ECO_SOURCE)/applied constraints/c
   constraints/cluster_crossings.sdc constraints/engine_crossings.sdc $(SYNTH_SCRIPT)
 	$(call synthesize,dungun_cluster,$(ECO_SOURCE)/rtl/cluster.f,constraints/cluster_func.sdc,$(SYNTH_LIBS),$(call cluster_macro_libs,$(SYNTH_CORNER)),wfa_engine,$(CLUSTER_ECO_BUILD)/synth,core_clk)
 
-$(addprefix $(CLUSTER_ECO_FINAL)/,$(CLUSTER_ECO_COPIED)) &: $(addprefix $(CLUSTER_FINAL)/,$(CLUSTER_ECO_COPIED))
+$(addprefix $(CLUSTER_ECO_FINAL)/,$(CLUSTER_ECO_COPIED)) &: $(CLUSTER_RELEASE_FILES)
 	mkdir -p $(CLUSTER_ECO_FINAL)
 	cp $^ $(CLUSTER_ECO_FINAL)/
 

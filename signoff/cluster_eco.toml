@@ -9,7 +9,7 @@ def = "build/cluster_eco/final/dungun_cluster.def"
 gds = "build/cluster_eco/final/dungun_cluster.gds"
 
 [frozen]
-start = "build/cluster/final/dungun_cluster.def"
+start = "build/release_1_1/build/cluster/final/dungun_cluster.def"
 keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
 reason = "the top's netlist, placement, clock tree and routing stay as released; only the engine's views change"
