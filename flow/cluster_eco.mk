@@ -28,7 +28,7 @@ $(CLUSTER_RELEASE_FILES) &: $(ENGINE_RELEASE_FILES)
 
 .PHONY: synth-cluster-eco final-cluster-eco
 synth-cluster-eco: $(CLUSTER_ECO_BUILD)/synth/dungun_cluster.v
-final-cluster-eco: $(CLUSTER_ECO_FINAL)/dungun_cluster.gds
+final-cluster-eco: $(CLUSTER_ECO_FINAL)/dungun_cluster.gds $(CLUSTER_ECO_BUILD)/synth/dungun_cluster.v
 
 # The engine stays a black box, so the top's netlist comes out as released.
 $(CLUSTER_ECO_BUILD)/synth/dungun_cluster.v: $(ECO_SOURCE)/applied constraints/cluster_func.sdc \
