@@ -10,6 +10,47 @@ node, clock and reset control and the analog team's PLL.
 
 ![Routed cluster](doc/images/cluster_routed.png)
 
+## Release 1.2
+
+Release 1.2 adds the tail-stream change as a functional ECO on release 1.1's
+routed engine (patches in `eco/`, applied by make to a copy in `build/`), and
+the fixes of release 1.1's review at the engine and cluster levels. It was
+judged by run r8 from a fresh clone of 5e3038c, with the `cluster_eco`
+configuration mended in 208e6b4 and its four affected checks run again
+([runs/signoff_release_1_2.rst](runs/signoff_release_1_2.rst)). No level is
+signed off. Verdicts of `signoff run --release` as printed:
+
+| level | verdict |
+|---|---|
+| engine | SIGNOFF FAIL, 28 passed; failed: mutants |
+| cluster | SIGNOFF FAIL, 28 passed; failed: lvs, levels |
+| engine_eco | SIGNOFF FAIL, 29 passed; failed: mutants |
+| cluster_eco | SIGNOFF FAIL, 29 passed; failed: lvs, levels |
+
+Every failure is a row of `signoff/pending` or follows from one (mutant and
+wells tool rows). `make signoff` gave OPEN at engine, engine_eco and cluster.
+
+ECO targets, r7 against r8:
+
+| target | r7 | r8 |
+|---|---|---|
+| random repeat jobs over the step-cost bound, of 900 | 29 | 2, by 3 cycles (open, `step_cost_random_eco`) |
+| `diagonals_per_cycle` at least 14.0; R5; identical pair | 14.39; 273; 202 | 14.39; 273; 202 |
+| engine cells added, removed, resized, moved; nets rerouted | | 1,010, 536, 0, 0; 3,329 |
+| top layout unchanged | | netlist, ports, clock tree: 0 changes; DEF equal to r7's |
+| engine placed utilization under 72% | 71.9% (final DEF) | **73.0%** (open, `floorplan_engine_eco`) |
+| equiv and rtl at both ECO levels | | pass |
+| engine setup SS / hold FF | +16.1 / +9.7 ps | +13.6 / +9.7 ps |
+| flat timing func SS setup / FF hold | +29.1 / +10.6 ps | +11.0 / +10.6 ps |
+| scan flush, four-state check, other own checks | pass | pass |
+| mutants engine / top; line coverage | 25/30 / 30/30; 100% | 25/30 / 30/30; 100% |
+
+Open items: engine mutants (tool row, 25 of 30), top lvs wells (tool row),
+levels, `step_cost_random` (29 of 900 on release 1.1's design),
+`step_cost_random_eco` (2 of 900), the ECO engine's placed utilization
+(0.730 over 0.72). Figures on the memories' typical-only views and the PLL's
+assumed figures are estimates.
+
 ## Release 1.1
 
 Release 1.1 is commit 6e51d75. The repository keeps no tags, so this
@@ -127,6 +168,7 @@ power to them.
 | release | commit | run | engine | cluster |
 |---|---|---|---|---|
 | 1.0 | d8e0a30 (design of b3aa6e8) | r2 | SIGNOFF OPEN; `--release` FAIL | SIGNOFF OPEN; `--release` FAIL |
+| 1.1 | 6e51d75 (design of 40d2776) | r7 | SIGNOFF OPEN; `--release` FAIL | SIGNOFF OPEN; `--release` FAIL |
 
 Release 1.1 is measured against run r6 (f8d90aa), the last clean run of
 release 1.0's design with its later fixes, which gave SIGNOFF OPEN at both
