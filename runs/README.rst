@@ -478,3 +478,39 @@ the backtrace SRAMs rest on their typical-only views and are estimates.
      - not read
      - 0
      - 90.126 x 117.72
+   * - clean ``make signoff``, r8, release 1.2 (``signoff_release_1_2.rst``), 5e3038c
+     - engine
+     - sign-off
+     - +36.0
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 90.126 x 117.72
+   * - clean ``make signoff``, r8, release 1.2 (``signoff_release_1_2.rst``), 5e3038c
+     - cluster
+     - sign-off
+     - +149.9
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 445.504 x 237.6
+   * - clean ``make signoff``, r8, release 1.2 (``signoff_release_1_2.rst``), 5e3038c
+     - engine_eco
+     - sign-off
+     - +13.6
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 90.126 x 117.72
+   * - clean ``make signoff``, r8, release 1.2, ``cluster_eco`` checks rerun at 208e6b4 (``signoff_release_1_2.rst``)
+     - cluster_eco
+     - sign-off
+     - +56.8
+     - 0
+     - +12.8
+     - 0
+     - 0
+     - 445.504 x 237.6
