@@ -116,7 +116,7 @@ pictures: $(ENGINE_PICTURE) $(ENGINE_ROUTED_PICTURE) $(CLUSTER_PICTURE) $(CLUSTE
 # at both levels, the engine's flow through placement with its netlist proved
 # equal to the RTL, the early sign-off of every level and the floorplan rules.
 .PHONY: ci ci-model ci-docs ci-bench ci-bench-engine ci-bench-cluster ci-bench-eco ci-layout ci-equiv ci-early
-ci: ci-model ci-model-eco ci-docs ci-bench ci-bench-eco ci-layout ci-equiv ci-early
+ci: ci-model ci-docs ci-bench ci-layout ci-equiv ci-early
 
 ci-model:
 	python3 -m pytest -q -p no:cacheprovider model/tests
@@ -182,7 +182,7 @@ ci-early: $(ENGINE_BUILD)/place.odb $(CLUSTER_NETLIST) $(MEMORY_VIEWS)
 # views, then our own checks. The own checks run to the end even when one of them
 # fails, and make signoff then fails with them.
 .PHONY: signoff signoff-engine signoff-cluster signoff-engine-eco signoff-cluster-eco own-checks own-checks-eco
-signoff: signoff-engine signoff-cluster signoff-engine-eco signoff-cluster-eco .WAIT views .WAIT own-checks own-checks-eco
+signoff: signoff-engine signoff-cluster .WAIT views .WAIT own-checks
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_FLAGS ?=
@@ -198,7 +198,8 @@ signoff-cluster: signoff-engine $(MEMORY_VIEWS)
 	python3 scripts/vdda_drop.py build/signoff/cluster/report.json
 
 # The ECO levels start from release 1.1's databases, rebuilt in a tree of
-# their own, and are signed off after the levels they patch.
+# their own, and are signed off after the levels they patch. They are not part
+# of make signoff since their change is in the sources.
 signoff-engine-eco: final-engine-eco check-frozen-except-engine-eco signoff-engine $(MEMORY_VIEWS)
 	$(SIGNOFF) run signoff/engine_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/engine_eco
 

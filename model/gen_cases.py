@@ -11,7 +11,7 @@ from pathlib import Path
 if __package__ in (None, ""):
     sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 
-from model import wfa
+from model import repeat_bound, wfa
 
 CASES_DIRECTORY = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
@@ -70,6 +70,16 @@ def long_transcript_job(rng, penalties):
 
 def letters_job(target, query, x, o, e):
     return Job(wfa.to_codes(target), wfa.to_codes(query), x, o, e)
+
+
+def drawn_repeat_jobs(seed, numbers):
+    """Return the random repeat jobs that model/repeat_bound.py draws from `seed` as draws `numbers`."""
+    rng = random.Random(seed)
+    drawn = {}
+    for number in range(max(numbers) + 1):
+        target, query, (x, o, e) = repeat_bound.repeat_job(rng)
+        drawn[number] = Job(target, query, x, o, e)
+    return [drawn[number] for number in numbers]
 
 
 # CASE SETS
@@ -189,6 +199,12 @@ def long_match_set():
     # each lane of that word
     for shift in (60, 61, 63):
         jobs.append(Job(identical, identical[shift:], 2, 0, 2))
+
+    # the tail stream at once in lanes 0 and 1 of the last launched word, with bit 1 of the
+    # injected window's query offset clear
+    short = random_bases(random.Random(3105), 400)
+    for shift in (60, 61):
+        jobs.append(Job(short, short[shift:], 2, 0, 2))
     return jobs
 
 
@@ -261,6 +277,20 @@ def review_set():
     # a held word streams after a launch and yields stage 5 to it
     repeat = "GGCA" * 65
     jobs.append(letters_job(repeat, (repeat[:36] + "A" + repeat[37:])[:232], 6, 0, 4))
+
+    # tail streams that start in stage 5 behind a launched word, from a first or a delayed
+    # window, and run to the sequence end in each lane with an odd and an even window count
+    jobs += drawn_repeat_jobs(7, [39, 49, 188, 193])
+    jobs += drawn_repeat_jobs(8, [188, 189, 203, 215, 259, 279])
+    jobs += drawn_repeat_jobs(9, [32, 156])
+
+    # a delayed window takes the tail stream with no window left, and the next cycle's tail
+    # start moves the generation on before its stage 8, so its write-back alone ends the word
+    jobs += drawn_repeat_jobs(21, [132])
+
+    # a tail stream whose lanes all stop in the window that started it, one cycle slower
+    # than release 1.1 and within the bound
+    jobs += drawn_repeat_jobs(8, [6])
     return jobs
 
 

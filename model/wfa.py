@@ -610,22 +610,29 @@ def engine_cycles(result, x, o, e):
             # a word moves out of the hold no earlier than the cycle after it entered
             loading = held
             held = None
-        fetched_first = stages[FETCH_STAGE]
+        tail = stages[FETCH_STAGE]
         if (
             loading is None and held is None and not streaming and not launching_before
-            and stages[FETCH_STAGE - 1] is None and fetched_first is not None and fetched_first.kind == "launch"
+            and tail is not None and tail.kind in ("launch", "delay")
         ):
-            first = fetched_first.word * LANES
-            valid = [value is not None for value in steps[fetched_first.step]["M"][first:first + LANES]]
-            if any(valid):
-                # launching has stopped, so the word streams from its first window
-                _, limits = lanes(fetched_first.step, fetched_first.word)
-                stream = (fetched_first.step, fetched_first.word)
-                fetched_first.kind = "stream"
-                fetching = Slot("stream", fetched_first.step, fetched_first.word, 2)
-                next_window = 3
-                alive = valid
-                left = [max(limit - 2, 0) if a else 0 for a, limit in zip(alive, limits)]
+            windows, limits = lanes(tail.step, tail.word)
+            if tail.kind == "launch":
+                first = tail.word * LANES
+                taking = [value is not None for value in steps[tail.step]["M"][first:first + LANES]]
+            else:
+                taking = [count >= tail.window for count in windows]
+            if any(taking):
+                # launching has stopped, so the word streams from the window in stage 5
+                stream = (tail.step, tail.word)
+                tail.kind = "stream"
+                alive = taking
+                if tail.window == 1 and stages[FETCH_STAGE - 1] is None:
+                    fetching = Slot("stream", tail.step, tail.word, 2)
+                    next_window = 3
+                else:
+                    # stage 4 is taken or the window was delayed, so the next window waits for a free slot
+                    next_window = tail.window + 1
+                left = [max(limit - next_window + 1, 0) if a else 0 for a, limit in zip(alive, limits)]
         if loading is not None:
             loaded_step, loaded_word, fetched = loading
             windows, limits = lanes(loaded_step, loaded_word)

@@ -2,7 +2,7 @@ import random
 
 import pytest
 
-from model import wfa
+from model import gen_cases, wfa
 
 INFINITY = float("inf")
 
@@ -644,10 +644,66 @@ def test_held_word_takes_only_its_own_slots():
     assert cost.cycles == wfa.cycle_bound(result, 4, 4, 2, cost.steps)
 
 
-@pytest.mark.xfail(strict=True, reason="a word that extends among a job's last launches loses slots after them")
 def test_repeat_with_late_extensions_meets_the_bound():
+    # a word that extends among the job's last launches streams from stage 5 at once
     target = wfa.to_codes(("CCGAC" * 47)[:231])
     query = target[6:192]
     result = wfa.align(target, query, 4, 4, 2)
     cost = wfa.engine_cycles(result, 4, 4, 2)
-    assert cost.cycles <= wfa.cycle_bound(result, 4, 4, 2, cost.steps)
+    assert cost.cycles == wfa.cycle_bound(result, 4, 4, 2, cost.steps) == 1941
+
+
+@pytest.mark.parametrize("seed, number, cycles", [(8, 279, 1761), (7, 49, 1880), (7, 188, 1832), (8, 188, 1960)])
+def test_tail_stream_starts_behind_the_last_launch(seed, number, cycles):
+    # A word of the last step (a delayed window in the last job) loads the stream in stage 5
+    # while later words still pass stage 4, and its next window follows the last launched word
+    # at once. In the second and third jobs the words before it load a stream with no window to
+    # fetch, one and two cycles earlier, and do not hold it up.
+    job = gen_cases.drawn_repeat_jobs(seed, [number])[0]
+    result = wfa.align(job.target, job.query, job.x, job.o, job.e)
+    cost = wfa.engine_cycles(result, job.x, job.o, job.e)
+    assert cost.cycles == cycles == wfa.cycle_bound(result, job.x, job.o, job.e, cost.steps)
+
+
+def test_tail_start_with_no_window_left_ends_its_word():
+    # Word 21 of step 31 loads the stream from its delayed window 2 with no window left, and
+    # word 22 loads it in the next cycle. Word 21 ends at that window's write-back although
+    # its generation is no longer the current one.
+    job = gen_cases.drawn_repeat_jobs(21, [132])[0]
+    result = wfa.align(job.target, job.query, job.x, job.o, job.e)
+    cost = wfa.engine_cycles(result, job.x, job.o, job.e)
+    assert (cost.cycles, cost.steps) == (1169, 32)
+    assert cost.cycles <= wfa.cycle_bound(result, job.x, job.o, job.e, cost.steps) == 1286
+
+
+def test_tail_stream_that_stops_in_its_start_window():
+    # Word 27 of the last step loads the stream from its first window with three lanes that
+    # end more than a window away, and all of them stop in that window. Release 1.1 took
+    # 1,842 cycles.
+    job = gen_cases.drawn_repeat_jobs(8, [6])[0]
+    result = wfa.align(job.target, job.query, job.x, job.o, job.e)
+    cost = wfa.engine_cycles(result, job.x, job.o, job.e)
+    assert cost.cycles == 1843
+    assert wfa.cycle_bound(result, job.x, job.o, job.e, cost.steps) == 1846
+
+
+KNOWN_MISSES = [(8, 209, 2223, 2220), (9, 47, 1875, 1872)]
+
+
+@pytest.mark.parametrize("seed, number, cycles, bound", KNOWN_MISSES)
+def test_known_misses_of_the_bound(seed, number, cycles, bound):
+    # word 28 of the last step holds the stream and stops in its first window, and word 29
+    # streams from its write-back, three slots behind the last launched word
+    job = gen_cases.drawn_repeat_jobs(seed, [number])[0]
+    result = wfa.align(job.target, job.query, job.x, job.o, job.e)
+    cost = wfa.engine_cycles(result, job.x, job.o, job.e)
+    assert (cost.cycles, wfa.cycle_bound(result, job.x, job.o, job.e, cost.steps)) == (cycles, bound)
+
+
+@pytest.mark.xfail(strict=True, reason="a tail stream whose lanes all stop in its start window costs slots that the bound does not count")
+@pytest.mark.parametrize("seed, number, cycles, bound", KNOWN_MISSES)
+def test_known_misses_meet_the_bound(seed, number, cycles, bound):
+    job = gen_cases.drawn_repeat_jobs(seed, [number])[0]
+    result = wfa.align(job.target, job.query, job.x, job.o, job.e)
+    cost = wfa.engine_cycles(result, job.x, job.o, job.e)
+    assert cost.cycles <= wfa.cycle_bound(result, job.x, job.o, job.e, cost.steps)

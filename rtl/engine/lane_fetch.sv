@@ -31,6 +31,7 @@ module lane_fetch
   input  logic                 stream_move,
   input  logic                 stream_issue,
   input  logic                 stream_tail,
+  input  logic                 stream_inject,
   input  logic                 stream_stop,
   input  logic                 s9_extend,
   input  logic [12:0]          s9_target,
@@ -66,7 +67,10 @@ module lane_fetch
   logic [LEFT_BITS-1:0] stream_left;
   logic [12:0]          remain;
   logic                 tail_more;
+  logic [12:0]          tail_less;
   logic [LEFT_BITS-1:0] tail_left;
+  logic [12:0]          tail_target;
+  logic [12:0]          tail_query;
   logic [12:0]          stream_target;
   logic [12:0]          stream_query;
   logic                 hold_alive;
@@ -142,8 +146,8 @@ module lane_fetch
       stream_target <= hold_target;
       stream_query  <= hold_query;
     end else if (stream_tail) begin
-      stream_target <= s5_target + 13'(2 * WINDOW_BASES);
-      stream_query  <= s5_query + 13'(2 * WINDOW_BASES);
+      stream_target <= stream_inject ? s5_target + 13'(2 * WINDOW_BASES) : tail_target;
+      stream_query  <= stream_inject ? s5_query + 13'(2 * WINDOW_BASES) : tail_query;
     end else if (stream_issue) begin
       stream_target <= stream_target + 13'(WINDOW_BASES);
       stream_query  <= stream_query + 13'(WINDOW_BASES);
@@ -174,12 +178,12 @@ module lane_fetch
       next_target = stream_target;
       next_query = stream_query;
       next_address = window_address(stream_target, stream_query);
-    end else if (stream_tail) begin
+    end else if (stream_inject) begin
       next_fetch = s5_fetch && tail_more;
       next_write = s5_fetch && tail_more;
-      next_target = s5_target + 13'(WINDOW_BASES);
-      next_query = s5_query + 13'(WINDOW_BASES);
-      next_address = window_address(next_target, next_query);
+      next_target = tail_target;
+      next_query = tail_query;
+      next_address = window_address(tail_target, tail_query);
     end else begin
       next_fetch = s4_valid && m_valid;
       next_write = s4_valid;
@@ -265,7 +269,12 @@ module lane_fetch
   assign target_nearer = ({s5_word, lane_index} > end_index);
   assign remain = target_nearer ? target_left : query_left;
   assign tail_more = (remain > 13'(WINDOW_BASES));
-  assign tail_left = tail_more ? LEFT_BITS'((remain - 13'd1) / 13'(WINDOW_BASES) - 13'd1) : '0;
+  // One subtract serves both forms, since floor((R - W - 1) / W) is one window fewer than
+  // floor((R - 1) / W). A select after the divide made this the engine's slowest path.
+  assign tail_less = stream_inject ? 13'(WINDOW_BASES + 1) : 13'd1;
+  assign tail_left = tail_more ? LEFT_BITS'((remain - tail_less) / 13'(WINDOW_BASES)) : '0;
+  assign tail_target = s5_target + 13'(WINDOW_BASES);
+  assign tail_query = s5_query + 13'(WINDOW_BASES);
   assign s5_live = s5_fetch;
 
   always_ff @(posedge pipe_clk) begin
@@ -305,6 +314,16 @@ module lane_fetch
     s7_remain      <= s6_remain;
     s7_target_part <= s6_target[4] ? target_pair[32 +: PART_BITS] : target_pair[0 +: PART_BITS];
     s7_query_part  <= s6_query[4] ? query_pair[32 +: PART_BITS] : query_pair[0 +: PART_BITS];
+  end
+
+  // CHECKS
+  // A lane that takes part in a tail start loads the windows that the write-back of the window
+  // in stage 5 counts, less the one taken at once.
+  always_ff @(posedge pipe_clk) begin
+    if (rst_n) begin
+      assert (!($past(stream_tail, 4) && $past(s5_fetch, 4) && $past(tail_more, 4))
+              || (s9_left == $past(tail_left, 4) + LEFT_BITS'($past(stream_inject, 4))));
+    end
   end
 
 endmodule

@@ -72,6 +72,7 @@ module wfa_engine
   logic             stream_move;
   logic             stream_issue;
   logic             stream_tail;
+  logic             stream_inject;
   logic             s8_first;
   logic             s8_stream;
   logic             s8_current;
@@ -175,6 +176,7 @@ module wfa_engine
     .stream_move  (stream_move),
     .stream_issue (stream_issue),
     .stream_tail  (stream_tail),
+    .stream_inject (stream_inject),
     .s8_first     (s8_first),
     .s8_stream    (s8_stream),
     .s8_current   (s8_current),
@@ -275,6 +277,7 @@ module wfa_engine
       .stream_move    (stream_move),
       .stream_issue   (stream_issue),
       .stream_tail    (stream_tail),
+      .stream_inject  (stream_inject),
       .s8_first       (s8_first),
       .s8_stream      (s8_stream),
       .s8_current     (s8_current),
