@@ -11,6 +11,10 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set scan_flops [stitch_scan_chains $block $build/scan_chains.txt]
 global_connect
 
+# The shift-hold stage mends the chains' output hold in front of these
+# buffers by name, so repair must not remove them behind the port buffers.
+set_dont_touch [get_cells scan_out_buffer_*]
+
 # CORE CLOCK MUX
 # The mux's nets stay as synthesized. A buffer between its gates would skew
 # its two ref_clk inputs, which the shift mode's hold checks see, and the
