@@ -13,6 +13,7 @@ global_connect
 
 # The shift-hold stage mends the chains' output hold in front of these
 # buffers by name, so repair must not remove them behind the port buffers.
+# That stage frees them again before it inserts.
 set_dont_touch [get_cells scan_out_buffer_*]
 
 # CORE CLOCK MUX

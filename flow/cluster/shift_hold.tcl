@@ -57,6 +57,7 @@ foreach {index flop} $first_flops {
 # left it 1.6 ps short there. They are the kit's largest delay cell, about
 # 38 ps each at FF, because the core tree's mean moves with the engine's
 # views and once put scan_out[38] at -136 ps, where eight BUFx2 give 70.
+unset_dont_touch [get_cells scan_out_buffer_*]
 foreach index {32 33 34 35 36 37 38 39} {
   mend_hold $out [get_ports "scan_out\[$index\]"] scan_out_buffer_$index/A shift_hold_scan_out_$index $hold_target 8 \
     0 HB4xp67_ASAP7_75t_R
