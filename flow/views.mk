@@ -85,7 +85,10 @@ $(CLUSTER_HANDOFF)/dungun_cluster.v $(CLUSTER_HANDOFF)/dungun_cluster_physical.v
 HANDOFF_CHECK_SCRIPTS := scripts/handoff_views.py scripts/handoff_sdc.tcl scripts/view_timing.tcl scripts/check_setup.tcl
 ENGINE_MACRO_LIBS := $(call engine_macro_libs)
 ENGINE_VIEW_PORTS := load_valid core_clk done_ready core_clk load_ready core_clk done_valid core_clk \
-  ring_in_valid ring_clk ring_out_valid ring_clk
+  ring_in_valid ring_clk ring_out_valid ring_clk ring_rst_n core_clk
+# The ring reset's bound ends at the core side's clears, so only the hand-off SDC has it.
+# Its arc in the views is compared with flat timing as the other ports are.
+ENGINE_HANDOFF_BOUNDS := ring_rst_n core_clk
 CLUSTER_VIEW_PORTS := job_valid fabric_clk res_ready fabric_clk job_ready fabric_clk res_valid fabric_clk \
   ring_in_valid ring_clk ring_out_valid ring_clk
 
@@ -93,12 +96,13 @@ $(HANDOFF_CHECKS)/engine/passed: $(ENGINE_HANDOFF_VIEWS) $(HANDOFF_CHECK_SCRIPTS
 	mkdir -p $(dir $@)
 	$(PYTHON) scripts/handoff_views.py signoff/engine.toml $(ENGINE_HANDOFF) --def $(ENGINE_FINAL)/wfa_engine.def
 	HANDOFF_TOP=wfa_engine HANDOFF_DIR=$(ENGINE_HANDOFF) HANDOFF_MACRO_LIBS="$(ENGINE_MACRO_LIBS)" \
-	  HANDOFF_OUT=$(dir $@) sta -no_splash -exit scripts/handoff_sdc.tcl
+	  HANDOFF_BOUNDS="$(ENGINE_HANDOFF_BOUNDS)" HANDOFF_OUT=$(dir $@) sta -no_splash -exit scripts/handoff_sdc.tcl
 	failed=0; for corner in $(HANDOFF_CORNERS); do \
 	  VIEW_TOP=wfa_engine VIEW_CORNER=$$corner VIEW_LIB=$(ENGINE_HANDOFF)/wfa_engine_$$corner.lib \
 	    VIEW_NETLIST=$(ENGINE_HANDOFF)/wfa_engine.v VIEW_SPEF=$(ENGINE_HANDOFF)/wfa_engine_$$corner.spef \
 	    VIEW_SDC=$(ENGINE_BUILD)/views/views_$$corner.sdc VIEW_MACRO_LIBS="$(ENGINE_MACRO_LIBS)" \
-	    VIEW_PORTS="$(ENGINE_VIEW_PORTS)" VIEW_OUT=$(dir $@) sta -no_splash -exit scripts/view_timing.tcl || failed=1; \
+	    VIEW_PORTS="$(ENGINE_VIEW_PORTS)" VIEW_BOUNDED="$(ENGINE_HANDOFF_BOUNDS)" VIEW_OUT=$(dir $@) \
+    sta -no_splash -exit scripts/view_timing.tcl || failed=1; \
 	done; test $$failed = 0
 	touch $@
 

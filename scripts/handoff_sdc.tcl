@@ -77,4 +77,23 @@ if {$clocks == 0} {
   exit 1
 }
 set others [llength [lsearch -all -regexp $messages {\S}]]
-puts "handoff_sdc: PASS $top $mode: $sdc read, $clocks clocks, $others other warnings"
+
+# BOUNDS
+# A bound that ends inside the block is left out of its timing views, so each port named
+# here must reach its clock under a max-delay bound in the hand-off SDC itself.
+set bounds {}
+foreach {port clock} [setting HANDOFF_BOUNDS ""] {
+  if {![llength [get_ports -quiet $port]] || ![llength [get_clocks -quiet $clock]]} {
+    puts "handoff_sdc: FAIL $top $mode: no port $port or no clock $clock to check the bound on"
+    exit 1
+  }
+  set end [lindex [find_timing_paths -from [get_ports $port] -to [get_clocks $clock] -path_delay max] 0]
+  if {$end eq "" || ![$end is_path_delay]} {
+    puts "handoff_sdc: FAIL $top $mode: $sdc has no max-delay bound from $port to $clock"
+    exit 1
+  }
+  set bound [sta::time_sta_ui [expr {[$end data_required_time] + [$end margin]}]]
+  lappend bounds [format "%s to %s bounded at %.1f ps" $port $clock $bound]
+}
+set bounded [expr {[llength $bounds] ? ", [join $bounds {, }]" : ""}]
+puts "handoff_sdc: PASS $top $mode: $sdc read, $clocks clocks, $others other warnings$bounded"

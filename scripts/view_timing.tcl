@@ -14,6 +14,7 @@ set block_spef [setting VIEW_BLOCK_SPEF ""]
 set default_macros "$platform/lib/NLDM/fakeram7_256x256.lib views/pll/pll_$corner.lib"
 set macros [setting VIEW_MACRO_LIBS $default_macros]
 set ports [setting VIEW_PORTS "job_valid fabric_clk res_valid fabric_clk ring_in_valid ring_clk ring_out_valid ring_clk"]
+set bounded [setting VIEW_BOUNDED ""]
 set limit [setting VIEW_LIMIT 10]
 set out [setting VIEW_OUT build/view_timing/$top]
 file mkdir $out
@@ -49,8 +50,18 @@ if {![info exists ::env(VIEW_PHASE)]} {
   }
   set misses 0
   set compared 0
+  foreach {name clock} $bounded {
+    if {![dict exists $figures flat "$name bound"]} {
+      puts "view_timing: MISS $top $corner $name: flat timing has no bound from it to $clock"
+      incr misses
+    }
+  }
   dict for {key flat} [dict get $figures flat] {
     if {$key eq "" || [lindex $key 1] eq "period"} {
+      continue
+    }
+    if {[lindex $key 1] eq "bound"} {
+      puts [format "view_timing: ok   %s %s %s: flat %.1f ps, left out of the view, checked in the hand-off SDC" $top $corner $key $flat]
       continue
     }
     incr compared
@@ -83,14 +94,26 @@ if {![info exists ::env(VIEW_PHASE)]} {
 # setup at an input, and late and early clock-to-output at an output, all
 # from the ideal clock edge at the port. Only paths of the port's own clock
 # count, since a bound from another clock has its own group and slack.
-proc measure {ports table} {
+proc measure {ports table {bounded {}}} {
   set_clock_uncertainty 0 [all_clocks]
   set channel [open $table w]
   foreach {name clock} $ports {
     set port [get_ports $name]
     set period [get_property [get_clocks $clock] period]
     puts $channel "$clock\tperiod\t$period"
-    if {[get_property $port direction] eq "input"} {
+    if {[dict exists $bounded $name]} {
+      # Flat timing takes the bound that ends inside the block over the port's own check,
+      # and the view leaves the bound out. The flat setup figure is therefore rebuilt from
+      # the bounded path (port to check, the check's margin, less the capture clock's
+      # latency), which is what the view's arc holds.
+      set path [lindex [find_timing_paths -from $port -to [get_clocks $clock] -path_delay max] 0]
+      if {$path ne "" && [$path is_path_delay]} {
+        set start [get_property [lindex [get_property $path points] 0] arrival]
+        set inside [expr {[sta::time_sta_ui [$path data_arrival_time]] - $start}]
+        puts $channel "$name\tsetup\t[expr {$inside + [sta::time_sta_ui [$path margin]] - [sta::time_sta_ui [$path target_clk_delay]]}]"
+        puts $channel "$name\tbound\t[sta::time_sta_ui [expr {[$path data_required_time] + [$path margin]}]]"
+      }
+    } elseif {[get_property $port direction] eq "input"} {
       set_input_delay 0 -clock $clock $port
       set path [lindex [find_timing_paths -from $port -to [get_clocks $clock] -path_delay max] 0]
       if {$path ne ""} {
@@ -145,7 +168,7 @@ if {$phase eq "flat"} {
   set ::clock_tree_built 1
   read_sdc $sdc
   set_propagated_clock [all_clocks]
-  measure $ports [file join $out ${corner}_flat.tsv]
+  measure $ports [file join $out ${corner}_flat.tsv] $bounded
   exit 0
 }
 
