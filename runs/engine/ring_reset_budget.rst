@@ -169,3 +169,104 @@ What moved and what was not checked
   record Sign-off after the review fixes.
 - The top's constraints were not changed. Its own sign-off still times the
   top's part against the engine views' plain recovery.
+
+Hand-off
+--------
+
+The engine's views were written again from the routed engine of commit
+d351822, whose engine RTL and constraints are those of this branch. The
+three Liberty views came out byte for byte as the layout's own, and
+``make views-engine`` then wrote the hand-off SDCs and ran its checks, which
+passed. The layout flow was not run again.
+
+The hand-off SDC already carried the bound, as a bare number that the timer
+had resolved. Its generator now puts a line above it that gives the split,
+and stops if the bound is missing::
+
+    # Ring reset: the engine's 100 ps of the top's 909 ps bound, from the port's arrival (mean ring_clk arrival at SS plus the 6000 ps input budget, 6062.2 ps). The timing views leave it out.
+    set_max_delay -ignore_clock_latency\
+        -from [get_ports {ring_rst_n}]\
+    ...
+               [get_cells {u_ring_stop.u_handshake.u_dst_remote.stage2$_DFF_PN0_}]] 6162.235413
+
+The Liberty views have no recovery or removal arc on ``ring_rst_n``. The
+router's timing model writes the clears' recovery as ``setup_rising`` and
+``hold_rising`` against ``core_clk``, and warns that it leaves out path
+exceptions with ``-through`` or ``-to``, which takes both the bound and the
+false hold path. The first table entries:
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc on ``ring_rst_n``
+     - SS
+     - FF
+   * - setup against ``core_clk``
+     - -113.2 ps
+     - -63.9 ps
+   * - hold against ``core_clk``
+     - 165.2 ps
+     - 93.8 ps
+   * - setup against ``ring_clk``
+     - 607.4 ps
+     - 284.5 ps
+
+Two checks were added to the hand-off. The SDC check fails a mode whose
+SDC has no max-delay bound from ``ring_rst_n`` to ``core_clk``, and the
+view check compares the pin's arc with flat timing of the engine, rebuilt
+from the bounded path::
+
+    handoff_sdc: PASS wfa_engine func: ... ring_rst_n to core_clk bounded at 6162.2 ps
+    handoff_sdc: PASS wfa_engine shift: ... ring_rst_n to core_clk bounded at 15253.2 ps
+    view_timing: ok   wfa_engine SS ring_rst_n setup: flat -113.2 ps, view -113.2 ps, +0.0 ps
+    view_timing: ok   wfa_engine SS ring_rst_n bound: flat 6150.9 ps, left out of the view, checked in the hand-off SDC
+
+Each was seen to fail once, on a copy of the func hand-off SDC without the
+bound (``has no max-delay bound from ring_rst_n to core_clk``) and on the SS
+views SDC sourcing a copy of the engine's crossing constraints without it
+(``flat timing has no bound from it to core_clk``). Neither bad input is
+committed.
+
+The engine's sign-off timing of the same layout (``signoff run
+signoff/engine.toml --only timing``, PARTIAL as only timing ran) bounded the
+path at 6,162.9 ps at SS and 6,138.6 ps at FF, with +39.6 ps and +63.4 ps of
+slack. The same path timed alone by the engine and by its SS view, under
+the top's form of bound (909 ps from the port into ``core_clk``, ignoring
+clock latency), gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+   * - slack, flat engine
+     - 857.6 ps
+     - 877.3 ps
+   * - slack, view
+     - 1,022.2 ps
+     - 972.9 ps
+   * - ``core_clk`` latency at the clear, flat
+     - 164.6 ps
+     - 95.6 ps
+   * - slack, view, bound 744.4 ps through the pin
+     - 857.6 ps
+     - 808.3 ps
+
+The view is looser by exactly the engine's insertion delay at the clear,
+which its arc has subtracted and the top's ``-ignore_clock_latency`` cannot
+give back. The integration notes (Engine budgets) give the integrator the
+tighter bound. These two sessions were run by hand and are not part of a
+check.
+
+Not done or not checked:
+
+- The bound in the hand-off SDC (6,162.2 ps) is 0.7 ps below that of the
+  engine's sign-off at SS. The view check's own flat session resolves it to
+  6,150.9 ps, 12 ps lower. The difference lies in the mean ``ring_clk``
+  arrival, which each session measures over its own registers, and was not
+  traced further.
+- The cluster was neither rebuilt nor timed flat on this layout, so there is
+  no figure here for the path from ``u_ring_reset.stage2``. The cluster's
+  constraints still bound it by the plain 909 ps against the view's arc.
+- Nothing checks the top's 809 ps at the engine's port.
