@@ -191,9 +191,9 @@ and stops if the bound is missing::
 
 The Liberty views have no recovery or removal arc on ``ring_rst_n``. The
 router's timing model writes the clears' recovery as ``setup_rising`` and
-``hold_rising`` against ``core_clk``, and warns that it leaves out path
-exceptions with ``-through`` or ``-to``, which takes both the bound and the
-false hold path. The first table entries:
+``hold_rising`` against ``core_clk``. Its log notes that path exceptions
+naming an end point are dropped, which takes both the bound and the false
+hold path. The first table entries:
 
 .. list-table::
    :header-rows: 1
