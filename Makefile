@@ -107,7 +107,7 @@ build/views/%.lib: $(LIB_DIR)/%.lib flow/scripts/memory_views.py
 # The layouts are drawn into build/ by the flow. A release copies them into the
 # documents with this target and commits them.
 .PHONY: pictures
-pictures: $(ENGINE_PICTURE) $(ENGINE_ROUTED_PICTURE) $(CLUSTER_PICTURE) $(CLUSTER_ROUTED_PICTURE)
+pictures: $(ENGINE_PICTURES) $(CLUSTER_PICTURES)
 	mkdir -p doc/images
 	cp $^ doc/images/
 

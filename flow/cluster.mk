@@ -22,6 +22,8 @@ ENGINE_LIB_FF ?= $(firstword $(wildcard $(ENGINE_FINAL)/wfa_engine_FF.lib) $(ENG
 CLUSTER_FINAL := $(CLUSTER_BUILD)/final
 CLUSTER_PICTURE := $(CLUSTER_BUILD)/pictures/cluster_placed.png
 CLUSTER_ROUTED_PICTURE := $(CLUSTER_BUILD)/pictures/cluster_routed.png
+CLUSTER_PLL_PICTURE := $(CLUSTER_BUILD)/pictures/cluster_pll.png
+CLUSTER_PICTURES := $(CLUSTER_PICTURE) $(CLUSTER_ROUTED_PICTURE) $(CLUSTER_PLL_PICTURE)
 
 cluster_env = PLATFORM_DIR=$(PLATFORM_DIR) CLUSTER_BUILD=$(CLUSTER_BUILD) CTS_ARGS="$(CTS_ARGS)" \
   CLUSTER_NETLIST=$(CLUSTER_NETLIST) CLUSTER_SDC=$(CLUSTER_SDC) CLUSTER_SHIFT_SDC=$(CLUSTER_SHIFT_SDC) \
@@ -69,7 +71,7 @@ cts-cluster: $(CLUSTER_BUILD)/shift_hold.odb
 route-cluster: $(CLUSTER_BUILD)/route.odb
 eco-cluster: $(CLUSTER_FINAL)/dungun_cluster.odb
 final-cluster: $(CLUSTER_FINAL)/dungun_cluster.gds $(CLUSTER_ROUTED_PICTURE)
-picture-cluster: $(CLUSTER_PICTURE)
+picture-cluster: $(CLUSTER_PICTURE) $(CLUSTER_PLL_PICTURE)
 
 $(CLUSTER_BUILD)/1_floorplan.odb: $(cluster_inputs) flow/cluster/floorplan.tcl flow/engine/scan_swap.tcl
 	$(call cluster_stage,floorplan)
@@ -157,26 +159,28 @@ $(CLUSTER_FINAL)/dungun_cluster.gds: $(CLUSTER_FINAL)/dungun_cluster.odb $(CLUST
 	  || { tail -n 30 $(CLUSTER_BUILD)/logs/gds.log; rm -f $@; exit 1; }
 
 # PICTURES
-# The viewer draws standard cells only on pictures of about 2000 pixels
-# across, so each is drawn at that width and scaled down to 600.
+# The viewer's colours are cut to 64, which keeps a whole-block picture to a
+# few hundred kB. Fewer would merge the PLL with the engines and drop the
+# rulers' labels.
 MAGICK ?= magick
 
-# $(call cluster_picture,DEF,LOG)
+# $(call cluster_picture,DEF)
 define cluster_picture
-	mkdir -p $(dir $@) $(CLUSTER_BUILD)/logs
-	rm -f $@
-	$(cluster_env) PICTURE=$(CLUSTER_BUILD)/$(notdir $@) PICTURE_DEF=$(1) QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -no_splash -gui flow/cluster/picture.tcl > $(CLUSTER_BUILD)/logs/$(2).log 2>&1 \
-	  || { tail -n 30 $(CLUSTER_BUILD)/logs/$(2).log; exit 1; }
-	$(MAGICK) $(CLUSTER_BUILD)/$(notdir $@) -resize 600x $@
+	mkdir -p $(CLUSTER_BUILD)/pictures/raw $(CLUSTER_BUILD)/logs
+	rm -f $@ $(CLUSTER_BUILD)/pictures/raw/$(notdir $@)
+	$(cluster_env) PICTURE_DEF=$(1) PICTURE_VIEW=$(basename $(notdir $@)) \
+	  PICTURE_PNG=$(CLUSTER_BUILD)/pictures/raw/$(notdir $@) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_splash -gui flow/cluster/picture.tcl > $(CLUSTER_BUILD)/logs/$(basename $(notdir $@)).log 2>&1 \
+	  || { tail -n 30 $(CLUSTER_BUILD)/logs/$(basename $(notdir $@)).log; exit 1; }
+	$(MAGICK) $(CLUSTER_BUILD)/pictures/raw/$(notdir $@) -colors 64 $@
 	test -s $@
 endef
 
-$(CLUSTER_PICTURE): $(CLUSTER_BUILD)/place.odb flow/cluster/picture.tcl
-	$(call cluster_picture,$(CLUSTER_BUILD)/place.def,picture)
+$(CLUSTER_PICTURE) $(CLUSTER_PLL_PICTURE): $(CLUSTER_BUILD)/place.odb flow/cluster/picture.tcl
+	$(call cluster_picture,$(CLUSTER_BUILD)/place.def)
 
 $(CLUSTER_ROUTED_PICTURE): $(CLUSTER_FINAL)/dungun_cluster.odb flow/cluster/picture.tcl
-	$(call cluster_picture,$(CLUSTER_FINAL)/dungun_cluster.def,picture_routed)
+	$(call cluster_picture,$(CLUSTER_FINAL)/dungun_cluster.def)
 
 # FLOORPLAN RULES
 check-floorplan-cluster: $(CLUSTER_BUILD)/place.odb

@@ -10,6 +10,8 @@ ENGINE_FUNC_SDC := constraints/engine_func.sdc
 ENGINE_SDC_FILES := $(ENGINE_LAYOUT_SDC) constraints/engine_func.sdc constraints/engine_crossings.sdc
 ENGINE_PICTURE := $(ENGINE_BUILD)/pictures/engine_placed.png
 ENGINE_ROUTED_PICTURE := $(ENGINE_BUILD)/pictures/engine_routed.png
+ENGINE_LANE_PICTURE := $(ENGINE_BUILD)/pictures/engine_lane.png
+ENGINE_PICTURES := $(ENGINE_PICTURE) $(ENGINE_ROUTED_PICTURE) $(ENGINE_LANE_PICTURE)
 
 # Everything the cluster reads
 ENGINE_CORNERS := SS TT FF
@@ -41,7 +43,7 @@ route-engine: $(ENGINE_BUILD)/reports/route_wns.rpt
 final-engine: $(ENGINE_VIEWS) $(ENGINE_BUILD)/reports/route_wns.rpt $(ENGINE_ROUTED_PICTURE)
 engine-views: $(ENGINE_VIEWS)
 abstract-engine: $(ENGINE_BUILD)/abstract/wfa_engine.lef
-picture-engine: $(ENGINE_PICTURE) $(ENGINE_ROUTED_PICTURE)
+picture-engine: $(ENGINE_PICTURES)
 
 # FLOORPLAN AND PLACEMENT
 $(ENGINE_BUILD)/floorplan.odb: $(ENGINE_NETLIST) $(ENGINE_SDC_FILES) flow/engine/setup.tcl \
@@ -120,19 +122,24 @@ $(ENGINE_FINAL)/wfa_engine.gds: $(ENGINE_FINAL)/wfa_engine.def flow/scripts/engi
 	  || { tail -n 30 $(ENGINE_BUILD)/logs/gds.log; exit 1; }
 
 # PICTURES
-# The routed picture leaves out M5 as well, whose long vertical wires would
-# cover the rest.
-# $(call engine_picture,DEF,PNG,LOG[,HIDDEN_LAYERS])
+# The viewer's colours are cut to 8, which keeps the routed picture, where
+# wires cover most of the core, to a few hundred kB.
+MAGICK ?= magick
+
+# $(call engine_picture,DEF)
 define engine_picture
-	mkdir -p $(dir $(2))
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(1) PICTURE_PNG=$(2) \
-	  $(if $(4),PICTURE_HIDDEN="$(4)") \
-	  $(OPENROAD) -no_splash -exit flow/engine/picture.tcl > $(ENGINE_BUILD)/logs/$(3).log 2>&1 \
-	  || { tail -n 30 $(ENGINE_BUILD)/logs/$(3).log; exit 1; }
+	mkdir -p $(ENGINE_BUILD)/pictures/raw $(ENGINE_BUILD)/logs
+	rm -f $@ $(ENGINE_BUILD)/pictures/raw/$(notdir $@)
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(1) PICTURE_VIEW=$(basename $(notdir $@)) \
+	  PICTURE_PNG=$(ENGINE_BUILD)/pictures/raw/$(notdir $@) \
+	  $(OPENROAD) -no_splash -gui flow/engine/picture.tcl > $(ENGINE_BUILD)/logs/$(basename $(notdir $@)).log 2>&1 \
+	  || { tail -n 30 $(ENGINE_BUILD)/logs/$(basename $(notdir $@)).log; exit 1; }
+	$(MAGICK) $(ENGINE_BUILD)/pictures/raw/$(notdir $@) -colors 8 $@
+	test -s $@
 endef
 
-$(ENGINE_PICTURE): $(ENGINE_BUILD)/place.odb flow/engine/picture.tcl
-	$(call engine_picture,$(ENGINE_BUILD)/place.def,$@,picture)
+$(ENGINE_PICTURE) $(ENGINE_LANE_PICTURE): $(ENGINE_BUILD)/place.odb flow/engine/picture.tcl
+	$(call engine_picture,$(ENGINE_BUILD)/place.def)
 
 $(ENGINE_ROUTED_PICTURE): $(ENGINE_FINAL)/wfa_engine.def flow/engine/picture.tcl
-	$(call engine_picture,$<,$@,picture_routed,M1 M2 M5 M6)
+	$(call engine_picture,$<)

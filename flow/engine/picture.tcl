@@ -1,23 +1,63 @@
-set platform $::env(PLATFORM_DIR)
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-read_lef $platform/lef/fakeregfile_64x64.lef
-read_lef $platform/lef/fakeregfile_128x64.lef
-read_def $::env(PICTURE_DEF)
+# An error would leave the viewer open and make waiting on it, so every error
+# ends the run with a failure.
+if {[catch {
+  set platform $::env(PLATFORM_DIR)
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  read_lef $platform/lef/fakeregfile_64x64.lef
+  read_lef $platform/lef/fakeregfile_128x64.lef
+  read_def $::env(PICTURE_DEF)
 
-# Cells, macros and pins, without the supply nets and the layers named in
-# PICTURE_HIDDEN (by default the lower layers and M6)
-set hidden {M1 M2 M6}
-if {[info exists ::env(PICTURE_HIDDEN)]} {
-  set hidden $::env(PICTURE_HIDDEN)
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set die_area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+
+  # SUPPLIES
+  gui::set_display_controls Nets/Power visible false
+  gui::set_display_controls Nets/Ground visible false
+
+  # VIEWS
+  # At 0.05 um a pixel the viewer still draws every standard cell.
+  set rows false
+  switch $::env(PICTURE_VIEW) {
+    engine_placed {
+      set area $die_area
+      set resolution 0.05
+      set hidden {M1 M2 M6}
+    }
+    engine_routed {
+      # M5's long vertical wires would cover the rest
+      set area $die_area
+      set resolution 0.05
+      set hidden {M1 M2 M5 M6}
+    }
+    engine_lane {
+      # Lane 1's cells are lit where they meet its target_odd column
+      set area {12 6 36 30}
+      set resolution 0.02
+      set hidden {}
+      set rows true
+      foreach inst [$block getInsts] {
+        if {[string match {g_lane\\\[1\\\].*} [$inst getName]] && ![[$inst getMaster] isBlock]} {
+          gui::highlight_inst [$inst getName] 0
+        }
+      }
+    }
+    default {
+      error "unknown picture $::env(PICTURE_VIEW)"
+    }
+  }
+
+  gui::set_display_controls Rows/* visible $rows
+  foreach layer $hidden {
+    gui::set_display_controls Layers/$layer visible false
+  }
+  save_image -area $area -resolution $resolution $::env(PICTURE_PNG)
+} message]} {
+  puts stderr $message
+  exit 1
 }
-set options {}
-foreach layer $hidden {
-  lappend options -display_option [list Layers/$layer false]
-}
-save_image -width 400 {*}$options \
-  -display_option {Nets/Power false} \
-  -display_option {Nets/Ground false} \
-  $::env(PICTURE_PNG)
+exit
