@@ -165,12 +165,14 @@ $(CLUSTER_FINAL)/dungun_cluster.gds: $(CLUSTER_FINAL)/dungun_cluster.odb $(CLUST
 MAGICK ?= magick
 
 # $(call cluster_picture,DEF)
+# The viewer exits with 0 even after an error, so the drawn file is the test.
 define cluster_picture
 	mkdir -p $(CLUSTER_BUILD)/pictures/raw $(CLUSTER_BUILD)/logs
 	rm -f $@ $(CLUSTER_BUILD)/pictures/raw/$(notdir $@)
 	$(cluster_env) PICTURE_DEF=$(1) PICTURE_VIEW=$(basename $(notdir $@)) \
 	  PICTURE_PNG=$(CLUSTER_BUILD)/pictures/raw/$(notdir $@) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_splash -gui flow/cluster/picture.tcl > $(CLUSTER_BUILD)/logs/$(basename $(notdir $@)).log 2>&1 \
+	  && test -s $(CLUSTER_BUILD)/pictures/raw/$(notdir $@) \
 	  || { tail -n 30 $(CLUSTER_BUILD)/logs/$(basename $(notdir $@)).log; exit 1; }
 	$(MAGICK) $(CLUSTER_BUILD)/pictures/raw/$(notdir $@) -colors 64 $@
 	test -s $@

@@ -127,12 +127,14 @@ $(ENGINE_FINAL)/wfa_engine.gds: $(ENGINE_FINAL)/wfa_engine.def flow/scripts/engi
 MAGICK ?= magick
 
 # $(call engine_picture,DEF)
+# The viewer exits with 0 even after an error, so the drawn file is the test.
 define engine_picture
 	mkdir -p $(ENGINE_BUILD)/pictures/raw $(ENGINE_BUILD)/logs
 	rm -f $@ $(ENGINE_BUILD)/pictures/raw/$(notdir $@)
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(1) PICTURE_VIEW=$(basename $(notdir $@)) \
 	  PICTURE_PNG=$(ENGINE_BUILD)/pictures/raw/$(notdir $@) \
 	  $(OPENROAD) -no_splash -gui flow/engine/picture.tcl > $(ENGINE_BUILD)/logs/$(basename $(notdir $@)).log 2>&1 \
+	  && test -s $(ENGINE_BUILD)/pictures/raw/$(notdir $@) \
 	  || { tail -n 30 $(ENGINE_BUILD)/logs/$(basename $(notdir $@)).log; exit 1; }
 	$(MAGICK) $(ENGINE_BUILD)/pictures/raw/$(notdir $@) -colors 8 $@
 	test -s $@
