@@ -128,7 +128,7 @@ ci-model-eco: eco-source
 
 ci-docs:
 	mkdir -p build/doc
-	for page in doc/*.rst; do \
+	for page in doc/*.rst doc/images/*.rst; do \
 	  python3 -m docutils --strict $$page build/doc/$$(basename $$page .rst).html; \
 	done
 

@@ -209,7 +209,8 @@ folder, which started from r6's synthesis netlists, so the results repeat
 ([runs/recovery_release_1_1.rst](runs/recovery_release_1_1.rst)).
 
 The layout pictures are drawn into `build/`. `make pictures` copies them into
-`doc/images/` when a release commits them.
+`doc/images/` when a release commits them. *Layout pictures* lists each
+picture's layout, area, scale and hidden layers, and the run it came from.
 
 The project needs the installed sign-off command `signoff` (only its verdict
 SIGNOFF PASS is a sign-off), OpenROAD and OpenSTA, Verilator, KLayout,
