@@ -107,7 +107,7 @@ build/views/%.lib: $(LIB_DIR)/%.lib flow/scripts/memory_views.py
 # The layouts are drawn into build/ by the flow. A release copies them into the
 # documents with this target and commits them.
 .PHONY: pictures
-pictures: $(ENGINE_PICTURE) $(ENGINE_ROUTED_PICTURE) $(CLUSTER_PICTURE) $(CLUSTER_ROUTED_PICTURE)
+pictures: $(ENGINE_PICTURES) $(CLUSTER_PICTURES)
 	mkdir -p doc/images
 	cp $^ doc/images/
 
@@ -128,7 +128,7 @@ ci-model-eco: eco-source
 
 ci-docs:
 	mkdir -p build/doc
-	for page in doc/*.rst; do \
+	for page in doc/*.rst doc/images/*.rst; do \
 	  python3 -m docutils --strict $$page build/doc/$$(basename $$page .rst).html; \
 	done
 
