@@ -215,7 +215,7 @@ KEEPOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 
 OWN_CHECKS := check-slvt check-keepout check-scan-engine check-scan-cluster check-fourstate \
   check-flat-timing check-gds check-gate-enable check-floorplan-engine check-floorplan-cluster \
-  check-step-cost-random cell-table-engine cell-table-cluster
+  check-step-cost-random check-step-cost-wide check-step-cost-release cell-table-engine cell-table-cluster
 .PHONY: $(OWN_CHECKS)
 
 own-checks: final-engine final-cluster
@@ -246,10 +246,19 @@ check-gds:
 check-gate-enable:
 	python3 scripts/gate_enable_mutants.py
 
-# Random repeat jobs against the step-cost bound in the reference model. It fails
-# while the misses listed in signoff/pending stand.
+# Random repeat jobs against the step-cost bound in the reference model. The wide draw
+# fails while the misses listed in signoff/pending stand.
 check-step-cost-random:
-	status=0; for seed in 7 8 9; do python3 -m model.repeat_bound --seed $$seed || status=1; done; exit $$status
+	python3 -m model.repeat_bound --seed 7 8 9 --processes 3
+
+# The same on 7,200 further jobs.
+check-step-cost-wide:
+	python3 -m model.repeat_bound --seed $(shell seq 10 33) --processes 6
+
+# Every random repeat job of seeds 7 to 33 against its cycles under release 1.1's tail
+# rule. It fails on any job that the engine's rule makes slower.
+check-step-cost-release:
+	python3 -m model.repeat_bound --release --seed $(shell seq 7 33) --processes 6
 
 # OWN CHECKS ON THE ECO LEVELS
 # The same checks on the ECO engine and the released top around it.

@@ -291,6 +291,12 @@ def review_set():
     # a tail stream whose lanes all stop in the window that started it, one cycle slower
     # than release 1.1 and within the bound
     jobs += drawn_repeat_jobs(8, [6])
+
+    # the second stream set: a tail word takes it while set 0 holds a word that stops in its
+    # first window, and fetches as set 0 stops; then a third word meets both sets taken
+    jobs += drawn_repeat_jobs(8, [209])
+    jobs += drawn_repeat_jobs(9, [47])
+    jobs += drawn_repeat_jobs(8, [175])
     return jobs
 
 

@@ -1,8 +1,9 @@
-"""Hold random repeat jobs to the step-cost bound under the engine's exact rule."""
+"""Hold random repeat jobs to the step-cost bound, or to release 1.1's cycles, under the engine's exact rule."""
 
 import argparse
 import random
 import sys
+from multiprocessing import Pool
 
 from model import wfa
 
@@ -31,16 +32,16 @@ def repeat_job(rng):
     return target, query, rng.choice(PENALTIES)
 
 
-def main(arguments=None):
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--seed", type=int, default=7)
-    parser.add_argument("--jobs", type=int, default=300)
-    options = parser.parse_args(arguments)
+def check_seed(task):
+    """Return (seed, jobs checked, misses) with each miss as (excess, job number, tlen, qlen, x, o, e).
 
-    rng = random.Random(options.seed)
+    A miss is a job over its bound, or with `release` a job slower than under release 1.1.
+    """
+    seed, jobs, release = task
+    rng = random.Random(seed)
     checked = 0
-    over = []
-    for _ in range(options.jobs):
+    misses = []
+    for number in range(jobs):
         target, query, (x, o, e) = repeat_job(rng)
         if not query:
             continue
@@ -48,14 +49,43 @@ def main(arguments=None):
         if result.status not in (wfa.STATUS_GOOD, wfa.STATUS_STEP_LIMIT):
             continue
         cost = wfa.engine_cycles(result, x, o, e)
-        bound = wfa.cycle_bound(result, x, o, e, cost.steps)
+        if release:
+            limit = wfa.engine_cycles(result, x, o, e, tail_rule="release 1.1").cycles
+        else:
+            limit = wfa.cycle_bound(result, x, o, e, cost.steps)
         checked += 1
-        if cost.cycles > bound:
-            over.append((cost.cycles - bound, len(target), len(query), x, o, e))
-    for excess, tlen, qlen, x, o, e in sorted(over, reverse=True):
-        print(f"over by {excess}: {tlen} and {qlen} bases ({x}, {o}, {e})")
-    print(f"seed {options.seed}: {len(over)} of {checked} jobs over the bound")
-    return 1 if over else 0
+        if cost.cycles > limit:
+            misses.append((cost.cycles - limit, number, len(target), len(query), x, o, e))
+    return seed, checked, misses
+
+
+def main(arguments=None):
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--seed", type=int, nargs="+", default=[7], help="seeds of the draws (default 7)")
+    parser.add_argument("--jobs", type=int, default=300, help="jobs drawn from each seed (default 300)")
+    parser.add_argument("--release", action="store_true", help="compare each job with release 1.1's tail rule")
+    parser.add_argument("--processes", type=int, default=1, help="seeds run side by side (default 1)")
+    options = parser.parse_args(arguments)
+
+    tasks = [(seed, options.jobs, options.release) for seed in options.seed]
+    if options.processes > 1:
+        with Pool(options.processes) as pool:
+            outcomes = pool.map(check_seed, tasks)
+    else:
+        outcomes = [check_seed(task) for task in tasks]
+
+    what = "slower than release 1.1" if options.release else "over the bound"
+    failed = False
+    for seed, checked, misses in outcomes:
+        for excess, number, tlen, qlen, x, o, e in sorted(misses, reverse=True):
+            label = "slower by" if options.release else "over by"
+            print(f"{label} {excess}: seed {seed}, job {number}, {tlen} and {qlen} bases ({x}, {o}, {e})")
+        print(f"seed {seed}: {len(misses)} of {checked} jobs {what}")
+        failed = failed or bool(misses)
+    if len(outcomes) > 1:
+        total = sum(len(misses) for _, _, misses in outcomes)
+        print(f"all seeds: {total} of {sum(checked for _, checked, _ in outcomes)} jobs {what}")
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":

@@ -458,6 +458,28 @@ class Slot:
     step: int
     word: int
     window: int  # the word's window that the slot fetches, from 1
+    owner: int = -1  # stream set of a streamed window
+    generation: int = -1
+
+
+class StreamSet:
+    """One set of stream registers: the word, each lane's alive bit and windows left."""
+
+    def __init__(self):
+        self.word = None
+        self.alive = [False] * LANES
+        self.left = [0] * LANES
+        self.next_window = 0
+        self.generation = 0
+
+    def busy(self):
+        return any(a and n > 0 for a, n in zip(self.alive, self.left))
+
+    def live(self, stopping):
+        return any(a and not s and n > 0 for a, s, n in zip(self.alive, stopping, self.left))
+
+
+TAIL_RULES = ("two sets", "release 1.1")
 
 
 def extra_windows(result):
@@ -482,7 +504,7 @@ def word_sources(step, word, dx, doe):
     return sources
 
 
-def engine_cycles(result, x, o, e):
+def engine_cycles(result, x, o, e, tail_rule="two sets"):
     """Return the engine cycles, pause cycles and launched steps of a job.
 
     The cycles run from the launch of word 0 of step 0 to the cycle in which done_valid
@@ -491,9 +513,16 @@ def engine_cycles(result, x, o, e):
     brings a word's next window back in its own launch bubble, the stream of one word's
     further windows, the held word that streams next and the scoreboard. A launch must
     leave enough free slots for the windows of the stream and of the held word.
+
+    `tail_rule` "two sets" is the engine's rule, in which a second stream set takes tail
+    starts while the first streams. "release 1.1" is the rule of release 1.1, with one
+    set and tail starts only from the last launched word with stage 4 empty.
     """
+    if tail_rule not in TAIL_RULES:
+        raise ValueError(f"unknown tail rule {tail_rule!r}")
     if result.status not in (STATUS_GOOD, STATUS_STEP_LIMIT):
         return EngineCost(0, 0, 0)
+    two_sets = tail_rule == "two sets"
     dx, doe, _ = step_distances(x, o, e)
     steps = result.steps + result.later_steps
     end_index = band_index(result.kend)
@@ -510,11 +539,9 @@ def engine_cycles(result, x, o, e):
         return steps[slot.step]["windows"][end_index] == slot.window
 
     stages = [None] * (LAUNCH_TO_WRITEBACK + 1)  # stages[k] holds the slot in stage k
-    alive = [False] * LANES  # the stream's lanes
-    left = [0] * LANES
-    stream = None
-    held = None  # a word that streams next
-    next_window = 0
+    sets = [StreamSet(), StreamSet()] if two_sets else [StreamSet()]
+    loads = 0
+    held = None  # a word that streams next in set 0
     ready = {}
     pauses = 0
     launched_steps = 0
@@ -524,15 +551,35 @@ def engine_cycles(result, x, o, e):
     launching = True
     cycle = 0
 
-    while launching or any(stages) or held is not None or any(a and n > 0 for a, n in zip(alive, left)):
-        streaming = any(a and n > 0 for a, n in zip(alive, left))
+    def load(number, word_key, alive, left, next_window):
+        nonlocal loads
+        loads += 1
+        chosen = sets[number]
+        chosen.word = word_key
+        chosen.alive = alive
+        chosen.left = left
+        chosen.next_window = next_window
+        chosen.generation = loads
+
+    while launching or any(stages) or held is not None or any(s.busy() for s in sets):
+        busy = [s.busy() for s in sets]
         launching_before = launching
+
+        # lanes seen to stop in stage 8
+        counted = stages[COUNT_STAGE]
+        stopping = [[False] * LANES for _ in sets]
+        if counted is not None and counted.kind == "stream" and counted.generation == sets[counted.owner].generation:
+            owner = sets[counted.owner]
+            windows, _ = lanes(counted.step, counted.word)
+            stopping[counted.owner] = [owner.alive[lane] and windows[lane] == counted.window for lane in range(LANES)]
+        live = [s.live(stop) for s, stop in zip(sets, stopping)]
 
         # write-back
         done = stages[LAUNCH_TO_WRITEBACK]
         start = False
         entering = None
         held_before = held is not None
+        streaming = live[0] if two_sets else busy[0]
         if done is not None:
             finish = cycle
             windows, _ = lanes(done.step, done.word)
@@ -549,17 +596,14 @@ def engine_cycles(result, x, o, e):
                 else:
                     entering = Slot("delay", done.step, done.word, done.window + 1)
 
-        # lanes seen to stop in stage 8
-        counted = stages[COUNT_STAGE]
-        stopping = [False] * LANES
-        if counted is not None and counted.kind == "stream" and (counted.step, counted.word) == stream:
-            windows, _ = lanes(counted.step, counted.word)
-            stopping = [alive[lane] and windows[lane] == counted.window for lane in range(LANES)]
-
         # launch
+        first_set = sets[0]
         occupied = sum(stages[k] is not None for k in range(1, FETCH_STAGE))
         free = FETCH_STAGE - 1 - occupied
-        streamed = max((left[lane] for lane in range(LANES) if alive[lane] and not stopping[lane]), default=0)
+        streamed = max(
+            (first_set.left[lane] for lane in range(LANES) if first_set.alive[lane] and not stopping[0][lane]),
+            default=0,
+        )
         waiting = 0
         if held is not None:
             windows, limits = lanes(held[0], held[1])
@@ -587,34 +631,52 @@ def engine_cycles(result, x, o, e):
                 else:
                     word += 1
 
-        # stream window into the sequence read
+        # stream window into the sequence read, set 0 first
         fetching = None
-        if stages[FETCH_STAGE - 1] is None and streaming:
-            fetching = Slot("stream", stream[0], stream[1], next_window)
-            next_window += 1
+        issuer = None
+        if stages[FETCH_STAGE - 1] is None:
+            if not two_sets:
+                issuer = 0 if busy[0] else None
+            else:
+                issuer = next((number for number in range(len(sets)) if live[number]), None)
+        if issuer is not None:
+            fetched = sets[issuer]
+            fetching = Slot("stream", fetched.word[0], fetched.word[1], fetched.next_window, issuer, fetched.generation)
+            fetched.next_window += 1
             for lane in range(LANES):
-                if alive[lane] and left[lane] > 0:
-                    left[lane] -= 1
-        stopped = any(stopping) and not any(a and not s for a, s in zip(alive, stopping))
-        if stopped:
-            # every lane has stopped, so the stream's windows behind stage 8 are dropped
-            for k in range(FETCH_STAGE, COUNT_STAGE):
-                if stages[k] is not None and stages[k].kind == "stream" and (stages[k].step, stages[k].word) == stream:
-                    stages[k] = None
-            fetching = None
-        alive = [a and not s for a, s in zip(alive, stopping)]
+                if fetched.alive[lane] and fetched.left[lane] > 0:
+                    fetched.left[lane] -= 1
+        for number, (chosen, stop) in enumerate(zip(sets, stopping)):
+            if any(stop) and not any(a and not s for a, s in zip(chosen.alive, stop)):
+                # every lane has stopped, so the set's windows behind stage 8 are dropped
+                for k in range(FETCH_STAGE, COUNT_STAGE):
+                    slot = stages[k]
+                    if slot is not None and slot.kind == "stream" and slot.owner == number and slot.generation == chosen.generation:
+                        stages[k] = None
+                if fetching is not None and fetching.owner == number:
+                    fetching = None
+            chosen.alive = [a and not s for a, s in zip(chosen.alive, stop)]
         loading = None
         if start:
             loading = (done.step, done.word, done.window)
-        elif held_before and not any(a and n > 0 for a, n in zip(alive, left)):
+        elif held_before and not first_set.busy():
             # a word moves out of the hold no earlier than the cycle after it entered
             loading = held
             held = None
+
+        # tail start from the window in stage 5
         tail = stages[FETCH_STAGE]
-        if (
-            loading is None and held is None and not streaming and not launching_before
-            and tail is not None and tail.kind in ("launch", "delay")
-        ):
+        taker = None
+        if loading is None and held is None and not launching_before and tail is not None:
+            if tail_rule == "release 1.1":
+                if not busy[0] and tail.kind == "launch" and stages[FETCH_STAGE - 1] is None:
+                    taker = 0
+            elif tail.kind in ("launch", "delay"):
+                if not busy[0]:
+                    taker = 0
+                elif not busy[1]:
+                    taker = 1
+        if taker is not None:
             windows, limits = lanes(tail.step, tail.word)
             if tail.kind == "launch":
                 first = tail.word * LANES
@@ -623,23 +685,21 @@ def engine_cycles(result, x, o, e):
                 taking = [count >= tail.window for count in windows]
             if any(taking):
                 # launching has stopped, so the word streams from the window in stage 5
-                stream = (tail.step, tail.word)
+                at_once = taker == 0 and tail.window == 1 and stages[FETCH_STAGE - 1] is None and issuer is None
+                next_window = 3 if at_once else tail.window + 1
+                left = [max(limit - next_window + 1, 0) if a else 0 for a, limit in zip(taking, limits)]
+                load(taker, (tail.step, tail.word), taking, left, next_window)
                 tail.kind = "stream"
-                alive = taking
-                if tail.window == 1 and stages[FETCH_STAGE - 1] is None:
-                    fetching = Slot("stream", tail.step, tail.word, 2)
-                    next_window = 3
-                else:
-                    # stage 4 is taken or the window was delayed, so the next window waits for a free slot
-                    next_window = tail.window + 1
-                left = [max(limit - next_window + 1, 0) if a else 0 for a, limit in zip(alive, limits)]
+                tail.owner = taker
+                tail.generation = sets[taker].generation
+                if at_once:
+                    fetching = Slot("stream", tail.step, tail.word, 2, taker, sets[taker].generation)
         if loading is not None:
             loaded_step, loaded_word, fetched = loading
             windows, limits = lanes(loaded_step, loaded_word)
-            stream = (loaded_step, loaded_word)
-            next_window = fetched + 1
             alive = [count > fetched for count in windows]
             left = [limit - fetched if a else 0 for a, limit in zip(alive, limits)]
+            load(0, (loaded_step, loaded_word), alive, left, fetched + 1)
 
         # stages
         for k in range(LAUNCH_TO_WRITEBACK, FETCH_STAGE, -1):

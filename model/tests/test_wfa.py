@@ -676,34 +676,87 @@ def test_tail_start_with_no_window_left_ends_its_word():
     assert cost.cycles <= wfa.cycle_bound(result, job.x, job.o, job.e, cost.steps) == 1286
 
 
+def repeat_cost(seed, number, tail_rule="two sets"):
+    job = gen_cases.drawn_repeat_jobs(seed, [number])[0]
+    result = wfa.align(job.target, job.query, job.x, job.o, job.e)
+    cost = wfa.engine_cycles(result, job.x, job.o, job.e, tail_rule)
+    return cost, wfa.cycle_bound(result, job.x, job.o, job.e, cost.steps)
+
+
 def test_tail_stream_that_stops_in_its_start_window():
-    # Word 27 of the last step loads the stream from its first window with three lanes that
-    # end more than a window away, and all of them stop in that window. Release 1.1 took
-    # 1,842 cycles.
-    job = gen_cases.drawn_repeat_jobs(8, [6])[0]
-    result = wfa.align(job.target, job.query, job.x, job.o, job.e)
-    cost = wfa.engine_cycles(result, job.x, job.o, job.e)
-    assert cost.cycles == 1843
-    assert wfa.cycle_bound(result, job.x, job.o, job.e, cost.steps) == 1846
+    # Word 27 of the last step loads set 0 from its first window with three lanes that end
+    # more than a window away, and all of them stop in that window. Release 1.1 takes the
+    # same 1,842 cycles.
+    cost, bound = repeat_cost(8, 6)
+    assert (cost.cycles, bound) == (1842, 1846)
+    assert repeat_cost(8, 6, "release 1.1")[0].cycles == 1842
 
 
-KNOWN_MISSES = [(8, 209, 2223, 2220), (9, 47, 1875, 1872)]
+@pytest.mark.parametrize("seed, number, cycles, before", [(8, 209, 2220, 2223), (9, 47, 1872, 1875)])
+def test_second_set_streams_while_the_first_stops(seed, number, cycles, before):
+    # Word 28 of the last step takes set 0 and stops in its first window. Word 29 passes
+    # stage 5 while set 0 still has windows left, takes set 1 and fetches in the cycle in
+    # which stage 8 stops set 0, right behind the last launched word. With one set it
+    # streamed from its write-back three slots later, over the bound.
+    cost, bound = repeat_cost(seed, number)
+    assert cost.cycles == cycles == bound
+    assert repeat_cost(seed, number, "release 1.1")[0].cycles == before
 
 
-@pytest.mark.parametrize("seed, number, cycles, bound", KNOWN_MISSES)
-def test_known_misses_of_the_bound(seed, number, cycles, bound):
-    # word 28 of the last step holds the stream and stops in its first window, and word 29
-    # streams from its write-back, three slots behind the last launched word
-    job = gen_cases.drawn_repeat_jobs(seed, [number])[0]
-    result = wfa.align(job.target, job.query, job.x, job.o, job.e)
-    cost = wfa.engine_cycles(result, job.x, job.o, job.e)
-    assert (cost.cycles, wfa.cycle_bound(result, job.x, job.o, job.e, cost.steps)) == (cycles, bound)
+def test_both_sets_taken():
+    # A third word of the last step reaches stage 5 while both sets have windows left, so it
+    # streams from its write-back.
+    cost, bound = repeat_cost(8, 175)
+    assert (cost.cycles, bound) == (2998, 3178)
+    assert repeat_cost(8, 175, "release 1.1")[0].cycles == 3002
 
 
-@pytest.mark.xfail(strict=True, reason="a tail stream whose lanes all stop in its start window costs slots that the bound does not count")
-@pytest.mark.parametrize("seed, number, cycles, bound", KNOWN_MISSES)
-def test_known_misses_meet_the_bound(seed, number, cycles, bound):
-    job = gen_cases.drawn_repeat_jobs(seed, [number])[0]
-    result = wfa.align(job.target, job.query, job.x, job.o, job.e)
-    cost = wfa.engine_cycles(result, job.x, job.o, job.e)
-    assert cost.cycles <= wfa.cycle_bound(result, job.x, job.o, job.e, cost.steps)
+def test_unknown_tail_rule():
+    result = wfa.align(wfa.to_codes("ACGT"), wfa.to_codes("ACGT"), 4, 4, 2)
+    with pytest.raises(ValueError):
+        wfa.engine_cycles(result, 4, 4, 2, tail_rule="release 1.2")
+
+
+# seed, job, cycles, bound, cycles under release 1.1
+KNOWN_MISSES = [
+    (16, 134, 2273, 2272, 2276),
+    (17, 64, 2280, 2279, 2283),
+    (23, 85, 2247, 2245, 2245),
+    (24, 193, 2417, 2415, 2415),
+    (30, 166, 2826, 2825, 2829),
+    (32, 68, 2136, 2135, 2139),
+]
+
+
+@pytest.mark.parametrize("seed, number, cycles, bound, before", KNOWN_MISSES)
+def test_known_misses_of_the_bound(seed, number, cycles, bound, before):
+    # In each, a word whose lanes all stop in their first window holds a stream set and
+    # fetches ahead of a word that extends, or pushes it to the hold
+    cost, own_bound = repeat_cost(seed, number)
+    assert (cost.cycles, own_bound) == (cycles, bound)
+    assert repeat_cost(seed, number, "release 1.1")[0].cycles == before
+
+
+@pytest.mark.xfail(strict=True, reason="a set whose lanes all stop in its start window can take slots that the bound does not count")
+@pytest.mark.parametrize("seed, number, cycles, bound, before", KNOWN_MISSES)
+def test_known_misses_meet_the_bound(seed, number, cycles, bound, before):
+    cost, own_bound = repeat_cost(seed, number)
+    assert cost.cycles <= own_bound
+
+
+# seed, job, cycles, cycles under release 1.1
+KNOWN_SLOWER = [(9, 256, 1931, 1927), (22, 284, 2254, 2249), (28, 214, 1160, 1157)]
+
+
+@pytest.mark.parametrize("seed, number, cycles, before", KNOWN_SLOWER)
+def test_known_slower_jobs(seed, number, cycles, before):
+    # slower than release 1.1, within the bound
+    cost, bound = repeat_cost(seed, number)
+    assert (cost.cycles, repeat_cost(seed, number, "release 1.1")[0].cycles) == (cycles, before)
+    assert cost.cycles <= bound
+
+
+@pytest.mark.xfail(strict=True, reason="a speculative tail stream can take slots that release 1.1 gave a word that extends")
+@pytest.mark.parametrize("seed, number, cycles, before", KNOWN_SLOWER)
+def test_known_slower_jobs_keep_release_1_1_cycles(seed, number, cycles, before):
+    assert repeat_cost(seed, number)[0].cycles <= before
