@@ -272,36 +272,42 @@ slot serves the windows of all four lanes.
   stage. A lane stops fetching at its sequence end, which is known from the
   remaining length, and when stage 8 finds its run ended. Windows fetched
   ahead of that decision write nothing.
-- One word streams at a time. A second word that is ready to stream waits in
-  a hold register and takes over in the cycle in which the first fetches its
-  last window or loses its last lane. Any further word takes the delay line
-  again.
+- While launching, one word streams at a time, in stream set 0. A second
+  word that is ready to stream waits in a hold register and takes over in
+  the cycle in which the first fetches its last window or loses its last
+  lane. Any further word takes the delay line again.
 - Once launching has stopped, nothing but the last launched words and
-  delayed windows still on their way needs stage 5. From release 1.2 (the
-  ECO "tail streams start at once") a launched word's first window or a
-  delayed window that reaches stage 5 then starts the tail stream at once,
-  if no lane of the stream has windows left and no word waits in the hold.
-  When the window is a launched word's and stage 4 is empty, the second
-  window is taken from the first in the next cycle. Otherwise the stream is
-  loaded with the window after the one in stage 5 and fetches it in the
-  first cycle after the start with stage 4 empty, behind the last launched
-  word. A word whose window is written back after that streams at once
-  from its write-back.
+  delayed windows still on their way needs stage 5. A launched word's first
+  window or a delayed window that reaches stage 5 then starts a tail stream
+  at once, in set 0 if no lane of set 0 has windows left, or else in set 1
+  if no lane of set 1 has windows left, and only while no word waits in the
+  hold. A tail start in set 0 with a launched word's window, stage 4 empty
+  and no fetch from set 1 in that cycle takes the second window from the
+  first in the next cycle. Every other tail start loads its set with the
+  window after the one in stage 5, which the set fetches in a later free
+  slot. A word whose window is written back after that streams from its
+  write-back in set 0 or waits in the hold.
+- Set 0 fetches first. Set 1 fetches in a free slot only when no lane of
+  set 0 that stage 8 leaves running has windows left, so set 1 takes the
+  slot in the very cycle in which stage 8 stops set 0's last lane.
 
-Launching waits while a stream or a held word still needs slots. In each
+Launching waits while set 0 or a held word still needs slots. In each
 cycle the engine counts the launched and delayed words in stages 1 to 4,
 whose stage 5 slots are taken. It launches only if the windows left to the
 stream and to the held word together fit in the free slots before the new
 word reaches stage 5. Each word needs as many slots as its lane with the
 most windows left, and a lane whose run ends in stage 8 counts as done in
 that same cycle. A held word that moves into the stream in the launch cycle
-cannot use that cycle's slot, which then counts as taken. When the
-last lane of a stream stops, the stream's windows in stages 5 to 7 are
+cannot use that cycle's slot, which then counts as taken. Set 1 is loaded
+only after launching has stopped, so the launch rule never sees it. When
+the last lane of a set stops, that set's windows in stages 5 to 7 are
 dropped, so that the end of a job never waits for windows that cannot
-write. Every stream load (a start, a move out of the hold or a tail start)
-counts a two-bit generation on, and the stop signals of stage 8 act only on
-windows of the current generation, so the last windows of one stream cannot
-stop the lanes of the next. One bit was not enough, because a window fetched
+write. Every load of a set (a start, a move out of the hold or a tail
+start) counts that set's two-bit generation on. Each window in stages 5 to
+8 carries the number of its set and that set's generation, and the stop
+signals of stage 8 act only on the lanes of the window's own set and only
+for its current generation, so the last windows of one stream cannot stop
+the lanes of the next. One bit was not enough, because a window fetched
 before two loads matched the third stream and stopped one of its lanes
 early, which left the word pending and hung the engine.
 
@@ -368,8 +374,62 @@ conditioned on some lane having a window past its first, in the run record
 condition, because a tail start whose lanes have no window left leaves the
 stream free in the next cycle and changes no cycle count.
 
+With one set, a tail stream whose lanes all stop in its start window held
+the set until that window's stage 8, and a word that passed stage 5
+meanwhile streamed only from its write-back, three slots late (the two
+misses of release 1.2 in Step-cost bound). Stream set 1 takes such a word.
+It is built as a copy of set 0's registers without the write-back and hold
+paths, as follows.
+
+- Registers. Each lane gains ``stream1_alive``, ``stream1_left`` and the
+  two stream addresses ``stream1_target`` and ``stream1_query``. The
+  control gains ``stream1_step``, ``stream1_word``, the two-bit
+  ``stream1_gen`` and a set flag ``slot_set`` for stages 5 to 8.
+- Tail start. The condition of ``stream_tail`` above, without its term on
+  set 0, is the common one. With no lane of set 0 busy at the start of the
+  cycle it loads set 0 as in release 1.2 (``stream_tail``). Otherwise, with
+  no lane of set 1 busy, it loads set 1 (``stream_tail1``), always in the
+  later form. Each lane then loads the address in stage 5 plus W, its
+  windows left with floor((R5 - 1) / W), and the alive bit from its fetch
+  flag, the same values that set 0 loads in the later form.
+- Fetch. ``stream_issue`` is stage 4 empty and a lane of set 0 alive, not
+  stopped by stage 8 in this cycle and with windows left (``more[0]``).
+  ``stream_issue1`` is stage 4 empty, no such lane in set 0 and such a lane
+  in set 1. The window source of each lane selects set 1's addresses on
+  ``stream_issue1``, and the issuing set alone advances its addresses by W
+  and counts its windows left down. The at-once form of set 0
+  (``stream_inject``) also requires that set 1 does not fetch.
+- Stops. ``slot_set[5]`` is set by ``stream_issue1``, and the window in
+  stage 5 takes the set and the new generation of the set that its tail
+  start loads. A window of the current generation of its set in stage 8
+  stops that set's lanes alone, and when the last lane of a set stops,
+  only that set's current windows in stages 5 to 7 are dropped.
+- Write-back and hold. A write-back that may stream starts set 0 when no
+  lane of set 0 is alive, unstopped and with windows left in that cycle
+  (``more[0]``, where release 1.2 read set 0's lanes before the stops of
+  stage 8), enters the hold otherwise, and takes the delay line when the
+  hold is taken. Set 1 never takes a write-back or a held word.
+- Scoreboard, end and reset. The scoreboard needs no change, because
+  every write-back sets or clears its word's bit whatever its set. The
+  engine is empty only when neither set has windows left. A core reset
+  clears ``stream1_alive``, ``stream1_left`` and ``stream1_gen`` with set
+  0's registers. The addresses, step and word need no reset, since nothing
+  reads them while no lane is alive.
+
+Set 1 adds 159 flops: 35 in each lane (1 + 8 + 13 + 13) and 19 in the
+control (8 + 5 + 2 and four set flags). With the issuing set's address
+passed through the existing adders, a lane needs a two-way load select on
+its 35 bits and a two-way issue select on 34 bits, so we estimate about 450
+cells for the whole change. That is more than the 300 cells that the
+floorplan's utilization rule leaves, so the change may not fit the engine's
+outline. Synthesis has not checked the estimate. The new issue select puts
+the stage 8 stop in front of the window source and the stage 5 address
+registers, a path that the move out of the hold already has in part.
+
 Loads can therefore fall in consecutive cycles. The two-bit generation
-still suffices. A window fetched in cycle f reaches stage 8 in cycle f + 4,
+still suffices. Each set counts only its own loads, and set 1 loads only at
+tail starts with no window left in it, so the argument below holds for
+either set. A window fetched in cycle f reaches stage 8 in cycle f + 4,
 and only loads in cycles f to f + 3 can change the count before then. In
 cycle f the stream still fetches, so only a move can load, and after a
 start or a move the stream has windows left, so the next cycle loads
@@ -397,11 +457,12 @@ A stream started at a write-back whose lanes all stop in its first
 streamed window costs the pause of its start and up to seven slots of
 windows fetched ahead, which the fetch-ahead term of the step-cost bound
 counts. A tail stream is loaded before stage 8 has seen the window that
-starts it. If all its lanes stop in that window, the stream is taken from
-the start cycle to that window's stage 8, and a word that passes stage 5
-meanwhile streams only from its write-back. The bound does not count these
-slots (see Step-cost bound). Words of two windows never stream and pay
-only their bubble.
+starts it. If all its lanes stop in that window, its set is taken from the
+start cycle to that window's stage 8, and the windows it fetched meanwhile
+are dropped. A word that passes stage 5 meanwhile takes the other set, or
+streams from its write-back when both are taken. The bound does not count
+the dropped slots (see Step-cost bound). Words of two windows never stream
+and pay only their bubble.
 
 A lane is written back in the window in which it finishes, with its own
 write mask and at its own word's address. The one write port therefore never
@@ -478,41 +539,49 @@ window is not a streamed one, one of the following happens:
      - otherwise
      - launches nothing, window j + 1 is in stage 5 in cycle y + 5
 
-In this table a word streams while a lane of the stream has windows left
-at the start of cycle y. Windows that the stream has already fetched do
-not count, so a write-back that meets only those starts a stream, and a
-tail start in the same cycle yields to it.
+In this table a word streams while a lane of set 0 has windows left at
+the start of cycle y and is not stopped by stage 8 in cycle y. Windows that
+the set has already fetched do not count, so a write-back that meets only
+those, or only lanes that stop in cycle y, starts a stream, and a tail
+start in the same cycle yields to it. A stream started at a write-back or
+moved out of the hold is always in set 0.
 
 A started stream loads, for each lane whose window j matched in full, the
-number of windows left before its sequence end, ceil(R / W) - j. It fetches
-a window into stage 5 at the end of every cycle in which any lane still has
-windows left and no launched or delayed word is in stage 4. The held word
+number of windows left before its sequence end, ceil(R / W) - j. In every
+cycle in which no launched or delayed word is in stage 4, one set fetches a
+window into stage 5 at the end of the cycle: set 0 if one of its lanes has
+windows left and is not stopped by stage 8 in that cycle, or else set 1 on
+the same terms. The held word
 is loaded at the end of the first cycle after its entry in which no lane of
 the stream will have windows left, so a word that enters the hold in the
-cycle in which the stream fetches its last window moves one cycle later. A lane stops when stage 8 finds that its streamed window did
-not match in full. When that stops the last lane, the stream's windows in
-stages 5 to 7 and the window it fetches in that cycle are dropped.
+cycle in which the stream fetches its last window moves one cycle later. A
+lane stops when stage 8 finds that its streamed window did not match in
+full. When that stops the last lane of a set, the set's windows in stages 5
+to 7 are dropped.
 
 After launching has stopped, window j of a word in stage 5 in cycle p, if
 it is a launched word's first window or a delayed window, starts a tail
-stream in that cycle when no lane of the stream has windows left at the
-start of cycle p, no word waits in the hold and no stream starts or moves
-in cycle p. Every lane with a valid M offset takes part for a launched
+stream in that cycle when no word waits in the hold and no stream starts
+or moves in cycle p. It loads set 0 if no lane of set 0 has windows left
+at the start of cycle p, or else set 1 if no lane of set 1 has. Every lane with a valid M offset takes part for a launched
 word, and every lane that matched window j - 1 in full for a delayed one.
-A window in which no lane takes part starts nothing. When j = 1 and stage
-4 is empty, the second window enters stage 5 in cycle p + 1 and each lane
-has ceil(R / W) - 2 windows left, or none. Otherwise the stream fetches
-nothing in cycle p, fetches window j + 1 onwards from cycle p + 1 as a
-started stream does, and each lane has ceil(R / W) - j windows left, or
-none. Window j then belongs to the stream, so its write-back starts
-nothing, and stage 8 stops each lane whose window j did not match in
-full. This is the rule from release 1.2. Release 1.1 started
-a tail stream only from a launched word's first window with stage 4 empty.
+A window in which no lane takes part starts nothing. When the set is set
+0, j = 1, stage 4 is empty and set 1 fetches nothing in cycle p, the
+second window enters stage 5 in cycle p + 1 and each lane has ceil(R / W)
+- 2 windows left, or none. Otherwise the set fetches nothing in cycle p,
+fetches window j + 1 onwards from cycle p + 1 as a started stream does,
+and each lane has ceil(R / W) - j windows left, or none. Window j then
+belongs to the set, so its write-back starts nothing, and stage 8 stops
+each lane of the set whose window j did not match in full. Release 1.1
+had set 0 alone and started a tail stream only from a launched word's
+first window with stage 4 empty. Release 1.2 had set 0 alone with the rule
+above, and read set 0's lanes for a write-back at the start of cycle y
+before the stops of stage 8.
 
 In cycle q a word may be launched only if no stream start, hold entry or
 delay line takes the cycle and a + b <= 4 - m. Here m is the number of
 launched or delayed words in stages 1 to 4, a the most windows left on any
-lane of the stream, less the lanes that stop in stage 8 in cycle q, and b
+lane of set 0, less the lanes that stop in stage 8 in cycle q, and b
 the most windows left on any lane of the held word, or 0 without one. When
 a word is held, a = 0 and stage 4 is empty, b counts one more, because the
 held word moves at the end of cycle q and cannot fetch in it.
@@ -670,63 +739,64 @@ launched word is still in stage 4 left 5 jobs over in the model, but the
 form we built grew the engine past the outline's placed utilization limit
 of 72%, so it was not kept.
 
-The tail start of release 1.2 (see Extension windows) takes both the
-launched and the delayed windows and needs no new register. With it the
-model takes 2 of the 900 jobs over the bound (``make
-check-step-cost-random-eco``, which runs the three seeds on the model with
-the ECO's patches applied). Both are over by 3 cycles:
+The tail start of release 1.2 (see Extension windows) took both the
+launched and the delayed windows and left 2 of the 900 jobs over the bound,
+by 3 cycles each. In both, word 28 of the last step had a lane that ended
+more than a window away, so it took the one stream set, and then stopped
+in its first window. Word 29 extends to its sequence end, but it passed
+stage 5 while the set was taken and streamed from its write-back, three
+slots behind the last launched word. With stream set 1 word 29 takes the
+second set in stage 5 and fetches in the cycle in which stage 8 stops
+word 28, so both jobs end at their bound:
 
-===============================  ====  =====  =====  =====
-job                              seed  1.1    1.2    bound
-===============================  ====  =====  =====  =====
-296 and 247 bases (4, 4, 2)      8     2,223  2,223  2,220
-142 and 91 bases (2, 4, 2)       9     1,875  1,875  1,872
-===============================  ====  =====  =====  =====
+===============================  ====  =====  =====  =========  =====
+job                              seed  1.1    1.2    two sets   bound
+===============================  ====  =====  =====  =========  =====
+296 and 247 bases (4, 4, 2)      8     2,223  2,223  2,220      2,220
+142 and 91 bases (2, 4, 2)       9     1,875  1,875  1,872      1,872
+===============================  ====  =====  =====  =========  =====
 
-In both, word 28 of the last step has a lane that ends more than a window
-away, so it takes the tail stream, and then stops in its first window.
-Word 29 extends to its sequence end, but it passes stage 5 while the stream
-is taken and learns in stage 8 that it extends, so its stream starts at its
-write-back, three slots behind the last launched word. One stream at a time
-is what limits these two. We tried in the model letting a later word take
-over a stream that had fetched nothing yet, which left 8 jobs over, and
-taking it into the hold from stage 5, which left 6, so we kept neither.
+The derivation of the bound still does not cover every tail. A tail stream
+is loaded from the window in stage 5 before stage 8 has seen that window.
+When every lane of the stream stops in it, the set's fetches from the start
+cycle to that window's stage 8 are dropped, and a lane that stops in its
+first window has no fetch-ahead term, so the bound counts none of these
+slots. Two sets lose them only when the other set or the hold holds a word
+that extends and must wait, so the engine of two sets takes all 900 jobs
+within the bound (``make check-step-cost-random``). Over 7,200 further
+random repeat jobs (seeds 10 to 33, ``make check-step-cost-wide``) it
+takes 6 over the bound by one or two cycles, where release 1.1 takes 215
+and release 1.2 took 39. Release 1.1 also misses 4 of the 6. We keep the
+bound as it is and list the 6 as open items. A term for this case would
+have to follow the engine's own state after the last launch (which word
+meets a free set in stage 5), while every other term is counted from the
+job's windows alone, and the bound would no longer check the cost rule
+from outside.
 
-The derivation of the bound does not cover this case. A tail stream is
-loaded from the window in stage 5 before stage 8 has seen that window.
-When every lane of the stream stops in it, the stream is taken from the
-start cycle p to cycle p + 3, and its fetches in that time are dropped. A
-word that passes stage 5 in those cycles streams only from its write-back,
-up to four slots later. A lane that stops in its first window has no
-fetch-ahead term, so the bound counts none of these slots. We keep the
-bound as it is and list the jobs that miss it as open items. A term for
-this case would have to follow the engine's own state after the last
-launch (which window meets a free stream in stage 5), while every other
-term is counted from the job's windows alone, and the bound would no longer
-check the cost rule from outside. Over 7,200 further random repeat jobs
-(seeds 10 to 33 of ``model/repeat_bound.py``), release 1.2 takes 39 over
-the bound, by one to five cycles, where release 1.1 takes 220. Of the 39,
-17 meet the bound under release 1.1 and miss it by this pattern, so the
-ECO is not free of new misses.
+The engine also should not be slower than release 1.1 on any job. ``make
+check-step-cost-release`` compares every job of seeds 7 to 33 with its
+cycles under release 1.1's tail rule, which ``engine_cycles`` keeps as an
+option. Of the 8,100 jobs, 11 take one to five cycles more (one of the
+first 900), where release 1.2 took 52 more. Nine of the 11 stay within
+their bound, and the other two are among the 6 above. In the one we traced
+(seed 17, job 265) word 30 of the last step takes set 0 and stops in its
+first window, while word 31 takes set 1 in the later form. Set 0 fetches
+first and both its windows are dropped, where release 1.1 took word 31's
+second window from its first at once. Which of two tail words in stage 5
+will extend is not known before stage 8, so no order of the two sets wins
+every job. Set 0 first was the best of the orders we tried (run record
+Engine step cost: a second stream register set (model)).
 
-Of the 900 jobs, 47 take fewer cycles under release 1.2 and 4 take more,
-by one to four cycles and all within their bounds. In the one we traced
-(306 and 268 bases, four cycles) a word that extends waits in the hold
-behind a tail stream that started before its own write-back. The other
-three take one cycle more, each after a tail stream whose lanes all stop
-in its start window. No job of the vector sets of release 1.1 changes its
-cycles. Twelve of the 900 jobs, nine of which release 1.1 takes over the
-bound, are added to the ``review`` set. Their tail streams start in stage 5
-from a first or a delayed window and run to the sequence end in each lane,
-with both odd and even window counts. Two more jobs follow the design
-review of the ECO (cases U1 and U2). In one, a delayed window takes the
-tail stream with no window left and the next cycle's tail start moves the
-generation on before its stage 8 (seed 21, job 132 of
-``model/repeat_bound.py``, 1,169 cycles). In the other, a tail stream's
-lanes all stop in its start window (seed 8, job 6, 1,843 cycles against
-1,842 under release 1.1 and a bound of 1,846). The ``review`` set then
-costs 33,025 cycles against a bound of 33,219 (33,056 under release
-1.1).
+Release 1.2 added twelve of the first 900 jobs to the ``review`` set, whose
+tail streams start in stage 5 from a first or a delayed window, and the two
+jobs of its design review (cases U1 and U2: seed 21, job 132, and seed 8,
+job 6). The second set adds three more: the two jobs of the table above
+and seed 8, job 175, in which a third word of the last step meets both sets
+taken and streams from its write-back. No job of the other vector sets
+changes its cycles. In ``review`` only the U2 job changes, to the 1,842
+cycles of release 1.1 (1,843 under release 1.2, bound 1,846). The set of 22
+jobs costs 40,114 cycles against a bound of 40,489, and its first 19 jobs
+33,024 (33,025 under release 1.2, 33,056 under release 1.1).
 
 Throughput
 ----------
@@ -749,7 +819,9 @@ the ``workload`` run of run r7, down from 14.92 with the former group route
 (run record Engine step cost: streamed extension windows).
 Under the tail start of release 1.2 every workload job keeps its cycles in
 the model (71,742 in all), and the bench measures the same 14.39 with the
-patched RTL at both ECO levels.
+patched RTL at both ECO levels. The second stream set keeps every workload
+job's cycles in the model as well, so the figure should stay at 14.39. The
+bench has not measured it.
 
 
 Memories
