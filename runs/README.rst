@@ -514,3 +514,12 @@ the backtrace SRAMs rest on their typical-only views and are estimates.
      - 0
      - 0
      - 445.504 x 237.6
+   * - a second stream register set, reference model (``engine/tail_stream_sets_model.rst``), 719ff6f
+     - engine
+     - model only
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not built
