@@ -141,5 +141,8 @@ Not met or not run
   stop through the new issue select into the stage 5 addresses has not
   been timed.
 - No RTL was written, and the bench, gate-level runs and sign-off were not
-  run. The generation argument for set 1 comes from reasoning and the
+  run. The RTL is still release 1.2's, and the bench compares exact cycles
+  with ``tests/cases``, so the ``review`` runs should fail on the U2 job
+  (1,843 against 1,842) and on the two former misses (3 cycles each) until
+  the RTL takes the rule. The generation argument for set 1 comes from reasoning and the
   model, not from an assertion.
