@@ -567,6 +567,58 @@ module tb;
     previous_data = res_data;
   end
 
+  // STREAM PROBES
+  // The mid-stream reset runs strike at cycles inside engine 0, which sign-off's bench may not
+  // reach. Only a build with STREAM_PROBES holds tb/tb_stream_probes.sv, and without it those
+  // runs fail at once.
+  localparam int TRIGGERS = 5;
+  localparam int TRIGGER_LATER_WAIT = 0;
+  localparam int TRIGGER_INJECT = 1;
+  localparam int TRIGGER_TAIL_FETCH = 2;
+  localparam int TRIGGER_READ_REQUEST = 3;
+  localparam int TRIGGER_READ_ACKNOWLEDGE = 4;
+
+  logic probe_clock;
+  logic [TRIGGERS-1:0] trigger;
+  int trigger_cycles [TRIGGERS] = '{default: 0};
+  int trigger_resets [TRIGGERS] = '{default: 0};
+
+`ifdef STREAM_PROBES
+  localparam bit PROBED = 1'b1;
+
+  tb_stream_probes probes (
+    .core_clock       (probe_clock),
+    .later_wait       (trigger[TRIGGER_LATER_WAIT]),
+    .inject           (trigger[TRIGGER_INJECT]),
+    .tail_fetch       (trigger[TRIGGER_TAIL_FETCH]),
+    .read_request     (trigger[TRIGGER_READ_REQUEST]),
+    .read_acknowledge (trigger[TRIGGER_READ_ACKNOWLEDGE])
+  );
+`else
+  localparam bit PROBED = 1'b0;
+
+  assign probe_clock = 1'b0;
+  assign trigger = '0;
+`endif
+
+  function automatic string trigger_name(int kind);
+    case (kind)
+      TRIGGER_LATER_WAIT: return "later-form wait";
+      TRIGGER_INJECT: return "at-once start";
+      TRIGGER_TAIL_FETCH: return "tail stream fetch";
+      TRIGGER_READ_REQUEST: return "ring read request crossing";
+      default: return "ring read acknowledge crossing";
+    endcase
+  endfunction
+
+  // Triggers are sampled 0.1 ns after the core clock edge, once the cycle's logic has settled.
+  always @(posedge probe_clock) begin
+    #0.1;
+    for (int k = 0; k < TRIGGERS; k++)
+      if (trigger[k])
+        trigger_cycles[k]++;
+  end
+
   // WATCHDOG
   initial begin
     forever begin
@@ -1625,6 +1677,273 @@ module tb;
     report_traffic();
   endtask
 
+  // MID-STREAM RESETS
+  // Each strike sends four copies of a long_match job, one to each engine, and asserts the reset
+  // 0.1 ns after the core clock edge that opens the trigger's cycle in engine 0, so that the
+  // engine's synchronous reset acts at the edge that closes it. Jobs are tried in set order
+  // until one reaches the trigger, and a run whose trigger never fires fails.
+  real first_ready_ns = -1.0;
+  bit ready_watch = 1'b0;
+  bit ready_offered = 1'b0;
+
+  // The first cycle in which job_ready is high after a reset, and whether a beat was offered in it
+  always @(posedge fabric_clk) begin
+    if (ready_watch && fabric_rst_n && core_rst_n && job_ready === 1'b1) begin
+      ready_watch = 1'b0;
+      first_ready_ns = $realtime;
+      ready_offered = job_valid;
+    end
+  end
+
+  task automatic watch_first_header();
+    first_ready_ns = -1.0;
+    ready_offered = 1'b0;
+    ready_watch = 1'b1;
+  endtask
+
+  task automatic check_first_header(real since_ns);
+    int first = -1;
+    for (int j = 0; j < job_total; j++)
+      if (job_state[j] != JOB_WAITING && job_accept_ns[j] >= since_ns
+          && (first < 0 || job_accept_ns[j] < job_accept_ns[first]))
+        first = j;
+    if (first_ready_ns < 0.0 || !ready_offered)
+      fail("no job offered in the first cycle with job_ready high after the reset");
+    else if (first < 0 || job_accept_ns[first] != first_ready_ns)
+      fail($sformatf("the job offered at %0.1f ns, the first cycle with job_ready high, was not taken then",
+                     first_ready_ns));
+    else
+      note($sformatf("header of tag %h taken in the first cycle with job_ready high", job_tag[first]));
+  endtask
+
+  function automatic int jobs_unsent();
+    return send_limit - send_next;
+  endfunction
+
+  task automatic queue_copies(int j, int count);
+    for (int copy = 0; copy < count; copy++)
+      void'(repeat_job(j));
+    start_sending(job_total);
+  endtask
+
+  // Only copies are sent, so the set's own lines stay unsent. The search for a job starts at the
+  // one that reached the last trigger.
+  int strike_from = 0;
+  int engine0_done = 0;                    // engine 0's finished jobs when the struck job was queued
+
+  function automatic int finished_on(int engine);
+    int count = 0;
+    for (int j = 0; j < job_total; j++)
+      if (job_state[j] == JOB_DONE && job_engine[j] == engine && !top_answers(j))
+        count++;
+    return count;
+  endfunction
+
+  task automatic send_copies_only();
+    send_next = job_total;
+    send_limit = job_total;
+    strike_from = 0;
+  endtask
+
+  task automatic strike(int kind, bit ring_side, output int struck);
+    bit seen = 1'b0;
+    int tried = 0;
+    struck = strike_from;
+    while (!seen && tried < set_jobs) begin
+      engine0_done = finished_on(0);
+      queue_copies(struck, ENGINES);
+      last_progress_ns = $realtime;
+      while (!seen && jobs_missing() > 0) begin
+        @(posedge probe_clock);
+        #0.1;
+        seen = trigger[kind] === 1'b1;
+        if (stalled())
+          stop_stalled($sformatf("waiting for the %0s", trigger_name(kind)));
+      end
+      if (!seen) begin
+        struck = (struck + 1) % set_jobs;
+        tried++;
+      end
+    end
+    strike_from = struck;
+    if (!seen) begin
+      fail($sformatf("no job of the set reaches the %0s in engine 0", trigger_name(kind)));
+      finish_run();
+    end
+    if (ring_side)
+      ring_rst_n = 1'b0;
+    else
+      core_rst_n = 1'b0;
+    trigger_resets[kind]++;
+    note($sformatf("%0s asserted on the %0s, tag %h", ring_side ? "ring_rst_n" : "core_rst_n", trigger_name(kind),
+                   job_tag[struck]));
+  endtask
+
+  task automatic strike_read(int kind, bit ring_side, int address, output logic [15:0] data, output bit error,
+                             output bit timed_out);
+    bit seen = 1'b0;
+    fork
+      ring.access(1, 1'b0, address, 16'h0000, data, error, timed_out);
+      begin
+        do begin
+          @(posedge probe_clock);
+          #0.1;
+          seen = trigger[kind] === 1'b1;
+        end while (!seen && ring.outstanding);
+        if (seen) begin
+          if (ring_side)
+            ring_rst_n = 1'b0;
+          else
+            core_rst_n = 1'b0;
+          trigger_resets[kind]++;
+          note($sformatf("%0s asserted on the %0s", ring_side ? "ring_rst_n" : "core_rst_n", trigger_name(kind)));
+        end
+      end
+    join
+    if (!seen) begin
+      fail($sformatf("the read of engine 0 address %02h ended before the %0s", address, trigger_name(kind)));
+      finish_run();
+    end
+  endtask
+
+  // The reset is held for two fabric cycles only. During a long one the stream keeps counting
+  // its windows down, which would hide a stream that the reset fails to clear. The host starts
+  // again with a header offered before job_ready rises, so it is taken in the first cycle in
+  // which the cluster can accept. Jobs not yet offered at the reset go first.
+  task automatic release_core(int j, output real release_ns);
+    repeat (2) @(posedge fabric_clk);
+    drop_in_flight(1'b1);
+    queue_copies(j, ENGINES - jobs_unsent());
+    @(posedge fabric_clk);
+    #0.4;
+    core_rst_n = 1'b1;
+    release_ns = $realtime;
+    watch_first_header();
+    note("core_rst_n released");
+  endtask
+
+  task automatic finish_core_case(real release_ns);
+    wait_done();
+    check_first_header(release_ns);
+    settle(1000.0);
+    check_counters(release_ns);
+  endtask
+
+  task automatic core_reset_mid_stream(int kind);
+    int struck;
+    real release_ns;
+    strike(kind, 1'b0, struck);
+    release_core(struck, release_ns);
+    finish_core_case(release_ns);
+  endtask
+
+  // A read in flight across a core reset is answered with an error. After the reset jobs done
+  // reads 0, since the read falls long before the first job can end.
+  task automatic core_reset_during_read(int kind);
+    logic [15:0] data;
+    bit error;
+    bit timed_out;
+    real release_ns;
+    strike_read(kind, 1'b0, REG_STEPS, data, error, timed_out);
+    if (timed_out)
+      fail($sformatf("read across a core reset in a %0s got no reply", trigger_name(kind)));
+    else if (!error)
+      fail($sformatf("read across a core reset in a %0s answered %h without error", trigger_name(kind), data));
+    release_core(strike_from, release_ns);
+    wait_status(3'b011, "core out of reset");
+    ring_expect(1, REG_JOBS_DONE, 16'h0000);
+    finish_core_case(release_ns);
+  endtask
+
+  task automatic report_triggers();
+    for (int k = 0; k < TRIGGERS; k++)
+      note($sformatf("trigger %0s: held in %0d core cycles, %0d resets struck", trigger_name(k), trigger_cycles[k],
+                     trigger_resets[k]));
+  endtask
+
+  task automatic run_stream_core_reset();
+    if (!PROBED) begin
+      fail("this build has no stream probes (STREAM_PROBES)");
+      finish_run();
+    end
+    load_set("long_match");
+    send_copies_only();
+    power_on();
+    start_pll(MULT_DEFAULT);
+    core_reset_mid_stream(TRIGGER_LATER_WAIT);
+    core_reset_mid_stream(TRIGGER_INJECT);
+    core_reset_mid_stream(TRIGGER_TAIL_FETCH);
+    core_reset_during_read(TRIGGER_READ_REQUEST);
+    core_reset_during_read(TRIGGER_READ_ACKNOWLEDGE);
+    report_traffic();
+    report_triggers();
+  endtask
+
+  // A ring reset leaves the jobs alone. The request that must be served first, with flit A at
+  // the fourth ring edge after the release, reads jobs done of engine 0, which may count the
+  // struck job if it ended meanwhile. A job is offered at the release as well.
+  task automatic release_ring(int j, logic [15:0] low, logic [15:0] high);
+    logic [15:0] data;
+    #30.0;
+    @(posedge ring_clk);
+    #3.1;
+    ring_rst_n = 1'b1;
+    note("ring_rst_n released");
+    queue_copies(j, 1);
+    repeat (2) @(posedge ring_clk);
+    ring_read(1, REG_JOBS_DONE, data);
+    if (data < low || data > high)
+      fail($sformatf("engine 0 jobs done reads %0d after the ring reset, expected %0d to %0d", data, low, high));
+  endtask
+
+  task automatic ring_reset_mid_stream(int kind);
+    int struck;
+    strike(kind, 1'b1, struck);
+    release_ring(struck, 16'(engine0_done), 16'(engine0_done + 1));
+    wait_done();
+    settle(1000.0);
+    check_counters(0.0);
+  endtask
+
+  // The read in flight is dropped without a reply. The next read of another register must not
+  // complete from the dropped one.
+  task automatic ring_reset_during_read(int kind);
+    logic [15:0] done_before;
+    logic [15:0] steps;
+    logic [15:0] data;
+    bit error;
+    bit timed_out;
+    ring_read(1, REG_JOBS_DONE, done_before);
+    ring_read(1, REG_STEPS, steps);
+    if (steps == done_before)
+      fail("engine 0 steps equal its jobs done, so a stale read would not show");
+    strike_read(kind, 1'b1, REG_STEPS, data, error, timed_out);
+    if (!timed_out)
+      fail($sformatf("read across a ring reset in a %0s was answered", trigger_name(kind)));
+    release_ring(strike_from, done_before, done_before);
+    wait_done();
+    settle(1000.0);
+    check_counters(0.0);
+  endtask
+
+  task automatic run_stream_ring_reset();
+    if (!PROBED) begin
+      fail("this build has no stream probes (STREAM_PROBES)");
+      finish_run();
+    end
+    load_set("long_match");
+    send_copies_only();
+    power_on();
+    start_pll(MULT_DEFAULT);
+    ring_reset_mid_stream(TRIGGER_LATER_WAIT);
+    ring_reset_mid_stream(TRIGGER_INJECT);
+    ring_reset_mid_stream(TRIGGER_TAIL_FETCH);
+    ring_reset_during_read(TRIGGER_READ_REQUEST);
+    ring_reset_during_read(TRIGGER_READ_ACKNOWLEDGE);
+    report_traffic();
+    report_triggers();
+  endtask
+
   // TEST SELECTION
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -1653,6 +1972,8 @@ module tb;
       "ring_reset": run_ring_reset();
       "ring": run_ring();
       "pll": run_pll();
+      "stream_core_reset": run_stream_core_reset();
+      "stream_ring_reset": run_stream_ring_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
