@@ -15,7 +15,7 @@ SIM_ARGS ?=
 VERILATOR_FLAGS := --binary --timing -j $(SIM_THREADS) --top tb -Wno-fatal -Wno-lint -Wno-style \
   --timescale 1ns/1ps
 
-.PHONY: sim sim-build sim-poppy
+.PHONY: sim sim-build sim-poppy sim-probed sim-probed-build
 
 # BUILDS
 
@@ -31,17 +31,36 @@ $(SIM_DIR)/verilator/simv: $(SIM_FILES)
 # RUNS
 # Verilator is two-state, as sign-off runs the bench, and the four-state runs go to Poppy.
 # Each run prints its verdict, and the target fails if any run did not pass.
-sim: $(SIM_DIR)/verilator/simv
-	@status=0; for run in $(SIM_RUNS); do \
+# $(call run_bench,PROGRAM,RUNS,LOG_DIR)
+define run_bench
+	@status=0; for run in $(2); do \
 	  args="+$$(echo $$run | sed 's/,/ +/g')"; \
-	  log=$(SIM_DIR)/$$(echo $$run | tr '=,' '-_').log; \
+	  log=$(3)/$$(echo $$run | tr '=,' '-_').log; \
 	  start=$$(date +%s.%N); \
-	  $(SIM_DIR)/verilator/simv $$args $(SIM_ARGS) > $$log 2>&1; \
+	  $(1) $$args $(SIM_ARGS) > $$log 2>&1; \
 	  end=$$(date +%s.%N); \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
 	  printf '%-28s %6.2f s  %s\n' "$$run" "$$(echo "$$end - $$start" | bc)" "$${verdict:-no verdict}"; \
 	  grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log || status=1; \
 	done; exit $$status
+endef
+
+sim: $(SIM_DIR)/verilator/simv
+	$(call run_bench,$(SIM_DIR)/verilator/simv,$(SIM_RUNS),$(SIM_DIR))
+
+# The mid-stream reset runs watch engine 0 from inside, which sign-off's bench may not do, so
+# they have a build of their own with the probes defined in.
+SIM_PROBED_RUNS ?= test=stream_core_reset test=stream_ring_reset
+SIM_PROBED_FILES = $(SIM_FILES) tb/tb_stream_probes.sv
+
+sim-probed-build: $(SIM_DIR)/probed/simv
+
+$(SIM_DIR)/probed/simv: $(SIM_PROBED_FILES)
+	mkdir -p $(SIM_DIR)/probed
+	verilator $(VERILATOR_FLAGS) +define+STREAM_PROBES -Mdir $(SIM_DIR)/probed -o simv $(SIM_PROBED_FILES)
+
+sim-probed: $(SIM_DIR)/probed/simv
+	$(call run_bench,$(SIM_DIR)/probed/simv,$(SIM_PROBED_RUNS),$(SIM_DIR)/probed)
 
 sim-poppy:
 	@mkdir -p $(SIM_DIR)/poppy
