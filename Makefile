@@ -115,7 +115,7 @@ pictures: $(ENGINE_PICTURE) $(ENGINE_ROUTED_PICTURE) $(CLUSTER_PICTURE) $(CLUSTE
 # The README's test command. It runs the model tests, the testbench and mutants
 # at both levels, the engine's flow through placement with its netlist proved
 # equal to the RTL, the early sign-off of every level and the floorplan rules.
-.PHONY: ci ci-model ci-docs ci-bench ci-bench-engine ci-bench-cluster ci-bench-eco ci-layout ci-equiv ci-early
+.PHONY: ci ci-model ci-docs ci-bench ci-bench-engine ci-bench-cluster ci-bench-probed ci-bench-eco ci-layout ci-equiv ci-early
 ci: ci-model ci-docs ci-bench ci-layout ci-equiv ci-early
 
 ci-model:
@@ -136,8 +136,9 @@ SIGNOFF ?= signoff
 SIGNOFF_JOBS := 6
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-# The two levels run side by side.
-ci-bench: ci-bench-engine ci-bench-cluster
+# The two levels run side by side, and the mid-stream reset runs in their own build.
+ci-bench: ci-bench-engine ci-bench-cluster ci-bench-probed
+ci-bench-probed: sim-probed
 ci-bench-engine: $(MEMORY_VIEWS)
 	$(SIGNOFF) run signoff/engine.toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/ci-engine
 ci-bench-cluster: $(MEMORY_VIEWS)

@@ -118,8 +118,9 @@ gets the same review and adds its rows here.
      - Each side's reset also clears the other side's toggle and copy flops.
        A core-domain access answers with an error while the core is in
        reset (as revised by S1).
-     - ``ring_reset`` and ``core_reset`` during a ring access, and ``ring``
-       with core resets across accesses
+     - ``ring_reset`` and ``core_reset`` during a ring access, ``ring``
+       with core resets across accesses, and ``stream_core_reset`` and
+       ``stream_ring_reset`` with a read of engine 0 crossing each way
    * - R8
      - The ring holds the PLL in reset to reprogram it while jobs run. The
        mux moved only on ``test_mode``, so ``core_clk`` stops or runs
@@ -468,12 +469,11 @@ that start at once (RTL)).
      - Core reset during a tail start.
      - none
      - No fault. A core reset clears the stream, the hold, the delay line
-       and the stage flags, and the ECO adds no register. A core reset in
-       a later-form wait and one in an at-once injection cycle, each
-       followed by a job in the first cycle after, need bench changes, and
-       the bench is locked. No run resets the core in either cycle.
-     - not covered (``core_reset`` and ``pll`` reset the core with work in
-       flight, in other cycles)
+       and the stage flags, and the ECO adds no register.
+     - ``stream_core_reset`` (a core reset in a later-form wait, an at-once
+       start and a tail stream fetch of engine 0, each followed by a job in
+       the first cycle after) and ``stream_ring_reset`` (ring resets in the
+       same cycles), in the bench's probed build, outside the sign-off
    * - U10
      - Scan with the ECO.
      - none

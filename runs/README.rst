@@ -514,3 +514,12 @@ the backtrace SRAMs rest on their typical-only views and are estimates.
      - 0
      - 0
      - 445.504 x 237.6
+   * - mid-stream resets, probed bench build (``engine/midstream_resets.rst``), 7a43220
+     - engine
+     - bench, probed build
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not built

@@ -135,7 +135,10 @@ What stays a survivor
 - 15: the ring side's acknowledge synchronizer is inverted, which gives one
   false acknowledge in the first cycle after a reset of either side. No
   read can be waiting in that cycle, because a read in flight is failed
-  during the reset and a new one cannot start before ``src_ready``.
+  during the reset and a new one cannot start before ``src_ready``. The
+  probed runs ``stream_core_reset`` and ``stream_ring_reset`` later struck
+  each reset while a read of engine 0 crossed each way, and passed on a copy
+  with this change made by hand (run record Engine: resets in mid-stream).
 - 26: the bit can only be set when the lane's window lies within 64 bases of
   a 4,096-base end, and the lane then has no third window to fetch.
 - 101: the bench holds ``test_mode`` low, as in ``func``. With it high the
@@ -144,7 +147,9 @@ What stays a survivor
 - 108: on a ring reset the core side of the handshake enters reset one core
   edge late. In that edge it can take a request that the reset drops, which
   changes only the held read value, and every later read loads that value
-  again before its acknowledge.
+  again before its acknowledge. The same probed runs passed on a copy with
+  this change as well. They are not in the sign-off's bench, so its mutants
+  item cannot count them.
 
 Not met or not run
 ------------------

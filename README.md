@@ -178,7 +178,7 @@ levels on tool rows alone ([runs/signoff_clean.rst](runs/signoff_clean.rst)).
 
 The test command is `make ci`; `.ci/run` calls it on a clean clone. It runs
 the model's tests, the documents' build, the testbench with coverage and
-mutants at both levels, the engine's flow through placement with its rule
+mutants at both levels, the mid-stream reset runs, the engine's flow through placement with its rule
 checks (unconstrained endpoints, constraints that match nothing, illegal
 macros, unconnected supplies, floorplan and scan rules), the equivalence of
 the placed engine netlist with its RTL, and the early sign-off of both levels.
@@ -230,6 +230,7 @@ one runs are in [tools/README.rst](tools/README.rst).
 | `make cell-table-engine`, `make cell-table-cluster` | cells and area by class and power at TT by group of a routed level, from its last sign-off run, in `build/cell_table/` |
 | `make pictures` | the layout pictures copied into `doc/images/` |
 | `make sim` | the bench's runs in RTL simulation (the four-state runs are in `tools/README.rst`) |
+| `make sim-probed` | the mid-stream reset runs, in a build of the bench that watches engine 0 from inside (run record Engine: resets in mid-stream) |
 | `make ci` | everything that CI runs |
 
 `build/` is never committed. Every result is rebuilt from the committed files.
