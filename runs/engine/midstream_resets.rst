@@ -137,8 +137,12 @@ Not met or not run
 ------------------
 
 - The runs are not part of the sign-off's bench, so the sign-off's coverage,
-  mutants and gate-level items do not see them. The engine's mutants item was
-  run again at 7a43220 only to confirm that its figure did not move.
+  mutants and gate-level items do not see them. The engine's mutants item
+  run at 7a43220 (``--only mutants``, 146 s) gave the figures it had before,
+  25 of 30 over all modules (83.3%, bar 26) and 18 of 20 in control logic
+  (90%), with survivors 3, 7, 15, 17, 29, 101 and 108 listed. Survivor 29 is
+  the stream target bit listed as 26 in Engine mutants: survivors and the
+  tail stream.
 - Each trigger is struck once a run, in one job. Other jobs, lanes and
   engines 1 to 3 were not probed.
 - The stream fault above was not caught, and the reason was not found.
