@@ -523,3 +523,12 @@ the backtrace SRAMs rest on their typical-only views and are estimates.
      - not run
      - not run
      - not built
+   * - mid-stream resets, probed bench build (``engine/midstream_resets.rst``), 7a43220
+     - engine
+     - bench, probed build
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not built
