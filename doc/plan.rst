@@ -279,9 +279,10 @@ slot serves the windows of all four lanes.
 - Once launching has stopped, nothing but the last launched words and
   delayed windows still on their way needs stage 5. A launched word's first
   window or a delayed window that reaches stage 5 then starts a tail stream
-  at once, in set 0 if no lane of set 0 has windows left, or else in set 1
-  if no lane of set 1 has windows left, and only while no word waits in the
-  hold. A tail start in set 0 with a launched word's window, stage 4 empty
+  at once, in set 0 if no lane of set 0 has windows left and no
+  write-back starts or moves a word into set 0 in that cycle, or else in
+  set 1 if no lane of set 1 has windows left, and only while no word waits
+  in the hold. A tail start in set 0 with a launched word's window, stage 4 empty
   and no fetch from set 1 in that cycle takes the second window from the
   first in the next cycle. Every other tail start loads its set with the
   window after the one in stage 5, which the set fetches in a later free
@@ -385,11 +386,13 @@ paths, as follows.
   two stream addresses ``stream1_target`` and ``stream1_query``. The
   control gains ``stream1_step``, ``stream1_word``, the two-bit
   ``stream1_gen`` and a set flag ``slot_set`` for stages 5 to 8.
-- Tail start. The condition of ``stream_tail`` above, without its term on
-  set 0, is the common one. With no lane of set 0 busy at the start of the
-  cycle it loads set 0 as in release 1.2 (``stream_tail``). Otherwise, with
-  no lane of set 1 busy, it loads set 1 (``stream_tail1``), always in the
-  later form. Each lane then loads the address in stage 5 plus W, its
+- Tail start. The condition of ``stream_tail`` above, without its terms on
+  set 0 and on a start or move in the same cycle, is the common one. With
+  no lane of set 0 busy at the start of the cycle and no start or move into
+  set 0 in it, it loads set 0 as in release 1.2 (``stream_tail``).
+  Otherwise, with no lane of set 1 busy, it loads set 1 (``stream_tail1``),
+  always in the later form, also in the cycle of a start or move into set
+  0. Each lane then loads the address in stage 5 plus W, its
   windows left with floor((R5 - 1) / W), and the alive bit from its fetch
   flag, the same values that set 0 loads in the later form.
 - Fetch. ``stream_issue`` is stage 4 empty and a lane of set 0 alive, not
@@ -403,7 +406,12 @@ paths, as follows.
   stage 5 takes the set and the new generation of the set that its tail
   start loads. A window of the current generation of its set in stage 8
   stops that set's lanes alone, and when the last lane of a set stops,
-  only that set's current windows in stages 5 to 7 are dropped.
+  only that set's current streamed windows in stages 5 to 7 are dropped.
+  A load of a set in the cycle of a stop of that set takes effect, since
+  the loaded word's lanes are new. Windows of an older generation reach
+  stage 8 and write back what they found. They stop nothing, and each lane
+  of such a window writes only if it finishes there, so a lane that has
+  mismatched in an earlier window of the same word never writes again.
 - Write-back and hold. A write-back that may stream starts set 0 when no
   lane of set 0 is alive, unstopped and with windows left in that cycle
   (``more[0]``, where release 1.2 read set 0's lanes before the stops of
@@ -411,7 +419,8 @@ paths, as follows.
   hold is taken. Set 1 never takes a write-back or a held word.
 - Scoreboard, end and reset. The scoreboard needs no change, because
   every write-back sets or clears its word's bit whatever its set. The
-  engine is empty only when neither set has windows left. A core reset
+  engine is empty only when no lane of either set is alive with windows
+  left and no window of either set is in stages 5 to 9. A core reset
   clears ``stream1_alive``, ``stream1_left`` and ``stream1_gen`` with set
   0's registers. The addresses, step and word need no reset, since nothing
   reads them while no lane is alive.
@@ -461,8 +470,9 @@ starts it. If all its lanes stop in that window, its set is taken from the
 start cycle to that window's stage 8, and the windows it fetched meanwhile
 are dropped. A word that passes stage 5 meanwhile takes the other set, or
 streams from its write-back when both are taken. The bound does not count
-the dropped slots (see Step-cost bound). Words of two windows never stream
-and pay only their bubble.
+the dropped slots (see Step-cost bound). While launching, words of two
+windows never stream and pay only their bubble. After it has stopped, such
+a word's tail start loads a set with its second window.
 
 A lane is written back in the window in which it finishes, with its own
 write mask and at its own word's address. The one write port therefore never
@@ -561,9 +571,10 @@ to 7 are dropped.
 
 After launching has stopped, window j of a word in stage 5 in cycle p, if
 it is a launched word's first window or a delayed window, starts a tail
-stream in that cycle when no word waits in the hold and no stream starts
-or moves in cycle p. It loads set 0 if no lane of set 0 has windows left
-at the start of cycle p, or else set 1 if no lane of set 1 has. Every lane with a valid M offset takes part for a launched
+stream in that cycle when no word waits in the hold. It loads set 0 if no
+lane of set 0 has windows left at the start of cycle p and no write-back
+starts or moves a word into set 0 in cycle p, or else set 1 if no lane of
+set 1 has. Every lane with a valid M offset takes part for a launched
 word, and every lane that matched window j - 1 in full for a delayed one.
 A window in which no lane takes part starts nothing. When the set is set
 0, j = 1, stage 4 is empty and set 1 fetches nothing in cycle p, the

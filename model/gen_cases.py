@@ -297,6 +297,9 @@ def review_set():
     jobs += drawn_repeat_jobs(8, [209])
     jobs += drawn_repeat_jobs(9, [47])
     jobs += drawn_repeat_jobs(8, [175])
+
+    # a tail word takes set 1 in the cycle in which a write-back starts set 0
+    jobs += drawn_repeat_jobs(72, [16])
     return jobs
 
 

@@ -667,12 +667,13 @@ def engine_cycles(result, x, o, e, tail_rule="two sets"):
         # tail start from the window in stage 5
         tail = stages[FETCH_STAGE]
         taker = None
-        if loading is None and held is None and not launching_before and tail is not None:
+        if held is None and not launching_before and tail is not None:
             if tail_rule == "release 1.1":
-                if not busy[0] and tail.kind == "launch" and stages[FETCH_STAGE - 1] is None:
+                if loading is None and not busy[0] and tail.kind == "launch" and stages[FETCH_STAGE - 1] is None:
                     taker = 0
             elif tail.kind in ("launch", "delay"):
-                if not busy[0]:
+                # a start or a move into set 0 in this cycle leaves set 1 to the tail word
+                if loading is None and not busy[0]:
                     taker = 0
                 elif not busy[1]:
                     taker = 1

@@ -711,6 +711,15 @@ def test_both_sets_taken():
     assert repeat_cost(8, 175, "release 1.1")[0].cycles == 3002
 
 
+def test_tail_start_into_set_one_beside_a_start():
+    # A write-back starts set 0 in the cycle in which a launched word's first window sits in
+    # stage 5. That word takes set 1 in the same cycle. Refused there, it streamed from its
+    # own write-back and took 1,098 cycles, one over the bound.
+    cost, bound = repeat_cost(72, 16)
+    assert (cost.cycles, bound) == (1097, 1097)
+    assert repeat_cost(72, 16, "release 1.1")[0].cycles == 1098
+
+
 def test_unknown_tail_rule():
     result = wfa.align(wfa.to_codes("ACGT"), wfa.to_codes("ACGT"), 4, 4, 2)
     with pytest.raises(ValueError):
