@@ -52,11 +52,14 @@ module engine_ctrl
   output logic        stream_hold,
   output logic        stream_move,
   output logic        stream_issue,
+  output logic        stream_issue1,
   output logic        stream_tail,
+  output logic        stream_tail1,
   output logic        stream_inject,
   output logic        s8_first,
   output logic        s8_stream,
   output logic        s8_current,
+  output logic        s8_set,
   output logic [4:0]  s5_word,
   output logic [6:0]  end_index,
   output logic        s9_valid,
@@ -71,6 +74,10 @@ module engine_ctrl
   input  logic [3:0]  stream_live,
   input  logic [19:0] stream_more,
   input  logic [19:0] hold_more,
+  input  logic [3:0]  stream1_busy,
+  input  logic [3:0]  stream1_alive,
+  input  logic [3:0]  stream1_live,
+  input  logic [3:0]  stream1_more,
   input  logic [3:0]  s5_live,
 
   // RING STATUS
@@ -109,10 +116,13 @@ module engine_ctrl
   logic        extending;
   logic        may_stream;
   logic        streaming;
+  logic        streaming1;
   logic        blocks;
   logic        drop;
+  logic        drop1;
   logic [2:0]  occupied;
   logic [4:0]  more;
+  logic        more1;
   logic [4:0]  held_more;
   logic [2:0]  waiting;   // held word's windows left
   logic [2:0]  free;
@@ -124,6 +134,10 @@ module engine_ctrl
   logic        stream_load;
   logic [7:0]  stream_step;
   logic [4:0]  stream_word;
+  logic        tail_ready;
+  logic [1:0]  stream1_gen;
+  logic [7:0]  stream1_step;
+  logic [4:0]  stream1_word;
   logic        hold_valid;
   logic [7:0]  hold_step;
   logic [4:0]  hold_word;
@@ -156,6 +170,7 @@ module engine_ctrl
   logic        slot_delayed [5:PIPE];
   logic        slot_stream [5:PIPE];
   logic [1:0]  slot_gen [5:8];
+  logic        slot_set [5:8];
   logic [7:0]  slot_step [1:PIPE];
   logic [4:0]  slot_word [1:PIPE];
   logic        delay_valid [1:RECIRC_DELAY];
@@ -339,6 +354,8 @@ module engine_ctrl
   // windows fetched ahead, or from the window in stage 5 once launching has stopped. While one
   // word streams, the next one waits in the hold and takes over in the cycle in which the stream
   // fetches its last window or its last lane stops, so its windows follow without a gap.
+  // Set 1 takes only tail starts that meet set 0 with windows left, and it fetches in the slots
+  // that set 0 leaves, from the very cycle in which stage 8 stops set 0's last lane.
   always_comb begin
     occupied = 3'd0;
     for (int i = 1; i <= 4; i++) begin
@@ -353,6 +370,8 @@ module engine_ctrl
       end
     end
   end
+
+  assign more1 = (stream1_more != 4'd0);
 
   assign free = 3'd4 - occupied;
   assign room = {1'b0, free} - {1'b0, waiting};
@@ -369,34 +388,48 @@ module engine_ctrl
     endcase
   end
 
+  // A write-back reads set 0 after the stops of stage 8, so a stream whose lanes all stop in
+  // this cycle is no reason to hold.
   assign streaming = (stream_busy != 4'd0);
+  assign streaming1 = (stream1_busy != 4'd0);
   assign may_stream = slot_delayed[9] || !launching;
-  assign stream_start = extending && may_stream && !streaming && !hold_valid;
-  assign stream_hold = extending && may_stream && streaming && !hold_valid;
+  assign stream_start = extending && may_stream && !more[0] && !hold_valid;
+  assign stream_hold = extending && may_stream && more[0] && !hold_valid;
   assign stream_move = hold_valid && !(stream_issue ? more[1] : more[0]);
   assign delay_enter = extending && !stream_start && !stream_hold;
   // A held word that moves in the launch cycle fetches from the next cycle on, so a free
   // stage 4 in the launch cycle is no slot for it.
   assign blocks = stream_hold || room_short || (hold_valid && (room == 4'd0) && stage4_free);
-  assign stream_issue = streaming && !slot_valid[4] && !delay_valid[RECIRC_DELAY];
+  assign stream_issue = stage4_free && more[0];
+  assign stream_issue1 = stage4_free && !more[0] && more1;
   assign stream_load = stream_start || stream_move || stream_tail;
-  assign drop = s8_current && (stream_alive != 4'd0) && (stream_live == 4'd0);
+  // A lane stops only on a current window of its own set, so each drop needs no set term.
+  assign drop = (stream_alive != 4'd0) && (stream_live == 4'd0);
+  assign drop1 = (stream1_alive != 4'd0) && (stream1_live == 4'd0);
 
   // Once launching has stopped, a launched word's first window or a delayed window in stage 5
-  // loads the stream at once. A launched word with stage 4 empty has its second window taken
-  // straight from its first. Any other tail stream fetches from the next free slot.
-  assign stream_tail = slot_valid[5] && slot_first[5] && !slot_stream[5] && (s5_live != 4'd0)
-                     && !launching && !streaming && !hold_valid && !stream_start;
-  assign stream_inject = stream_tail && !slot_delayed[5] && !slot_valid[4] && !delay_valid[RECIRC_DELAY];
+  // loads a tail stream at once, into set 0 while set 0 has no windows left and else into set 1
+  // while set 1 has none. A launched word with stage 4 empty has its second window taken
+  // straight from its first when set 0 takes it and set 1 does not fetch. Any other tail stream
+  // fetches from the next free slot.
+  assign tail_ready = slot_valid[5] && slot_first[5] && !slot_stream[5] && (s5_live != 4'd0)
+                    && !launching && !hold_valid && !stream_start && !stream_hold;
+  assign stream_tail = tail_ready && !streaming;
+  assign stream_tail1 = tail_ready && streaming && !streaming1;
+  assign stream_inject = stream_tail && !slot_delayed[5] && stage4_free && !stream_issue1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stream_fresh <= 1'b0;
       stream_gen   <= 2'd0;
+      stream1_gen  <= 2'd0;
       hold_valid   <= 1'b0;
     end else begin
       if (stream_load) begin
         stream_gen <= stream_gen + 2'd1;
+      end
+      if (stream_tail1) begin
+        stream1_gen <= stream1_gen + 2'd1;
       end
       if (stream_start || stream_move) begin
         stream_fresh <= 1'b1;
@@ -426,6 +459,10 @@ module engine_ctrl
       hold_step <= slot_step[9];
       hold_word <= slot_word[9];
     end
+    if (stream_tail1) begin
+      stream1_step <= slot_step[5];
+      stream1_word <= slot_word[5];
+    end
   end
 
   // SLOT PIPELINE
@@ -442,9 +479,10 @@ module engine_ctrl
       slot_valid[2] <= slot_valid[1];
       slot_valid[3] <= slot_valid[2];
       slot_valid[4] <= slot_valid[3];
-      slot_valid[5] <= slot_valid[4] || delay_valid[RECIRC_DELAY] || (stream_issue && !drop) || stream_inject;
+      slot_valid[5] <= slot_valid[4] || delay_valid[RECIRC_DELAY] || stream_issue || stream_issue1 || stream_inject;
       for (int i = 6; i <= 8; i++) begin
-        slot_valid[i] <= slot_valid[i - 1] && !(drop && slot_stream[i - 1] && (slot_gen[i - 1] == stream_gen));
+        slot_valid[i] <= slot_valid[i - 1] && !(slot_stream[i - 1] && (slot_set[i - 1] ? (drop1 && (slot_gen[i - 1] == stream1_gen))
+                                                                                    : (drop && (slot_gen[i - 1] == stream_gen))));
       end
       slot_valid[9] <= slot_valid[8];
       delay_valid[1] <= delay_enter;
@@ -467,6 +505,9 @@ module engine_ctrl
     end else if (stream_issue) begin
       slot_step[5] <= stream_step;
       slot_word[5] <= stream_word;
+    end else if (stream_issue1) begin
+      slot_step[5] <= stream1_step;
+      slot_word[5] <= stream1_word;
     end else if (stream_inject) begin
       slot_step[5] <= slot_step[5];
       slot_word[5] <= slot_word[5];
@@ -486,20 +527,20 @@ module engine_ctrl
     end
   end
 
-  // A stream's windows after its first chain on the window ahead of them in the lanes. Each
-  // load of a new stream counts the generation on, so the last windows of one stream cannot
-  // stop the lanes of the next. At most three loads fall between a window's fetch and its
+  // A stream's windows after its first chain on the window ahead of them of the same set. Each
+  // load of a set counts its generation on, so the last windows of one stream cannot stop the
+  // lanes of the next. At most three loads of a set fall between a window's fetch and its
   // stage 8, and a window that a tail start takes meets at most two, so two bits never wrap.
-  // When stage 8 stops the stream's last lane, its windows behind it are dropped, so that a
-  // job's end does not wait for windows that cannot write.
+  // When stage 8 stops the last lane of a set, that set's windows behind it are dropped, so that
+  // a job's end does not wait for windows that cannot write.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int i = 5; i <= PIPE; i++) begin
         slot_stream[i] <= 1'b0;
       end
     end else begin
-      slot_stream[5] <= stream_issue || stream_inject;
-      slot_stream[6] <= slot_stream[5] || stream_tail;
+      slot_stream[5] <= stream_issue || stream_issue1 || stream_inject;
+      slot_stream[6] <= slot_stream[5] || stream_tail || stream_tail1;
       for (int i = 7; i <= PIPE; i++) begin
         slot_stream[i] <= slot_stream[i - 1];
       end
@@ -507,15 +548,18 @@ module engine_ctrl
   end
 
   always_ff @(posedge clk) begin
-    slot_first[5]   <= !stream_inject && (!stream_issue || stream_fresh);
+    slot_first[5]   <= !stream_inject && !stream_issue1 && (!stream_issue || stream_fresh);
     slot_delayed[5] <= recirculate;
-    slot_gen[5]     <= stream_inject ? stream_gen + 2'd1 : stream_gen;
-    slot_gen[6]     <= stream_tail ? stream_gen + 2'd1 : slot_gen[5];
+    slot_set[5]     <= stream_issue1;
+    slot_set[6]     <= slot_set[5] || stream_tail1;
+    slot_gen[5]     <= stream_inject ? stream_gen + 2'd1 : (stream_issue1 ? stream1_gen : stream_gen);
+    slot_gen[6]     <= stream_tail ? stream_gen + 2'd1 : (stream_tail1 ? stream1_gen + 2'd1 : slot_gen[5]);
     for (int i = 6; i <= PIPE; i++) begin
       slot_first[i]   <= slot_first[i - 1];
       slot_delayed[i] <= slot_delayed[i - 1];
     end
     for (int i = 7; i <= 8; i++) begin
+      slot_set[i] <= slot_set[i - 1];
       slot_gen[i] <= slot_gen[i - 1];
     end
   end
@@ -523,7 +567,8 @@ module engine_ctrl
   assign recirculate = delay_valid[RECIRC_DELAY];
   assign s8_first = slot_first[8];
   assign s8_stream = slot_stream[8];
-  assign s8_current = slot_stream[8] && (slot_gen[8] == stream_gen);
+  assign s8_set = slot_set[8];
+  assign s8_current = slot_stream[8] && (slot_gen[8] == (slot_set[8] ? stream1_gen : stream_gen));
 
   // STAGE OUTPUTS
   assign s2_valid = slot_valid[2];
@@ -567,7 +612,7 @@ module engine_ctrl
   end
 
   always_comb begin
-    empty = !streaming && !hold_valid;
+    empty = !streaming && !streaming1 && !hold_valid;
     for (int i = 1; i <= PIPE; i++) begin
       empty = empty && !slot_valid[i];
     end
@@ -591,20 +636,27 @@ module engine_ctrl
   // cycles after the launch from a word that was not yet held may yield stage 5 to it, because
   // the launch could not see it. The held word takes the next generation, since its move is the
   // next load.
+  // Set 1 is loaded only after launching has stopped, and no launched word reaches stage 4
+  // later than four cycles after the last launch, so its window meets one only after a load.
   // Loads may fall in consecutive cycles, so the generation is checked where it acts: a window
-  // of the current generation in stage 8 belongs to the streaming word. No window may still be
-  // on its way once the end is accepted, and no scoreboard bit may outlive its job.
+  // of the current generation of a set in stage 8 belongs to that set's word. The two sets never
+  // stream one word. No window may still be on its way once the end is accepted, and no
+  // scoreboard bit may outlive its job.
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(slot_valid[4] && delay_valid[RECIRC_DELAY]));
-      assert (!(slot_valid[4] && streaming && slot_stream[5])
+      assert (!(slot_valid[4] && streaming && slot_stream[5] && !slot_set[5])
               || (($past(stream_load, 1) || $past(stream_load, 2) || $past(stream_load, 3))
                   && !($past(hold_valid, 4) && (stream_gen == $past(stream_gen, 4) + 2'd1))));
-      assert (!s8_current || ((slot_step[8] == stream_step) && (slot_word[8] == stream_word)));
+      assert (!(slot_valid[4] && streaming1 && slot_stream[5] && slot_set[5])
+              || $past(stream_tail1, 1) || $past(stream_tail1, 2) || $past(stream_tail1, 3));
+      assert (!(s8_current && !slot_set[8]) || ((slot_step[8] == stream_step) && (slot_word[8] == stream_word)));
+      assert (!(s8_current && slot_set[8]) || ((slot_step[8] == stream1_step) && (slot_word[8] == stream1_word)));
+      assert (!(streaming && streaming1 && (stream_step == stream1_step) && (stream_word == stream1_word)));
       assert ((state != STATE_DONE)
               || !(slot_valid[5] || slot_valid[6] || slot_valid[7] || slot_valid[8] || slot_valid[9]
                    || delay_valid[1] || delay_valid[2] || delay_valid[3] || delay_valid[4]
-                   || hit_q || streaming || hold_valid));
+                   || hit_q || streaming || streaming1 || hold_valid));
       assert (!done_valid || (pending == '0));
     end
   end

@@ -42,11 +42,14 @@ module lane
   input  logic         stream_hold,
   input  logic         stream_move,
   input  logic         stream_issue,
+  input  logic         stream_issue1,
   input  logic         stream_tail,
+  input  logic         stream_tail1,
   input  logic         stream_inject,
   input  logic         s8_first,
   input  logic         s8_stream,
   input  logic         s8_current,
+  input  logic         s8_set,
   input  logic [4:0]   s5_word,
   output logic         s9_extend,
   output logic         s9_write,
@@ -56,6 +59,10 @@ module lane
   output logic         stream_live,
   output logic [4:0]   stream_more,
   output logic [4:0]   hold_more,
+  output logic         stream1_busy,
+  output logic         stream1_alive,
+  output logic         stream1_live,
+  output logic         stream1_more,
   output logic         s5_live
 );
 
@@ -78,6 +85,7 @@ module lane
   logic [12:0]          s9_query;
   logic [LEFT_BITS-1:0] s9_left;
   logic                 stream_stop;
+  logic                 stream1_stop;
 
   lane_select u_select (
     .clk           (pipe_clk),
@@ -128,9 +136,12 @@ module lane
     .stream_hold    (stream_hold),
     .stream_move    (stream_move),
     .stream_issue   (stream_issue),
+    .stream_issue1  (stream_issue1),
     .stream_tail    (stream_tail),
+    .stream_tail1   (stream_tail1),
     .stream_inject  (stream_inject),
     .stream_stop    (stream_stop),
+    .stream1_stop   (stream1_stop),
     .s9_extend      (s9_extend),
     .s9_target      (s9_target),
     .s9_query       (s9_query),
@@ -140,6 +151,10 @@ module lane
     .stream_live    (stream_live),
     .stream_more    (stream_more),
     .hold_more      (hold_more),
+    .stream1_busy   (stream1_busy),
+    .stream1_alive  (stream1_alive),
+    .stream1_live   (stream1_live),
+    .stream1_more   (stream1_more),
     .s5_live        (s5_live),
     .recirculate    (recirculate),
     .recirc_active  (recirc_active),
@@ -161,6 +176,7 @@ module lane
     .s8_first       (s8_first),
     .s8_stream      (s8_stream),
     .s8_current     (s8_current),
+    .s8_set         (s8_set),
     .s7_fetch       (s7_fetch),
     .s7_write       (s7_write),
     .s7_target      (s7_target),
@@ -174,7 +190,8 @@ module lane
     .s9_target      (s9_target),
     .s9_query       (s9_query),
     .s9_left        (s9_left),
-    .stream_stop    (stream_stop)
+    .stream_stop    (stream_stop),
+    .stream1_stop   (stream1_stop)
   );
 
   lane_extend u_extend (

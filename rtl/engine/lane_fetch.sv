@@ -30,9 +30,12 @@ module lane_fetch
   input  logic                 stream_hold,
   input  logic                 stream_move,
   input  logic                 stream_issue,
+  input  logic                 stream_issue1,
   input  logic                 stream_tail,
+  input  logic                 stream_tail1,
   input  logic                 stream_inject,
   input  logic                 stream_stop,
+  input  logic                 stream1_stop,
   input  logic                 s9_extend,
   input  logic [12:0]          s9_target,
   input  logic [12:0]          s9_query,
@@ -42,6 +45,10 @@ module lane_fetch
   output logic                 stream_live,
   output logic [4:0]           stream_more,
   output logic [4:0]           hold_more,
+  output logic                 stream1_busy,
+  output logic                 stream1_alive,
+  output logic                 stream1_live,
+  output logic                 stream1_more,
   output logic                 s5_live,
   input  logic                 recirculate,
   input  logic                 recirc_active,
@@ -73,6 +80,9 @@ module lane_fetch
   logic [12:0]          tail_query;
   logic [12:0]          stream_target;
   logic [12:0]          stream_query;
+  logic [LEFT_BITS-1:0] stream1_left;
+  logic [12:0]          stream1_target;
+  logic [12:0]          stream1_query;
   logic                 hold_alive;
   logic [LEFT_BITS-1:0] hold_left;
   logic [12:0]          hold_target;
@@ -164,6 +174,39 @@ module lane_fetch
     end
   end
 
+  // STREAM SET 1
+  // Set 1 takes only tail starts, always in the later form, so it loads what set 0 loads then.
+  always_ff @(posedge pipe_clk) begin
+    if (!rst_n) begin
+      stream1_alive <= 1'b0;
+      stream1_left  <= '0;
+    end else if (stream_tail1) begin
+      stream1_alive <= s5_fetch;
+      stream1_left  <= tail_left;
+    end else begin
+      if (stream1_stop) begin
+        stream1_alive <= 1'b0;
+      end
+      if (stream_issue1 && stream1_busy) begin
+        stream1_left <= stream1_left - 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge pipe_clk) begin
+    if (stream_tail1) begin
+      stream1_target <= tail_target;
+      stream1_query  <= tail_query;
+    end else if (stream_issue1) begin
+      stream1_target <= stream1_target + 13'(WINDOW_BASES);
+      stream1_query  <= stream1_query + 13'(WINDOW_BASES);
+    end
+  end
+
+  assign stream1_busy = stream1_alive && (stream1_left != '0);
+  assign stream1_live = stream1_alive && !stream1_stop;
+  assign stream1_more = stream1_live && (stream1_left != '0);
+
   // WINDOW SOURCE
   always_comb begin
     if (recirculate) begin
@@ -178,6 +221,12 @@ module lane_fetch
       next_target = stream_target;
       next_query = stream_query;
       next_address = window_address(stream_target, stream_query);
+    end else if (stream_issue1) begin
+      next_fetch = stream1_busy;
+      next_write = stream1_busy;
+      next_target = stream1_target;
+      next_query = stream1_query;
+      next_address = window_address(stream1_target, stream1_query);
     end else if (stream_inject) begin
       next_fetch = s5_fetch && tail_more;
       next_write = s5_fetch && tail_more;
@@ -318,11 +367,14 @@ module lane_fetch
 
   // CHECKS
   // A lane that takes part in a tail start loads the windows that the write-back of the window
-  // in stage 5 counts, less the one taken at once.
+  // in stage 5 counts, less the one taken at once. Set 1 is read from its register in the cycle
+  // after the load, before its first fetch.
   always_ff @(posedge pipe_clk) begin
     if (rst_n) begin
       assert (!($past(stream_tail, 4) && $past(s5_fetch, 4) && $past(tail_more, 4))
               || (s9_left == $past(tail_left, 4) + LEFT_BITS'($past(stream_inject, 4))));
+      assert (!($past(stream_tail1, 4) && $past(s5_fetch, 4) && $past(tail_more, 4))
+              || (s9_left == $past(stream1_left, 3)));
     end
   end
 

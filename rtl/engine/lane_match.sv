@@ -7,6 +7,7 @@ module lane_match
   input  logic                 s8_first,
   input  logic                 s8_stream,
   input  logic                 s8_current,
+  input  logic                 s8_set,
 
   // STAGE 7
   input  logic                 s7_fetch,
@@ -24,7 +25,8 @@ module lane_match
   output logic [12:0]          s9_target,
   output logic [12:0]          s9_query,
   output logic [LEFT_BITS-1:0] s9_left,
-  output logic                 stream_stop
+  output logic                 stream_stop,
+  output logic                 stream1_stop
 );
 
   logic [2*WINDOW_BASES-1:0] target_window;
@@ -46,6 +48,7 @@ module lane_match
   logic                      extend;
   logic                      alive;
   logic                      chain;
+  logic                      chain1;
 
   // ALIGNMENT AND COMPARE
   // A base matches when both bits of its XNOR are 1, and bases at or past the nearer sequence
@@ -92,20 +95,26 @@ module lane_match
   // STREAM CHAIN
   // A later window of a stream counts only while every earlier window matched in full. Delayed
   // windows of other words can pass between two windows of the stream, so the chain holds for them.
-  assign alive = s8_first ? s8_fetch : chain;
+  // The windows of the two stream sets can interleave as well, so each set keeps its own chain.
+  assign alive = s8_first ? s8_fetch : (s8_set ? chain1 : chain);
   assign full = &s8_match;
   assign reached = s8_target + 13'(count);
   assign extend = alive && full && s8_more;
-  assign stream_stop = s8_current && !extend;
+  assign stream_stop = s8_current && !s8_set && !extend;
+  assign stream1_stop = s8_current && s8_set && !extend;
 
   always_ff @(posedge pipe_clk) begin
     if (!rst_n) begin
       chain     <= 1'b0;
+      chain1    <= 1'b0;
       s9_extend <= 1'b0;
       s9_write  <= 1'b0;
     end else begin
-      if (s8_stream) begin
+      if (s8_stream && !s8_set) begin
         chain <= extend;
+      end
+      if (s8_stream && s8_set) begin
+        chain1 <= extend;
       end
       s9_extend <= extend;
       s9_write  <= (s8_first ? s8_write : alive) && !extend;

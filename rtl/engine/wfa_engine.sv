@@ -71,11 +71,14 @@ module wfa_engine
   logic             stream_hold;
   logic             stream_move;
   logic             stream_issue;
+  logic             stream_issue1;
   logic             stream_tail;
+  logic             stream_tail1;
   logic             stream_inject;
   logic             s8_first;
   logic             s8_stream;
   logic             s8_current;
+  logic             s8_set;
   logic [4:0]       s5_word;
   logic [6:0]       end_index;
   logic             s9_valid;
@@ -97,6 +100,10 @@ module wfa_engine
   logic [3:0]       stream_live;
   logic [3:0][4:0]  stream_more;
   logic [3:0][4:0]  hold_more;
+  logic [3:0]       stream1_busy;
+  logic [3:0]       stream1_alive;
+  logic [3:0]       stream1_live;
+  logic [3:0]       stream1_more;
   logic [3:0]       s5_live;
 
   logic             busy;
@@ -175,11 +182,14 @@ module wfa_engine
     .stream_hold  (stream_hold),
     .stream_move  (stream_move),
     .stream_issue (stream_issue),
+    .stream_issue1 (stream_issue1),
     .stream_tail  (stream_tail),
+    .stream_tail1 (stream_tail1),
     .stream_inject (stream_inject),
     .s8_first     (s8_first),
     .s8_stream    (s8_stream),
     .s8_current   (s8_current),
+    .s8_set       (s8_set),
     .s5_word      (s5_word),
     .end_index    (end_index),
     .s9_valid     (s9_valid),
@@ -192,6 +202,10 @@ module wfa_engine
     .stream_live  (stream_live),
     .stream_more  (stream_more),
     .hold_more    (hold_more),
+    .stream1_busy (stream1_busy),
+    .stream1_alive (stream1_alive),
+    .stream1_live (stream1_live),
+    .stream1_more (stream1_more),
     .s5_live      (s5_live),
     .busy         (busy),
     .bt_wait      (bt_wait),
@@ -276,11 +290,14 @@ module wfa_engine
       .stream_hold    (stream_hold),
       .stream_move    (stream_move),
       .stream_issue   (stream_issue),
+      .stream_issue1  (stream_issue1),
       .stream_tail    (stream_tail),
+      .stream_tail1   (stream_tail1),
       .stream_inject  (stream_inject),
       .s8_first       (s8_first),
       .s8_stream      (s8_stream),
       .s8_current     (s8_current),
+      .s8_set         (s8_set),
       .s5_word        (s5_word),
       .s9_extend      (s9_extend[l]),
       .s9_write       (s9_write[l]),
@@ -290,6 +307,10 @@ module wfa_engine
       .stream_live    (stream_live[l]),
       .stream_more    (stream_more[l]),
       .hold_more      (hold_more[l]),
+      .stream1_busy   (stream1_busy[l]),
+      .stream1_alive  (stream1_alive[l]),
+      .stream1_live   (stream1_live[l]),
+      .stream1_more   (stream1_more[l]),
       .s5_live        (s5_live[l])
     );
   end
