@@ -48,6 +48,7 @@ module engine_ctrl
   output logic [6:0]  s4_waddr,
   output logic        recirculate,
   output logic        delay_enter,
+  output logic [4:0]  returning_word,
   output logic        stream_start,
   output logic        stream_hold,
   output logic        stream_move,
@@ -565,6 +566,7 @@ module engine_ctrl
   end
 
   assign recirculate = delay_valid[RECIRC_DELAY];
+  assign returning_word = delay_word[RECIRC_DELAY - 1];
   assign s8_first = slot_first[8];
   assign s8_stream = slot_stream[8];
   assign s8_set = slot_set[8];

@@ -38,6 +38,7 @@ module lane
   // EXTENSION STAGES
   input  logic         recirculate,
   input  logic         delay_enter,
+  input  logic [4:0]   returning_word,
   input  logic         stream_start,
   input  logic         stream_hold,
   input  logic         stream_move,
@@ -200,7 +201,8 @@ module lane
     .delay_enter  (delay_enter),
     .s9_extend     (s9_extend),
     .s9_target     (s9_target),
-    .s9_query      (s9_query),
+    .lane_index    (lane_index),
+    .returning_word (returning_word),
     .recirc_active (recirc_active),
     .recirc_target (recirc_target),
     .recirc_query  (recirc_query),

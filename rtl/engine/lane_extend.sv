@@ -4,11 +4,12 @@ module lane_extend
 (
   input  logic        pipe_clk,
   input  logic        rst_n,
+  input  logic [1:0]  lane_index,
 
   input  logic        delay_enter,
   input  logic        s9_extend,
   input  logic [12:0] s9_target,
-  input  logic [12:0] s9_query,
+  input  logic [4:0]  returning_word,
 
   output logic        recirc_active,
   output logic [12:0] recirc_target,
@@ -18,7 +19,9 @@ module lane_extend
 
   logic        active [1:RECIRC_DELAY];
   logic [12:0] target [1:RECIRC_DELAY];
-  logic [12:0] query [1:RECIRC_DELAY];
+  logic [7:0]  diagonal;
+  logic [12:0] query_next;
+  logic [12:0] query;
   logic [23:0] address;
 
   // DELAY LINE
@@ -37,21 +40,27 @@ module lane_extend
 
   always_ff @(posedge pipe_clk) begin
     target[1] <= s9_target;
-    query[1] <= s9_query;
     for (int i = 2; i <= RECIRC_DELAY; i++) begin
       target[i] <= target[i - 1];
-      query[i] <= query[i - 1];
     end
   end
 
-  // Addresses of the next window are formed in the last delay stage.
+  // QUERY OFFSET AND ADDRESSES
+  // Only the target offset is delayed. An extending lane matched its window in full, so its
+  // query offset still lies on the word's diagonal and is formed in the last delay stage, where
+  // the next window's addresses are formed too. The offsets of a lane that does not extend are
+  // never read.
+  assign diagonal = {1'b0, returning_word, lane_index} - 8'd64;
+  assign query_next = target[RECIRC_DELAY - 1] - {{5{diagonal[7]}}, diagonal};
+
   always_ff @(posedge pipe_clk) begin
-    address <= window_address(target[RECIRC_DELAY - 1], query[RECIRC_DELAY - 1]);
+    query   <= query_next;
+    address <= window_address(target[RECIRC_DELAY - 1], query_next);
   end
 
   assign recirc_active = active[RECIRC_DELAY];
   assign recirc_address = address;
   assign recirc_target = target[RECIRC_DELAY];
-  assign recirc_query = query[RECIRC_DELAY];
+  assign recirc_query = query;
 
 endmodule

@@ -67,6 +67,7 @@ module wfa_engine
   logic [6:0]       s4_waddr;
   logic             recirculate;
   logic             delay_enter;
+  logic [4:0]       returning_word;
   logic             stream_start;
   logic             stream_hold;
   logic             stream_move;
@@ -178,6 +179,7 @@ module wfa_engine
     .s4_waddr     (s4_waddr),
     .recirculate  (recirculate),
     .delay_enter  (delay_enter),
+    .returning_word (returning_word),
     .stream_start (stream_start),
     .stream_hold  (stream_hold),
     .stream_move  (stream_move),
@@ -286,6 +288,7 @@ module wfa_engine
       .origin         (origin[l]),
       .recirculate    (recirculate),
       .delay_enter    (delay_enter),
+      .returning_word (returning_word),
       .stream_start   (stream_start),
       .stream_hold    (stream_hold),
       .stream_move    (stream_move),
