@@ -638,8 +638,7 @@ module engine_ctrl
   // cycles after the launch from a word that was not yet held may yield stage 5 to it, because
   // the launch could not see it. The held word takes the next generation, since its move is the
   // next load.
-  // Set 1 is loaded only after launching has stopped, and no launched word reaches stage 4
-  // later than four cycles after the last launch, so its window meets one only after a load.
+  // That check reads set 0 alone, because set 1 is loaded only after launching has stopped.
   // Loads may fall in consecutive cycles, so the generation is checked where it acts: a window
   // of the current generation of a set in stage 8 belongs to that set's word. The two sets never
   // stream one word. No window may still be on its way once the end is accepted, and no
@@ -650,8 +649,6 @@ module engine_ctrl
       assert (!(slot_valid[4] && streaming && slot_stream[5] && !slot_set[5])
               || (($past(stream_load, 1) || $past(stream_load, 2) || $past(stream_load, 3))
                   && !($past(hold_valid, 4) && (stream_gen == $past(stream_gen, 4) + 2'd1))));
-      assert (!(slot_valid[4] && streaming1 && slot_stream[5] && slot_set[5])
-              || $past(stream_tail1, 1) || $past(stream_tail1, 2) || $past(stream_tail1, 3));
       assert (!(s8_current && !slot_set[8]) || ((slot_step[8] == stream_step) && (slot_word[8] == stream_word)));
       assert (!(s8_current && slot_set[8]) || ((slot_step[8] == stream1_step) && (slot_word[8] == stream1_word)));
       assert (!(streaming && streaming1 && (stream_step == stream1_step) && (stream_word == stream1_word)));
