@@ -297,6 +297,13 @@ def review_set():
     jobs += drawn_repeat_jobs(8, [209])
     jobs += drawn_repeat_jobs(9, [47])
     jobs += drawn_repeat_jobs(8, [175])
+
+    # set 1 waits while set 0 streams and then fetches windows that still extend, in lanes 0 to
+    # 3 in turn, so that its count, its alive bit and its word must each hold over the wait
+    jobs += drawn_repeat_jobs(7, [26])
+    jobs += drawn_repeat_jobs(9, [291])
+    jobs += drawn_repeat_jobs(9, [205])
+    jobs += drawn_repeat_jobs(10, [98])
     return jobs
 
 
