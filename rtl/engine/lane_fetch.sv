@@ -366,15 +366,29 @@ module lane_fetch
   end
 
   // CHECKS
+  function automatic logic [LEFT_BITS-1:0] windows_to_end(logic [12:0] target, logic [12:0] query,
+                                                          logic [12:0] target_length, logic [12:0] query_length);
+    logic signed [14:0] target_room;
+    logic signed [14:0] query_room;
+    logic signed [14:0] room;
+    target_room = $signed({2'b00, target_length}) - $signed({2'b00, target});
+    query_room = $signed({2'b00, query_length}) - $signed({2'b00, query});
+    room = (target_room < query_room) ? target_room : query_room;
+    return (room > 0) ? LEFT_BITS'((room + 15'(WINDOW_BASES - 1)) / 15'(WINDOW_BASES)) : '0;
+  endfunction
+
   // A lane that takes part in a tail start loads the windows that the write-back of the window
   // in stage 5 counts, less the one taken at once. Set 1 is read from its register in the cycle
-  // after the load, before its first fetch.
+  // after the load, before its first fetch. While a lane of set 1 is alive, its count is the
+  // number of windows from its address to the nearer sequence end, so a count that runs down
+  // out of step with the fetches is seen at once.
   always_ff @(posedge pipe_clk) begin
     if (rst_n) begin
       assert (!($past(stream_tail, 4) && $past(s5_fetch, 4) && $past(tail_more, 4))
               || (s9_left == $past(tail_left, 4) + LEFT_BITS'($past(stream_inject, 4))));
       assert (!($past(stream_tail1, 4) && $past(s5_fetch, 4) && $past(tail_more, 4))
               || (s9_left == $past(stream1_left, 3)));
+      assert (!stream1_alive || (stream1_left == windows_to_end(stream1_target, stream1_query, tlen, qlen)));
     end
   end
 
