@@ -266,7 +266,10 @@ slot serves the windows of all four lanes.
 
 - The second window takes the delay line. The word's write-back cycle
   launches nothing, and the bubble it leaves reaches stage 5 just as the
-  word returns through four delay registers, five cycles later.
+  word returns through four delay registers, five cycles later. Each lane
+  delays only its target offset. A lane that extends matched its window in
+  full, so its query offset is the target offset less the diagonal, and the
+  last delay stage forms it from the word's number there.
 - From its delayed window on, a word that still extends streams. Its windows
   enter stage 5 one a cycle whenever no launched or delayed word needs the
   stage. A lane stops fetching at its sequence end, which is known from the
@@ -382,9 +385,13 @@ It is built as a copy of set 0's registers without the write-back and hold
 paths, as follows.
 
 - Registers. Each lane gains ``stream1_alive``, ``stream1_left`` and the
-  two stream addresses ``stream1_target`` and ``stream1_query``. The
-  control gains ``stream1_step``, ``stream1_word``, the two-bit
-  ``stream1_gen`` and a set flag ``slot_set`` for stages 5 to 8.
+  two stream addresses ``stream1_target`` and ``stream1_query``, and its
+  match stage gains a second chain bit ``chain1``. A streamed window counts
+  only while the window before it in its set matched in full, and the
+  windows of the two sets can pass stage 8 in turn (set 0's tail window,
+  set 1's tail window, then set 0's second window), so one chain bit a lane
+  is not enough. The control gains ``stream1_step``, ``stream1_word``, the
+  two-bit ``stream1_gen`` and a set flag ``slot_set`` for stages 5 to 8.
 - Tail start. The condition of ``stream_tail`` above, without its term on
   set 0, is the common one. With no lane of set 0 busy at the start of the
   cycle it loads set 0 as in release 1.2 (``stream_tail``). Otherwise, with
@@ -412,19 +419,22 @@ paths, as follows.
 - Scoreboard, end and reset. The scoreboard needs no change, because
   every write-back sets or clears its word's bit whatever its set. The
   engine is empty only when neither set has windows left. A core reset
-  clears ``stream1_alive``, ``stream1_left`` and ``stream1_gen`` with set
-  0's registers. The addresses, step and word need no reset, since nothing
+  clears ``stream1_alive``, ``stream1_left``, ``chain1`` and ``stream1_gen``
+  with set 0's registers. The addresses, step and word need no reset, since nothing
   reads them while no lane is alive.
 
-Set 1 adds 159 flops: 35 in each lane (1 + 8 + 13 + 13) and 19 in the
-control (8 + 5 + 2 and four set flags). With the issuing set's address
-passed through the existing adders, a lane needs a two-way load select on
-its 35 bits and a two-way issue select on 34 bits, so we estimate about 450
-cells for the whole change. That is more than the 300 cells that the
-floorplan's utilization rule leaves, so the change may not fit the engine's
-outline. Synthesis has not checked the estimate. The new issue select puts
-the stage 8 stop in front of the window source and the stage 5 address
-registers, a path that the move out of the hold already has in part.
+Set 1 adds 163 flops: 36 in each lane (1 + 8 + 13 + 13 and the chain
+bit) and 19 in the control (8 + 5 + 2 and four set flags). We estimated
+about 450 cells, but synthesis gave 1,308 more cells and 153.6 um2 more
+cell area than the rolled-in release 1.2, and the engine placed at 72.7%
+against the floorplan's limit of 72%. Passing the issuing set's address
+through one set of adders did not help (19,235 cells against 19,057). The
+delay line therefore keeps only the target offsets (see above), which
+removes 156 flops, and the engine with both sets places at 71.3%. The new
+issue select puts the stage 8 stop in front of the window source and the
+stage 5 address registers, which in the routed engine leaves 49.6 ps of
+slack at SS, against 26.9 ps on its worst path (run record Engine: a
+second stream register set (RTL)).
 
 Loads can therefore fall in consecutive cycles. The two-bit generation
 still suffices. Each set counts only its own loads, and set 1 loads only at
@@ -794,9 +804,13 @@ job 6). The second set adds three more: the two jobs of the table above
 and seed 8, job 175, in which a third word of the last step meets both sets
 taken and streams from its write-back. No job of the other vector sets
 changes its cycles. In ``review`` only the U2 job changes, to the 1,842
-cycles of release 1.1 (1,843 under release 1.2, bound 1,846). The set of 22
-jobs costs 40,114 cycles against a bound of 40,489, and its first 19 jobs
-33,024 (33,025 under release 1.2, 33,056 under release 1.1).
+cycles of release 1.1 (1,843 under release 1.2, bound 1,846). The first 22
+jobs cost 40,114 cycles against a bound of 40,489, and the first 19 of them
+33,024 (33,025 under release 1.2, 33,056 under release 1.1). Four more
+jobs (seed 7, job 26, seed 9, jobs 291 and 205, and seed 10, job 98) let
+set 1 wait while set 0 streams and then fetch windows that still extend,
+in lanes 0 to 3 in turn. The set of 26 jobs costs 48,883 cycles against a
+bound of 49,458.
 
 Throughput
 ----------
