@@ -523,3 +523,12 @@ the backtrace SRAMs rest on their typical-only views and are estimates.
      - not run
      - not run
      - not built
+   * - a second stream register set, RTL (``engine/tail_stream_sets_rtl.rst``), cba22f7
+     - engine
+     - GDS
+     - +26.9 (flow)
+     - 0 (flow)
+     - +9.3 (flow)
+     - 27 edges (flow)
+     - 0 (flow)
+     - 90.126 x 117.72
