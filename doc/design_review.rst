@@ -481,3 +481,149 @@ that start at once (RTL)).
        ``core_clk`` chains, and a core reset clears what a shift leaves.
      - synthesis (same registers as release 1.1), and the scan check of
        the ECO layout
+
+
+Release 1.3: a second stream register set
+=========================================
+
+Release 1.3 rolls release 1.2's tail-stream change into the sources and
+adds a second stream register set for tail starts (the plan, Extension
+windows and Cost of a step). The rule and its hardware form were reviewed
+against the requirements and the plan alone, before the RTL was written.
+The review found V1 and V2, listed six sentences that could be read two
+ways (A1 to A6), and worked the nine-cycle limit, late-streaming readers,
+the job boundary, the hold, resets, scan, the generations and the fetch
+priority through without a fault. It recomputed the flop count (159 before
+the chain bit), 36.6 cycles a step allowed against 34.1 measured, the R5
+and identical-pair cycles and the review set's totals, and found them
+consistent.
+
+Rows U3 and U10 above say that release 1.2 adds no register. That holds
+for release 1.2. Release 1.3 adds set 1's registers and trims the delay
+line (run record Engine: a second stream register set (RTL)).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 28 21
+
+   * -
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - Word X's write-back starts set 0 in cycle L + 4 while word Y's first
+       window is in stage 5 with a lane that runs to its end. The rule
+       refused any tail start in a cycle with a start, although set 1 was
+       free, so Y streamed from its own write-back, two cycles later.
+       Job 16 of seed 72 of the random repeat draw shows it: 1,098 cycles
+       against a bound of 1,097.
+     - moderate
+     - A tail start loads set 1 in a cycle in which a write-back starts or
+       moves a word into set 0, if set 1 has no windows left. The model,
+       the plan and ``engine_ctrl`` follow it, and the job now takes 1,097
+       cycles. No job of the 8,100 of seeds 7 to 33 changes.
+     - ``review`` job of seed 72, job 16, at the model's cycles at both
+       levels, and its model test
+   * - V2
+     - The plan gave about 300 cells of room under the utilization rule.
+       From the outline and the release 1.1 placement the room is about
+       118 um2 of synthesized area, and the change was estimated at 76 to
+       100 um2, under a point of margin.
+     - minor
+     - Synthesis decided it. The first form placed at 72.7%, over the
+       rule. The delay line now keeps only target offsets and forms the
+       query offset in its last stage (156 flops fewer), and the engine
+       places at 71.3%.
+     - the floorplan check of the engine layout
+   * - A1
+     - A lane that mismatches in a window of an older generation of its set
+       stops nothing, so it was not stated what keeps that lane from
+       writing again in a later window of the same word already fetched.
+     - minor
+     - The plan states that a streamed window counts only while the window
+       before it in its set matched in full (the chain bit, now one for
+       each set), so such a lane writes only in the window in which it
+       finishes.
+     - result checks of every run at both levels. No run is known to reach
+       a mismatch in an older generation's window with a later window of
+       that word in flight, and no assertion checks that a lane never
+       writes after its mismatch, so this case rests on the plan's rule.
+   * - A2
+     - "That set's current windows in stages 5 to 7 are dropped" could
+       include a launched or delayed window that carries set 0's flag.
+     - minor
+     - The plan says streamed windows only.
+     - result and cycle checks of every run
+   * - A3
+     - A stop and a load of the same set in one cycle had no stated
+       order. If the stop won, the new word's lanes would be dead and the
+       engine would hang.
+     - minor
+     - The plan states that the load takes effect.
+     - the assertion that every scoreboard bit is clear at
+       ``done_valid``, and the bench watchdog
+   * - A4
+     - "The engine is empty only when neither set has windows left" left
+       open whether windows in flight count.
+     - minor
+     - The plan says that no lane of either set may be alive with windows
+       left and no window of either set may be in stages 5 to 9.
+     - the assertion that nothing is in flight once the job is done
+   * - A5
+     - Two assertions spoke of "the stream" with two sets.
+     - minor
+     - The RTL checks name each set (generation check split by set, set 0
+       only in the check on a stream meeting a launched word).
+     - assertions of every run
+   * - A6
+     - "Words of two windows never stream" does not hold after launching
+       stops, where such a word's tail start loads a set.
+     - minor
+     - The plan limits the sentence to launching.
+     - ``review`` and ``long_match`` cycles against the model
+   * - V3
+     - Nine-cycle limit with both sets taken and tail starts in
+       consecutive cycles.
+     - none
+     - No fault. Both sets fetch only into an empty stage 4, and the
+       at-once form needs stage 4 empty and set 1 idle, so a launched
+       first window is written back nine cycles after its launch.
+     - the assertions on stage 4, in every run
+   * - V4
+     - A reader of a word that streams later, and the end test.
+     - none
+     - No fault. Set 1 loads only after launching has stopped, so no
+       reader is launched after it, and the end test waits on the
+       scoreboard bit, which the last write-back clears.
+     - result checks of every run
+   * - V5
+     - The last word of a job against the next job's first launch.
+     - none
+     - No fault. ``done_valid`` rises after every window that is not
+       dropped, and the next job loads after it.
+     - the assertion that nothing is in flight once the job is done
+   * - V6
+     - A word in the hold while one or both sets stream.
+     - none
+     - No fault. The hold moves only into set 0, and tail starts wait for
+       it, so it never starves.
+     - ``review`` jobs of seeds 8 and 9 with both sets taken
+   * - V7
+     - A core reset or a ring reset alone in mid-stream, with each set
+       taken.
+     - none
+     - No fault. A core reset clears set 1's alive bits, counts, chain
+       bits and generation with set 0's. A ring reset does not reach the
+       core.
+     - ``stream_core_reset`` and ``stream_ring_reset`` in the bench's
+       probed build. A copy of the engine whose core reset leaves set 0's
+       alive bits and counts was not caught (run record Engine: resets in
+       mid-stream), so a reset that fails to clear a set is not shown by
+       any run.
+   * - V8
+     - Scan with set 1.
+     - none
+     - No fault. The new flops join the ``core_clk`` chains, which stay
+       under 1,000 flops, and a core reset clears what a shift leaves.
+     - the scan flush of every chain on the layout of the trial run
