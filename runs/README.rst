@@ -541,3 +541,21 @@ the backtrace SRAMs rest on their typical-only views and are estimates.
      - 27 edges (flow)
      - 0 (flow)
      - 90.126 x 117.72
+   * - trial ``make signoff`` of the rolled-in sources, r9 (``trial_rollin_r9.rst``), e580583 and d351822
+     - engine
+     - sign-off
+     - +28.9
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 90.126 x 117.72
+   * - trial ``make signoff`` of the rolled-in sources, r9 (``trial_rollin_r9.rst``), e580583 and d351822
+     - cluster
+     - sign-off
+     - +56.0
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 445.504 x 237.6
