@@ -559,3 +559,21 @@ the backtrace SRAMs rest on their typical-only views and are estimates.
      - 0
      - 0
      - 445.504 x 237.6
+   * - trial build of the two stream sets, r10 (``trial_sets_r10.rst``), a0f1d0f
+     - engine
+     - sign-off
+     - +30.9
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 90.126 x 117.72
+   * - trial build of the two stream sets, r10 (``trial_sets_r10.rst``), a0f1d0f
+     - cluster
+     - sign-off
+     - +81.0
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 445.504 x 237.6
