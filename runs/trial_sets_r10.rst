@@ -70,9 +70,27 @@ Own checks
   VDDA 0.11%, the engine's floorplan rules (14,912 passed, 71.4% placed)
   and flat timing in both modes at SS and FF pass (func FF hold +10.7 ps,
   r7 +10.6 ps).
-- The gate-enable trace, the top's floorplan rules, the step-cost checks
-  and the cell tables had not finished when this record was written, so
-  the repair-cell counts of r10 are not given here.
+- The gate-enable trace passes (48 runs, 1,046,964 trace lines). Its
+  three edits are named by release 1.1's mutant numbers (3, 7, 17); in
+  this draw the clock-gate survivors are 4, 8 and 17.
+- The top's floorplan rules pass (34,167). The step-cost checks give 0 of
+  900 over the bound (pass), 6 of 7,200 over (fails, ``step_cost_wide``)
+  and 11 of 8,100 slower than release 1.1 (fails, ``step_cost_release``).
+- The cell tables pass (engine 51.325 mW, top 261.880 mW, each equal to
+  the sign-off's power). Repair cells against r7:
+
+  ==========================  =======  =======  =======
+  cells                       r7       r9       r10
+  ==========================  =======  =======  =======
+  engine hold-fix             380      310      345
+  engine setup repair         680      645      **952**
+  engine slew and load        432      474      **477**
+  top hold-fix                2,381    2,475    **3,166**
+  top setup + slew            2,318    2,546    2,083
+  ==========================  =======  =======  =======
+
+  The top's hold cells on functional paths rose from 398 (r7) to 1,063 and
+  on macro pins from 946 to 1,033. Their cause was not traced.
 
 Not run
 -------
@@ -86,8 +104,8 @@ What the release still needs
 
 - Engine hold at FF back to +9.7 ps or better on the ring domain's input
   ports, the engine's IR drop and placed utilization nearer r7's, the
-  view check's ring_in_valid figure at SS, and the repair-cell counts
-  against r7's table.
+  view check's ring_in_valid figure at SS, and the engine's setup and
+  slew repair and the top's hold cells back to r7's counts.
 - One clean ``make -k signoff SIGNOFF_FLAGS=--record`` from a fresh clone
   and the ``--release`` runs, from which the pictures, excerpts and the
   worst-path table are taken.
