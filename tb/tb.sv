@@ -1861,7 +1861,9 @@ module tb;
                      trigger_resets[k]));
   endtask
 
-  task automatic run_stream_core_reset();
+  // Both mid-stream reset runs start alike: the long_match set offered to every engine,
+  // power on and the PLL locked.
+  task automatic start_stream_resets();
     if (!PROBED) begin
       fail("this build has no stream probes (STREAM_PROBES)");
       finish_run();
@@ -1870,6 +1872,10 @@ module tb;
     send_copies_only();
     power_on();
     start_pll(MULT_DEFAULT);
+  endtask
+
+  task automatic run_stream_core_reset();
+    start_stream_resets();
     core_reset_mid_stream(TRIGGER_LATER_WAIT);
     core_reset_mid_stream(TRIGGER_INJECT);
     core_reset_mid_stream(TRIGGER_TAIL_FETCH);
@@ -1927,14 +1933,7 @@ module tb;
   endtask
 
   task automatic run_stream_ring_reset();
-    if (!PROBED) begin
-      fail("this build has no stream probes (STREAM_PROBES)");
-      finish_run();
-    end
-    load_set("long_match");
-    send_copies_only();
-    power_on();
-    start_pll(MULT_DEFAULT);
+    start_stream_resets();
     ring_reset_mid_stream(TRIGGER_LATER_WAIT);
     ring_reset_mid_stream(TRIGGER_INJECT);
     ring_reset_mid_stream(TRIGGER_TAIL_FETCH);
