@@ -51,6 +51,40 @@ levels, `step_cost_random` (29 of 900 on release 1.1's design),
 (0.730 over 0.72). Figures on the memories' typical-only views and the PLL's
 assumed figures are estimates.
 
+### Targets of the full flow
+
+Release 1.2's engine and cluster levels were rebuilt from release 1.1's
+design with the review fixes in run r8, whose figures are in its record. The
+table below is run r7's (commit 40d2776, release 1.1), the last release
+whose README table measured every target of the full flow. The trial runs r9
+and r10 of the sources since then are in
+[runs/trial_rollin_r9.rst](runs/trial_rollin_r9.rst) and
+[runs/trial_sets_r10.rst](runs/trial_sets_r10.rst).
+
+
+| target | specification | measured (run r7, 40d2776) |
+|---|---|---|
+| throughput, sustained workload | at least 14.0 diagonals per cycle | 14.39 (bench `test=workload`, goal item passes) |
+| step cost | 32 cycles a step plus one cycle per extra window, with the plan's derived fixed terms | met by every job of every vector set, counted at the engine in every bench run (R5 273 cycles, bound 273; identical 4,096-base pair 202, bound 202); **not met** by 29 of 900 random repeat jobs in the model, by 1 to 5 cycles (`make check-step-cost-random`, open) |
+| testbench | every run passes | engine 16 of 16 bench items, cluster 17 of 17; gate level 24 of 24 at each level |
+| coverage | 90% of lines and of branches | engine 100% / 99.58%, cluster 100% / 99.40% |
+| mutants | 85% of 30 drawn, 70% of 20 in control logic | cluster 30 of 30 and 17 of 20; engine **25 of 30** (open, tool row) and 18 of 20 |
+| engine setup, SS, func / shift | no negative slack | +16.1 ps / +484.4 ps |
+| engine hold, SS and FF, func / shift | no negative slack | SS +28.2 ps, FF +9.7 ps / SS +28.2 ps, FF +9.7 ps |
+| cluster setup, SS, func / shift | no negative slack | +56.8 ps / +506.3 ps (engines by their Liberty views) |
+| cluster hold, SS and FF, func / shift | no negative slack | SS +33.8 ps, FF +12.8 ps / SS +33.8 ps, FF +4.8 ps |
+| flat timing, four engines' netlists and parasitics | no negative slack | func SS +29.1 / +28.9 ps, func FF +350.9 / +10.6 ps, shift SS +479.6 / +28.9 ps, shift FF +686.5 / +10.6 ps (setup / hold, `scripts/flat_timing.tcl`) |
+| engine static IR drop | 0.75% (share of 3%) | 0.43% VDD, 0.48% VSS (estimate) |
+| cluster static IR drop | 2.25% (share of 3%); VDDA 2% | 2.14% VDD, 1.63% VSS; VDDA 0.11% (estimate) |
+| DRC, LVS | clean | engine clean; cluster DRC clean, LVS all items but wells (tool row, open) |
+| SLVT share | at most 32% | 5.73% (5,732 of 99,958 standard cells of the routed cluster with four engines, `scripts/slvt_share.py`) |
+| PLL keep-out | no cell, no signal shape | 0 cells, 0 signal shapes (`scripts/keepout.py`) |
+| scan shift through every chain | every chain flushes | engine 8 chains, 4,256 flops; cluster 40 chains, 23,432 flops, longest 1,082; every bit right (`scripts/scan_shift.py`, chains in their order on the clock tree); four-state reset check: no unknown output in 3,072 samples (`tools/fourstate.sh`) |
+| outlines | engine at most 10,610 um2, cluster at most 105,852 um2 (fixed at RTL freeze) | engine 90.126 x 117.72 um (10,610 um2, 60.6% of the free core at synthesis, 68.9% placed), cluster 445.504 x 237.6 um (105,852 um2); both goal items pass |
+| cells (synthesis) | engine 24,000 and top 13,000 planned | engine 17,827, top 16,046 |
+| power, workload at TT | none given | engine 51.35 mW, cluster 261.99 mW (memories at 2 mW and 6 mW each; estimate) |
+| hand-off views | `make views` with its checks | both folders written from the r7 databases; 270 engine and 446 cluster signal pins agree across the views, outline, obstructions, GDS and plain SDC checks pass, and the Liberty views at SS, TT and FF lie within 1.2 ps of flat timing on the checked ports |
+
 ### Sources since release 1.2
 
 The sources after release 1.2 carry its tail-stream change in `rtl/`,
