@@ -1,13 +1,11 @@
 Layout pictures
 ===============
 
-.. |run| replace:: r7
-
 Each level has a placed and a routed picture of the whole block and one
 detail at the scale of single rows. The flow draws them into ``build/`` with
 OpenROAD's viewer, and ``make pictures`` copies all six here from the build of
 the release's sign-off run, which the release record names. The Run column
-gives that run.
+gives the run that drew each file now here; the release replaces all six.
 
 We hide the supply nets in every picture, because their straps cover the
 cells at block scale. The cluster's pictures also leave out fill cells and
@@ -32,7 +30,7 @@ Pictures
      - whole die
      - 0.05
      - Macros and standard cells. M1, M2 and M6 are hidden.
-     - |run|
+     - r7, drawn before these scripts at 400 pixels across, not at this scale
    * - ``engine_routed.png``
      - engine, routed
      - whole die
@@ -40,7 +38,7 @@ Pictures
      - Macros, standard cells and signal wires on M3 and M4. M1, M2, M5
        and M6 are hidden, because M5's long vertical wires would cover the
        rest.
-     - |run|
+     - r10 (trial, a0f1d0f)
    * - ``engine_lane.png``
      - engine, placed
      - x 12 to 36, y 6 to 30
@@ -48,20 +46,20 @@ Pictures
      - The east edge of lane 1's ``target_odd`` column, its halo and the
        rows beside it, with every layer and the rows shown. Lane 1's
        standard cells are highlighted.
-     - |run|
+     - not yet drawn by a run whose pictures are committed
    * - ``cluster_placed.png``
      - cluster, placed
      - whole die
      - 0.2
      - Engines, backtrace macros, the channels between them, the PLL with
        its keep-out and the standard cells. M8 and M9 are hidden.
-     - |run|
+     - r7, drawn before these scripts at 600 pixels across, not at this scale
    * - ``cluster_routed.png``
      - cluster, routed
      - whole die
      - 0.2
      - As the placed picture, with the signal wires up to M7.
-     - |run|
+     - r10 (trial, a0f1d0f)
    * - ``cluster_pll.png``
      - cluster, placed
      - x 0 to 80, y 0 to 80
@@ -70,7 +68,7 @@ Pictures
        west strip above it and of the logic strip to its east, and the
        corner of the first backtrace macro. Rows are shown, and M8 and M9
        are hidden.
-     - |run|
+     - not yet drawn by a run whose pictures are committed
 
 Size
 ----
