@@ -55,6 +55,83 @@ with a 10 ps margin on its global-route parasitics, which these port paths
 lose at sign-off. The engine's IR drop rose with its cell area (3,242 um2
 against 3,115 um2 in r9).
 
+Sign-off excerpts
+-----------------
+
+The item lines of the engine's run with ``--record`` and of the top's run,
+as printed (item, verdict, count)::
+
+  engine   N/A rebuilt no [[rebuilt]] view is
+  engine   N/A frozen the configuration freezes nothing
+  engine   PASS lock 2 of 2 items
+  engine   N/A antenna the kit has no
+  engine   PASS placement 4 of 4 items
+  engine   PASS grid 7 of 7 items
+  engine   PASS size 2 of 2 items
+  engine   PASS structure 6 of 6 items
+  engine   PASS design 14 of 14 items
+  engine   PASS lvs 7 of 7 items
+  engine   PASS crossings 8 of 8 items
+  engine   PASS parasitics 3 of 3 items
+  engine   PASS electrical 13 of 13 items
+  engine   PASS corners 11 of 11 items
+  engine   PASS slack 42 of 42 items
+  engine   PASS equiv 6 of 6 items
+  engine   PASS macros 11 of 11 items
+  engine   PASS rtl 6 of 6 items
+  engine   PASS bench 16 of 16 items
+  engine   PASS routing 5 of 5 items
+  engine   PASS exceptions 3 of 3 items
+  engine   PASS clocks 16 of 16 items
+  engine   PASS constrained 19 of 19 items
+  engine   PASS sdc 21 of 21 items
+  engine   PASS coverage 3 of 3 items
+  engine   PASS power 4 of 4 items
+  engine   PASS drc 3 of 3 items
+  engine   PASS ir 2 of 2 items
+  engine   PASS gatesim 24 of 24 items
+  engine   OPEN mutants 1 of 2 items
+  engine   N/A levels no macro is a
+  engine   PASS goals 1 of 1 items
+  engine   N/A faults no [[fault]] is listed
+  engine   N/A record 17 figures were written
+
+  cluster  N/A rebuilt no [[rebuilt]] view is
+  cluster  N/A frozen the configuration freezes nothing
+  cluster  PASS lock 2 of 2 items
+  cluster  PASS size 2 of 2 items
+  cluster  PASS structure 6 of 6 items
+  cluster  PASS design 14 of 14 items
+  cluster  N/A antenna the kit has no
+  cluster  PASS equiv 6 of 6 items
+  cluster  PASS rtl 6 of 6 items
+  cluster  PASS placement 4 of 4 items
+  cluster  PASS coverage 3 of 3 items
+  cluster  PASS bench 17 of 17 items
+  cluster  OPEN lvs 6 of 7 items
+  cluster  PASS electrical 13 of 13 items
+  cluster  PASS parasitics 3 of 3 items
+  cluster  PASS corners 11 of 11 items
+  cluster  PASS slack 54 of 54 items
+  cluster  PASS crossings 23 of 23 items
+  cluster  PASS grid 9 of 9 items
+  cluster  PASS power 5 of 5 items
+  cluster  PASS routing 5 of 5 items
+  cluster  PASS macros 15 of 15 items
+  cluster  PASS constrained 19 of 19 items
+  cluster  PASS clocks 28 of 28 items
+  cluster  PASS exceptions 3 of 3 items
+  cluster  PASS sdc 22 of 22 items
+  cluster  PASS gatesim 24 of 24 items
+  cluster  PASS ir 3 of 3 items
+  cluster  PASS mutants 2 of 2 items
+  cluster  PASS drc 3 of 3 items
+  cluster  FAIL levels 0 of 1 items
+  cluster  PASS goals 2 of 2 items
+  cluster  N/A faults no [[fault]] is listed
+  cluster  N/A record 17 figures were written
+  cluster  PASS gds_match: wfa_engine equal on 36
+
 Own checks
 ----------
 

@@ -8,7 +8,7 @@ and placed four times. The top (`dungun_cluster`) holds the job dispatcher,
 the backtrace store, the transcript walker, the result path, the register ring
 node, clock and reset control and the analog team's PLL.
 
-![Routed cluster](doc/images/cluster_routed.png)
+![Routed cluster, trial run r10](doc/images/cluster_routed.png)
 
 ## Release 1.2
 
