@@ -19,9 +19,9 @@ BUILD_SECONDS = 900
 RUN_SECONDS = 120
 
 EDITS = [
-    ("3", "rtl/engine/wfa_engine.sv",
+    ("4", "rtl/engine/wfa_engine.sv",
      ".enable      (pipe_active || !core_rst_n),", ".enable      (pipe_active || 1'b1),"),
-    ("7", "rtl/engine/seq_loader.sv",
+    ("8", "rtl/engine/seq_loader.sv",
      ".enable      (open || !rst_n),", ".enable      (open || 1'b1),"),
     ("17", "rtl/engine/wfa_engine.sv",
      ".enable      (pipe_active || !core_rst_n),", ".enable      (1'b1),"),
