@@ -88,7 +88,12 @@ $(ENGINE_BUILD)/grt.odb: $(ENGINE_BUILD)/cts.odb flow/engine/grt.tcl
 $(ENGINE_BUILD)/route.odb: $(ENGINE_BUILD)/grt.odb flow/engine/route.tcl
 	$(call engine_stage,route.tcl,route)
 
-$(ENGINE_RESULTS) &: $(ENGINE_BUILD)/route.odb flow/engine/final.tcl
+# The last hold fixes on the routed database
+$(ENGINE_BUILD)/route_hold.odb: $(ENGINE_BUILD)/route.odb flow/engine/route_hold.tcl
+	$(call engine_stage,route_hold.tcl,route_hold)
+	@cat $(ENGINE_BUILD)/reports/route_hold.rpt
+
+$(ENGINE_RESULTS) &: $(ENGINE_BUILD)/route_hold.odb flow/engine/final.tcl
 	$(call engine_stage,final.tcl,final)
 
 $(ENGINE_BUILD)/reports/route_wns.rpt: $(ENGINE_RESULTS) $(ENGINE_FUNC_SDC) flow/engine/report.tcl

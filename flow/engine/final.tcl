@@ -1,4 +1,4 @@
-set from_db route.odb
+set from_db route_hold.odb
 set corners {SS FF}
 source [file dirname [info script]]/setup.tcl
 file mkdir $build/final

@@ -37,6 +37,14 @@ estimate_parasitics -global_routing
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
 repair_design
+
+# Since the second stream register set, flat timing of the top takes its worst
+# setup path from inside the engine, from u_ctrl.end_word through 25 levels
+# into the lanes' stream counts. Those paths alone are repaired here to 20 ps
+# under the period, which the detailed routes have given back with about
+# 6 ps more. A margin of 25 ps on every path did the same for 195 more cells.
+set_max_delay 889 -from [get_cells -regexp {u_ctrl\.end_word.*}] \
+  -to [get_cells -regexp {g_lane\[[0-3]\]\.u_lane\.u_fetch\.stream1?_left.*}]
 repair_timing -setup -setup_margin 5
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin 10

@@ -3,6 +3,9 @@ if {[info exists ::env(ENGINE_STAGE)] && $::env(ENGINE_STAGE) ne ""} {
   set stage $::env(ENGINE_STAGE)
 }
 set from_db $stage.odb
+if {$stage eq "route"} {
+  set from_db final/wfa_engine.odb
+}
 if {$stage ne "place"} {
   set corners {SS FF}
 }
