@@ -46,8 +46,13 @@ foreach flop [dict get [chain_ends $build/scan_chains_tree.txt] 38] {
 close $out
 
 # REPAIR
-# The hold margin covers what routing and extraction take from the fast paths.
-repair_and_legalize 15
+# Hold is left to the repair on the global routes. On placement estimates the
+# wire from the tree to a backtrace macro's clock buffer reads slow at FF, so
+# the macros of g_store[1] read about 50 ps behind their write-data registers
+# (collect[245] into wd_in[245] of u_lower, -7.8 ps), where the routed tree
+# puts them 40 to 50 ps ahead. Repaired here, that estimate cost about 250
+# hold buffers on the collect registers that no routed path needed.
+repair_and_legalize
 optimize_mirroring
 check_placement -verbose
 

@@ -42,10 +42,14 @@ set endpoints [lsort -unique $endpoints]
 # Detailed routing and extraction take up to 8 ps from paths that the repair
 # on the global routes left at 10 ps, such as u_dispatcher.upper_half into
 # the scan input of g_store[2].u_bt_writer.collect[245] (2.7 ps at FF). Every
-# other register input under 10 ps at FF therefore gets one buffer, which
+# other register input under 14 ps at FF therefore gets one buffer, which
 # adds 9 to 13 ps there. The count is fixed, because after the first buffer
-# only placement estimates are left to measure by.
-set fast_target 10.0
+# only placement estimates are left to measure by. The target keeps the top
+# at release 1.1's hold margin at FF (+12.8 ps at sign-off, which reads about
+# 0.5 ps below this stage), since the rerouted nets take up to 1 ps from
+# inputs just above the target: 13 ps left 12.3 ps here for 116 buffers,
+# 14 ps leaves 13.8 ps for 532.
+set fast_target 14.0
 set fast_endpoints [dict create]
 foreach path_end [find_timing_paths -path_delay min -corner FF -group_path_count 1000 \
     -endpoint_path_count 1 -slack_max $fast_target] {

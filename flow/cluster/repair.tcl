@@ -62,16 +62,18 @@ proc repair_broken_limits {} {
   unset_dont_touch $held
 }
 
-# Limits where one is broken, setup at SS and hold at both corners, then
-# legalization.
-proc repair_and_legalize {hold_margin} {
+# Limits where one is broken, setup at SS and, given a margin, hold at both
+# corners, then legalization.
+proc repair_and_legalize {{hold_margin ""}} {
   if {[limit_violations]} {
     repair_broken_limits
   }
   repair_timing -setup -skip_pin_swap
-  unset_dont_use $::hold_delay_cells
-  repair_timing -hold -hold_margin $hold_margin
-  set_dont_use $::hold_delay_cells
+  if {$hold_margin ne ""} {
+    unset_dont_use $::hold_delay_cells
+    repair_timing -hold -hold_margin $hold_margin
+    set_dont_use $::hold_delay_cells
+  }
   detailed_placement
 }
 
