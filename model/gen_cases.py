@@ -255,6 +255,16 @@ def backpressure_set():
     jobs.insert(2, Job([0] * 80, [0] * 10, 4, 4, 2))
     sample = random_bases(rng, 50)
     jobs.insert(4, Job(sample, list(sample), 4, 4, 2, reserved=1 << 100))
+
+    # the last launched word's lane 3 streams at once from base 2,064 to the target end, so
+    # that the injected window's even address is 32 or more
+    edge = random_bases(random.Random(5100), 4096)
+    query = edge[63:]
+    query[2000] ^= 1
+    jobs.append(Job(edge, query, 2, 0, 2))
+
+    # lane 0 of the second stream set waits with windows left, and its count must hold
+    jobs += drawn_repeat_jobs(40, [223])
     return jobs
 
 
