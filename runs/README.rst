@@ -577,3 +577,21 @@ the backtrace SRAMs rest on their typical-only views and are estimates.
      - 0
      - 0
      - 445.504 x 237.6
+   * - jobs for the stream survivors (``engine/mutant_survivors_sets.rst``), aaa6655
+     - engine
+     - bench and mutants
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not built
+   * - jobs for the stream survivors (``engine/mutant_survivors_sets.rst``), aaa6655
+     - cluster
+     - bench and mutants
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not built
