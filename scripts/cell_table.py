@@ -23,7 +23,7 @@ BLOCK_CLASSES = ("BLOCK", "PAD", "RING")
 
 # Names that the flow and the router give the cells they add
 CLOCK_NAMES = re.compile(r"^(clkbuf_|clkload|macro_clock_|chain_clock_|register_clock_delay)|_root_buffer$|_clock_buffer$")
-HOLD_NAMES = re.compile(r"^(hold|eco_hold_|shift_hold_)")
+HOLD_NAMES = re.compile(r"^(hold|eco_hold_|shift_hold_|route_hold_)")
 SETUP_NAMES = re.compile(r"^(rebuffer|split|clone|remap)")
 SLEW_NAMES = re.compile(r"^(load_slew|max_length|max_cap|wire|fanout)")
 PORT_NAMES = re.compile(r"^(input|output|scan_out_buffer_)")
