@@ -46,7 +46,7 @@ the backtrace SRAMs rest on their typical-only views and are estimates.
      - 0
      - 0
      - 90.126 x 117.72
-   * - second whole sign-off, SIGNOFF PASS (``engine/signoff_report.txt``), bf95533
+   * - second whole sign-off, SIGNOFF PASS, bf95533
      - engine
      - sign-off
      - +11.5
@@ -595,3 +595,57 @@ the backtrace SRAMs rest on their typical-only views and are estimates.
      - not run
      - not run
      - not built
+   * - engine routed hold stage and set-1 path bound, trial on r10's tree database (``engine/route_hold.rst``), 9ace2ba
+     - engine
+     - route
+     - +31.3 (flow)
+     - 0
+     - +11.1 (flow)
+     - 0
+     - 0
+     - 90.126 x 117.72
+   * - top hold on the global routes, trial on r10's netlist (``cluster/14_hold_on_global_routes.rst``), 3d58767
+     - cluster
+     - route and ECO
+     - +103.3 (flow)
+     - 0
+     - +13.8 (flow)
+     - 0
+     - 0 (router)
+     - 445.504 x 237.6
+   * - release candidate, r11 (``signoff_release_1_3.rst``), 3d58767
+     - engine
+     - sign-off
+     - +33.6
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 90.126 x 117.72
+   * - release candidate, r11 (``signoff_release_1_3.rst``), 3d58767
+     - cluster
+     - sign-off
+     - +111.1
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 445.504 x 237.6
+   * - release 1.3, r12 (``signoff_release_1_3.rst``), 4cbf9af
+     - engine
+     - sign-off, ``--release``
+     - +33.6
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 90.126 x 117.72
+   * - release 1.3, r12 (``signoff_release_1_3.rst``), 4cbf9af
+     - cluster
+     - sign-off, ``--release``
+     - +111.1
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 445.504 x 237.6

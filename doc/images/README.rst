@@ -30,7 +30,7 @@ Pictures
      - whole die
      - 0.05
      - Macros and standard cells. M1, M2 and M6 are hidden.
-     - r7, drawn before these scripts at 400 pixels across, not at this scale
+     - r12 (release 1.3, 4cbf9af)
    * - ``engine_routed.png``
      - engine, routed
      - whole die
@@ -38,7 +38,7 @@ Pictures
      - Macros, standard cells and signal wires on M3 and M4. M1, M2, M5
        and M6 are hidden, because M5's long vertical wires would cover the
        rest.
-     - r10 (trial, a0f1d0f)
+     - r12 (release 1.3, 4cbf9af)
    * - ``engine_lane.png``
      - engine, placed
      - x 12 to 36, y 6 to 30
@@ -46,20 +46,20 @@ Pictures
      - The east edge of lane 1's ``target_odd`` column, its halo and the
        rows beside it, with every layer and the rows shown. Lane 1's
        standard cells are highlighted.
-     - not yet drawn by a run whose pictures are committed
+     - r12 (release 1.3, 4cbf9af)
    * - ``cluster_placed.png``
      - cluster, placed
      - whole die
      - 0.2
      - Engines, backtrace macros, the channels between them, the PLL with
        its keep-out and the standard cells. M8 and M9 are hidden.
-     - r7, drawn before these scripts at 600 pixels across, not at this scale
+     - r12 (release 1.3, 4cbf9af)
    * - ``cluster_routed.png``
      - cluster, routed
      - whole die
      - 0.2
      - As the placed picture, with the signal wires up to M7.
-     - r10 (trial, a0f1d0f)
+     - r12 (release 1.3, 4cbf9af)
    * - ``cluster_pll.png``
      - cluster, placed
      - x 0 to 80, y 0 to 80
@@ -68,7 +68,7 @@ Pictures
        west strip above it and of the logic strip to its east, and the
        corner of the first backtrace macro. Rows are shown, and M8 and M9
        are hidden.
-     - not yet drawn by a run whose pictures are committed
+     - r12 (release 1.3, 4cbf9af)
 
 Size
 ----
