@@ -71,6 +71,11 @@ The specification's targets as measured in r12:
 | outlines | engine at most 10,610 um2, cluster at most 105,852 um2 (fixed at RTL freeze) | engine 90.126 x 117.72 um, cluster 445.504 x 237.6 um; both goal items pass |
 | cells (synthesis) | engine 24,000 and top 13,000 planned | engine 18,616, top 16,046 |
 
+Paths through the register files and backtrace memories, power and IR drop
+rest on the memories' typical-only views and are estimates, as are the PLL's
+figures, which the analog team has yet to confirm. The missed release targets
+stand in `signoff/pending` under `target_*` with their causes.
+
 Release 1.2 is rebuilt from its commit with
 `git checkout 208e6b4 && make -k signoff`. The ECO levels (`engine_eco`,
 `cluster_eco`) are no longer part of `make signoff` or `make ci`; their ECO
