@@ -123,7 +123,7 @@ $(CLUSTER_BUILD)/route.odb: $(CLUSTER_BUILD)/shift_hold.odb flow/cluster/route.t
 
 # ECO
 # The routed layout's last hold fixes, then its final views and parasitics.
-$(CLUSTER_FINAL)/dungun_cluster.odb: $(CLUSTER_BUILD)/route.odb flow/cluster/eco.tcl flow/cluster/repair.tcl \
+$(CLUSTER_FINAL)/dungun_cluster.odb: $(CLUSTER_BUILD)/route.odb flow/cluster/eco.tcl flow/cluster/repair.tcl flow/routed_eco.tcl \
   flow/cluster/clock_report.tcl
 	$(call cluster_stage,eco)
 	@cat $(CLUSTER_BUILD)/reports/eco_hold.rpt $(CLUSTER_BUILD)/reports/route_wns.rpt \

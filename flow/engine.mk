@@ -89,7 +89,7 @@ $(ENGINE_BUILD)/route.odb: $(ENGINE_BUILD)/grt.odb flow/engine/route.tcl
 	$(call engine_stage,route.tcl,route)
 
 # The last hold fixes on the routed database
-$(ENGINE_BUILD)/route_hold.odb: $(ENGINE_BUILD)/route.odb flow/engine/route_hold.tcl
+$(ENGINE_BUILD)/route_hold.odb: $(ENGINE_BUILD)/route.odb flow/engine/route_hold.tcl flow/routed_eco.tcl
 	$(call engine_stage,route_hold.tcl,route_hold)
 	@cat $(ENGINE_BUILD)/reports/route_hold.rpt
 

@@ -5,6 +5,7 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
 source [file join [file dirname [info script]] repair.tcl]
+source [file join [file dirname [info script]] .. routed_eco.tcl]
 set reports $build/reports
 file mkdir $reports
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -66,13 +67,7 @@ foreach path_end [find_timing_paths -path_delay min -corner FF -group_path_count
 
 remove_fillers
 global_route -start_incremental
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
+set locked [lock_placed_cells $block]
 
 set out [open $reports/eco_hold.rpt w]
 foreach name $endpoints {
@@ -93,22 +88,8 @@ close $out
 # Only the new buffers move. The nets they split lose their wires, so that
 # both halves are routed again.
 detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-foreach net [$block getNets] {
-  if {[string match eco_hold_* [$net getName]]} {
-    foreach iterm [$net getITerms] {
-      set buffer [$iterm getInst]
-      foreach term [$buffer getITerms] {
-        set touched [$term getNet]
-        if {$touched ne "NULL" && ![$touched isSpecial] && [$touched getWire] ne "NULL"} {
-          odb::dbWire_destroy [$touched getWire]
-        }
-      }
-    }
-  }
-}
+release_cells $locked
+unroute_buffered_nets $block eco_hold_*
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

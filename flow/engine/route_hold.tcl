@@ -1,6 +1,7 @@
 set from_db route.odb
 set corners {SS FF}
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/../routed_eco.tcl
 set ::clock_tree_built 1
 set reports $build/reports
 file mkdir $reports
@@ -35,13 +36,7 @@ foreach path_end [find_timing_paths -path_delay min -corner FF -group_path_count
 
 set out [open $reports/route_hold.rpt w]
 puts $out [format "%-56s %8s %8s %s" endpoint hold setup action]
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
+set locked [lock_placed_cells $block]
 global_route -start_incremental
 dict for {name slack} $fast_endpoints {
   set pin [get_pins [string map {[ \\[ ] \\]} $name]]
@@ -60,23 +55,9 @@ close $out
 # LEGALIZE AND ROUTE
 # Only the new buffers move. The nets they split lose their wires, so that
 # both halves are routed again.
-remove_fillers
 detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-foreach net [$block getNets] {
-  if {[string match route_hold_* [$net getName]]} {
-    foreach iterm [$net getITerms] {
-      foreach term [[$iterm getInst] getITerms] {
-        set touched [$term getNet]
-        if {$touched ne "NULL" && ![$touched isSpecial] && [$touched getWire] ne "NULL"} {
-          odb::dbWire_destroy [$touched getWire]
-        }
-      }
-    }
-  }
-}
+release_cells $locked
+unroute_buffered_nets $block route_hold_*
 global_route -end_incremental -congestion_report_file $reports/route_hold_congestion.rpt
 detailed_route -output_drc $reports/route_hold_drc.rpt -verbose 1
 
