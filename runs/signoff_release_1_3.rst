@@ -11,6 +11,10 @@ its own. Run r11 (3d58767) was the same build without the two back-pressure
 jobs of the run record Engine mutants: jobs for the stream survivors and the cell table's
 class for the engine's routed hold buffers. Its routed DEFs are
 byte-identical to r12's, so its layout figures are r12's as well.
+Commit 3b276ad, after the release, shares the routed ECO's cell locking and
+unrouting between the engine's routed hold stage and the top's ECO. The
+engine's stage and the top's flow were run again on copies of r12's
+databases with it, and both final DEFs are byte-identical to r12's.
 
 Verdicts as printed::
 

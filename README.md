@@ -34,7 +34,7 @@ passes.
 Targets of release 1.3, against release 1.1 (r7) and release 1.2 (r8, ECO
 levels). Bold marks a miss; the record gives each miss's cause.
 
-| target | r7 | r8 | r12 |
+| target | r7, 40d2776 | r8, 5e3038c and 208e6b4 | r12, 4cbf9af |
 |---|---|---|---|
 | random repeat jobs over the step-cost bound, of 900 / 7,200 | 29 / 215 | 2 / 39 | 0 / **6** |
 | random jobs slower than release 1.1, of 8,100 | | 52 | **11** |
@@ -75,6 +75,10 @@ Paths through the register files and backtrace memories, power and IR drop
 rest on the memories' typical-only views and are estimates, as are the PLL's
 figures, which the analog team has yet to confirm. The missed release targets
 stand in `signoff/pending` under `target_*` with their causes.
+
+Commit 3b276ad, after the release, moved code that the engine's routed hold
+stage and the top's ECO shared into `flow/routed_eco.tcl`; rebuilt from r12's
+databases, both final DEFs stayed byte-identical to r12's.
 
 Release 1.2 is rebuilt from its commit with
 `git checkout 208e6b4 && make -k signoff`. The ECO levels (`engine_eco`,
