@@ -2,15 +2,23 @@ if {![info exists reset_bound]} {
     set reset_bound 909
 }
 # DOMAIN RESETS
-# A reset of either side of a crossing clears both sides, so each domain's synchronized reset
-# reaches the reset_sync on the far side, which asserts at once and releases through two flops
-# of its own clock. The bypass of reset_sync also joins them in its gates, and in shift it is
-# the path itself. Each path from a domain's reset into another clock is bounded by one core
-# period (reset_bound), which is the shift period in shift mode because the reset bypass
-# then leads to the ports, and the bench resets each domain alone in mid-traffic.
-set_max_delay -ignore_clock_latency -from [get_cells u_core_reset.stage2*] -to [get_clocks {fabric_clk ring_clk}] $reset_bound
+# A reset of either side of a crossing clears both sides. The port side of each crossing takes
+# the core reset through a reset_sync and two more flops of its own clock, so the bound only
+# sets the edge at which it closes. One period of the port clock keeps that the second or
+# third edge after the assertion (reset_bound, 909 ps, under the fabric clock's 1 ns). The
+# inner side takes the other domains' resets through a reset_sync that asserts at once, and
+# must stop before the port side clears its pointers on its next edge. In shift the bound is
+# the shift period, and the bench resets each domain alone in mid-traffic.
+set_max_delay -ignore_clock_latency -from [get_cells u_core_reset.stage2*] -to [get_clocks fabric_clk] $reset_bound
 # Released through the far side's two flops, so removal and hold need no check.
-set_false_path -hold -from [get_cells u_core_reset.stage2*] -to [get_clocks {fabric_clk ring_clk}]
+set_false_path -hold -from [get_cells u_core_reset.stage2*] -to [get_clocks fabric_clk]
+# The core reset port itself reaches the fabric sides through u_core_reset's bypass gate, and
+# takes the same bound there in place of the reset ports' 5 ns.
+set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] -to [get_clocks fabric_clk] $reset_bound
+# Core reset into the ring side of the ring node and of each engine's ring stop.
+set_max_delay -ignore_clock_latency -from [get_cells u_core_reset.stage2*] -to [get_clocks ring_clk] 10000
+# Released through the far side's two flops, so removal and hold need no check.
+set_false_path -hold -from [get_cells u_core_reset.stage2*] -to [get_clocks ring_clk]
 # Fabric reset into the core side of both FIFOs, as above.
 set_max_delay -ignore_clock_latency -from [get_cells u_fabric_reset.stage2*] -to [get_clocks {core_clk* ref_clk ring_clk}] $reset_bound
 # Released through the far side's two flops, so removal and hold need no check.
@@ -34,18 +42,24 @@ set_max_delay -ignore_clock_latency -from [get_cells $fifo.rd_gray*] -to [get_ce
 # The synchronizer's second flop resolves metastability, so its input needs no hold check.
 set_false_path -hold -from [get_cells $fifo.rd_gray*] -to [get_cells $fifo.u_rd_gray_sync.stage1*]
 
-# FIFO entries are written a fabric cycle before the write pointer that covers them, and the
-# core reads them only after that pointer has passed its synchronizer. One core period keeps
-# them ahead of the pointer, and the bench's back-pressure runs check every word. The bound
-# stops at the core clocks, so the scan path from an entry keeps its own checks.
+# An entry and the write pointer that covers it change on the same fabric edge. The core reads
+# the entry at least two core edges after the pointer reaches its synchronizer's first flop, so
+# the pointer's own bound of one core period keeps the entry settled before it is read. The
+# bench's back-pressure runs check every word. The bound stops at the core clocks, so the scan
+# path from an entry keeps its own checks.
 set_max_delay -ignore_clock_latency -from [get_cells $fifo.g_entry*.entry*] -to [get_clocks {core_clk* ref_clk}] 909
 # An entry stays unchanged until the returned read pointer frees it, so hold does not apply.
 set_false_path -hold -from [get_cells $fifo.g_entry*.entry*] -to [get_clocks {core_clk* ref_clk}]
 
-# The fabric side's reset, as it reaches the core side's reset_sync.
-set_max_delay -ignore_clock_latency -from [get_cells $fifo.u_wr_remote.stage2*] -to [get_clocks {core_clk* ref_clk}] $reset_bound
+# The fabric side's down flag into the core side's reset_sync, as the fabric reset.
+set_max_delay -ignore_clock_latency -from [get_cells $fifo.g_port_write.u_reset.port_down*] -to [get_clocks {core_clk* ref_clk}] $reset_bound
 # Released through the core side's two flops, so removal and hold need no check.
-set_false_path -hold -from [get_cells $fifo.u_wr_remote.stage2*] -to [get_clocks {core_clk* ref_clk}]
+set_false_path -hold -from [get_cells $fifo.g_port_write.u_reset.port_down*] -to [get_clocks {core_clk* ref_clk}]
+
+# The core side's report of its cleared pointer into the fabric synchronizer.
+set_max_delay -ignore_clock_latency -from [get_cells $fifo.g_port_write.u_reset.inner_held*] -to [get_cells $fifo.g_port_write.u_reset.u_held_sync.stage1*] 909
+# The synchronizer's second flop resolves metastability, so its input needs no hold check.
+set_false_path -hold -from [get_cells $fifo.g_port_write.u_reset.inner_held*] -to [get_cells $fifo.g_port_write.u_reset.u_held_sync.stage1*]
 
 # RESULT FIFO
 set fifo u_result_path.u_fifo
@@ -60,15 +74,20 @@ set_max_delay -ignore_clock_latency -from [get_cells $fifo.rd_gray*] -to [get_ce
 # The synchronizer's second flop resolves metastability, so its input needs no hold check.
 set_false_path -hold -from [get_cells $fifo.rd_gray*] -to [get_cells $fifo.u_rd_gray_sync.stage1*]
 
-# FIFO entries, written a core cycle ahead of their pointer and read as in the job FIFO.
+# FIFO entries, written on the core edge that moves their pointer and read as in the job FIFO.
 set_max_delay -ignore_clock_latency -from [get_cells $fifo.g_entry*.entry*] -to [get_clocks fabric_clk] 909
 # An entry stays unchanged until the returned read pointer frees it, so hold does not apply.
 set_false_path -hold -from [get_cells $fifo.g_entry*.entry*] -to [get_clocks fabric_clk]
 
-# The core side's reset, as it reaches the fabric side's reset_sync.
-set_max_delay -ignore_clock_latency -from [get_cells $fifo.u_wr_remote.stage2*] -to [get_clocks fabric_clk] $reset_bound
-# Released through the fabric side's two flops, so removal and hold need no check.
-set_false_path -hold -from [get_cells $fifo.u_wr_remote.stage2*] -to [get_clocks fabric_clk]
+# The fabric side's down flag into the core side's reset_sync, as in the job FIFO.
+set_max_delay -ignore_clock_latency -from [get_cells $fifo.g_port_read.u_reset.port_down*] -to [get_clocks {core_clk* ref_clk}] $reset_bound
+# Released through the core side's two flops, so removal and hold need no check.
+set_false_path -hold -from [get_cells $fifo.g_port_read.u_reset.port_down*] -to [get_clocks {core_clk* ref_clk}]
+
+# The core side's report of its cleared pointer into the fabric synchronizer.
+set_max_delay -ignore_clock_latency -from [get_cells $fifo.g_port_read.u_reset.inner_held*] -to [get_cells $fifo.g_port_read.u_reset.u_held_sync.stage1*] 909
+# The synchronizer's second flop resolves metastability, so its input needs no hold check.
+set_false_path -hold -from [get_cells $fifo.g_port_read.u_reset.inner_held*] -to [get_cells $fifo.g_port_read.u_reset.u_held_sync.stage1*]
 
 # RING NODE
 set node u_ring_top
@@ -96,10 +115,15 @@ set_max_delay -ignore_clock_latency -from [get_cells $handshake.held_value*] -to
 # The value is held until the next request, so it never changes at the capturing edge.
 set_false_path -hold -from [get_cells $handshake.held_value*] -to [get_cells $node.rsp_data*]
 
-# The ring side's reset, as it reaches the core side's reset_sync.
-set_max_delay -ignore_clock_latency -from [get_cells $handshake.u_src_remote.stage2*] -to [get_clocks {core_clk* ref_clk}] $reset_bound
+# The ring side's down flag into the core side's reset_sync, as the ring reset.
+set_max_delay -ignore_clock_latency -from [get_cells $handshake.u_reset.port_down*] -to [get_clocks {core_clk* ref_clk}] $reset_bound
 # Released through the core side's two flops, so removal and hold need no check.
-set_false_path -hold -from [get_cells $handshake.u_src_remote.stage2*] -to [get_clocks {core_clk* ref_clk}]
+set_false_path -hold -from [get_cells $handshake.u_reset.port_down*] -to [get_clocks {core_clk* ref_clk}]
+
+# The core side's report of its cleared toggles into the ring synchronizer.
+set_max_delay -ignore_clock_latency -from [get_cells $handshake.u_reset.inner_held*] -to [get_cells $handshake.u_reset.u_held_sync.stage1*] 909
+# The synchronizer's second flop resolves metastability, so its input needs no hold check.
+set_false_path -hold -from [get_cells $handshake.u_reset.inner_held*] -to [get_cells $handshake.u_reset.u_held_sync.stage1*]
 
 # PLL status (lock, mux selection, PLL reset and core reset) is four independent levels, each
 # with its own two flops in the ring domain, so one ring period bounds them.
@@ -139,9 +163,12 @@ set_max_delay -ignore_clock_latency -from [get_cells $control.clear_pll*] -to [g
 set_false_path -hold -from [get_cells $control.clear_pll*] -to [get_cells [list $mux.u_pll_request_sync.stage* $mux.pll_enable*]]
 
 # The core reset hold reaches u_core_reset and, through the bypass gates of each reset_sync,
-# the core and the far sides of its crossings. The bypass is closed outside test, and the
-# hold is released only after the mux has moved to the PLL.
-set_max_delay -ignore_clock_latency -from [get_cells $control.core_held*] -to [get_clocks {core_clk* fabric_clk ring_clk}] $reset_bound
+# the core and the port sides' reset_syncs of its crossings, as the core reset does. The
+# bypass is closed outside test, and the hold is released only after the mux has moved to
+# the PLL.
+set_max_delay -ignore_clock_latency -from [get_cells $control.core_held*] -to [get_clocks {core_clk* fabric_clk}] $reset_bound
+# The ring sides, as the core reset.
+set_max_delay -ignore_clock_latency -from [get_cells $control.core_held*] -to [get_clocks ring_clk] 10000
 # Released through u_core_reset's two flops, so removal and hold need no check.
 set_false_path -hold -from [get_cells $control.core_held*] -to [get_clocks {core_clk* fabric_clk ring_clk}]
 

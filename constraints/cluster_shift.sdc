@@ -72,7 +72,7 @@ set_output_delay {*}[at_mean_arrival ref_clk] -min 0 $ref_outputs
 # RESET PORTS
 # The resets stay released while a chain shifts: every scan flop takes its reset through its
 # D input, which scan_en deselects, and the tester resets the design only between shifts, as
-# the scan shift simulation does. test_mode would otherwise pass each reset port straight to
+# the scan shift simulation does. test_mode would otherwise pass fabric_rst_n straight to
 # job_ready and res_valid, a port-to-port path that two 60% budgets can never meet.
 set_case_analysis 1 [get_ports {core_rst_n fabric_rst_n ring_rst_n}]
 

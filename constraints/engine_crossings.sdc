@@ -32,17 +32,21 @@ set_max_delay -ignore_clock_latency -from [get_cells $handshake.held_value*] -to
 set_false_path -hold -from [get_cells $handshake.held_value*] -to [get_cells $stop.rsp_data*]
 
 # RESETS
-# Either reset clears both sides of the handshake through reset_sync, which asserts at once
-# and releases through two flops of its own clock. Each path is bounded by one period of the
-# launching clock, and the bench resets each domain alone in mid-traffic. The core reset
-# comes from a port, so its bound is the mode's core period (reset_bound).
-set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] -to [get_cells $handshake.u_src_remote.stage*] $reset_bound
+# Either reset clears both sides of the handshake. The ring side takes the core reset through a
+# reset_sync and two more flops of ring_clk, so the bound only sets the ring edge at which a
+# read in flight fails. One ring period keeps that the second or third edge after the reset.
+set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] -to [get_cells $handshake.u_reset.u_inner_reset.stage*] 10000
 # Released through the ring side's two flops, so removal needs no check.
-set_false_path -hold -from [get_ports core_rst_n] -to [get_cells $handshake.u_src_remote.stage*]
-# The ring side's copy of the core reset into the core side's reset_sync, as above.
-set_max_delay -ignore_clock_latency -from [get_cells $handshake.u_src_remote.stage2*] -to [get_cells $handshake.u_dst_remote.stage*] 10000
+set_false_path -hold -from [get_ports core_rst_n] -to [get_cells $handshake.u_reset.u_inner_reset.stage*]
+# The ring side's down flag into the core side's reset_sync. The ring side clears its toggles
+# one ring edge after the flag rises, so one ring period bounds it.
+set_max_delay -ignore_clock_latency -from [get_cells $handshake.u_reset.port_down*] -to [get_cells $handshake.u_reset.u_port_reset.stage*] 10000
 # Released through the core side's two flops, so removal needs no check.
-set_false_path -hold -from [get_cells $handshake.u_src_remote.stage2*] -to [get_cells $handshake.u_dst_remote.stage*]
+set_false_path -hold -from [get_cells $handshake.u_reset.port_down*] -to [get_cells $handshake.u_reset.u_port_reset.stage*]
+# The core side's report of its cleared toggles into the ring synchronizer.
+set_max_delay -ignore_clock_latency -from [get_cells $handshake.u_reset.inner_held*] -to [get_cells $handshake.u_reset.u_held_sync.stage1*] 909
+# The synchronizer's second flop resolves metastability, so its input needs no hold check.
+set_false_path -hold -from [get_cells $handshake.u_reset.inner_held*] -to [get_cells $handshake.u_reset.u_held_sync.stage1*]
 
 # RING RESET
 # ring_rst_n comes from the top's ring reset register, which the top bounds to these clears
@@ -54,8 +58,8 @@ set_false_path -hold -from [get_cells $handshake.u_src_remote.stage2*] -to [get_
 set ring_reset_outside 809
 if {$prefix eq ""} {
     set ring_reset_arrival [expr {[mean_clock_arrival ring_clk SS] + $ring_budget}]
-    set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_cells $handshake.u_dst_remote.stage*] \
+    set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_cells $handshake.u_reset.u_port_reset.stage*] \
         [expr {$ring_reset_arrival + $reset_bound - $ring_reset_outside}]
     # Released through the core side's two flops, so removal needs no check.
-    set_false_path -hold -from [get_ports ring_rst_n] -to [get_cells $handshake.u_dst_remote.stage*]
+    set_false_path -hold -from [get_ports ring_rst_n] -to [get_cells $handshake.u_reset.u_port_reset.stage*]
 }

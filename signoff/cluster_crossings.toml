@@ -96,35 +96,47 @@ from = ["ring_rst_n"]
 to = ["u_ring_reset.stage*"]
 reason = "ring reset, asserted at once and released through the two flops of u_ring_reset"
 
-# Either reset of a crossing clears both of its sides. The far side's reset_sync asserts at
-# once and is released through two flops of its own clock, after the near side.
+# Either reset of a crossing clears both of its sides. The port side takes the inner side's
+# reset through a reset_sync and two flops of its own clock. The inner side takes the port
+# side's reset and its down flag through a reset_sync and reports back through two flops.
 [[crossing]]
 scheme = "reset"
-from = ["u_core_reset.stage2", "u_fabric_reset.stage2", "u_job_ingress.u_fifo.u_wr_remote.stage2"]
-to = ["u_job_ingress.u_fifo.u_wr_remote.stage*", "u_job_ingress.u_fifo.u_rd_remote.stage*"]
-reason = "job FIFO. The core reset enters the fabric side through u_wr_remote, and the fabric reset, together with u_wr_remote's copy of the core reset, enters the core side through u_rd_remote"
+from = ["u_core_reset.stage2"]
+to = ["u_job_ingress.u_fifo.g_port_write.u_reset.u_inner_reset.stage*", "u_result_path.u_fifo.g_port_read.u_reset.u_inner_reset.stage*", "u_ring_top.u_handshake.u_reset.u_inner_reset.stage*"]
+reason = "core reset into the port side of the job FIFO, the result FIFO and the ring handshake. Each reset_sync asserts at once and is followed by two plain flops, u_inner_sync, so the ports change only on their own clock's edges"
 
 [[crossing]]
 scheme = "reset"
-from = ["u_core_reset.stage2", "u_fabric_reset.stage2", "u_result_path.u_fifo.u_wr_remote.stage2"]
-to = ["u_result_path.u_fifo.u_wr_remote.stage*", "u_result_path.u_fifo.u_rd_remote.stage*"]
-reason = "result FIFO. The fabric reset enters the core side through u_wr_remote, and the core reset, together with u_wr_remote's copy of the fabric reset, enters the fabric side through u_rd_remote"
+from = ["u_fabric_reset.stage2", "u_job_ingress.u_fifo.g_port_write.u_reset.port_down"]
+to = ["u_job_ingress.u_fifo.g_port_write.u_reset.u_port_reset.stage*"]
+reason = "job FIFO. The fabric reset and the fabric side's down flag clear the core side's reset_sync at once, and its two flops release it"
 
 [[crossing]]
 scheme = "reset"
-from = ["u_core_reset.stage2", "u_ring_reset.stage2", "u_ring_top.u_handshake.u_src_remote.stage2"]
-to = ["u_ring_top.u_handshake.u_src_remote.stage*", "u_ring_top.u_handshake.u_dst_remote.stage*"]
-reason = "ring handshake. The core reset enters the ring side through u_src_remote, and the ring reset, together with u_src_remote's copy of the core reset, enters the core side through u_dst_remote"
+from = ["u_fabric_reset.stage2", "u_result_path.u_fifo.g_port_read.u_reset.port_down"]
+to = ["u_result_path.u_fifo.g_port_read.u_reset.u_port_reset.stage*"]
+reason = "result FIFO. The fabric reset and the fabric side's down flag clear the core side's reset_sync at once, and its two flops release it"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ring_reset.stage2", "u_ring_top.u_handshake.u_reset.port_down"]
+to = ["u_ring_top.u_handshake.u_reset.u_port_reset.stage*"]
+reason = "ring handshake. The ring reset and the ring side's down flag clear the core side's reset_sync at once, and its two flops release it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_job_ingress.u_fifo.g_port_write.u_reset.inner_held", "u_result_path.u_fifo.g_port_read.u_reset.inner_held", "u_ring_top.u_handshake.u_reset.inner_held"]
+reason = "the inner side's report that its crossing state is cleared, a level, into the two-flop synchronizer u_held_sync of the port side"
 
 # ENGINE RESET PINS
 [[crossing]]
 scheme = "other"
 from = ["u_core_reset.stage2"]
 to = ["u_engine*.core_rst_n"]
-reason = "the engines' core_rst_n is the top's core_reset_n from u_core_reset, already synchronized to core_clk. Inside the engine it resets the core flops synchronously and reaches the ring side only through the engine's own u_src_remote, which passes the engine's crossings check. The core_reset run resets the core and every engine in mid-traffic"
+reason = "the engines' core_rst_n is the top's core_reset_n from u_core_reset, already synchronized to core_clk. Inside the engine it resets the core flops synchronously and reaches the ring side only through the engine's own handshake reset link, which passes the engine's crossings check. The core_reset run resets the core and every engine in mid-traffic"
 
 [[crossing]]
 scheme = "other"
 from = ["u_ring_reset.stage2"]
 to = ["u_engine*.ring_rst_n"]
-reason = "the engines' ring_rst_n is the top's ring_reset_n from u_ring_reset, already synchronized to ring_clk. Inside the engine it resets the ring node synchronously and reaches the core side only through the engine's own u_dst_remote, which passes the engine's crossings check. The ring_reset run resets every ring node during ring traffic"
+reason = "the engines' ring_rst_n is the top's ring_reset_n from u_ring_reset, already synchronized to ring_clk. Inside the engine it resets the ring node synchronously and reaches the core side only through the engine's own handshake reset link, which passes the engine's crossings check. The ring_reset run resets every ring node during ring traffic"

@@ -72,16 +72,16 @@ reason = "read data written by the core side before its acknowledge toggle and h
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_ring_stop.u_handshake.u_src_remote.stage1", "u_ring_stop.u_handshake.u_src_remote.stage2"]
-reason = "core reset, asserted at once and released through a synchronizer on ring_clk"
+to = ["u_ring_stop.u_handshake.u_reset.u_inner_reset.stage1", "u_ring_stop.u_handshake.u_reset.u_inner_reset.stage2"]
+reason = "core reset, asserted at once into a reset_sync on ring_clk, which two plain flops (u_inner_sync) follow before any ring-side logic"
 
 [[crossing]]
 scheme = "reset"
-from = ["ring_rst_n"]
-to = ["u_ring_stop.u_handshake.u_dst_remote.stage1", "u_ring_stop.u_handshake.u_dst_remote.stage2"]
-reason = "ring reset, asserted at once and released through a synchronizer on core_clk"
+from = ["ring_rst_n", "u_ring_stop.u_handshake.u_reset.port_down"]
+to = ["u_ring_stop.u_handshake.u_reset.u_port_reset.stage1", "u_ring_stop.u_handshake.u_reset.u_port_reset.stage2"]
+reason = "ring reset and the ring side's down flag, asserted at once into a reset_sync on core_clk"
 
 [[crossing]]
-scheme = "reset"
-from = ["u_ring_stop.u_handshake.u_src_remote.stage2"]
-reason = "the synchronized core reset, which clears the ring side of the handshake"
+scheme = "synchroniser"
+from = ["u_ring_stop.u_handshake.u_reset.inner_held"]
+reason = "the core side's report that its toggles are cleared, a level, into the two-flop synchronizer u_held_sync on ring_clk"

@@ -3,7 +3,6 @@ source [file join [file dirname [info script]] setup.tcl]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # GLOBAL PLACEMENT
-tighten_reset_hold
 global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
 
 # SCAN FLOPS BY DOMAIN

@@ -57,7 +57,6 @@ add_clock_spare $block ref_clk ref_clk DFFHQNx2_ASAP7_75t_L
 set revision_ties [revision_tie_pairs $block]
 
 # REPAIR
-tighten_reset_hold
 estimate_parasitics -placement
 repair_design
 

@@ -119,11 +119,8 @@ while {[llength $pending]} {
 }
 
 # CRITICAL PINS
-# The test bypass chains the synchronizers into the paths from clock_ctrl's
-# reset hold to job_ready and res_valid, which have the least setup slack of
-# any reset path. Pins that close to their bound get a buffer of their own
-# beside the driver, whose net and repeaters stay open to repair, and the
-# tree takes the rest.
+# Pins that close to their bound get a buffer of their own beside the driver,
+# whose net and repeaters stay open to repair, and the tree takes the rest.
 estimate_parasitics -placement
 set critical [dict create]
 dict for {name network} $networks {
@@ -144,7 +141,7 @@ foreach root $roots {
 }
 proc leads_on {pin} {
   set cell [get_full_name [get_cells -of_objects $pin]]
-  return [expr {[dict exists $::starts $cell] || [regexp {(_reset|_remote)\.stage[12]} $cell]}]
+  return [expr {[dict exists $::starts $cell] || [regexp {_reset\.stage[12]} $cell]}]
 }
 
 # GROUPS

@@ -60,17 +60,6 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* *_ASAP7_75t_SL}
 # gives 2.3 times the delay of BUFx2 for 1.4 times its area.
 set hold_delay_cells {HB*xp67_ASAP7_75t_R}
 
-# The reset hold from clock_ctrl reaches job_ready and res_valid across the
-# die, from the west strip to the south edge through two reset bypass gates,
-# and its 909 ps bound leaves 459 ps after the ports' output delay. The
-# placement stages time it 40 ps tighter, so that placement keeps its cells
-# close. Left to the repairs on the global routes, it missed by 33 ps there,
-# and their last step then resized and buffered cells all over the die.
-proc tighten_reset_hold {} {
-  set_max_delay -ignore_clock_latency -from [get_cells u_clock_ctrl.core_held*] \
-    -to [get_ports {job_ready res_valid}] 869
-}
-
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

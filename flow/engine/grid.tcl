@@ -17,9 +17,10 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # MACRO GRIDS
 # The memories' supply pins are horizontal M4 stripes, so each macro gets its
-# own M5 straps, tied down to M4 and up to the core grid's M6. At 8 mW a
-# macro, the vias from M6 down to these straps carried most of the drop, so
-# the straps stand at 1.08 um, twice as dense as the core's.
+# own M5 straps, tied down to M4 and up to the core grid's M6. Each register
+# file draws 2 mW, and the four wavefront macros side by side draw 8 mW. The
+# vias from M6 down to these straps carried most of the drop, so the straps
+# stand at 1.08 um, twice as dense as the core's.
 define_pdn_grid -name memories -voltage_domains CORE -macro \
   -cells {fakeregfile_64x64 fakeregfile_128x64} -halo {0 0 0 0}
 add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 1.0

@@ -32,25 +32,6 @@ foreach bterm [$block getBTerms] {
   set_dont_touch [get_name $buffer]
 }
 
-# RING-SIDE RESET SYNCHRONIZER
-# The two flops that carry core_rst_n to the ring side have one core period
-# from the port, less its 545 ps input budget and their recovery time. Behind
-# the input buffer and the core's reset tree they lost up to 100 ps of that,
-# so their clear pins take the port's own net.
-set reset_net [[$block findBTerm core_rst_n] getNet]
-set moved 0
-foreach inst [$block getInsts] {
-  if {[string match {u_ring_stop.u_handshake.u_src_remote.stage*} [$inst getName]]} {
-    set pin [$inst findITerm RESETN]
-    $pin disconnect
-    $pin connect $reset_net
-    incr moved
-  }
-}
-if {$moved != 2} {
-  error "found $moved clear pins of the ring-side reset synchronizer, expected 2"
-}
-
 # REVISION TIE CELLS
 hold_revision_ties $block
 

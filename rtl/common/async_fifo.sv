@@ -1,7 +1,8 @@
 // Asynchronous FIFO with Gray-coded pointers and a flop array written through clock gates.
 module async_fifo #(
-  parameter int WIDTH     = 64,
-  parameter int ADDR_BITS = 2
+  parameter int WIDTH      = 64,
+  parameter int ADDR_BITS  = 2,
+  parameter bit PORT_WRITE = 1'b1   // the write side faces a port, else the read side
 ) (
   input  logic                 test_mode,
   input  logic                 scan_en,
@@ -10,7 +11,7 @@ module async_fifo #(
   input  logic                 wr_rst_n,    // synchronized to wr_clk
   input  logic                 wr_push,     // only while wr_count has room
   input  logic [WIDTH-1:0]     wr_data,
-  output logic                 wr_up,       // both sides out of reset, falls at once with either reset
+  output logic                 wr_up,       // both sides out of reset
   output logic [ADDR_BITS:0]   wr_count,    // entries held, as seen from wr_clk
 
   input  logic                 rd_clk,
@@ -18,17 +19,14 @@ module async_fifo #(
   input  logic                 rd_pop,
   output logic                 rd_valid,
   output logic [WIDTH-1:0]     rd_data,
-  output logic                 rd_up        // both sides out of reset, falls at once with either reset
+  output logic                 rd_up        // both sides out of reset
 );
 
   localparam int DEPTH = 1 << ADDR_BITS;
 
-  logic                 wr_remote_n;
-  logic                 wr_side_rst_n;
-  logic                 rd_remote_n;
-  logic                 rd_side_rst_n;
-  logic                 wr_running;
-  logic                 rd_running;
+  logic                 wr_clear;
+  logic                 wr_take;
+  logic                 rd_clear;
   logic [ADDR_BITS:0]   wr_binary;
   logic [ADDR_BITS:0]   wr_binary_next;
   logic [ADDR_BITS:0]   wr_gray;
@@ -42,49 +40,53 @@ module async_fifo #(
   logic [DEPTH-1:0]     entry_clk;
 
   // CROSSING RESETS
-  // Either reset clears both pointers. The read side is released after the write side,
-  // so its synchronizer already holds the cleared write pointer.
-  reset_sync u_wr_remote (
-    .clk       (wr_clk),
-    .arst_n    (rd_rst_n),
-    .test_mode (test_mode),
-    .rst_n     (wr_remote_n)
-  );
-
-  assign wr_side_rst_n = wr_rst_n && wr_remote_n;
-
-  reset_sync u_rd_remote (
-    .clk       (rd_clk),
-    .arst_n    (wr_side_rst_n),
-    .test_mode (test_mode),
-    .rst_n     (rd_remote_n)
-  );
-
-  assign rd_side_rst_n = rd_rst_n && rd_remote_n;
-
-  // WRITE POINTER
-  assign wr_binary_next = wr_binary + {{ADDR_BITS{1'b0}}, wr_push};
-
-  always_ff @(posedge wr_clk) begin
-    if (!wr_side_rst_n) begin
-      wr_binary  <= '0;
-      wr_gray    <= '0;
-      wr_running <= 1'b0;
-    end else begin
-      wr_binary  <= wr_binary_next;
-      wr_gray    <= wr_binary_next ^ (wr_binary_next >> 1);
-      wr_running <= 1'b1;
-    end
+  // The port side closes and clears only on its own clock edges. The other side stops at once
+  // and clears its pointer only while the port side is down.
+  if (PORT_WRITE) begin : g_port_write
+    crossing_reset u_reset (
+      .test_mode   (test_mode),
+      .port_clk    (wr_clk),
+      .port_rst_n  (wr_rst_n),
+      .port_down   (wr_clear),
+      .port_up     (wr_up),
+      .inner_clk   (rd_clk),
+      .inner_rst_n (rd_rst_n),
+      .inner_clear (rd_clear),
+      .inner_up    (rd_up)
+    );
+  end else begin : g_port_read
+    crossing_reset u_reset (
+      .test_mode   (test_mode),
+      .port_clk    (rd_clk),
+      .port_rst_n  (rd_rst_n),
+      .port_down   (rd_clear),
+      .port_up     (rd_up),
+      .inner_clk   (wr_clk),
+      .inner_rst_n (wr_rst_n),
+      .inner_clear (wr_clear),
+      .inner_up    (wr_up)
+    );
   end
 
-  // The status drops with the reset itself, so the ports close in the cycle the reset arrives.
-  assign wr_up = wr_running && wr_side_rst_n;
+  // WRITE POINTER
+  assign wr_take = wr_push && wr_up;
+  assign wr_binary_next = wr_binary + {{ADDR_BITS{1'b0}}, wr_take};
+
+  always_ff @(posedge wr_clk) begin
+    if (wr_clear) begin
+      wr_binary <= '0;
+      wr_gray   <= '0;
+    end else begin
+      wr_binary <= wr_binary_next;
+      wr_gray   <= wr_binary_next ^ (wr_binary_next >> 1);
+    end
+  end
 
   // STORAGE
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     icg u_gate (
       .clk         (wr_clk),
-      .enable      (wr_push && (wr_binary[ADDR_BITS-1:0] == i[ADDR_BITS-1:0])),
+      .enable      (wr_take && (wr_binary[ADDR_BITS-1:0] == i[ADDR_BITS-1:0])),
       .test_enable (scan_en),
       .gclk        (entry_clk[i])
     );
@@ -109,18 +111,14 @@ module async_fifo #(
   assign rd_binary_next = rd_binary + {{ADDR_BITS{1'b0}}, rd_pop && rd_valid};
 
   always_ff @(posedge rd_clk) begin
-    if (!rd_side_rst_n) begin
-      rd_binary  <= '0;
-      rd_gray    <= '0;
-      rd_running <= 1'b0;
+    if (rd_clear) begin
+      rd_binary <= '0;
+      rd_gray   <= '0;
     end else begin
-      rd_binary  <= rd_binary_next;
-      rd_gray    <= rd_binary_next ^ (rd_binary_next >> 1);
-      rd_running <= 1'b1;
+      rd_binary <= rd_binary_next;
+      rd_gray   <= rd_binary_next ^ (rd_binary_next >> 1);
     end
   end
-
-  assign rd_up = rd_running && rd_side_rst_n;
 
   assign rd_data = memory[rd_binary[ADDR_BITS-1:0]];
 

@@ -20,11 +20,10 @@ module toggle_handshake #(
   input  logic [2**SELECT_BITS-1:0][DATA_BITS-1:0] dst_values
 );
 
-  logic                   src_remote_n;
-  logic                   src_side_rst_n;
-  logic                   dst_remote_n;
-  logic                   dst_side_rst_n;
-  logic                   src_ready;
+  logic                   src_clear;
+  logic                   src_up;
+  logic                   dst_clear;
+  logic                   dst_up;
   logic                   waiting;
   logic [SELECT_BITS-1:0] held_select;
   logic                   request_toggle;
@@ -37,52 +36,42 @@ module toggle_handshake #(
   logic                   ack_changed;
 
   // CROSSING RESETS
-  // Either reset clears both sides. The destination is released only after the source, so
-  // its synchronizer has flushed the source's reset value before the first compare.
-  reset_sync #(.TEST_BYPASS(TEST_BYPASS)) u_src_remote (
-    .clk       (src_clk),
-    .arst_n    (dst_rst_n),
-    .test_mode (test_mode),
-    .rst_n     (src_remote_n)
+  // The source side faces the ring port, so it learns of a destination reset only through its
+  // own flops. A read in flight fails when either side is reset before the acknowledge.
+  crossing_reset #(.TEST_BYPASS(TEST_BYPASS)) u_reset (
+    .test_mode   (test_mode),
+    .port_clk    (src_clk),
+    .port_rst_n  (src_rst_n),
+    .port_down   (src_clear),
+    .port_up     (src_up),
+    .inner_clk   (dst_clk),
+    .inner_rst_n (dst_rst_n),
+    .inner_clear (dst_clear),
+    .inner_up    (dst_up)
   );
-
-  assign src_side_rst_n = src_rst_n && src_remote_n;
-
-  reset_sync #(.TEST_BYPASS(TEST_BYPASS)) u_dst_remote (
-    .clk       (dst_clk),
-    .arst_n    (src_side_rst_n),
-    .test_mode (test_mode),
-    .rst_n     (dst_remote_n)
-  );
-
-  assign dst_side_rst_n = dst_rst_n && dst_remote_n;
 
   // SOURCE SIDE
-  // src_ready rises once both sides are out of reset. A read is refused until then, and one in
-  // flight fails if either side is reset before the acknowledge.
   sync_2ff #(.WIDTH(1)) u_ack_sync (
     .clk (src_clk),
     .d   (ack_toggle),
     .q   (ack_sync)
   );
 
-  assign src_start = src_request && src_ready;
+  assign src_start = src_request && src_up;
 
   always_ff @(posedge src_clk) begin
-    if (!src_side_rst_n) begin
+    if (src_clear) begin
       request_toggle <= 1'b0;
       ack_seen       <= 1'b0;
-      src_ready      <= 1'b0;
     end else begin
-      ack_seen  <= ack_sync;
-      src_ready <= 1'b1;
+      ack_seen <= ack_sync;
       if (src_start) begin
         request_toggle <= !request_toggle;
       end
     end
   end
 
-  assign ack_changed = src_side_rst_n && (ack_sync != ack_seen);
+  assign ack_changed = src_up && (ack_sync != ack_seen);
 
   always_ff @(posedge src_clk) begin
     if (!src_rst_n) begin
@@ -100,7 +89,7 @@ module toggle_handshake #(
   end
 
   assign src_done   = waiting && ack_changed;
-  assign src_failed = waiting && !ack_changed && !src_ready;
+  assign src_failed = waiting && !ack_changed && !src_up;
 
   // DESTINATION SIDE
   sync_2ff #(.WIDTH(1)) u_request_sync (
@@ -110,21 +99,22 @@ module toggle_handshake #(
   );
 
   always_ff @(posedge dst_clk) begin
-    if (!dst_side_rst_n) begin
+    if (dst_clear) begin
       request_seen <= 1'b0;
       ack_toggle   <= 1'b0;
-    end else begin
+    end else if (dst_up) begin
       request_seen <= request_sync;
       ack_toggle   <= request_sync;
     end
   end
 
-  assign dst_start = dst_side_rst_n && (request_sync != request_seen);
+  assign dst_start = dst_up && (request_sync != request_seen);
 
   // HELD VALUE
-  // Loaded on the edge that flips the acknowledge toggle, and held until the next read.
+  // Loaded on the edge that flips the acknowledge toggle, and held until the next read. A
+  // destination reset alone leaves it, because the source may still be taking it.
   always_ff @(posedge dst_clk) begin
-    if (!dst_rst_n) begin
+    if (dst_clear) begin
       held_value <= '0;
     end else if (dst_start) begin
       held_value <= dst_values[held_select];

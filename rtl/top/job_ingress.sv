@@ -49,7 +49,7 @@ module job_ingress (
 
   // READY
   // A beat is pushed the cycle after it is taken, so ready counts it and the one in the register.
-  // Ready also drops at once with either reset, so no beat is taken while the FIFO is in reset.
+  // A beat taken at the edge on which wr_up falls is dropped with the rest of its job.
   assign committed = {1'b0, wr_count} + {{(ADDR_BITS+1){1'b0}}, taken} + {{(ADDR_BITS+1){1'b0}}, accept};
 
   always_ff @(posedge fabric_clk) begin
@@ -64,8 +64,9 @@ module job_ingress (
 
   // FIFO
   async_fifo #(
-    .WIDTH     (256),
-    .ADDR_BITS (ADDR_BITS)
+    .WIDTH      (256),
+    .ADDR_BITS  (ADDR_BITS),
+    .PORT_WRITE (1'b1)
   ) u_fifo (
     .test_mode (test_mode),
     .scan_en   (scan_en),

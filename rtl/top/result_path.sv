@@ -154,8 +154,9 @@ module result_path (
 
   // FIFO
   async_fifo #(
-    .WIDTH     (65),
-    .ADDR_BITS (ADDR_BITS)
+    .WIDTH      (65),
+    .ADDR_BITS  (ADDR_BITS),
+    .PORT_WRITE (1'b0)
   ) u_fifo (
     .test_mode (test_mode),
     .scan_en   (scan_en),
