@@ -139,7 +139,13 @@ Resets
 ``core_rst_n``, ``fabric_rst_n`` and ``ring_rst_n`` are active low. Each is
 asserted asynchronously and released through a two-flop synchronizer of its
 own clock. The flops take their reset synchronously, so the clocks must run
-while a reset is asserted.
+while a reset is asserted. Any assertion of a reset acts in full, because its
+synchronizer clears at once and holds the reset for at least two edges of its
+clock after the release. The only lower limit on its length is the minimum
+pulse width of the synchronizer flop's clear (``RESETN`` of
+``DFFASRHQNx1_ASAP7_75t_L``), which the kit's Liberty gives as at most 33.0 ps
+at SS for transitions up to 20 ps and about the transition time itself for
+slower edges.
 
 - At power-on, all three resets are asserted together with every clock
   running. ``core_rst_n`` and ``ring_rst_n`` must overlap, because only
@@ -150,9 +156,16 @@ while a reset is asserted.
 - The host then starts the PLL over the ring by writing 0 to PLL control in
   ``ring_top``. The core stays in reset until the PLL has locked and the core
   clock has moved to it, so the job port opens only after that.
-- Any reset can later be asserted alone. Its effect on jobs, results and the
-  ring is given in Dungun-WFA cluster, section Resets, and at the ports in
-  Dungun-WFA ports and registers, section Resets at the ports.
+- Later, ``fabric_rst_n`` and ``ring_rst_n`` can each be asserted alone,
+  and ``core_rst_n`` only together with ``fabric_rst_n``. The effect of each
+  reset on jobs, results and the ring is given in Dungun-WFA cluster, section
+  Resets, and at the ports in Dungun-WFA ports and registers, section Resets
+  at the ports.
+- The host must know of every core reset, since nothing at the fabric ports
+  tells a port closed by one from back-pressure. PLL control is therefore
+  written only while both fabric ports are idle, whoever writes it, and a
+  loss of lock is a fault after which all three resets are asserted before
+  the cluster is used again.
 
 Test
 ----

@@ -399,7 +399,8 @@ Access rules
      - rw
      - ring
      - 11 (power-on)
-     - [5:0] multiplier of ``ref_clk``
+     - [5:0] multiplier of ``ref_clk``, 1 to 11. Values above 11 are
+       outside the timed range, and the PLL is assumed never to lock at 0.
    * - 0x03
      - PLL trim
      - rw
@@ -435,10 +436,10 @@ Access rules
 
 A write to PLL mult or PLL trim while PLL control bit 0 is 0 is refused with
 error = 1, and the register keeps its value. A write to PLL control that
-leaves bit 0 unchanged has no effect. The registers 0x01 to 0x03 take
-their reset values only while ``core_rst_n`` and ``ring_rst_n`` are both
-asserted. The PLL sequence that a write to PLL control starts is described
-in ``doc/plan.rst``.
+leaves bit 0 unchanged has no effect and replies with error = 0. The
+registers 0x01 to 0x03 take their reset values only while ``core_rst_n`` and
+``ring_rst_n`` are both asserted. The PLL sequence that a write to PLL
+control starts is described in ``doc/plan.rst``.
 
 The revision registers of both nodes read 0x00 in the base layout. Each
 metal-only ECO of a level sets the next value in that level's register
@@ -514,8 +515,8 @@ three counts of a job follow the cost rule in the plan, and the model's
 Resets at the ports
 ===================
 
-The effect of each reset on jobs and results is given in ``doc/plan.rst``.
-At the ports it shows as follows.
+The effect of each reset on jobs and results is given in Dungun-WFA cluster,
+section Resets. At the ports it shows as follows.
 
 .. list-table::
    :header-rows: 1
@@ -527,20 +528,36 @@ At the ports it shows as follows.
    * - job
      - ``job_ready`` is low while the fabric or the core domain is in reset.
      - The first beat taken is a header. A job offered in the first cycle
-       in which ``job_ready`` is high is taken.
+       in which ``job_ready`` is high is taken. After a fabric reset, every
+       job whose engine is busy with it (bit 0 of the engine's status
+       register) when ``fabric_rst_n`` falls is answered, unless an earlier
+       reset cut its load. Which of the other jobs taken before the reset
+       are answered is free.
    * - result
      - ``res_valid`` is low while the fabric or the core domain is in reset.
        A result partly sent before the reset is not completed.
-     - The next beat is a header. The host discards a result cut short.
+     - The next beat is a header, and every result sent after the reset is
+       whole.
    * - ring
-     - While the ring domain is in reset, flits on ``ring_in_data`` are
-       dropped and ``ring_out_valid`` is low.
+     - ``ring_out_valid`` is low from the second rising edge of ``ring_clk``
+       after ``ring_rst_n`` falls, and flits on ``ring_in_data`` are dropped
+       while the ring domain is in reset. The last flit sent before then can
+       be a flit A with no flit B. A node serves a request only if flit B
+       follows flit A in the next cycle, and passes on a lone flit A that is
+       not its own, so the host must also drop a flit A that is not followed
+       by flit B.
      - A request whose flit A is sampled at the fourth rising edge of
        ``ring_clk`` after ``ring_rst_n`` rises, or later, is served.
    * - ring, core registers
      - Accesses to the core registers (0x10 to 0x1F) reply with error = 1
        while the core is in reset (status bit 2).
      - An access sent after status bit 2 reads 0 is served.
+
+A fabric or core reset ends the hold of the beat on offer (the handshake rule
+under Cluster ports). The host drops the job that it was sending and the
+result that it was taking, and starts again at a header. The rules by which
+the host learns of every core reset are given in Integration notes, section
+Resets.
 
 After power-on the core stays in reset until the host releases the PLL, so
 the job port opens only after that.

@@ -332,9 +332,9 @@ it. The tail start is built as follows, with no new register.
   first window or a delayed window, is not a streamed window, and has at
   least one lane that fetches. Launching has stopped, no lane of the stream
   has windows left at the start of cycle p (before that cycle's fetch),
-  the hold is empty and no stream starts in cycle p. This is the condition
-  of ``stream_tail`` in release 1.1 without its terms for a delayed slot
-  and for an empty stage 4.
+  no word waits in the hold and no stream starts in cycle p. This is the
+  condition of ``stream_tail`` in release 1.1 without its terms for a
+  delayed slot and for an empty stage 4.
 - Form. The tail start is "at once" when the slot is a launched word's and
   stage 4 is empty (no launched word in stage 4 and no delayed window about
   to enter stage 5). It then injects the second window into stage 5 in
@@ -567,11 +567,12 @@ start in the same cycle yields to it. A stream started at a write-back or
 moved out of the hold is always in set 0.
 
 A started stream loads, for each lane whose window j matched in full, the
-number of windows left before its sequence end, ceil(R / W) - j. In every
-cycle in which no launched or delayed word is in stage 4, one set fetches a
-window into stage 5 at the end of the cycle: set 0 if one of its lanes has
-windows left and is not stopped by stage 8 in that cycle, or else set 1 on
-the same terms. The held word
+number of windows left before its sequence end, ceil(R / W) - j. A stream
+started by a write-back in cycle y fetches nothing in cycle y and can fetch
+from cycle y + 1. In every cycle in which no launched or delayed word is in
+stage 4, one set fetches a window into stage 5 at the end of the cycle: set
+0 if one of its lanes has windows left and is not stopped by stage 8 in that
+cycle, or else set 1 on the same terms. The held word
 is loaded at the end of the first cycle after its entry in which no lane of
 the stream will have windows left, so a word that enters the hold in the
 cycle in which the stream fetches its last window moves one cycle later. A
@@ -584,8 +585,10 @@ it is a launched word's first window or a delayed window, starts a tail
 stream in that cycle when no word waits in the hold. It loads set 0 if no
 lane of set 0 has windows left at the start of cycle p and no write-back
 starts or moves a word into set 0 in cycle p, or else set 1 if no lane of
-set 1 has. Every lane with a valid M offset takes part for a launched
-word, and every lane that matched window j - 1 in full for a delayed one.
+set 1 has. A word that moves out of the hold at the end of cycle p does not
+wait in the hold in cycle p, so a tail start in p loads set 1. Every lane
+with a valid M offset takes part for a launched word, and every lane that
+matched window j - 1 in full for a delayed one.
 A window in which no lane takes part starts nothing. When the set is set
 0, j = 1, stage 4 is empty and set 1 fetches nothing in cycle p, the
 second window enters stage 5 in cycle p + 1 and each lane has ceil(R / W)
@@ -702,7 +705,7 @@ its bound. The terms are derived as follows.
 A lane with window count m and window limit L = max(1, ceil(R / W)) holds
 min(m + 7, L) - n slots past its word's last window when 2 <= m < L. The
 fetch-ahead slots of a word are the largest such figure among its lanes,
-and 0 if there is none.
+or 0 if there is none or that figure is negative.
 
 The fetch-ahead term follows from streaming one word's windows back to back.
 An engine that spread a word's windows between launches could hide part of
@@ -843,10 +846,15 @@ launched by all engines (128 per step) over core cycles. Its window opens
 once every engine has launched a step and closes when the last job header is
 taken, while the job input is still full and every engine busy. The steps
 are read from the engines' step counters over the ring at both ends. The
-workload keeps the job input full, with 16 targets of 1,000 to 4,096 bases
-and queries with 2% edits. The cluster reaches 14.39 diagonals per cycle in
-the ``workload`` run of run r7, down from 14.92 with the former group route
-(run record Engine step cost: streamed extension windows).
+workload keeps the job input full with 16 jobs, which the vector generator
+draws from seed 4000. Each target has 1,000 to 4,096 random bases, and each
+job's penalties are one of the 18 legal sets, all equally likely. The query
+is the target with edits at 2% of its bases (at least one), each a
+substitution, a dropped base or an added random base with equal chance. A
+pair whose job would not end with status 0 is drawn again. The cluster
+reaches 14.39 diagonals per cycle in the ``workload`` run of run r7, down
+from 14.92 with the former group route (run record Engine step cost:
+streamed extension windows).
 Under the tail start of release 1.2 every workload job keeps its cycles in
 the model (71,742 in all), and the bench measures the same 14.39 with the
 patched RTL at both ECO levels. The second stream set keeps every workload
