@@ -526,7 +526,13 @@ section Resets. At the ports it shows as follows.
      - during the reset
      - after it
    * - job
-     - ``job_ready`` is low while the fabric or the core domain is in reset.
+     - ``job_ready`` falls at once with ``fabric_rst_n``. At a core reset it
+       falls just after a rising edge of ``fabric_clk`` and is low from the
+       second or third rising edge after ``core_rst_n`` falls, or after the
+       ``ref_clk`` edge at which ``clock_ctrl`` sets its core reset hold
+       (never earlier than the second). Every beat taken at an earlier edge
+       belongs to a job that the core reset drops. ``job_ready`` stays low
+       until both domains are out of reset.
      - The first beat taken is a header. A job offered in the first cycle
        in which ``job_ready`` is high is taken. After a fabric reset, every
        job whose engine is busy with it (bit 0 of the engine's status
@@ -534,8 +540,9 @@ section Resets. At the ports it shows as follows.
        reset cut its load. Which of the other jobs taken before the reset
        are answered is free.
    * - result
-     - ``res_valid`` is low while the fabric or the core domain is in reset.
-       A result partly sent before the reset is not completed.
+     - ``res_valid`` falls and stays low as ``job_ready`` does, and a result
+       partly sent by then is not completed. Beats taken at the edges before
+       a core reset closes the port can belong to such a result.
      - The next beat is a header, and every result sent after the reset is
        whole.
    * - ring
@@ -550,7 +557,9 @@ section Resets. At the ports it shows as follows.
        ``ring_clk`` after ``ring_rst_n`` rises, or later, is served.
    * - ring, core registers
      - Accesses to the core registers (0x10 to 0x1F) reply with error = 1
-       while the core is in reset (status bit 2).
+       while the core is in reset (status bit 2). An access in flight when
+       the core reset is asserted fails at the second or third rising edge
+       of ``ring_clk`` after the assertion.
      - An access sent after status bit 2 reads 0 is served.
 
 A fabric or core reset ends the hold of the beat on offer (the handshake rule
@@ -828,10 +837,11 @@ Where requests meet
      - The read returns the value before or after the update. Either is
        correct.
    * - a job offered during a fabric or core reset
-     - ``job_ready`` stays low, so the job is not taken.
+     - Not taken, or dropped with the reset, as given under Resets at the
+       ports.
    * - a result pending during a fabric or core reset
-     - ``res_valid`` stays low, and the result is dropped or waits as given
-       in ``doc/plan.rst``.
+     - Dropped, cut short or sent after the reset, as given under Resets at
+       the ports.
    * - a ring access to a core register during a core reset
      - Reply with error = 1 and no effect.
    * - a ring access during a ring reset

@@ -1168,8 +1168,13 @@ The core domain is also held in reset by ``clock_ctrl`` as above, so a core
 reset always acts, at 100 MHz if need be.
 
 A reset of either side of a crossing resets both sides, each side taking its
-own reset together with the other's synchronized reset. What the ports show
-during and after each reset is given in ``doc/interface.rst``.
+own reset together with the other's synchronized reset. The fabric side of
+both FIFOs acts on a core reset only through a reset synchronizer of its own
+clock and two more flops, and the ring side of each ring node's crossing
+only through flops of its own clock, so neither the fabric ports nor the
+ring nodes' replies change between edges of their own clock at a core reset.
+What the ports show during and after each reset is given in Dungun-WFA
+ports and registers, section Resets at the ports.
 
 .. list-table::
    :header-rows: 1
@@ -1307,13 +1312,10 @@ ring reset runs from the west strip along the same channel to the engines'
 ``ring_rst_n`` pins.
 
 The tree cells and nets are dont_touch from that stage on. Their drivers may
-still be sized. One group of sinks is left open to repair. The test bypass
-chains the synchronizers into the paths from ``clock_ctrl``'s core reset
-hold to ``job_ready`` and ``res_valid``, which the layout's constraints time
-because they leave ``test_mode`` free. Sinks with less than 150 ps of setup
-slack at SS before the trees (24 in r12's placement, the chain's own among
-them) get a ``BUFx12f_ASAP7_75t_L`` of their own beside the driver, and its
-net and repeaters stay open to repair.
+still be sized. One group of sinks is left open to repair. Sinks with less
+than 150 ps of setup slack at SS before the trees (24 in r12's placement)
+get a ``BUFx12f_ASAP7_75t_L`` of their own beside the driver, and its net
+and repeaters stay open to repair.
 
 The bound for the trees is setup at SS in their own clock after the clock
 tree. For a register clocked with its synchronizer, the 909 ps period less
@@ -1324,12 +1326,10 @@ The dispatcher's clock gates are clocked about 220 ps ahead of the
 registers and their enables add about 200 ps of logic, which leaves them
 about 230 ps, and they set the bound of the core reset tree. The hold bound
 needs no tree delay, because a tree only adds delay, and the paths that
-cross clocks carry false hold paths in the constraints. The path from the
-core reset hold to ``job_ready`` keeps its own bound of 909 ps less the
-port's 450 ps output delay. About 205 ps of it is spent up to the output of
-``u_core_reset``'s bypass gate, about 50 ps in the job FIFO's bypass gate
-and about 110 ps from there to the port, which leaves about 90 ps to the
-two critical buffers and their wires.
+cross clocks carry false hold paths in the constraints. A core reset reaches
+the fabric side's synchronizers within one core period (909 ps) of
+``core_rst_n`` falling or of ``clock_ctrl`` setting its hold, and every
+path from it into the fabric domain ends at a ``fabric_clk`` register.
 
 Modes and scan
 --------------
@@ -1425,14 +1425,6 @@ other signal net is held while it runs. Run over the whole top, it buffered
 about 7,600 nets that cross the backtrace macros or feed a block, which no
 Liberty or SDC limit asked for, and setup and hold repair then had to make
 up for those buffers as well. One broken net was enough to bring that back.
-
-The reset hold from ``clock_ctrl`` to ``job_ready`` and ``res_valid``
-crosses the top from the west strip to the south edge through two reset
-bypass gates, and its 909 ps bound leaves 459 ps after the ports' 450 ps
-output delay. The top's placement stages time it 40 ps tighter, so that its
-cells stay close. Without that it missed by 33 ps on the global routes, and
-the setup repair's final sizing step then added about 6,800 buffers over the
-whole top to close it.
 
 The ring reset reaches each engine's ``ring_rst_n`` from ``u_ring_reset`` in
 the west strip, and inside the engine it clears the core side's reset
