@@ -332,9 +332,9 @@ it. The tail start is built as follows, with no new register.
   first window or a delayed window, is not a streamed window, and has at
   least one lane that fetches. Launching has stopped, no lane of the stream
   has windows left at the start of cycle p (before that cycle's fetch),
-  the hold is empty and no stream starts in cycle p. This is the condition
-  of ``stream_tail`` in release 1.1 without its terms for a delayed slot
-  and for an empty stage 4.
+  no word waits in the hold and no stream starts in cycle p. This is the
+  condition of ``stream_tail`` in release 1.1 without its terms for a
+  delayed slot and for an empty stage 4.
 - Form. The tail start is "at once" when the slot is a launched word's and
   stage 4 is empty (no launched word in stage 4 and no delayed window about
   to enter stage 5). It then injects the second window into stage 5 in
@@ -567,11 +567,12 @@ start in the same cycle yields to it. A stream started at a write-back or
 moved out of the hold is always in set 0.
 
 A started stream loads, for each lane whose window j matched in full, the
-number of windows left before its sequence end, ceil(R / W) - j. In every
-cycle in which no launched or delayed word is in stage 4, one set fetches a
-window into stage 5 at the end of the cycle: set 0 if one of its lanes has
-windows left and is not stopped by stage 8 in that cycle, or else set 1 on
-the same terms. The held word
+number of windows left before its sequence end, ceil(R / W) - j. A stream
+started by a write-back in cycle y fetches nothing in cycle y and can fetch
+from cycle y + 1. In every cycle in which no launched or delayed word is in
+stage 4, one set fetches a window into stage 5 at the end of the cycle: set
+0 if one of its lanes has windows left and is not stopped by stage 8 in that
+cycle, or else set 1 on the same terms. The held word
 is loaded at the end of the first cycle after its entry in which no lane of
 the stream will have windows left, so a word that enters the hold in the
 cycle in which the stream fetches its last window moves one cycle later. A
@@ -584,8 +585,10 @@ it is a launched word's first window or a delayed window, starts a tail
 stream in that cycle when no word waits in the hold. It loads set 0 if no
 lane of set 0 has windows left at the start of cycle p and no write-back
 starts or moves a word into set 0 in cycle p, or else set 1 if no lane of
-set 1 has. Every lane with a valid M offset takes part for a launched
-word, and every lane that matched window j - 1 in full for a delayed one.
+set 1 has. A word that moves out of the hold at the end of cycle p does not
+wait in the hold in cycle p, so a tail start in p loads set 1. Every lane
+with a valid M offset takes part for a launched word, and every lane that
+matched window j - 1 in full for a delayed one.
 A window in which no lane takes part starts nothing. When the set is set
 0, j = 1, stage 4 is empty and set 1 fetches nothing in cycle p, the
 second window enters stage 5 in cycle p + 1 and each lane has ceil(R / W)
@@ -702,7 +705,7 @@ its bound. The terms are derived as follows.
 A lane with window count m and window limit L = max(1, ceil(R / W)) holds
 min(m + 7, L) - n slots past its word's last window when 2 <= m < L. The
 fetch-ahead slots of a word are the largest such figure among its lanes,
-and 0 if there is none.
+or 0 if there is none or that figure is negative.
 
 The fetch-ahead term follows from streaming one word's windows back to back.
 An engine that spread a word's windows between launches could hide part of
@@ -843,10 +846,15 @@ launched by all engines (128 per step) over core cycles. Its window opens
 once every engine has launched a step and closes when the last job header is
 taken, while the job input is still full and every engine busy. The steps
 are read from the engines' step counters over the ring at both ends. The
-workload keeps the job input full, with 16 targets of 1,000 to 4,096 bases
-and queries with 2% edits. The cluster reaches 14.39 diagonals per cycle in
-the ``workload`` run of run r7, down from 14.92 with the former group route
-(run record Engine step cost: streamed extension windows).
+workload keeps the job input full with 16 jobs, which the vector generator
+draws from seed 4000. Each target has 1,000 to 4,096 random bases, and each
+job's penalties are one of the 18 legal sets, all equally likely. The query
+is the target with edits at 2% of its bases (at least one), each a
+substitution, a dropped base or an added random base with equal chance. A
+pair whose job would not end with status 0 is drawn again. The cluster
+reaches 14.39 diagonals per cycle in the ``workload`` run of run r7, down
+from 14.92 with the former group route (run record Engine step cost:
+streamed extension windows).
 Under the tail start of release 1.2 every workload job keeps its cycles in
 the model (71,742 in all), and the bench measures the same 14.39 with the
 patched RTL at both ECO levels. The second stream set keeps every workload
@@ -1160,8 +1168,13 @@ The core domain is also held in reset by ``clock_ctrl`` as above, so a core
 reset always acts, at 100 MHz if need be.
 
 A reset of either side of a crossing resets both sides, each side taking its
-own reset together with the other's synchronized reset. What the ports show
-during and after each reset is given in ``doc/interface.rst``.
+own reset together with the other's synchronized reset. The fabric side of
+both FIFOs acts on a core reset only through a reset synchronizer of its own
+clock and two more flops, and the ring side of each ring node's crossing
+only through flops of its own clock, so neither the fabric ports nor the
+ring nodes' replies change between edges of their own clock at a core reset.
+What the ports show during and after each reset is given in Dungun-WFA
+ports and registers, section Resets at the ports.
 
 .. list-table::
    :header-rows: 1
@@ -1299,13 +1312,10 @@ ring reset runs from the west strip along the same channel to the engines'
 ``ring_rst_n`` pins.
 
 The tree cells and nets are dont_touch from that stage on. Their drivers may
-still be sized. One group of sinks is left open to repair. The test bypass
-chains the synchronizers into the paths from ``clock_ctrl``'s core reset
-hold to ``job_ready`` and ``res_valid``, which the layout's constraints time
-because they leave ``test_mode`` free. Sinks with less than 150 ps of setup
-slack at SS before the trees (24 in r12's placement, the chain's own among
-them) get a ``BUFx12f_ASAP7_75t_L`` of their own beside the driver, and its
-net and repeaters stay open to repair.
+still be sized. One group of sinks is left open to repair. Sinks with less
+than 150 ps of setup slack at SS before the trees (24 in r12's placement)
+get a ``BUFx12f_ASAP7_75t_L`` of their own beside the driver, and its net
+and repeaters stay open to repair.
 
 The bound for the trees is setup at SS in their own clock after the clock
 tree. For a register clocked with its synchronizer, the 909 ps period less
@@ -1316,12 +1326,10 @@ The dispatcher's clock gates are clocked about 220 ps ahead of the
 registers and their enables add about 200 ps of logic, which leaves them
 about 230 ps, and they set the bound of the core reset tree. The hold bound
 needs no tree delay, because a tree only adds delay, and the paths that
-cross clocks carry false hold paths in the constraints. The path from the
-core reset hold to ``job_ready`` keeps its own bound of 909 ps less the
-port's 450 ps output delay. About 205 ps of it is spent up to the output of
-``u_core_reset``'s bypass gate, about 50 ps in the job FIFO's bypass gate
-and about 110 ps from there to the port, which leaves about 90 ps to the
-two critical buffers and their wires.
+cross clocks carry false hold paths in the constraints. A core reset reaches
+the fabric side's synchronizers within one core period (909 ps) of
+``core_rst_n`` falling or of ``clock_ctrl`` setting its hold, and every
+path from it into the fabric domain ends at a ``fabric_clk`` register.
 
 Modes and scan
 --------------
@@ -1417,14 +1425,6 @@ other signal net is held while it runs. Run over the whole top, it buffered
 about 7,600 nets that cross the backtrace macros or feed a block, which no
 Liberty or SDC limit asked for, and setup and hold repair then had to make
 up for those buffers as well. One broken net was enough to bring that back.
-
-The reset hold from ``clock_ctrl`` to ``job_ready`` and ``res_valid``
-crosses the top from the west strip to the south edge through two reset
-bypass gates, and its 909 ps bound leaves 459 ps after the ports' 450 ps
-output delay. The top's placement stages time it 40 ps tighter, so that its
-cells stay close. Without that it missed by 33 ps on the global routes, and
-the setup repair's final sizing step then added about 6,800 buffers over the
-whole top to close it.
 
 The ring reset reaches each engine's ``ring_rst_n`` from ``u_ring_reset`` in
 the west strip, and inside the engine it clears the core side's reset
