@@ -218,7 +218,8 @@ KEEPOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 
 OWN_CHECKS := check-slvt check-keepout check-scan-engine check-scan-cluster check-fourstate \
   check-flat-timing check-gds check-gate-enable check-floorplan-engine check-floorplan-cluster \
-  check-step-cost-random check-step-cost-wide check-step-cost-release cell-table-engine cell-table-cluster \
+  check-step-cost-random check-step-cost-wide check-step-cost-lowcomplexity check-step-cost-release \
+  cell-table-engine cell-table-cluster \
   spare-report-engine spare-report-cluster
 .PHONY: $(OWN_CHECKS)
 
@@ -265,6 +266,12 @@ check-step-cost-random:
 check-step-cost-wide:
 	python3 -m model.repeat_bound --seed $(shell seq 10 33) --processes 6
 
+# The two fixed wide jobs and 6,000 wide low-complexity pairs. It fails while the miss
+# listed in signoff/pending stands.
+LOWCOMPLEXITY_DRAW := --lowcomplexity --seed $(shell seq 101 106) --jobs 1000 --processes 6
+check-step-cost-lowcomplexity:
+	python3 -m model.repeat_bound $(LOWCOMPLEXITY_DRAW)
+
 # Every random repeat job of seeds 7 to 33 against its cycles under release 1.1's tail
 # rule. It fails on any job that the engine's rule makes slower.
 check-step-cost-release:
@@ -282,7 +289,7 @@ ENGINE_ECO_FINAL_DEF := build/engine_eco/final/wfa_engine.def
 CLUSTER_ECO_FINAL_DEF := build/cluster_eco/final/dungun_cluster.def
 OWN_CHECKS_ECO := check-keepout-eco check-scan-engine-eco check-scan-cluster-eco \
   check-fourstate-eco check-flat-timing-eco check-gds-eco check-gate-enable-eco \
-  check-step-cost-random-eco masks-engine-eco masks-cluster-eco
+  check-step-cost-random-eco check-step-cost-lowcomplexity-eco masks-engine-eco masks-cluster-eco
 .PHONY: $(OWN_CHECKS_ECO)
 
 own-checks-eco: final-engine-eco final-cluster-eco
@@ -320,6 +327,9 @@ check-gds-eco:
 # The random repeat jobs under the ECO's model, in the patched copy of the sources.
 check-step-cost-random-eco: eco-source
 	cd $(ECO_SOURCE) && status=0; for seed in 7 8 9; do python3 -m model.repeat_bound --seed $$seed || status=1; done; exit $$status
+
+check-step-cost-lowcomplexity-eco: eco-source
+	cd $(ECO_SOURCE) && python3 -m model.repeat_bound $(LOWCOMPLEXITY_DRAW)
 
 # WORST PATHS
 # The worst setup and hold path of each mode at SS and FF, for each level and for flat

@@ -2,7 +2,7 @@ import random
 
 import pytest
 
-from model import gen_cases, wfa
+from model import gen_cases, repeat_bound, wfa
 
 INFINITY = float("inf")
 
@@ -769,3 +769,53 @@ def test_known_slower_jobs(seed, number, cycles, before):
 @pytest.mark.parametrize("seed, number, cycles, before", KNOWN_SLOWER)
 def test_known_slower_jobs_keep_release_1_1_cycles(seed, number, cycles, before):
     assert repeat_cost(seed, number)[0].cycles <= before
+
+
+# name, kend, tend, cycles, launched steps, bound, cycles under release 1.1
+FIXED_LOWCOMPLEXITY = [("C run", -60, 183, 5969, 184, 5965, 5969), ("TGT repeat", -58, 62, 2252, 63, 2249, 2250)]
+
+
+def fixed_cost(name, tail_rule="two sets"):
+    _, target, query, (x, o, e) = next(job for job in repeat_bound.FIXED_JOBS if job[0] == name)
+    target = wfa.to_codes(target)
+    query = wfa.to_codes(query)
+    result = wfa.align(target, query, x, o, e)
+    cost = wfa.engine_cycles(result, x, o, e, tail_rule)
+    return target, query, result, cost, wfa.cycle_bound(result, x, o, e, cost.steps)
+
+
+@pytest.mark.parametrize("name, kend, tend, cycles, steps, bound, before", FIXED_LOWCOMPLEXITY)
+def test_wide_lowcomplexity_jobs(name, kend, tend, cycles, steps, bound, before):
+    # both of the draw's kind, ending near diagonal -60 with M valid across the band
+    target, query, result, cost, own_bound = fixed_cost(name)
+    assert repeat_bound.wide_lowcomplexity(target, query, result)
+    assert (result.status, result.kend, result.tend) == (wfa.STATUS_GOOD, kend, tend)
+    assert (cost.cycles, cost.steps, own_bound) == (cycles, steps, bound)
+    assert fixed_cost(name, "release 1.1")[3].cycles == before
+
+
+@pytest.mark.xfail(strict=True, reason="a set whose lanes all stop in its start window can take slots that the bound does not count")
+@pytest.mark.parametrize("name, kend, tend, cycles, steps, bound, before", FIXED_LOWCOMPLEXITY)
+def test_wide_lowcomplexity_jobs_meet_the_bound(name, kend, tend, cycles, steps, bound, before):
+    _, _, _, cost, own_bound = fixed_cost(name)
+    assert cost.cycles <= own_bound
+
+
+@pytest.mark.xfail(strict=True, reason="a speculative tail stream can take slots that release 1.1 gave a word that extends")
+def test_tgt_repeat_keeps_release_1_1_cycles():
+    assert fixed_cost("TGT repeat")[3].cycles <= fixed_cost("TGT repeat", "release 1.1")[3].cycles
+
+
+# seed, draw, cycles, bound, cycles under release 1.1
+WORST_DRAWN_LOWCOMPLEXITY = [(119, 6474, 2157, 2153, 2156), (135, 425, 4253, 4249, 4252)]
+
+
+@pytest.mark.parametrize("seed, number, cycles, bound, before", WORST_DRAWN_LOWCOMPLEXITY)
+def test_worst_drawn_lowcomplexity_jobs(seed, number, cycles, bound, before):
+    # both sets are taken when word 31 of the last step reaches stage 5, so it streams from its write-back
+    (target, query, (x, o, e)), = repeat_bound.drawn_lowcomplexity_jobs(seed, [number])
+    result = wfa.align(target, query, x, o, e)
+    assert repeat_bound.wide_lowcomplexity(target, query, result)
+    cost = wfa.engine_cycles(result, x, o, e)
+    assert (cost.cycles, wfa.cycle_bound(result, x, o, e, cost.steps)) == (cycles, bound)
+    assert wfa.engine_cycles(result, x, o, e, "release 1.1").cycles == before
