@@ -794,6 +794,26 @@ meets a free set in stage 5), while every other term is counted from the
 job's windows alone, and the bound would no longer check the cost rule
 from outside.
 
+Wide low-complexity jobs miss the bound by more, and we list this as a
+known miss. ``make check-step-cost-lowcomplexity`` checks two fixed jobs
+and draws pairs with a repeat period of one to four bases, 170 to 1,270
+bases long, an end diagonal of -63 to 63 and up to eight edits, keeping
+those of status 0 whose wavefront reaches the two words at each end of the
+band at tend. Of 6,000 pairs (seeds 101 to 106) 17 exceed the bound by one
+to three cycles, and one run of 48,000 (seeds 101 to 148) found 127, by one
+to four. The worst figure is 4 cycles. It is reached by two drawn pairs and
+by the first fixed job, a C run of 603 and 663 bases with one G in the
+target and an A and a T in the query (6, 0, 6), which ends on diagonal -60
+at tend 183 in 5,969 cycles against a bound of 5,965. The second, a TGT
+repeat of 898 and 956 bases with base 772 of the target changed to A
+(4, 4, 2), takes 2,252 cycles against 2,249. The jobs that reach 4 cycles
+end on diagonal -60 or -62, and in their last step the top words 28 to 31
+hold valid lanes, some with more than a window of bases left. Words 29 and
+30 (or 28 to 30) take both stream sets, the word in set 0 stops in its
+first window, and word 31, which extends, meets both sets taken in stage 5
+and streams from its write-back. Release 1.1 also misses these three jobs,
+by 3 or 4 cycles. The engine is not changed for them.
+
 The engine also should not be slower than release 1.1 on any job. ``make
 check-step-cost-release`` compares every job of seeds 7 to 33 with its
 cycles under release 1.1's tail rule, which ``engine_cycles`` keeps as an
@@ -811,7 +831,10 @@ decides from the sets, stages and hold that are taken wins every job
 either. Pairs of random jobs pass through the same states up to a free
 slot after the last launch and need that slot for different words, while
 the window that would tell them apart is still in stage 6 or 7 (run record
-Engine step cost: a rule for the tail misses (model)).
+Engine step cost: a rule for the tail misses (model)). The TGT repeat above
+takes 2 cycles more than under release 1.1, and 155 of the 6,000
+low-complexity pairs take one to six more, in one run of that draw with
+``--release``.
 
 Release 1.2 added twelve of the first 900 jobs to the ``review`` set, whose
 tail streams start in stage 5 from a first or a delayed window, and the two

@@ -838,3 +838,12 @@ the backtrace SRAMs rest on their typical-only views and are estimates.
      - 0
      - 0
      - 445.504 x 237.6
+   * - wide low-complexity pairs against the step-cost bound, reference model (``engine/step_cost_lowcomplexity.rst``), b3d0f33
+     - engine
+     - model only
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not built

@@ -38,7 +38,7 @@ lists it under `target_*`.
 
 | target | r7, 40d2776 | r12, 4cbf9af | r14, 94b2ed5 |
 |---|---|---|---|
-| random repeat jobs over the step-cost bound, of 900 / 7,200 | 29 / 215 | 0 / 6 | 0 / 6 (the specification's bound is missed, `step_cost_wide`) |
+| random repeat jobs over the step-cost bound, of 900 / 7,200; wide low-complexity pairs, of 6,000 | 29 / 215 | 0 / 6 | 0 / 6; 17, and both fixed jobs, by up to 4 cycles (`make check-step-cost-lowcomplexity`, seeds 101 to 106, on r14's model; the specification's bound is missed, `step_cost_wide`, `step_cost_lowcomplexity`) |
 | random jobs slower than release 1.1, of 8,100 | | 11 | 11 (`step_cost_release`) |
 | every vector set's job within the bound and at the model's cycles | yes | yes | yes |
 | `diagonals_per_cycle` (at least 14.0); R5; identical pair (cycles) | 14.39; 273; 202 | 14.39; 273; 202 | 14.39; 273; 202 |
@@ -121,7 +121,7 @@ The specification's targets as measured in r14:
 | target | specification | measured (run r14, 94b2ed5) |
 |---|---|---|
 | throughput, sustained workload | at least 14.0 diagonals per cycle | 14.39 (bench `test=workload`) |
-| step cost | 32 cycles a step plus one cycle per extra window on any lane, with the plan's derived fixed terms | met by every job of every vector set in every bench run (R5 273 cycles, bound 273; identical 4,096-base pair 202, bound 202) and by the 900 random repeat jobs of seeds 7 to 9; **not met** by 6 of 7,200 jobs of seeds 10 to 33, by 1 or 2 cycles (open, `step_cost_wide`) |
+| step cost | 32 cycles a step plus one cycle per extra window on any lane, with the plan's derived fixed terms | met by every job of every vector set in every bench run (R5 273 cycles, bound 273; identical 4,096-base pair 202, bound 202) and by the 900 random repeat jobs of seeds 7 to 9; **not met** by 6 of 7,200 jobs of seeds 10 to 33, by 1 or 2 cycles (open, `step_cost_wide`); **not met** by wide low-complexity jobs, by up to 4 cycles: the two fixed jobs by 4 and 3 and 17 of 6,000 pairs of seeds 101 to 106 by 1 to 3 (`make check-step-cost-lowcomplexity` on r14's model), and 127 of 48,000 pairs of seeds 101 to 148 by 1 to 4 in one run of the same draw (open, `step_cost_lowcomplexity`) |
 | testbench | every run passes | engine 16 of 16 bench items, cluster 17 of 17; gate level 24 of 24 at each of the four levels |
 | coverage | 90% of lines and of branches | engine 100% / 99.64%, cluster 100% / 99.45% |
 | mutants | 85% of 30 drawn, 70% of 20 in control logic | cluster 30 of 30 and 16 of 20; engine **25 of 30** (open, tool row) and 17 of 20 |
@@ -177,13 +177,16 @@ check, flat timing, VDDA drop, the engine's GDS inside the cluster's, the
 bench's catch of the three clock-gate enable mutants whose assertions the
 sign-off's mutant runs leave out, the floorplan rules, the random repeat jobs against the
 step-cost bound (seeds 7 to 9, and the wider draw of seeds 10 to 33), the
-same jobs against release 1.1's cycles, the table of each level's cells,
+wide low-complexity jobs against it (`make check-step-cost-lowcomplexity`,
+two fixed jobs and the draw of seeds 101 to 106), the random repeat jobs
+against release 1.1's cycles, the table of each level's cells,
 area and power by class in `build/cell_table/`, and each level's spare cells
 in `build/spares/`, held to the plan's Spare cells section), and those of
 them that an ECO can change on the ECO levels (`own-checks-eco`). Each own check is a make
 target of its own and runs under `make -k`, so one failure leaves the others
-running. The wide draw and the comparison with release 1.1 fail while
-their misses stand (`step_cost_wide` and `step_cost_release` in
+running. The wide draw, the low-complexity jobs (at the base and the ECO
+levels) and the comparison with release 1.1 fail while their misses stand
+(`step_cost_wide`, `step_cost_lowcomplexity` and `step_cost_release` in
 `signoff/pending`), so `make signoff` ends with those failures; run it as
 `make -k signoff` to let every other target finish. A whole run took 2 hours 21 minutes on 15 cores
 (run r14, `make -k -j2`, four levels).
