@@ -7,6 +7,7 @@
     "build/eco/src/rtl/common/revision_tie.sv",
     "build/eco/src/rtl/common/reset_sync.sv",
     "build/eco/src/rtl/common/sync_2ff.sv",
+    "build/eco/src/rtl/common/crossing_reset.sv",
     "build/eco/src/rtl/common/toggle_handshake.sv",
     "build/eco/src/rtl/common/ring_node.sv",
     "build/eco/src/rtl/common/rf_64x64.sv",

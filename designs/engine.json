@@ -7,6 +7,7 @@
     "rtl/common/revision_tie.sv",
     "rtl/common/reset_sync.sv",
     "rtl/common/sync_2ff.sv",
+    "rtl/common/crossing_reset.sv",
     "rtl/common/toggle_handshake.sv",
     "rtl/common/ring_node.sv",
     "rtl/common/rf_64x64.sv",
