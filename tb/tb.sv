@@ -567,6 +567,61 @@ module tb;
     previous_data = res_data;
   end
 
+  // PORT EDGES
+  // The router stop samples job_ready and res_valid in its own fabric_clk flops, and they may
+  // change only in the time step of a rising fabric_clk edge or while fabric_rst_n is low. Each
+  // change is judged 1 ps later, the time precision, when every event of its time step has run,
+  // because an edge in the same step must count whatever the order of the processes.
+  localparam int PORT_JOB_READY = 0;
+  localparam int PORT_RES_VALID = 1;
+
+  realtime fabric_rise_ns = -1.0;
+  realtime fabric_reset_ns = -1.0;
+  realtime ref_rise_ns = -1.0;
+  realtime port_fell_ns [2] = '{default: -1.0};
+  realtime port_rose_ns [2] = '{default: -1.0};
+  bit port_fell_on_edge [2] = '{default: 1'b0};
+
+  always @(posedge fabric_clk)
+    fabric_rise_ns = $realtime;
+
+  always @(negedge fabric_rst_n)
+    fabric_reset_ns = $realtime;
+
+  always @(posedge ref_clk)
+    ref_rise_ns = $realtime;
+
+  function automatic string port_name(int port);
+    return port == PORT_JOB_READY ? "job_ready" : "res_valid";
+  endfunction
+
+  task automatic judge_port_change(int port, logic value, logic reset_n);
+    realtime changed_ns = $realtime;
+    bit on_edge;
+    if (value === 1'b0)
+      port_fell_ns[port] = changed_ns;
+    else if (value === 1'b1)
+      port_rose_ns[port] = changed_ns;
+    #0.001;
+    on_edge = fabric_rise_ns == changed_ns;
+    if (value === 1'b0 && port_fell_ns[port] == changed_ns)
+      port_fell_on_edge[port] = on_edge;
+    if (!on_edge && reset_n === 1'b1 && fabric_reset_ns != changed_ns)
+      fail($sformatf("%0s %0s at %0.3f ns, %0.3f ns after a rising edge of fabric_clk", port_name(port),
+                     value === 1'b0 ? "fell" : value === 1'b1 ? "rose" : "went unknown", changed_ns,
+                     changed_ns - fabric_rise_ns));
+  endtask
+
+  always @(posedge job_ready or negedge job_ready)
+    fork
+      judge_port_change(PORT_JOB_READY, job_ready, fabric_rst_n);
+    join_none
+
+  always @(posedge res_valid or negedge res_valid)
+    fork
+      judge_port_change(PORT_RES_VALID, res_valid, fabric_rst_n);
+    join_none
+
   // STREAM PROBES
   // The mid-stream reset runs strike at cycles inside engine 0, which sign-off's bench may not
   // reach. Only a build with STREAM_PROBES holds tb/tb_stream_probes.sv, and without it those
@@ -1147,6 +1202,121 @@ module tb;
                    send_beat > 0 ? "a partial" : "no partial"));
   endtask
 
+  // RESET SWEEPS
+  // At each point a result waits at the port with res_ready low and a job beat is offered with
+  // job_ready high when the core reset falls, at a set time in the fabric_clk cycle. Both ports
+  // must be low from the second rising edge of fabric_clk after it, or the third when the reset
+  // falls on an edge.
+  localparam int SWEEP_POINTS = 6;
+  localparam int SWEEP_PS [SWEEP_POINTS] = '{0, 100, 300, 500, 700, 900};
+
+  int sweep_short = 0;                     // the set's quickest job
+  int sweep_long = 0;                      // the set's job of the most beats
+
+  task automatic pick_sweep_jobs();
+    for (int j = 1; j < set_jobs; j++) begin
+      if (cost_cycles(job_cost(j)) < cost_cycles(job_cost(sweep_short)))
+        sweep_short = j;
+      if (job_length[j] > job_length[sweep_long])
+        sweep_long = j;
+    end
+  endtask
+
+  // Returns with a result waiting at the port, every queued job sent and the job FIFO drained,
+  // so that the first beats of the next job are taken at once.
+  task automatic hold_result();
+    int quiet = 0;
+    res_hold = 1'b1;
+    queue_copies(sweep_short, 1);
+    last_progress_ns = $realtime;
+    while (quiet < 16) begin
+      @(posedge fabric_clk);
+      #0.5;
+      if (res_valid === 1'b1 && job_ready === 1'b1 && !job_valid && send_next == send_limit)
+        quiet++;
+      else
+        quiet = 0;
+      if (stalled())
+        stop_stalled("no result comes to be held at the port");
+    end
+  endtask
+
+  function automatic string describe_fall(int port, realtime asserted_ns);
+    if (port_fell_ns[port] < asserted_ns)
+      return $sformatf("%0s still high", port_name(port));
+    return $sformatf("%0s fell %0.3f ns later %0s", port_name(port), port_fell_ns[port] - asserted_ns,
+                     port_fell_on_edge[port] ? "at an edge" : "between edges");
+  endfunction
+
+  // Called at or after asserted_ns and before the next rising edge of fabric_clk. An edge at
+  // asserted_ns itself is not counted.
+  task automatic check_ports_close(string cause, int point_ps, realtime asserted_ns, output realtime closed_ns);
+    if ($realtime < asserted_ns + 0.001)
+      #(asserted_ns + 0.001 - $realtime);
+    repeat (2) @(posedge fabric_clk);
+    closed_ns = $realtime;
+    #0.1;
+    note($sformatf("%0s %0d ps after a fabric_clk edge: %0s, %0s", cause, point_ps,
+                   describe_fall(PORT_JOB_READY, asserted_ns), describe_fall(PORT_RES_VALID, asserted_ns)));
+    if (job_ready !== 1'b0 || res_valid !== 1'b0)
+      fail($sformatf("%0s %0d ps after a fabric_clk edge: job_ready %b and res_valid %b after the second edge",
+                     cause, point_ps, job_ready, res_valid));
+  endtask
+
+  task automatic check_ports_stay_closed(string cause, int point_ps, realtime closed_ns);
+    for (int port = 0; port < 2; port++)
+      if (port_rose_ns[port] >= closed_ns)
+        fail($sformatf("%0s %0d ps after a fabric_clk edge: %0s rose at %0.3f ns, during the reset", cause,
+                       point_ps, port_name(port), port_rose_ns[port]));
+  endtask
+
+  // The reset falls in the first cycle in which both ports are open at the point, which for
+  // 0 ps is judged just before the edge.
+  task automatic core_reset_point(int point_ps, output realtime release_ns);
+    realtime asserted_ns;
+    realtime closed_ns;
+    bit open = 1'b0;
+    int cycles = 0;
+
+    // both ports open
+    hold_result();
+    queue_copies(sweep_long, 2);
+    while (!open) begin
+      @(posedge fabric_clk);
+      #(point_ps == 0 ? 0.999 : real'(point_ps) / 1000.0 - 0.001);
+      open = job_valid && job_ready === 1'b1 && res_valid === 1'b1;
+      if (++cycles > 64) begin
+        fail($sformatf("core_rst_n %0d ps after a fabric_clk edge: both ports never open at once", point_ps));
+        finish_run();
+      end
+    end
+
+    // reset at the point
+    if (point_ps == 0)
+      @(posedge fabric_clk);
+    else
+      #0.001;
+    core_rst_n = 1'b0;
+    asserted_ns = $realtime;
+    check_ports_close("core_rst_n", point_ps, asserted_ns, closed_ns);
+
+    // release
+    repeat (8) @(posedge fabric_clk);
+    check_ports_stay_closed("core_rst_n", point_ps, closed_ns);
+    drop_in_flight(1'b1);
+    @(posedge fabric_clk);
+    #0.4;
+    core_rst_n = 1'b1;
+    release_ns = $realtime;
+  endtask
+
+  task automatic sweep_core_reset(output realtime release_ns);
+    pick_sweep_jobs();
+    for (int point = 0; point < SWEEP_POINTS; point++)
+      core_reset_point(SWEEP_PS[point], release_ns);
+    res_hold = 1'b0;
+  endtask
+
   task automatic run_core_reset();
     logic [15:0] data;
     logic [2:0] status;
@@ -1207,6 +1377,13 @@ module tb;
     ring_expect(TOP_HOP, REG_PLL_CONTROL, 16'h0000);
     ring_expect(TOP_HOP, REG_PLL_MULT, 16'(MULT_DEFAULT));
     ring_expect(TOP_HOP, REG_PLL_TRIM, 16'(TRIM_DEFAULT));
+
+    // resets swept over the fabric_clk cycle
+    sweep_core_reset(release_ns);
+    wait_done();
+    settle(2000.0);
+    report_traffic();
+    check_counters(release_ns);
   endtask
 
   // The sender offers the next header and nothing after it, and the reset falls while the
@@ -1617,6 +1794,125 @@ module tb;
     core_window = 1'b0;
   endtask
 
+  // PLL CONTROL SWEEP
+  // ref_clk keeps one phase to fabric_clk, and a later write cannot move the hold within the
+  // fabric_clk cycle. The bench stretches a low phase of fabric_clk instead.
+  task automatic measure_ref_phase(output int phase_ps);
+    realtime edge_ns;
+    @(posedge ref_clk);
+    edge_ns = $realtime;
+    #0.001;
+    phase_ps = $rtoi((edge_ns - fabric_rise_ns) * 1000.0 + 0.5);
+  endtask
+
+  task automatic move_ref_phase(int wanted_ps);
+    int phase_ps;
+    measure_ref_phase(phase_ps);
+    if (phase_ps != wanted_ps) begin
+      clocks.fabric_stretch_ns = real'((phase_ps - wanted_ps + 1000) % 1000) / 1000.0;
+      repeat (2) @(posedge fabric_clk);
+      measure_ref_phase(phase_ps);
+    end
+    if (phase_ps != wanted_ps)
+      fail($sformatf("ref_clk edges %0d ps into the fabric_clk cycle, not %0d", phase_ps, wanted_ps));
+  endtask
+
+  // The write leaves at a rising edge of ring_clk, which keeps one phase to ref_clk, and the hold
+  // sets the same time after every write. The first write finds that time as the last ref_clk
+  // edge before the held result falls, because the port closes within two fabric_clk cycles of
+  // the hold and ref_clk edges are ten cycles apart.
+  realtime hold_delay_ns = -1.0;
+
+  task automatic start_pll_write(output realtime launch_ns);
+    core_window = 1'b1;
+    @(posedge ring_clk);
+    launch_ns = $realtime;
+  endtask
+
+  task automatic restart_after_point();
+    host_hold = 1'b1;
+    wait_status(3'b100, "core reset after the PLL control write");
+    core_down = 1'b1;
+    drop_in_flight(1'b1);
+    start_pll(MULT_DEFAULT);
+    host_hold = 1'b0;
+    res_hold = 1'b0;
+    core_window = 1'b0;
+  endtask
+
+  task automatic find_hold_delay();
+    realtime launch_ns;
+    realtime fell_ns;
+    realtime hold_ns;
+    int cycles = 0;
+
+    hold_result();
+    start_pll_write(launch_ns);
+    fork
+      ring_write(TOP_HOP, REG_PLL_CONTROL, 16'h0001);
+      begin
+        // fall of the held result
+        while (res_valid === 1'b1 && cycles < 400) begin
+          @(posedge fabric_clk);
+          cycles++;
+        end
+        #0.001;
+        fell_ns = port_fell_ns[PORT_RES_VALID];
+        hold_ns = ref_rise_ns <= fell_ns ? ref_rise_ns : ref_rise_ns - REF_PERIOD_NS;
+      end
+    join
+    if (res_valid === 1'b1 || fell_ns < launch_ns) begin
+      fail("the held result stays on the port after a PLL control write of 1");
+      finish_run();
+    end
+    hold_delay_ns = hold_ns - launch_ns;
+    note($sformatf("core hold set at the ref_clk edge %0.1f ns after the PLL control write left", hold_delay_ns));
+    restart_after_point();
+  endtask
+
+  // The job is let go one and a half fabric_clk cycles ahead of the hold, so that at most one
+  // beat is taken before it. With a longer lead the job FIFO could fill by the second edge
+  // and drop job_ready whether or not the reset reached it.
+  task automatic pll_control_point(int point_ps);
+    realtime launch_ns;
+    realtime hold_ns;
+    realtime closed_ns;
+
+    // result waiting, hold at the point
+    move_ref_phase(point_ps);
+    hold_result();
+    void'(repeat_job(sweep_long));
+    void'(repeat_job(sweep_long));
+    start_pll_write(launch_ns);
+    hold_ns = launch_ns + hold_delay_ns;
+    fork
+      ring_write(TOP_HOP, REG_PLL_CONTROL, 16'h0001);
+      begin
+        #(hold_ns - 1.5 - $realtime);
+        start_sending(job_total);
+        #(hold_ns - 0.001 - $realtime);
+        if (!(job_valid && job_ready === 1'b1 && res_valid === 1'b1))
+          fail($sformatf("PLL hold %0d ps after a fabric_clk edge: job_valid %b job_ready %b res_valid %b before it",
+                         point_ps, job_valid, job_ready, res_valid));
+        check_ports_close("PLL hold", point_ps, hold_ns, closed_ns);
+      end
+    join
+    check_ports_stay_closed("PLL hold", point_ps, closed_ns);
+
+    // PLL started again
+    restart_after_point();
+  endtask
+
+  task automatic sweep_pll_control();
+    int natural_ps;
+    pick_sweep_jobs();
+    measure_ref_phase(natural_ps);
+    find_hold_delay();
+    for (int point = 0; point < SWEEP_POINTS; point++)
+      pll_control_point(SWEEP_PS[point]);
+    move_ref_phase(natural_ps);
+  endtask
+
   task automatic run_pll();
     logic [2:0] status;
 
@@ -1684,6 +1980,12 @@ module tb;
     ring_refused(TOP_HOP, 1'b1, REG_PLL_TRIM, 16'd2);
     start_sending(job_total);
 
+    wait_done();
+    settle(2000.0);
+    report_traffic();
+
+    // core hold swept over the fabric_clk cycle
+    sweep_pll_control();
     wait_done();
     settle(2000.0);
     report_traffic();

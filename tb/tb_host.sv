@@ -9,11 +9,22 @@ module tb_host_clocks (
 );
   import tb_pkg::*;
 
+  real fabric_stretch_ns = 0.0;            // added once to the next low phase of fabric_clk
+
   initial forever #(REF_PERIOD_NS / 2.0) ref_clk = ~ref_clk;
 
+  // A stretch moves every later fabric_clk edge against ref_clk and ring_clk, which otherwise
+  // keep one phase to it for the whole run.
   initial begin
     #0.3;
-    forever #0.5 fabric_clk = ~fabric_clk;
+    forever begin
+      #0.5;
+      if (!fabric_clk && fabric_stretch_ns > 0.0) begin
+        #(fabric_stretch_ns);
+        fabric_stretch_ns = 0.0;
+      end
+      fabric_clk = ~fabric_clk;
+    end
   end
 
   initial begin
