@@ -539,8 +539,15 @@ module tb;
   bit previous_valid = 1'b0;
   bit previous_ready = 1'b0;
   logic [63:0] previous_data;
+  int power_on_edges = 0;
 
+  // The resets start low with no falling edge, so a netlist simulation from a random start
+  // clears the reset synchronizers only at their first clock edge. No port is judged before
+  // the second fabric_clk edge.
   always @(posedge fabric_clk) begin
+    if (power_on_edges < 2) begin
+      power_on_edges++;
+    end
     fabric_low_cycles = fabric_rst_n ? 0 : fabric_low_cycles + 1;
     fabric_high_cycles = fabric_rst_n ? fabric_high_cycles + 1 : 0;
     core_low_cycles = core_rst_n ? 0 : core_low_cycles + 1;
@@ -549,7 +556,7 @@ module tb;
       fail("job_ready or res_valid high during fabric reset");
     if (core_low_cycles > 40 && (job_ready === 1'b1 || res_valid === 1'b1))
       fail("job_ready or res_valid high during core reset");
-    if (core_down && (job_ready === 1'b1 || res_valid === 1'b1))
+    if (core_down && power_on_edges == 2 && (job_ready === 1'b1 || res_valid === 1'b1))
       fail("job_ready or res_valid high while the core is held in reset");
 
     if (fabric_high_cycles > 4) begin
