@@ -30,6 +30,26 @@ hold_revision_ties $block
 set_dont_touch [get_nets [clock_mux_nets]]
 
 # PORT BUFFERS
+# Timing-driven global placement may already have put a buffer on a port's
+# net, and buffer_ports passes such a port by, while the repairs below may
+# take that buffer out again and leave the port on logic. Those buffers are
+# removed first, so that every port gets a port buffer of its own.
+set placement_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+      lappend placement_buffers $inst
+    }
+  }
+}
+if {[llength $placement_buffers]} {
+  remove_buffers $placement_buffers
+}
 buffer_ports
 
 # SCAN ENABLE
