@@ -3,20 +3,21 @@ if {![info exists reset_bound]} {
 }
 # DOMAIN RESETS
 # A reset of either side of a crossing clears both sides. The port side of each crossing takes
-# the core reset through a reset_sync and two more flops of its own clock, so the bound only
-# sets the edge at which it closes. One period of the port clock keeps that the second or
-# third edge after the assertion (reset_bound, 909 ps, under the fabric clock's 1 ns). The
-# inner side takes the other domains' resets through a reset_sync that asserts at once, and
-# must stop before the port side clears its pointers on its next edge. In shift the bound is
-# the shift period, and the bench resets each domain alone in mid-traffic.
-set_max_delay -ignore_clock_latency -from [get_cells u_core_reset.stage2*] -to [get_clocks fabric_clk] $reset_bound
+# the core reset through a reset_sync and two more flops of its own clock, so these bounds only
+# set the edge at which it closes. The core reset reaches u_core_reset's clears within 400 ps
+# of core_rst_n or of clock_ctrl's core hold, and the fabric sides' reset_syncs within 500 ps
+# more, inside one fabric period, so job_ready and res_valid close at the second or third
+# fabric edge after the assertion. The ring sides take 9 ns more, inside one ring period. The
+# inner side of each crossing takes the other domains' resets through a reset_sync that asserts
+# at once, and must stop before the port side clears its pointers on its next edge, which one
+# core period (reset_bound) keeps. In shift the bound is the shift period, and the bench resets
+# each domain alone in mid-traffic.
+set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] -to [get_cells u_core_reset.stage*] 400
+set_max_delay -ignore_clock_latency -from [get_cells u_core_reset.stage2*] -to [get_clocks fabric_clk] 500
 # Released through the far side's two flops, so removal and hold need no check.
 set_false_path -hold -from [get_cells u_core_reset.stage2*] -to [get_clocks fabric_clk]
-# The core reset port itself reaches the fabric sides through u_core_reset's bypass gate, and
-# takes the same bound there in place of the reset ports' 5 ns.
-set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] -to [get_clocks fabric_clk] $reset_bound
 # Core reset into the ring side of the ring node and of each engine's ring stop.
-set_max_delay -ignore_clock_latency -from [get_cells u_core_reset.stage2*] -to [get_clocks ring_clk] 10000
+set_max_delay -ignore_clock_latency -from [get_cells u_core_reset.stage2*] -to [get_clocks ring_clk] 9000
 # Released through the far side's two flops, so removal and hold need no check.
 set_false_path -hold -from [get_cells u_core_reset.stage2*] -to [get_clocks ring_clk]
 # Fabric reset into the core side of both FIFOs, as above.
@@ -166,9 +167,9 @@ set_false_path -hold -from [get_cells $control.clear_pll*] -to [get_cells [list 
 # the core and the port sides' reset_syncs of its crossings, as the core reset does. The
 # bypass is closed outside test, and the hold is released only after the mux has moved to
 # the PLL.
-set_max_delay -ignore_clock_latency -from [get_cells $control.core_held*] -to [get_clocks {core_clk* fabric_clk}] $reset_bound
-# The ring sides, as the core reset.
-set_max_delay -ignore_clock_latency -from [get_cells $control.core_held*] -to [get_clocks ring_clk] 10000
+set_max_delay -ignore_clock_latency -from [get_cells $control.core_held*] -to [get_clocks {core_clk* fabric_clk ring_clk}] $reset_bound
+# Its path into u_core_reset's clears is bounded as the core reset port's, above.
+set_max_delay -ignore_clock_latency -from [get_cells $control.core_held*] -to [get_cells u_core_reset.stage*] 400
 # Released through u_core_reset's two flops, so removal and hold need no check.
 set_false_path -hold -from [get_cells $control.core_held*] -to [get_clocks {core_clk* fabric_clk ring_clk}]
 

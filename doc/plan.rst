@@ -1350,9 +1350,11 @@ registers and their enables add about 200 ps of logic, which leaves them
 about 230 ps, and they set the bound of the core reset tree. The hold bound
 needs no tree delay, because a tree only adds delay, and the paths that
 cross clocks carry false hold paths in the constraints. A core reset reaches
-the fabric side's synchronizers within one core period (909 ps) of
-``core_rst_n`` falling or of ``clock_ctrl`` setting its hold, and every
-path from it into the fabric domain ends at a ``fabric_clk`` register.
+``u_core_reset``'s clears within 400 ps of ``core_rst_n`` falling or of
+``clock_ctrl`` setting its hold, and the fabric side's synchronizers within
+500 ps more, which keeps the arrival inside one fabric period. Every path
+from it into the fabric domain ends at a ``fabric_clk`` register. The ring
+sides' synchronizers take 9 ns more, inside one ring period.
 
 Modes and scan
 --------------

@@ -381,13 +381,16 @@ module lane_fetch
   // in stage 5 counts, less the one taken at once. Set 1 is read from its register in the cycle
   // after the load, before its first fetch. While a lane of set 1 is alive, its count is the
   // number of windows from its address to the nearer sequence end, so a count that runs down
-  // out of step with the fetches is seen at once.
+  // out of step with the fetches is seen at once. The pipeline clock stops while the engine is
+  // idle, so the checks that look four edges back wait until those edges all follow a reset.
   always_ff @(posedge pipe_clk) begin
-    if (rst_n) begin
+    if (rst_n && $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4)) begin
       assert (!($past(stream_tail, 4) && $past(s5_fetch, 4) && $past(tail_more, 4))
               || (s9_left == $past(tail_left, 4) + LEFT_BITS'($past(stream_inject, 4))));
       assert (!($past(stream_tail1, 4) && $past(s5_fetch, 4) && $past(tail_more, 4))
               || (s9_left == $past(stream1_left, 3)));
+    end
+    if (rst_n) begin
       assert (!stream1_alive || (stream1_left == windows_to_end(stream1_target, stream1_query, tlen, qlen)));
     end
   end
