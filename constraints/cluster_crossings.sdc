@@ -4,16 +4,16 @@ if {![info exists reset_bound]} {
 # DOMAIN RESETS
 # A reset of either side of a crossing clears both sides. The port side of each crossing takes
 # the core reset through a reset_sync and two more flops of its own clock, so these bounds only
-# set the edge at which it closes. The core reset reaches u_core_reset's clears within 400 ps
-# of core_rst_n or of clock_ctrl's core hold, and the fabric sides' reset_syncs within 500 ps
-# more, inside one fabric period, so job_ready and res_valid close at the second or third
-# fabric edge after the assertion. The ring sides take 9 ns more, inside one ring period. The
+# set the edge at which it closes. The core reset reaches u_core_reset's clears within 350 ps
+# of core_rst_n or of clock_ctrl's core hold, and the fabric sides' reset_syncs within 450 ps
+# more. That leaves their clear to output and the next flop's setup inside one fabric period,
+# so job_ready and res_valid close at the second or third fabric edge after the assertion. The ring sides take 9 ns more, inside one ring period. The
 # inner side of each crossing takes the other domains' resets through a reset_sync that asserts
 # at once, and must stop before the port side clears its pointers on its next edge, which one
 # core period (reset_bound) keeps. In shift the bound is the shift period, and the bench resets
 # each domain alone in mid-traffic.
-set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] -to [get_cells u_core_reset.stage*] 400
-set_max_delay -ignore_clock_latency -from [get_cells u_core_reset.stage2*] -to [get_clocks fabric_clk] 500
+set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] -to [get_cells u_core_reset.stage*] 350
+set_max_delay -ignore_clock_latency -from [get_cells u_core_reset.stage2*] -to [get_clocks fabric_clk] 450
 # Released through the far side's two flops, so removal and hold need no check.
 set_false_path -hold -from [get_cells u_core_reset.stage2*] -to [get_clocks fabric_clk]
 # Core reset into the ring side of the ring node and of each engine's ring stop.
@@ -111,7 +111,8 @@ set_max_delay -ignore_clock_latency -from [get_cells $handshake.held_select*] -t
 # The select is held until the reply, so it never changes at the capturing edge.
 set_false_path -hold -from [get_cells $handshake.held_select*] -to [get_cells $handshake.held_value*]
 
-# The counter value is loaded with the acknowledge toggle and read after it is synchronized.
+# The counter value is loaded one core edge before the acknowledge toggle flips and read after
+# the toggle is synchronized.
 set_max_delay -ignore_clock_latency -from [get_cells $handshake.held_value*] -to [get_cells $node.rsp_data*] 909
 # The value is held until the next request, so it never changes at the capturing edge.
 set_false_path -hold -from [get_cells $handshake.held_value*] -to [get_cells $node.rsp_data*]
@@ -169,7 +170,7 @@ set_false_path -hold -from [get_cells $control.clear_pll*] -to [get_cells [list 
 # the PLL.
 set_max_delay -ignore_clock_latency -from [get_cells $control.core_held*] -to [get_clocks {core_clk* fabric_clk ring_clk}] $reset_bound
 # Its path into u_core_reset's clears is bounded as the core reset port's, above.
-set_max_delay -ignore_clock_latency -from [get_cells $control.core_held*] -to [get_cells u_core_reset.stage*] 400
+set_max_delay -ignore_clock_latency -from [get_cells $control.core_held*] -to [get_cells u_core_reset.stage*] 350
 # Released through u_core_reset's two flops, so removal and hold need no check.
 set_false_path -hold -from [get_cells $control.core_held*] -to [get_clocks {core_clk* fabric_clk ring_clk}]
 

@@ -26,7 +26,8 @@ set_max_delay -ignore_clock_latency -from [get_cells $handshake.held_select*] -t
 # The select is held until the reply, so it never changes at the capturing edge.
 set_false_path -hold -from [get_cells $handshake.held_select*] -to [get_cells $handshake.held_value*]
 
-# The read value is loaded with the acknowledge toggle and read after it is synchronized.
+# The read value is loaded one core edge before the acknowledge toggle flips and read after the
+# toggle is synchronized.
 set_max_delay -ignore_clock_latency -from [get_cells $handshake.held_value*] -to [get_cells $stop.rsp_data*] 909
 # The value is held until the next request, so it never changes at the capturing edge.
 set_false_path -hold -from [get_cells $handshake.held_value*] -to [get_cells $stop.rsp_data*]

@@ -617,7 +617,7 @@ Ring reset into the engine
 
 Each engine's ``ring_rst_n`` is driven by the top's ``u_ring_reset`` and
 clears the core side's reset synchronizer in the engine
-(``u_ring_stop.u_handshake.u_dst_remote``). Into the core side it is not
+(``u_ring_stop.u_handshake.u_reset.u_port_reset``). Into the core side it is not
 timed by the ring budget above but by a bound of its own. The top bounds the
 whole path, from the clock pin of ``u_ring_reset.stage2`` to the clears, by
 one core period (909 ps in ``func``, 10 ns in ``shift``). The top keeps
@@ -684,7 +684,7 @@ under each instance's prefix, where they leave out the bound from
 ``ring_rst_n``. The top's bound from ``u_ring_reset.stage2`` into
 ``core_clk`` (909 ps in ``func``, 10 ns in ``shift``) then times the whole
 path, from the clock pin of ``u_ring_reset.stage2`` to the ``RESETN`` pins
-of ``u_engineN/u_ring_stop.u_handshake.u_dst_remote.stage1`` and
+of ``u_engineN/u_ring_stop.u_handshake.u_reset.u_port_reset.stage1`` and
 ``stage2`` with their recovery. The split is not checked there either.
 In r14 the worst of these paths had +315.8 ps of slack at SS and +582.2 ps
 at FF in ``func`` (``u_engine3``). The figures of earlier layouts are in the

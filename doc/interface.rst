@@ -559,7 +559,9 @@ section Resets. At the ports it shows as follows.
      - Accesses to the core registers (0x10 to 0x1F) reply with error = 1
        while the core is in reset (status bit 2). An access in flight when
        the core reset is asserted fails at the second or third rising edge
-       of ``ring_clk`` after the assertion.
+       of ``ring_clk`` after the assertion, unless the core side had
+       answered it before the reset. It then returns the value read before
+       the reset.
      - An access sent after status bit 2 reads 0 is served.
 
 A fabric or core reset ends the hold of the beat on offer (the handshake rule

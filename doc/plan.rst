@@ -1303,9 +1303,10 @@ feeds. The cones therefore overlap.
      - 4
      - 18
 
-Each side of a crossing takes the AND of its own reset and the far side's.
-These six gates have only reset nets at their inputs, and each starts a tree
-of its own, with 4 to 13 sinks.
+The port side of each crossing takes the far side's reset only through its
+own flops, and the inner side's ``reset_sync`` takes the port side's reset
+and down flag through one gate, so only the synchronizers' bypass gates
+start trees.
 
 The trees are built by the following rules:
 
@@ -1350,9 +1351,10 @@ registers and their enables add about 200 ps of logic, which leaves them
 about 230 ps, and they set the bound of the core reset tree. The hold bound
 needs no tree delay, because a tree only adds delay, and the paths that
 cross clocks carry false hold paths in the constraints. A core reset reaches
-``u_core_reset``'s clears within 400 ps of ``core_rst_n`` falling or of
+``u_core_reset``'s clears within 350 ps of ``core_rst_n`` falling or of
 ``clock_ctrl`` setting its hold, and the fabric side's synchronizers within
-500 ps more, which keeps the arrival inside one fabric period. Every path
+450 ps more, which leaves their clear to output and the next flop's setup
+inside one fabric period. Every path
 from it into the fabric domain ends at a ``fabric_clk`` register. The ring
 sides' synchronizers take 9 ns more, inside one ring period.
 
@@ -1453,8 +1455,8 @@ up for those buffers as well. One broken net was enough to bring that back.
 
 The ring reset reaches each engine's ``ring_rst_n`` from ``u_ring_reset`` in
 the west strip, and inside the engine it clears the core side's reset
-synchronizer (``u_ring_stop.u_handshake.u_dst_remote``). The top bounds the
-whole path, from the clock pin of ``u_ring_reset.stage2`` to those clears, by
+synchronizer (``u_ring_stop.u_handshake.u_reset.u_port_reset``). The top
+bounds the whole path, from the clock pin of ``u_ring_reset.stage2`` to those clears, by
 ``reset_bound`` (909 ps in func). Of that bound the top keeps 809 ps to bring
 the reset to the farthest engine, and the engine's constraints give the
 engine the other 100 ps from its port. The split follows the r7 layouts,

@@ -51,7 +51,7 @@ reason = "counter select, written by the ring side on the edge that flips the re
 scheme = "qualified"
 from = ["u_ring_top.u_handshake.held_value"]
 to = ["u_ring_top.rsp_data"]
-reason = "counter value, loaded by the core side on the edge that flips the acknowledge toggle and held until the next request. The ring side copies it into rsp_data only on done, which comes from the synchronized acknowledge"
+reason = "counter value, loaded by the core side one edge before it flips the acknowledge toggle and held until the next request. The ring side copies it into rsp_data only on done, which comes from the synchronized acknowledge"
 
 # JOB AND RESULT FIFOS
 [[crossing]]

@@ -46,12 +46,21 @@ module crossing_reset #(
     .q   (held_seen)
   );
 
-  // Either cause lasts two edges at least. Two more edges pass before held_seen is read, so
-  // that it was sampled after the inner side saw this reset and not left from an earlier one.
+  // held_seen is read only two edges after the port side went down and after the inner reset
+  // has passed, so that it was sampled after the inner side saw this reset and not left from an
+  // earlier one. The own reset holds the inner side from its assertion on, through port_live,
+  // so those edges run during it.
   always_ff @(posedge port_clk) begin
-    if (!port_rst_n || !inner_running) begin
+    if (!inner_running) begin
       port_down <= 1'b1;
       settle    <= 2'd0;
+    end else if (!port_rst_n) begin
+      port_down <= 1'b1;
+      if (!port_down) begin
+        settle <= 2'd0;
+      end else if (settle != 2'd2) begin
+        settle <= settle + 2'd1;
+      end
     end else if (port_down) begin
       if (settle != 2'd2) begin
         settle <= settle + 2'd1;

@@ -98,20 +98,23 @@ module toggle_handshake #(
     .q   (request_sync)
   );
 
+  // The acknowledge flips one edge after held_value loads. A core reset that stops the side on
+  // the loading edge then drops the acknowledge, and the read fails, rather than acknowledging
+  // a value that was not loaded.
   always_ff @(posedge dst_clk) begin
     if (dst_clear) begin
       request_seen <= 1'b0;
       ack_toggle   <= 1'b0;
     end else if (dst_up) begin
       request_seen <= request_sync;
-      ack_toggle   <= request_sync;
+      ack_toggle   <= request_seen;
     end
   end
 
   assign dst_start = dst_up && (request_sync != request_seen);
 
   // HELD VALUE
-  // Loaded on the edge that flips the acknowledge toggle, and held until the next read. A
+  // Loaded one edge before the acknowledge toggle flips, and held until the next read. A
   // destination reset alone leaves it, because the source may still be taking it.
   always_ff @(posedge dst_clk) begin
     if (dst_clear) begin
