@@ -764,3 +764,64 @@ record Spare cells (Review fixes).
      - The plan states that an ECO is checked against a frozen copy that
        keeps the base layers and the placement, not the logic.
      - the ECO levels' ``frozen`` item (``base_layers``)
+
+Release 1.5: crossing resets
+============================
+
+Release 1.5 changes the reset link of every crossing so that the ports
+close only on their own clock's edges (plan, Resets). The link was reviewed
+after its RTL was written, against the requirements, the plan's Resets
+section and the interface's Resets at the ports, by working cases edge by
+edge and in scratch simulations with wire delays and enable skew, which the
+bench does not model. It found X1 to X3, all mended in commit a2d4176. It
+found no fault in a core reset shorter than one core period, back-to-back
+resets of one domain, fabric and core resets overlapping in either order, a
+core reset while the core runs on ``ref_clk``, a ring reset during a ring
+read of a core register, power-on, a first synchronizer stage resolving
+either way at each crossing, the release order of the two sides, the
+closing edges of ``job_ready`` and ``res_valid``, and a job offered in the
+first cycle in which ``job_ready`` is high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 28 21
+
+   * -
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - X1
+     - Ring reset released 0.2 ns before a ``ring_clk`` edge R1, with
+       0.3 ns from the pin to the synchronizer. The port side counted its
+       two-edge wait only after its own reset had passed and opened at R5,
+       so a read of 0x10 whose flit A was sampled at R4 replied with
+       error = 1, although the interface serves it.
+     - moderate
+     - The wait also runs during the port side's own reset, which holds
+       the inner side from its assertion. The port side opens at R3, or R4
+       when the release is caught late.
+     - the ``ring_reset`` run (flit A at the fourth edge); the late catch
+       only in the scratch simulation, since the bench has no wire delays
+   * - X2
+     - Core reset asserted 20 ps before the core edge that acknowledges a
+       ring read, with 50 ps of skew between the enables of ``ack_toggle``
+       and ``held_value``. The acknowledge flipped and the value did not
+       load, so the read replied error = 0 with the previous read's value.
+     - moderate
+     - The acknowledge flips one core edge after ``held_value`` loads, so
+       a reset on the loading edge drops the acknowledge and the read
+       fails.
+     - not covered by the bench, which has no skew; the scratch simulation
+   * - X3
+     - Core reset asserted just after the core edge that acknowledged a
+       ring read. The read replied error = 0 with the value read before the
+       reset, where the interface said it fails.
+     - minor
+     - The interface now says that a read the core answered before the
+       reset returns the value read before it.
+     - not covered. The probed run ``stream_core_reset`` strikes a core
+       reset after the acknowledge has left the core and gets error = 1,
+       because the ring side sees the reset and the acknowledge on one
+       edge. No run reaches the case in which it sees the reset an edge
+       later.
