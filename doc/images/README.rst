@@ -31,7 +31,7 @@ Pictures
      - whole die
      - 0.05
      - Macros and standard cells. M1, M2 and M6 are hidden.
-     - r14 (release 1.4, 94b2ed5)
+     - r16 (release 1.5, 8edc94d)
    * - ``engine_routed.png``
      - engine, routed
      - whole die
@@ -39,7 +39,7 @@ Pictures
      - Macros, standard cells and signal wires on M3 and M4. M1, M2, M5
        and M6 are hidden, because M5's long vertical wires would cover the
        rest.
-     - r14 (release 1.4, 94b2ed5)
+     - r16 (release 1.5, 8edc94d)
    * - ``engine_lane.png``
      - engine, placed
      - x 12 to 36, y 6 to 30
@@ -47,7 +47,7 @@ Pictures
      - The east edge of lane 1's ``target_odd`` column, its halo and the
        rows beside it, with every layer and the rows shown. Lane 1's
        standard cells are highlighted.
-     - r14 (release 1.4, 94b2ed5)
+     - r16 (release 1.5, 8edc94d)
    * - ``engine_spares.png``
      - engine, routed
      - whole die
@@ -56,27 +56,27 @@ Pictures
        NOR2, inverters, AND2 with AOI22, XNOR2, buffers with hold cells,
        flops, ties (the flow's log lists the colour of each kind). Every
        layer and every other cell is hidden.
-     - r14 (release 1.4, 94b2ed5), drawn at 8f1f11c
+     - r16 (release 1.5, 8edc94d)
    * - ``engine_eco.png``
      - ECO engine, routed
      - whole die
      - 0.05
      - Macros, and a ruler box round the revision tie pair whose pins the
        ECO's edits moved. The ECO used no spare cell.
-     - r14 (release 1.4, 94b2ed5)
+     - r16 (release 1.5, 8edc94d)
    * - ``cluster_placed.png``
      - cluster, placed
      - whole die
      - 0.2
      - Engines, backtrace macros, the channels between them, the PLL with
        its keep-out and the standard cells. M8 and M9 are hidden.
-     - r14 (release 1.4, 94b2ed5)
+     - r16 (release 1.5, 8edc94d)
    * - ``cluster_routed.png``
      - cluster, routed
      - whole die
      - 0.2
      - As the placed picture, with the signal wires up to M7.
-     - r14 (release 1.4, 94b2ed5)
+     - r16 (release 1.5, 8edc94d)
    * - ``cluster_spares.png``
      - cluster, routed
      - whole die
@@ -84,7 +84,7 @@ Pictures
      - Macros and the spare cells alone, in the engine picture's eight
        colours, with a ruler under each module that names it. Every layer
        and every other cell is hidden.
-     - r14 (release 1.4, 94b2ed5), drawn at 8f1f11c
+     - r16 (release 1.5, 8edc94d)
    * - ``cluster_pll.png``
      - cluster, placed
      - x 0 to 80, y 0 to 80
@@ -93,7 +93,7 @@ Pictures
        west strip above it and of the logic strip to its east, and the
        corner of the first backtrace macro. Rows are shown, and M8 and M9
        are hidden.
-     - r14 (release 1.4, 94b2ed5)
+     - r16 (release 1.5, 8edc94d)
 
 Size
 ----
