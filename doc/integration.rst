@@ -625,9 +625,10 @@ one core period (909 ps in ``func``, 10 ns in ``shift``). The top keeps
 rest from its port, 100 ps in ``func`` and 9,191 ps in ``shift``. The split
 is derived in the plan, section Timing.
 
-The figures below were measured on the routed engine of release 1.4 (run
-r14) with ``make views-engine``, and the engine's slacks come from its
-sign-off timing on the same layout.
+The SDC bounds below were measured on the routed engine of release 1.5
+(run r16) with ``make views-engine``, and the engine's slacks come from its
+sign-off timing on the same layout. The Liberty table entries are those of
+release 1.4's engine (run r14), and were not read again on r16.
 
 .. list-table::
    :header-rows: 1
@@ -640,7 +641,7 @@ sign-off timing on the same layout.
        clears, at the port's arrival plus the engine's share, with a
        comment line above it that gives the split. The port's arrival is
        the mean ``ring_clk`` arrival at SS plus the 6 ns input budget, so
-       the bound is 6,159.4 ps in ``func`` and 15,250.4 ps in ``shift``.
+       the bound is 6,161.1 ps in ``func`` and 15,252.1 ps in ``shift``.
        Hold is a false path, because the release passes the synchronizer.
    * - Liberty
      - No bound and no recovery or removal arc. The clears' recovery check
@@ -651,8 +652,8 @@ sign-off timing on the same layout.
        at FF. The pin also has setup and hold arcs against ``ring_clk``
        (setup 528.8 ps at SS), which the ring budget covers.
 
-The engine's own sign-off times the bound from the port, with +53.5 ps of
-slack at SS and +72.0 ps at FF in ``func``. The hand-off check confirms that
+The engine's own sign-off times the bound from the port, with +62.1 ps of
+slack at SS and +74.9 ps at FF in ``func``. The hand-off check confirms that
 both hand-off SDCs carry the bound and that the Liberty arc against
 ``core_clk`` agrees with flat timing of the engine within 0.1 ps at every
 corner.
@@ -661,18 +662,18 @@ At the top, the top's own bound from ``u_ring_reset.stage2`` into
 ``core_clk`` ends on the view's setup arc. ``-ignore_clock_latency`` removes
 only the top's latency, and the arc has the engine's insertion delay already
 subtracted, so that check is looser than flat timing by that delay. On the
-engine of run r14 alone, with the top's form of bound (909 ps from the port),
-the view gave 1,053.2 ps of slack at SS against 872.0 ps flat, and 1,003.5 ps
-at FF against 886.1 ps (``make ring-reset-bound`` on r14's hand-off views).
+engine of run r16 alone, with the top's form of bound (909 ps from the port),
+the view gave 1,043.2 ps of slack at SS against 880.9 ps flat, and 991.3 ps
+at FF against 889.1 ps (``make ring-reset-bound`` on r16's hand-off views).
 An integrator who times the top against the views should therefore give the
 paths through each engine's ``ring_rst_n`` the bound less the engine's
-insertion delay at SS (181.2 ps), for example::
+insertion delay at SS (162.2 ps), for example::
 
     set_max_delay -ignore_clock_latency -from [get_cells u_ring_reset.stage2*] \
-        -through [get_pins u_engine*/ring_rst_n] -to [get_clocks core_clk*] 727.8
+        -through [get_pins u_engine*/ring_rst_n] -to [get_clocks core_clk*] 746.8
 
-On the engine alone this form gave the flat slack at SS exactly and 63.8 ps
-less than flat at FF. It was tried there with the port as the startpoint,
+On the engine alone this form gave the flat slack at SS within 0.1 ps and
+60.0 ps less than flat at FF. It was tried there with the port as the startpoint,
 and not in the cluster's constraints, which still give these paths the plain
 909 ps. The view's hold arc must be removed as the top already does, by the
 false hold path from ``u_ring_reset.stage2`` into ``core_clk``. The top's

@@ -1245,10 +1245,12 @@ chain. We rebuild every such network as a buffer tree in a layout stage of
 its own, after placement and before the clock tree, so that every later
 repair takes the trees as fixed.
 
-The table counts each synchronizer's tree sinks in the placed netlist of run
-r12, and the registers in its fanout cone in r12's synthesis netlist,
-through logic and through the bypass gates of the synchronizers that it
-feeds. The cones therefore overlap.
+The table counts each synchronizer's tree sinks in the reset-tree stage's
+report of run r16, and the registers and clock gates in its fanout cone in
+r16's synthesis netlist, through logic and through the bypass gates of the
+synchronizers that it feeds (``scripts/reset_cones.py``). The cones
+therefore overlap. Each ``u_inner_reset`` feeds only the first flop of its
+port side's synchronizer.
 
 .. list-table::
    :header-rows: 1
@@ -1260,48 +1262,48 @@ feeds. The cones therefore overlap.
      - registers in cone
    * - ``u_core_reset``
      - ``core_clk``
-     - 307
-     - 836
+     - 320
+     - 775
    * - ``u_fabric_reset``
      - ``fabric_clk``
-     - 11
-     - 438
+     - 13
+     - 446
    * - ``u_ring_reset``
      - ``ring_clk``
-     - 52
-     - 117
+     - 44
+     - 120
    * - ``u_ref_reset``
      - ``ref_clk``
      - 12
      - 9
    * - ``u_config_reset``
      - ``ring_clk``
-     - 13
+     - 20
      - 11
-   * - ``u_job_ingress.u_fifo.u_wr_remote``
+   * - ``u_job_ingress.u_fifo.g_port_write.u_reset.u_inner_reset``
      - ``fabric_clk``
-     - 3
-     - 320
-   * - ``u_job_ingress.u_fifo.u_rd_remote``
+     - 1
+     - 1
+   * - ``u_job_ingress.u_fifo.g_port_write.u_reset.u_port_reset``
+     - ``core_clk``
+     - 8
+     - 306
+   * - ``u_result_path.u_fifo.g_port_read.u_reset.u_inner_reset``
+     - ``fabric_clk``
+     - 1
+     - 1
+   * - ``u_result_path.u_fifo.g_port_read.u_reset.u_port_reset``
      - ``core_clk``
      - 12
-     - 305
-   * - ``u_result_path.u_fifo.u_wr_remote``
-     - ``core_clk``
-     - 3
-     - 116
-   * - ``u_result_path.u_fifo.u_rd_remote``
-     - ``fabric_clk``
-     - 4
-     - 30
-   * - ``u_ring_top.u_handshake.u_src_remote``
+     - 89
+   * - ``u_ring_top.u_handshake.u_reset.u_inner_reset``
      - ``ring_clk``
      - 1
-     - 42
-   * - ``u_ring_top.u_handshake.u_dst_remote``
+     - 1
+   * - ``u_ring_top.u_handshake.u_reset.u_port_reset``
      - ``core_clk``
-     - 4
-     - 18
+     - 24
+     - 20
 
 The port side of each crossing takes the far side's reset only through its
 own flops, and the inner side's ``reset_sync`` takes the port side's reset
@@ -1327,7 +1329,7 @@ The trees are built by the following rules:
 - Any link of a tree longer than 60 um gets a ``BUFx8_ASAP7_75t_L`` every
   60 um along the straight line between its ends.
 
-The core reset thus takes four levels. Its branches follow the floorplan:
+In run r16 the core reset takes five levels. Its branches follow the floorplan:
 the south strip with the dispatcher, the job ingress, the result path and
 the walker, the logic channel between each engine's two backtrace macros for
 its ``bt_writer``, and the engine row, where each engine's ``core_rst_n``
@@ -1337,7 +1339,8 @@ ring reset runs from the west strip along the same channel to the engines'
 
 The tree cells and nets are dont_touch from that stage on. Their drivers may
 still be sized. One group of sinks is left open to repair. Sinks with less
-than 150 ps of setup slack at SS before the trees (24 in r12's placement)
+than 150 ps of setup slack at SS before the trees (none in r16's placement,
+24 in r12's)
 get a ``BUFx12f_ASAP7_75t_L`` of their own beside the driver, and its net
 and repeaters stay open to repair.
 

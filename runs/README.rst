@@ -847,3 +847,66 @@ the backtrace SRAMs rest on their typical-only views and are estimates.
      - not run
      - not run
      - not built
+   * - trial of the crossing reset link in the working tree (``cluster/17_port_close.rst``), 9d2316b and 08fe4ef
+     - engine
+     - sign-off, FAIL on record
+     - +26.3
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 90.126 x 117.72
+   * - trial of the crossing reset link in the working tree (``cluster/17_port_close.rst``), 9d2316b and 08fe4ef
+     - cluster
+     - sign-off, FAIL on exceptions, record
+     - +89.2
+     - 0
+     - +13.2
+     - 0
+     - 0
+     - 445.504 x 237.6
+   * - release 1.5, r15 (``cluster/17_port_close.rst``), a90ebf9
+     - engine
+     - stopped in sign-off
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - not run
+     - 90.126 x 117.72
+   * - release 1.5, r16 (``signoff_release_1_5.rst``), 8edc94d
+     - engine
+     - sign-off, ``--release``
+     - +21.5
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 90.126 x 117.72
+   * - release 1.5, r16 (``signoff_release_1_5.rst``), 8edc94d
+     - engine_eco
+     - sign-off, ``--release``
+     - +21.5
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 90.126 x 117.72
+   * - release 1.5, r16 (``signoff_release_1_5.rst``), 8edc94d
+     - cluster
+     - sign-off, ``--release``
+     - +146.1
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 445.504 x 237.6
+   * - release 1.5, r16 (``signoff_release_1_5.rst``), 8edc94d
+     - cluster_eco
+     - sign-off, ``--release``
+     - +146.1
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 445.504 x 237.6
