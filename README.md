@@ -191,8 +191,9 @@ in `build/spares/`, held to the plan's Spare cells section), and those of
 them that an ECO can change on the ECO levels (`own-checks-eco`). Each own check is a make
 target of its own and runs under `make -k`, so one failure leaves the others
 running. The wide draw, the low-complexity jobs (at the base and the ECO
-levels) and the comparison with release 1.1 fail while their misses stand
-(`step_cost_wide`, `step_cost_lowcomplexity` and `step_cost_release` in
+levels), the comparison with release 1.1 and the engine's floorplan rules
+(placed utilization) fail while their misses stand (`step_cost_wide`,
+`step_cost_lowcomplexity`, `step_cost_release` and `floorplan_engine` in
 `signoff/pending`), so `make signoff` ends with those failures; run it as
 `make -k signoff` to let every other target finish. A whole run took 2 hours 28 minutes on 15 cores
 (run r16, `make -k -j3`, four levels, with the `--release` runs of the finished levels beside it).
