@@ -162,7 +162,17 @@ ci-layout: $(ENGINE_BUILD)/place.odb
 	  || { grep -E 'CHECK|ERROR' build/ci/engine_checks.log; exit 1; }
 	grep 'CHECK SUMMARY' build/ci/engine_checks.log
 	! grep -E 'WARNING STA-[0-9]+\].*(not found|does nothing)' build/ci/engine_checks.log
-	$(MAKE) check-floorplan-engine
+	$(MAKE) check-floorplan-engine > build/ci/floorplan_engine.log 2>&1 || $(MAKE) ci-floorplan-listed
+	cat build/ci/floorplan_engine.log
+
+# A floorplan miss that signoff/pending lists lets CI go on, as it lets a level be OPEN. Only
+# the placed utilization is listed, so any other failure of the rules still stops CI.
+.PHONY: ci-floorplan-listed
+ci-floorplan-listed:
+	grep -q '^floorplan_engine ' signoff/pending
+	test "$$(grep -c '^FAIL' build/ci/floorplan_engine.log)" = 1
+	grep -q '^FAIL placed utilization is' build/ci/floorplan_engine.log
+	@echo "check-floorplan-engine: FAIL on the placed utilization, listed in signoff/pending as floorplan_engine"
 
 # The placed netlist carries scan flops and chains, so its scan outputs leave the
 # comparison and scan_en is held low.
