@@ -172,7 +172,7 @@ mutants at both levels, the mid-stream reset runs, the engine's flow through pla
 checks (unconstrained endpoints, constraints that match nothing, illegal
 macros, unconnected supplies, floorplan and scan rules), the equivalence of
 the placed engine netlist with its RTL, and the early sign-off of both levels.
-It took about 6 minutes on 15 cores at 81dbfa4, with mutants at both levels. The engine's placed utilization over the
+It took about 11 minutes on 15 cores at d9170a6 from a clean clone, with mutants at both levels. The engine's placed utilization over the
 floorplan rules' 72% lets CI go on only while `signoff/pending` lists it
 (`floorplan_engine`), and only when no other floorplan rule fails; the check
 was seen to stop CI with a second failing rule and without the row.
