@@ -7,11 +7,12 @@ if {![info exists reset_bound]} {
 # set the edge at which it closes. The core reset reaches u_core_reset's clears within 350 ps
 # of core_rst_n or of clock_ctrl's core hold, and the fabric sides' reset_syncs within 450 ps
 # more. That leaves their clear to output and the next flop's setup inside one fabric period,
-# so job_ready and res_valid close at the second or third fabric edge after the assertion. The ring sides take 9 ns more, inside one ring period. The
-# inner side of each crossing takes the other domains' resets through a reset_sync that asserts
-# at once, and must stop before the port side clears its pointers on its next edge, which one
-# core period (reset_bound) keeps. In shift the bound is the shift period, and the bench resets
-# each domain alone in mid-traffic.
+# so job_ready and res_valid close at the second or third fabric edge after the assertion.
+# The ring sides take 9 ns more, inside one ring period. The inner side of each crossing takes
+# the other domains' resets through a reset_sync that asserts at once, and must stop before
+# the port side clears its pointers on its next edge, which one core period (reset_bound)
+# keeps. In shift the bound is the shift period, and the bench resets each domain alone in
+# mid-traffic.
 set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] -to [get_cells u_core_reset.stage*] 350
 set_max_delay -ignore_clock_latency -from [get_cells u_core_reset.stage2*] -to [get_clocks fabric_clk] 450
 # Released through the far side's two flops, so removal and hold need no check.

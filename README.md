@@ -65,7 +65,7 @@ change only a wait or a synchronizer depth that a bench without wire delays
 cannot see; the record lists them.
 
 Spare cells, from `make spare-report-engine` and `make spare-report-cluster`
-on the final DEFs (the plan, Spare cells):
+on the final DEFs of run r16 (the plan, Spare cells):
 
 | level | modules | cells | area | share of standard cells | farthest standard cell from a spare of every kind (limit) |
 |---|---|---|---|---|---|
